@@ -1,0 +1,28 @@
+// =====================================================================
+// fakeram7_64x256.sv
+// Simulation model of the pool SRAM
+// =====================================================================
+
+module fakeram7_64x256 (
+  input  logic         clk,
+  input  logic         ce_in,
+  input  logic         we_in,
+  input  logic [5:0]   addr_in,
+  input  logic [255:0] wd_in,
+  output logic [255:0] rd_out
+);
+
+  logic [255:0] mem [64];
+
+  // Single port: a write returns the old word, and a disabled cycle
+  // keeps the last read data.
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= mem[addr_in];
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+    end
+  end
+
+endmodule
