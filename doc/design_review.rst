@@ -1,0 +1,258 @@
+.. ====================================================================
+.. design_review.rst
+.. Svendborg-WDB review findings and their fixes
+.. ====================================================================
+
+###########################
+Svendborg-WDB Design Review
+###########################
+
+.. sectnum::
+
+======
+Method
+======
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and who had only the requirements and the plan. They worked concrete cases
+through it, recomputed its budgets and reported only faults that they could
+show with a failing case. The plan was then fixed. A second review of the fixed
+plan found four more cases, and writing the specification found further ones.
+Each fix below is part of the specification.
+
+Severity is high where data are lost or wrong or the row-hammer bound can be
+broken, medium where capacity, a physical budget or a rule of the interface is
+at stake, and low where throughput in a corner case or software recovery is
+affected. Tests are runs of the top-level testbench (``+test=NAME``).
+
+============
+First review
+============
+
+The findings of the first review are below.
+
++-----+--------------------------------------------+----------+------------------------------------------+----------------------------+
+| ID  | Failing case                               | Severity | Fix, or reason for none                  | Covered by                 |
++=====+============================================+==========+==========================================+============================+
+| R1  | One subchannel drains back-to-back lines   | High     | The FIFO holds 16 beats and a pick       | ``+test=workload``, PHY    |
+|     | through an 8-beat PHY FIFO. Each place is  |          | reserves its two places. The partition   | cycles per line on the     |
+|     | held about 11 core cycles from the pick to |          | size includes the extra storage.         | worst subchannel           |
+|     | the return of the read pointer, so a line  |          |                                          |                            |
+|     | every 2.25 core cycles needs about 10      |          |                                          |                            |
+|     | beats in use, and 8 beats cap the drain at |          |                                          |                            |
+|     | 21 to 23 GB/s against 25.6 GB/s.           |          |                                          |                            |
++-----+--------------------------------------------+----------+------------------------------------------+----------------------------+
+| R2  | With 16 live history entries, a            | High     | One overflow down-counter per bank is    | ``+test=history_overflow`` |
+|     | blacklisted row of bank 3 got no record    |          | loaded, or reloaded, with the minimum    |                            |
+|     | and the bank was held only until a slot    |          | interval on each overflow and holds the  |                            |
+|     | freed. After the done, a queued write to   |          | bank until it reaches zero.              |                            |
+|     | the row was picked about 0.5 us after its  |          |                                          |                            |
+|     | blacklisting instead of one minimum        |          |                                          |                            |
+|     | interval, and repeated overflows let a row |          |                                          |                            |
+|     | pass the row-hammer threshold.             |          |                                          |                            |
++-----+--------------------------------------------+----------+------------------------------------------+----------------------------+
+| R3  | A notice blacklists bank 9, row R and      | High     | The enqueue compares against the history | ``+test=tracker``          |
+|     | makes its history entry at edge 4 while a  |          | as it is after the edge, including an    |                            |
+|     | write to that row is enqueued at the same  |          | entry made and excluding one that        |                            |
+|     | edge. Each CAM saw the other side before   |          | expires at that edge.                    |                            |
+|     | the edge, so the write got no row hold and |          |                                          |                            |
+|     | was picked inside the interval after the   |          |                                          |                            |
+|     | done. The same race at an expiry could     |          |                                          |                            |
+|     | leave a flag set for good.                 |          |                                          |                            |
++-----+--------------------------------------------+----------+------------------------------------------+----------------------------+
+| R4  | The PHY FIFO's pointer sets were reset by  | High     | Each reset clears both pointer sets and  | ``+test=reset_phy``,       |
+|     | different resets. With both pointers at 6, |          | the beats in flight by a handshake into  | ``+test=reset_core``       |
+|     | ``rst_phy_n`` alone set the read pointer   |          | the other clock, and each side leaves    |                            |
+|     | to 0 and six stale beats were resent, so   |          | its clear only after the other has       |                            |
+|     | every later line was paired with the wrong |          | acknowledged.                            |                            |
+|     | notice. ``rst_core_n`` alone set the write |          |                                          |                            |
+|     | pointer to 0, and the PHY side saw ten     |          |                                          |                            |
+|     | beats in an eight-beat FIFO.               |          |                                          |                            |
++-----+--------------------------------------------+----------+------------------------------------------+----------------------------+
+| R5  | ``rst_ring_n`` alone reset the ring's      | High     | The live settings are ``core_clk``       | ``+test=reset_ring``       |
+|     | setting register and its request toggle,   |          | registers under ``rst_core_n``. Each     |                            |
+|     | and the core side copied the reset value.  |          | ring access crosses as one transfer,     |                            |
+|     | A threshold of 0 blacklisted every row and |          | both ends of the crossing reset on       |                            |
+|     | stopped the drain, 0xFFFF let a row take   |          | either reset, and a transfer in flight   |                            |
+|     | 65,535 activations, and the key was        |          | is dropped.                              |                            |
+|     | remapped.                                  |          |                                          |                            |
++-----+--------------------------------------------+----------+------------------------------------------+----------------------------+
+| R6  | With BL 8,192 and RH 32,768, row R had     | High     | The key is taken only while tracking is  | ``+test=ring_key``         |
+|     | 8,191 activations under key K1. Loading K2 |          | disabled and enters the permutation in   |                            |
+|     | gave R fresh entries, and R took another   |          | one transfer. A key write while tracking |                            |
+|     | 8,189 before blacklisting, 40,956 within   |          | is enabled is refused and flagged.       |                            |
+|     | the window. A byte-wide key load could     |          |                                          |                            |
+|     | remap eight times.                         |          |                                          |                            |
++-----+--------------------------------------------+----------+------------------------------------------+----------------------------+
+| R7  | With in-order allocation, one held entry   | High     | A write takes any free slot, and an age  | ``+test=holds_order``      |
+|     | in slot 0 made the queue full after 39     |          | matrix gives the oldest ready entry in   |                            |
+|     | more writes, and the shared host port      |          | one AND-OR level per entry.              |                            |
+|     | stopped for up to a whole minimum          |          |                                          |                            |
+|     | interval. With any-slot allocation, a      |          |                                          |                            |
+|     | rotating scan from an oldest pointer       |          |                                          |                            |
+|     | picked a younger entry in slot 2 before an |          |                                          |                            |
+|     | older one in slot 30.                      |          |                                          |                            |
++-----+--------------------------------------------+----------+------------------------------------------+----------------------------+
+| R8  | A line rewritten while its bank is held    | Medium   | The partition reports a replaced pool    | ``+test=forward``          |
+|     | never has a drain read, so under the rule  |          | line on ``line_free_`` in the cycle of   |                            |
+|     | of freeing after the drain and forward     |          | the replacement, with a latency no       |                            |
+|     | reads its replaced pool line was never     |          | shorter than a lookup hit's. A line is   |                            |
+|     | freed. After 64 such rewrites the pool was |          | freed once drained or replaced with no   |                            |
+|     | empty and ``host_ready`` stayed low.       |          | forward read pending.                    |                            |
++-----+--------------------------------------------+----------+------------------------------------------+----------------------------+
+| R9  | About 1,850 wires for subchannels 0 to 5   | High     | The drop is budgeted on M7 over the      | Global route of the top    |
+|     | must leave the tower inside its footprint. |          | wider foot and on M3 and M5 in the two   |                            |
+|     | M7 over a 144 um foot gave about 1,350     |          | channels under the tower and the east    |                            |
+|     | usable tracks, so about 500 wires had no   |          | margin.                                  |                            |
+|     | track.                                     |          |                                          |                            |
++-----+--------------------------------------------+----------+------------------------------------------+----------------------------+
+| R10 | The partition was sized at 54% from its    | Medium   | The partition is sized for 54% on the    | Utilization script on the  |
+|     | synthesized cells, 9,300 um². Scan, the    |          | routed design, and the growth factors    | routed partition           |
+|     | clock tree and repairs then raise the      |          | are confirmed on the first routed        |                            |
+|     | routed utilization to 62 to 70%.           |          | partition before the outline is frozen.  |                            |
++-----+--------------------------------------------+----------+------------------------------------------+----------------------------+
+| R11 | About 465 pins on a 50 um north edge took  | Medium   | The ``sch_`` pins moved to the west edge | Global route of the top    |
+|     | 99% of the usable M7 tracks over           |          | on M4 and are reached down the channel   |                            |
+|     | partitions 0 to 4, where the power stacks  |          | from the top's pins on the notch edge.   |                            |
+|     | also pass.                                 |          | The north edge keeps 365 pins, 61% of    |                            |
+|     |                                            |          | the usable M7 over a partition.          |                            |
++-----+--------------------------------------------+----------+------------------------------------------+----------------------------+
+| R12 | ``rst_core_n`` fell between edges n and    | Medium   | Replaced by the fix of S4.               | ``+test=reset_core``,      |
+|     | n+1 while the host streamed.               |          |                                          | reset asserted at several  |
+|     | ``host_ready`` was still 1 at edge n+1, so |          |                                          | clock phases               |
+|     | the host counted a write as taken while    |          |                                          |                            |
+|     | the ingest registers loaded their reset    |          |                                          |                            |
+|     | values at that edge.                       |          |                                          |                            |
++-----+--------------------------------------------+----------+------------------------------------------+----------------------------+
+
+=============
+Second review
+=============
+
+The findings of the second review, made on the plan with the fixes above, are
+below.
+
++-----+--------------------------------------------+----------+------------------------------------------+----------------------------+
+| ID  | Failing case                               | Severity | Fix, or reason for none                  | Covered by                 |
++=====+============================================+==========+==========================================+============================+
+| S1  | With 32 whole lines per pool SRAM, an      | High     | The pool is split into halves, SRAM A    | ``+test=forward``          |
+|     | ingest write could wait for its SRAM       |          | low and SRAM B high, and each operation  |                            |
+|     | behind a read. A lookup taken one cycle    |          | uses A and then B, so a pair takes one   |                            |
+|     | after the write then reached the partition |          | operation per cycle. The ingest write    |                            |
+|     | before the delayed enqueue and missed a    |          | goes first, each accepted write is       |                            |
+|     | write that had been taken earlier.         |          | written and enqueued at a fixed latency, |                            |
+|     |                                            |          | and ``host_ready`` reserves credits and  |                            |
+|     |                                            |          | pool lines for all writes in flight.     |                            |
++-----+--------------------------------------------+----------+------------------------------------------+----------------------------+
+| S2  | ``rst_phy_n`` alone while lines were       | High     | Picked entries stay in the queue as IN   | ``+test=reset_phy``        |
+|     | picked but not yet sent. The picked        |          | FLIGHT and keep their pool lines until   |                            |
+|     | entries had left the queue and their pool  |          | both beats are sent. A PHY reset returns |                            |
+|     | lines were freed, so accepted writes were  |          | them to QUEUED, and ``sch_drain_flush``  |                            |
+|     | lost, and after the reset the scheduler    |          | voids the notices of lines not           |                            |
+|     | paired its remaining notices with the      |          | completely sent, which are announced     |                            |
+|     | wrong lines.                               |          | again.                                   |                            |
++-----+--------------------------------------------+----------+------------------------------------------+----------------------------+
+| S3  | ``rst_core_n`` alone while the PHY side    | High     | The PHY side starts a line only when     | ``+test=reset_core``       |
+|     | was between the two beats of a line, or    |          | both beats are in the FIFO and finishes  |                            |
+|     | before the second beat had reached the     |          | a line it has started. The core side     |                            |
+|     | FIFO. The clear cut the line and           |          | keeps its write pointer and beats until  |                            |
+|     | ``drain_`` carried half a line.            |          | the PHY side has acknowledged the clear. |                            |
++-----+--------------------------------------------+----------+------------------------------------------+----------------------------+
+| S4  | The ready outputs were gated by the        | High     | Assertion and release are both           | ``+test=reset_core``,      |
+|     | asynchronous reset, and the reset's        |          | synchronized. The logic is reset from    | reset asserted at several  |
+|     | assertion reached synchronous flops        |          | the third synchronizer stage and the     | clock phases               |
+|     | directly. An assertion near a clock edge   |          | ready outputs are cleared from the       |                            |
+|     | fell inside the setup window of some       |          | second, one edge earlier. No output has  |                            |
+|     | flops, and ready fell within a cycle, so   |          | an asynchronous gate.                    |                            |
+|     | the host and the block could disagree      |          |                                          |                            |
+|     | about a transfer.                          |          |                                          |                            |
++-----+--------------------------------------------+----------+------------------------------------------+----------------------------+
+
+=======================================
+Findings from writing the specification
+=======================================
+
+The cases below were found while working concrete cases through the plan to
+write ``specification.rst`` and ``interface.rst``.
+
++-----+--------------------------------------------+----------+------------------------------------------+----------------------------+
+| ID  | Failing case                               | Severity | Fix, or reason for none                  | Covered by                 |
++=====+============================================+==========+==========================================+============================+
+| F1  | Entry X (bank 2) is older than Y (bank 5), | High     | Completion follows pick order, from a    | ``+test=holds_order``,     |
+|     | and bank 2 is held. Y is picked at P, the  |          | list of the IN FLIGHT slots kept in pick | ``+test=forward``          |
+|     | done for bank 2 arrives and X is picked at |          | order.                                   |                            |
+|     | P+2. When Y's beats have been sent, the    |          |                                          |                            |
+|     | oldest IN FLIGHT entry by age is X, so X   |          |                                          |                            |
+|     | completes. Its pool line is freed while    |          |                                          |                            |
+|     | its drain read may still wait behind       |          |                                          |                            |
+|     | ingest writes, and lookups of X miss while |          |                                          |                            |
+|     | it is unsent.                              |          |                                          |                            |
++-----+--------------------------------------------+----------+------------------------------------------+----------------------------+
+| F2  | Entry E (bank 3, row R) is picked at P. A  | High     | The history sets and clears the row hold | ``+test=reset_phy``        |
+|     | notice blacklists (3, R) at P+4, and its   |          | flag on QUEUED and IN FLIGHT entries, so |                            |
+|     | new history entry sets the row hold only   |          | a returned entry keeps it.               |                            |
+|     | on QUEUED entries. A PHY reset returns E   |          |                                          |                            |
+|     | to QUEUED with its hold clear, and after   |          |                                          |                            |
+|     | the done E is picked inside R's interval.  |          |                                          |                            |
++-----+--------------------------------------------+----------+------------------------------------------+----------------------------+
+| F3  | ``rst_phy_n`` clears the read pointer      | High     | The PHY side holds its read pointer      | ``+test=reset_phy``        |
+|     | before the core side has seen its last     |          | until the core side has taken its final  |                            |
+|     | advance. A line sent just before the reset |          | value. A line whose second beat was sent |                            |
+|     | is sent again after the flush although its |          | is complete, and all other lines in      |                            |
+|     | notice stays valid, or a gray pointer      |          | flight are voided and sent again.        |                            |
+|     | sampled during the jump to 0 completes     |          |                                          |                            |
+|     | lines that were never sent.                |          |                                          |                            |
++-----+--------------------------------------------+----------+------------------------------------------+----------------------------+
+| F4  | Software disables tracking, loads a new    | Medium   | The key is sealed by the first enable    | ``+test=ring_key``         |
+|     | key and enables tracking again. As in R6,  |          | after a core reset and stays sealed      |                            |
+|     | the counts gathered under the old key no   |          | until the next one, so a key write after |                            |
+|     | longer match their rows.                   |          | a disable is refused and flagged too.    |                            |
++-----+--------------------------------------------+----------+------------------------------------------+----------------------------+
+| F5  | Writes to rows of one held bank fill that  | Medium   | None in the block, because the host port | ``+test=full_port``        |
+|     | partition's queue. ``host_ready`` must     |          | has one ready. The integration notes     |                            |
+|     | then be low for every write, because the   |          | require the scheduler to serve RFM       |                            |
+|     | port cannot see the next write's           |          | requests promptly.                       |                            |
+|     | subchannel, and the other seven            |          |                                          |                            |
+|     | subchannels get no writes until the RFM    |          |                                          |                            |
+|     | done arrives or the interval ends.         |          |                                          |                            |
++-----+--------------------------------------------+----------+------------------------------------------+----------------------------+
+| F6  | Forward reads go before drain reads on a   | Low      | None, because the ingest write and the   | ``+test=workload``         |
+|     | subchannel's pool pair. When ingest writes |          | forward read keep fixed latencies and    |                            |
+|     | and forward hits of one subchannel take    |          | only the drain can wait. The interface   |                            |
+|     | more than 5 of every 9 cycles of its pair, |          | states the drain rate with this          |                            |
+|     | its drain falls below one line every two   |          | condition.                               |                            |
+|     | PHY cycles.                                |          |                                          |                            |
++-----+--------------------------------------------+----------+------------------------------------------+----------------------------+
+| F7  | Partition 0 had no channel west of it for  | Medium   | A 9.99 um west margin serves partition   | Global route of the top    |
+|     | its ``sch_`` pins, and the channels west   |          | 0. The channels under the tower carry    |                            |
+|     | of partitions 6 and 7 lie under the tower, |          | these 291 wires beside the drop, which   |                            |
+|     | where the plan allowed only taps and the   |          | then uses 2,101 of 2,571 usable tracks.  |                            |
+|     | bus drop. Their ``sch_`` pins (204 wires), |          |                                          |                            |
+|     | scan chains, ring links and ``phy_clk[3]`` |          |                                          |                            |
+|     | had no path.                               |          |                                          |                            |
++-----+--------------------------------------------+----------+------------------------------------------+----------------------------+
+| F8  | The plan took 3,600 um² of synthesized     | Medium   | The plan uses 4,000 um² and 19%, which   | Utilization script on the  |
+|     | cells and 12% for scan. The partition      |          | gives a partition of 64.26 x 199.8 um    | routed partition           |
+|     | holds about 10,300 flops, 4,096 of them in |          | and a die of 603.99 x 480.06 um. The     |                            |
+|     | the 16-beat FIFO, which take 3,000 um²     |          | factors are still confirmed on the first |                            |
+|     | before scan, and SDFHx1 adds 0.073 um² per |          | routed partition.                        |                            |
+|     | flop, about 19%. The 59 x 200 um outline   |          |                                          |                            |
+|     | would route at about 59%.                  |          |                                          |                            |
++-----+--------------------------------------------+----------+------------------------------------------+----------------------------+
+| F9  | A done clears bank b at the edge at which  | Medium   | The set wins. The interface gives the    | ``+test=tracker``          |
+|     | a new blacklisting in b sets its request.  |          | outcome in terms of the two capture      |                            |
+|     | The plan did not say which wins, so the    |          | edges.                                   |                            |
+|     | fresh request could be lost and the bank   |          |                                          |                            |
+|     | released at once.                          |          |                                          |                            |
++-----+--------------------------------------------+----------+------------------------------------------+----------------------------+
+| F10 | A row's history entry expires at the edge  | Medium   | The restart wins and the holds stay set. | ``+test=tracker``          |
+|     | at which the row is blacklisted again.     |          | An expiring entry is not free for a new  |                            |
+|     | Clearing the row holds on expiry would     |          | row at that edge.                        |                            |
+|     | release queued writes of a row that has    |          |                                          |                            |
+|     | just been blacklisted.                     |          |                                          |                            |
++-----+--------------------------------------------+----------+------------------------------------------+----------------------------+
+| F11 | A ring reset, or a core reset while a node | Low      | The master times out after 200 ring      | ``+test=reset_ring``       |
+|     | waits for its core side, drops a frame,    |          | cycles and sends the frame again, which  |                            |
+|     | and the master waits for it on             |          | is safe because each register write can  |                            |
+|     | ``ring_out_`` for good.                    |          | be repeated.                             |                            |
++-----+--------------------------------------------+----------+------------------------------------------+----------------------------+

@@ -1,0 +1,809 @@
+.. ====================================================================
+.. specification.rst
+.. Svendborg-WDB plan and specification
+.. ====================================================================
+
+###########################
+Svendborg-WDB Specification
+###########################
+
+.. sectnum::
+
+======
+Design
+======
+
+Svendborg-WDB is the write data buffer and row-hammer activation tracker of a
+four-channel DDR5-6400 memory-expansion controller. It accepts 64-byte host
+writes, holds them per DDR5 subchannel, forwards queued data to reads and
+drains each subchannel to its ECC and DFI stage. Writes to banks and rows under
+row-hammer mitigation are held back until the mitigation allows them. The block
+is built in ASAP7 for a 900 MHz core clock, with about 209,000 placed cells and
+32 SRAMs.
+
+The block has two hardened levels. The partition ``wdb_subchannel`` is
+hardened once and placed eight times, once for each subchannel. The top
+``svendborg_wdb`` holds the write data pool, the host ingest and forward-return
+paths, pool allocation and the root of the register ring. The two levels are
+summarized below.
+
+==================  =========  =====================  ======================  ========  =========
+Level               Instances  Cells (plan estimate)  SRAMs                   Signal    Supply
+==================  =========  =====================  ======================  ========  =========
+``wdb_subchannel``  8          24,000 each            2 x fakeram_256x64      M1 to M5  M1 to M5
+``svendborg_wdb``   1          17,000 of its own      16 x fakeram7_64x256    M1 to M7  M8 and M9
+==================  =========  =====================  ======================  ========  =========
+
+A host write enters the top on ``host_``. The top decodes its subchannel from
+``host_addr[8:6]``, writes the line into a free line of that subchannel's pool
+and enqueues it to the partition with its 37-bit line address and its pool
+line. The partition's write queue holds the address, the pool line and the hold
+flags of each write. The drain pick chooses the oldest entry that is not held,
+announces it to the scheduler on ``sch_drain_`` and asks the top for its pool
+line. The top returns the line as two 256-bit beats over the subchannel's pool
+bus, and the partition passes them through an asynchronous FIFO to its
+channel's ``phy_clk`` and out on ``drain_``.
+
+A forward request from the host side is looked up in all eight partitions at
+once. A hit returns the pool line of the newest queued write to that line, and
+the top reads it from the pool and returns it on ``fwd_rsp_``. The scheduler
+reports each row activation of a subchannel on ``sch_act_``, and the
+partition's tracker decides from these notices which banks and rows must be
+held.
+
+Everything that is seen at the ports and registers, with the outcome wherever
+requests meet, is specified in ``interface.rst``. The requirements of the chip
+around the block are in ``integration.rst``, and the review of this plan is in
+``design_review.rst``.
+
+===============
+Partition units
+===============
+
+The partition ``wdb_subchannel`` contains the units below, each in its own
+file.
+
+======================  ==========================================================================================
+Unit                    Function
+======================  ==========================================================================================
+``wdb_row_permute``     Keyed permutation of {bank, row}, a four-round Feistel network over 24 bits with a 64-bit key
+                        from the ring. Two disjoint 9-bit fields of the result index tables A and B.
+``wdb_count_table``     Two instances, A and B. Each holds 512 entries in one 256x64 SRAM, two entries a word, and
+                        each entry holds two 16-bit saturating counts. Each tracked notice does a read-modify-write.
+``wdb_epoch``           Half-refresh-window timer (length in core cycles from the ring) and the lazy clearing. Each
+                        SRAM word has a 2-bit saturating age in flops, so no sweep competes with notices for the SRAM.
+``wdb_history``         16 entries of {bank, row, remaining interval} for recently activated blacklisted rows.
+``wdb_overflow``        One down-counter per bank, loaded with the minimum interval when a blacklisted row of that
+                        bank finds the history full.
+``wdb_bank_state``      Refresh-management (RFM) request and bank hold for each of the 32 banks, drain credits and
+                        the sticky status bits.
+``wdb_write_queue``     ``WQ_DEPTH`` entries (default 40, range 32 to 48) with the 37-bit line-address CAM, the
+                        per-entry row hold flags, the entry states and an age matrix. A write takes any free slot.
+``wdb_drain_pick``      One-cycle pick of the oldest ready entry, and the list of picked entries in pick order.
+``wdb_phy_crossing``    Asynchronous FIFO of 16 beats of 256 bits from ``core_clk`` to ``phy_clk``, the clear
+                        handshake for either reset and the registered ``drain_`` outputs.
+``wdb_ring_node``       Ring node on ``ring_clk``. Each register access crosses into ``core_clk`` as one transfer by a
+                        request and acknowledge handshake. The live settings are ``core_clk`` registers.
+======================  ==========================================================================================
+
+=========
+Top units
+=========
+
+The top ``svendborg_wdb`` contains the units below.
+
+======================  ==========================================================================================
+Unit                    Function
+======================  ==========================================================================================
+``wdb_ingest``          Host port with a registered ``host_ready``, subchannel decode, pool line allocation, pool
+                        write and the enqueue to the partition at a fixed latency. It also drives the lookup bus for
+                        forward requests at the same latency.
+``wdb_pool_alloc``      A 64-bit free map per subchannel. A line can be allocated again once the partition has
+                        freed it on ``line_free_`` and no forward read of it is pending.
+``wdb_pool``            16 x fakeram7_64x256 behind ``wdb_sram_64x256``, two per subchannel. SRAM A holds the low
+                        256-bit half of all 64 lines and SRAM B the high half.
+``wdb_drain_feed``      Takes ``pool_read_`` requests in order per subchannel, reads the pool and sends beat 0 and
+                        beat 1 over the subchannel's pool bus from launch flops at the tower edge.
+``wdb_forward``         Lookup to the partitions, hit and pool line back, pool read and the registered 512-bit
+                        ``fwd_rsp_data``, in request order.
+``wdb_ring_root``       Ring entry and hop-0 node with the top registers, then the chain through partitions 7 to 0.
+======================  ==========================================================================================
+
+Each pool operation (ingest write, forward read, drain read) uses SRAM A in one
+cycle and SRAM B in the next, so each subchannel's pair starts one operation per
+cycle. When operations meet in a cycle, the ingest write goes first, then the
+forward read, then the drain read. The ingest write therefore never waits, and
+each accepted write reaches its pool line and its partition at a fixed
+latency. The ``enq_`` and ``lookup_`` address buses are shared by all
+partitions, with a valid for each partition, and both have the same latency
+from the top's ports, so a lookup sees all writes accepted in an earlier cycle.
+
+==================
+Activation tracker
+==================
+
+The tracker follows the dual counting scheme of Spatial Blacklist Mechanism,
+sections 2 and 3. Each row has counts in two tables, each count has two slots
+that are cleared half a refresh window apart, and a row is blacklisted when the
+slot that was cleared longer ago has reached the threshold in both tables. Once
+blacklisted, a row is kept from a further write-driven activation for a minimum
+interval by a small history, as in Spatial Blacklist Mechanism, section 4.
+
+The tables are indexed through a keyed permutation of {bank, row}. The keyed
+mapping and the two tables that must both reach the threshold follow DAPPER: A
+Performance-Attack-Resilient Tracker, section "Proposed Solution", so that an
+attacker who does not know the key cannot aim many rows at one count. The key
+is loaded over the ring while tracking is disabled.
+
+The clearing is lazy. Each SRAM word has a 2-bit age in flops that counts epoch
+boundaries since its last write, and a read applies the clears that the age
+implies. No sweep of the SRAM is needed, and the single-port SRAMs serve the
+notices alone. The exact read, write-back and age rules are in
+``interface.rst``, section "Tracker".
+
+A blacklisted activation has three effects. It raises the bank's RFM request,
+and the bank is held until the scheduler reports the refresh done. It makes or
+restarts the row's history entry, which holds writes to that row for the
+minimum interval. When the history is full, it loads the bank's overflow
+counter with the minimum interval instead, and the whole bank is held until the
+counter reaches zero, so no blacklisted row is released early.
+
+Parameters
+==========
+
+The tracker's parameters are ring registers in each partition, with the reset
+values below (``rtl/wdb_pkg.sv``).
+
+=================  =====  ==============  ==========================================================
+Register           Bits   Reset value     Meaning
+=================  =====  ==============  ==========================================================
+``THRESHOLD``      16     8,192           Blacklisting threshold BL, in activations
+``EPOCH_LENGTH``   32     28,800,000      Epoch in core cycles, 32 ms at 900 MHz, half of tREFW
+``MIN_INTERVAL``   16     2,330           Minimum interval in core cycles, 2.589 us at 900 MHz
+``KEY``            64     0               Permutation key
+=================  =====  ==============  ==========================================================
+
+The design figures behind these values are a refresh window tREFW of 64 ms, a
+row-hammer threshold RH of 32,768 activations, a blacklisting threshold BL of
+8,192 and a bank activate-to-activate time tRC of 46.25 ns. Each count slot is
+cleared every second epoch, so it gathers activations for one refresh window
+before it is cleared. The minimum interval follows from Spatial Blacklist
+Mechanism, section 3, with the counting window E equal to tREFW, as below.
+
+.. math::
+
+   \Delta = \frac{E - BL \cdot t_{RC}}{(E / t_{REFW}) \cdot RH - BL}
+          = \frac{64\,\mathrm{ms} - 8192 \cdot 46.25\,\mathrm{ns}}{32768 - 8192}
+          = 2.589\,\mu\mathrm{s}
+
+At 900 MHz this is 2,329.9 core cycles, rounded up to 2,330. A device with
+other figures needs ``MIN_INTERVAL`` recomputed with the same formula and
+rounded up (``integration.rst``).
+
+With a notice at most every two core cycles, up to 1,165 activations of one
+subchannel fit in one minimum interval. The 16-entry history covers the usual
+case of a few blacklisted rows at a time, and the per-bank overflow counters
+keep the bound when more rows are blacklisted within one interval.
+
+Tracker pipeline
+================
+
+An activation notice must block its bank's next pick within six core cycles of
+the partition port. The pipeline below counts the ``core_clk`` edge that
+captures the notice in its port flop as edge 1.
+
+====  ============================================================================================
+Edge  Action
+====  ============================================================================================
+1     Notice captured in the port flops. Tracking enable, as held after this edge, decides.
+2     Permutation result registered.
+3     Both table SRAMs sample their read address.
+3-4   Lazy clear, increment and compare, combinational from the SRAM data.
+4     Write-back sampled by both SRAMs. History, RFM request, bank hold, overflow counter and row
+      hold flags updated. ``sch_rfm_req`` shows the new request.
+5     The pick uses the new hold.
+6     No ``sch_drain_valid`` for the held bank from this edge on, until the hold ends.
+====  ============================================================================================
+
+Notices arrive at most every two core cycles, so each table SRAM alternates a
+read cycle and a write cycle and needs no bypass. The pick is blocked from edge
+5, one edge inside the six-cycle bound. A pick at edge 4 can still take the
+bank, and its ``sch_drain_valid`` appears at edge 5.
+
+=====================
+Write queue and drain
+=====================
+
+A write queue entry is free, QUEUED or IN FLIGHT. An IN FLIGHT entry can also
+be SUPERSEDED when a newer write to its line arrives. Each partition holds at
+most one live entry per line address, where a live entry is QUEUED, or IN
+FLIGHT and not SUPERSEDED. A write to a QUEUED line replaces the pool line of
+that entry and keeps its slot, age and holds. The partition reports the
+replaced pool line on ``line_free_`` in the cycle of the replacement.
+
+An entry is ready when it is QUEUED, its row hold flag is clear and its bank is
+not held. The pick takes the oldest ready entry by an age matrix, one AND-OR
+level per entry, so the priority rotates with age and held entries leave no
+holes. The row hold flag is kept on IN FLIGHT entries as well, so an entry that
+returns to QUEUED after a PHY reset still carries the hold of its row.
+
+The PHY FIFO depth follows from the loop from a pick to the return of its two
+places. The beats reach the FIFO about 5 core cycles after the pick, the PHY
+side reads them about 2.5 PHY cycles later, and the read pointer takes about
+2.5 core cycles to come back, so each place is held about 11 core cycles. One
+line every 2.25 core cycles therefore keeps about 10 beats in use. The FIFO
+holds 16 beats, which also covers drain reads delayed by ingest writes and
+forward reads on the same pool pair. At most 8 lines are IN FLIGHT.
+
+Lines complete in the order in which they were picked, because the FIFO keeps
+that order. The partition therefore keeps the slots of its IN FLIGHT entries in
+a list in pick order, and completes the head of that list when the PHY side has
+read both beats of a line. Age order is not used here, because an older entry
+held by its bank can be picked after a younger one.
+
+=========
+Size plan
+=========
+
+The cell counts are plan estimates until the first synthesis. The partition is
+dominated by its flops, which are estimated below for ``WQ_DEPTH`` = 40.
+
+==============================  ===========================================================  ======
+Unit                            Storage                                                      Flops
+==============================  ===========================================================  ======
+``wdb_phy_crossing``            16 x 256 beat bits, ``drain_`` register, pointers, syncs      4,390
+``wdb_write_queue``, pick       40 x 47 entry bits, 780 age bits, pick list and register      2,750
+``wdb_count_table``, epoch      2 x 256 x 2 age bits, epoch counter, pipeline                 1,160
+``wdb_history``                 16 x 40                                                         640
+``wdb_overflow``                32 x 16                                                         512
+``wdb_row_permute``             Key and result                                                   90
+``wdb_ring_node``, settings     Frame, handshake, live settings                                 290
+``wdb_bank_state``              Requests, credits, status                                        50
+Port flops                      ``enq_``, ``lookup_``, ``pool_``, ``line_free_``, ``sch_``      460
+Total                                                                                        10,342
+==============================  ===========================================================  ======
+
+With about 14,000 combinational cells the partition comes to about 24,300
+cells. As DFFHQNx1 (0.292 um²) the flops take about 3,000 um², and the
+combinational cells about 1,000 um² at an average of 0.07 um², so the
+synthesized partition is planned at 4,000 um². Each queue entry adds about 87
+flops and 150 other cells. ``WQ_DEPTH`` is set within 32 to 48 at the first
+synthesis to bring the partition nearest 24,000 cells. If the design is still
+off the estimate, the planned size is corrected and nothing is padded or cut.
+
+The top's own logic is planned at about 6,000 flops (pool bus launch flops,
+host data pipeline, forward response, free maps) and 11,000 other cells, about
+2,500 um² synthesized. Its 16 pool SRAMs take 24,900 um².
+
+Scan replaces each flop by SDFHx1, 0.073 um² larger, which adds about 750 um²
+or 19% to the partition. The clock tree, hold buffers and repairs are planned
+at 16%. The routed partition is sized from these factors in section
+"Floorplan".
+
+========
+Clocking
+========
+
+Domains
+=======
+
+The block has four clocks, all asynchronous to each other.
+
+==============  ===============  ======  =========  ==================================================
+Clock           Port             Period  Frequency  Registers
+==============  ===============  ======  =========  ==================================================
+``core_clk``    ``core_clk``     1.111   900 MHz    Queue, tracker, ring settings, pool, ingest, forward
+``phy_clk0-3``  ``phy_clk[c]``   1.250   800 MHz    PHY side of the FIFO and ``drain_`` of 2c and 2c+1
+``ring_clk``    ``ring_clk``     5.000   200 MHz    Ring nodes
+``scan_clk``    ``scan_clk``     10.00   100 MHz    All registers in shift mode
+==============  ===============  ======  =========  ==================================================
+
+Periods are in ns. Subchannels 2c and 2c+1 share channel c and its
+``phy_clk[c]``. The top has no ``phy_clk`` registers, and its ``phy_clk`` and
+``rst_phy_n`` pins go straight up the channel between the two partitions of a
+channel.
+
+Muxes and gates
+===============
+
+The root of each domain at each level goes through ``wdb_clock_mux``, which selects
+``scan_clk`` when ``test_mode`` is set. The SDC names the mux output as the root
+of that domain's generated clock. The top has muxes for ``core_clk`` and
+``ring_clk``, and each partition for ``core_clk``, ``phy_clk`` and
+``ring_clk``.
+
+Clock gates are ``wdb_clock_gate`` (ICGx1) with ``scan_en`` on the test enable.
+They are placed on the registers below.
+
+==========  =========  ========================================================================
+Domain      Level      Gated registers
+==========  =========  ========================================================================
+core_clk    partition  PHY FIFO beat storage (one gate per beat), pool beat capture
+core_clk    top        Host data pipeline, pool bus launch registers (one per subchannel),
+                       forward response
+phy_clk     partition  ``drain_data`` output register
+ring_clk    both       Ring node frame shift register
+==========  =========  ========================================================================
+
+Insertion and skew
+==================
+
+The clock tree budgets are below. Insertion is counted from the top's clock
+port.
+
+==========================================================  ==========
+Item                                                        Budget
+==========================================================  ==========
+Insertion delay, any sink, ``core_clk`` and ``phy_clk``     600 ps
+Top trunk to the partition clock pins                       250 ps
+Partition tree, pin to sink                                 300 ps
+Tower tree                                                  Trunk plus partition, built to the same total
+Skew among unscheduled sinks within a partition             80 ps
+Skew among unscheduled sinks across the hierarchy           100 ps
+Scheduled offsets after routing                             Within 15 ps of the schedule
+Clock slew at register pins, typical corner                 60 ps
+==========================================================  ==========
+
+All eight partitions have the same internal insertion, because they are one
+hardened block. The top balances its trunk to their clock pins and builds the
+tower's tree to the same total.
+
+Skew schedule
+=============
+
+The skew schedule below is implemented after clock-tree synthesis by a script
+and measured after routing. Offsets are against the mean arrival of the
+unscheduled sinks of the same clock, and negative offsets are early.
+
+================  ==========  ========  ==================================================================
+Group             Level       Offset    Reason
+================  ==========  ========  ==================================================================
+Counter SRAMs     partition   -60 ps    The 218 ps read feeds the compare, the write-back and the hold
+                                        update in one cycle. The SRAMs' 50 ps input hold is met by flop
+                                        launch without buffers.
+Pool SRAMs        top         -60 ps    The 218 ps read feeds the pool bus launch flops and the forward
+                                        response. The 50 ps input hold is met without buffers.
+Drain-pick loop   partition   +40 ps    The paths into the one-cycle pick (bank hold select, credit and
+                                        FIFO room, tracker hold update) gain 40 ps. The paths out of it
+                                        end in a registered output mux.
+Other sinks       both        0         Unscheduled, port registers included
+================  ==========  ========  ==================================================================
+
+The counter SRAM group is the clock pins of the two table SRAMs of each
+partition, and the pool SRAM group the 16 pool SRAM clock pins. The drain-pick
+loop group is the write queue's entry state flops, row hold flags, age matrix
+and pick register.
+
+The offsets are plan figures. The loop itself (entry state, pick, entry state)
+gains nothing from the offset and must close in one cycle on its own. Port
+registers stay unscheduled, so the port budgets count from the mean arrival.
+Early SRAM clocks make the SRAM outputs change earlier, which the 218 ps access
+time covers at the fast corner. Scan paths into the late loop flops pass a
+lockup latch (section "Scan").
+
+Crossings
+=========
+
+Each signal that crosses between domains goes through one of the structures
+below.
+
+==============  ====================================================  ==============================
+Crossing        Structure                                             Constraint
+==============  ====================================================  ==============================
+core to phy     FIFO beats written under a gray write pointer         Max delay 1.0 ns, no hold check
+phy to core     Gray read pointer, reset and clear handshake          Max delay 1.0 ns, no hold check
+ring and core   Request and acknowledge toggles through ``wdb_sync``  Max delay 4.0 ns, no hold check
+                with the transfer held stable
+reset pins      ``wdb_reset_sync`` in each domain of each level       Max delay one period of the
+                                                                      receiving clock
+==============  ====================================================  ==============================
+
+The max delays are taken without clock latency. The 1.0 ns bound keeps the
+bits of a gray pointer within one period of the faster clock of the pair.
+
+======
+Resets
+======
+
+The block has three resets, all active low: ``rst_core_n``, ``rst_phy_n[c]``
+and ``rst_ring_n``. The top's reset pins drive the partitions' reset pins
+directly, and each level synchronizes each reset pin in each domain that it
+has logic in, with ``wdb_reset_sync``. Both the assertion and the release are
+synchronized, by two ``wdb_sync`` stages and a third flop. The third stage
+(``rst_n``) resets the logic. The second stage (``rst_early_n``) clears the
+registered ready outputs ``host_ready`` and ``fwd_req_ready``, so that they are
+low one edge before the logic behind them is reset and come up no earlier than
+one edge after it leaves reset. No output has an asynchronous gate.
+
+All flops use a synchronous reset from ``rst_n`` or no reset at all (data
+registers and synchronizer stages). Scan flops (SDFH) have no asynchronous
+reset, and none is used anywhere. ``test_mode`` holds all ``rst_n`` and
+``rst_early_n`` outputs inactive.
+
+The reset of one domain alone is specified at the ports in ``interface.rst``,
+section "Resets". The PHY FIFO is cleared from either side. Each reset clears
+both pointer sets and the beats in flight through a handshake, and each side
+leaves its clear only after the other has acknowledged. The side that is not in
+reset holds its own pointer until the other side has taken its final value, so
+no beat is sent twice and no line counts as sent before it is.
+
+====
+Scan
+====
+
+The design has full scan with muxed scan flops, stitched after synthesis. The
+chain counts are fixed in ``rtl/wdb_pkg.sv`` as shown below.
+
+=============  ==================  ============  ==============================  ===============
+Level          Chains              Top ports     Flops per chain (plan)          Limit per chain
+=============  ==================  ============  ==============================  ===============
+Partition      12 each, 96 in all  8 + 12s + k   about 860 (10,342 / 12)         1,000
+Top            8                   0 to 7        about 750 (6,000 / 8)           1,000
+=============  ==================  ============  ==============================  ===============
+
+Chain k of partition s is top chain 8 + 12s + k, and the top connects its
+``scan_in`` and ``scan_out`` bits straight to the partition's ports. In the RTL
+the partition's ``scan_out`` and the top's own eight ``scan_out`` bits are tied
+low. At ``WQ_DEPTH`` = 48 a partition chain holds about 920 flops, still under
+the limit.
+
+Chains are stitched by location and by clock-tree branch. A lockup latch is
+placed where a chain crosses between tree branches, and where it enters or
+leaves the late drain-pick group of the skew schedule. No chain ends on the
+first stage of a synchronizer. In shift mode ``test_mode`` and ``scan_en`` are
+1, all domains run on ``scan_clk`` and all clock gates are open. Hold repair
+at the fast corner leaves the scan enable free, and the hold buffers stay under
+8% of standard-cell area in each partition and 10% in the top.
+
+=========
+Floorplan
+=========
+
+Outline
+=======
+
+The outline is an L. The eight partitions sit in one row along the south edge,
+in order 0 to 7 from west to east. The top is a tower above the eastern 30% of
+the row, and the command scheduler fills the notch above the western 70%. The
+notch has no rows, cells, wires or straps of this block. The die is the
+bounding box, and the notch is covered by placement and routing blockages. All
+figures in this section are plan estimates until the first routed partition
+confirms the growth factors, and the outline is frozen at RTL freeze.
+
+The outline is built from the figures below, in um. Widths are multiples of the
+0.054 um site and heights of the 0.27 um row.
+
+===========================================  ==========================  ========
+Item                                         Extent                      Size
+===========================================  ==========================  ========
+West margin (channel for partition 0)        x 0 to 9.99                 9.99
+Partition s, s = 0 to 7                      x 9.99 + 74.25 s            64.26
+Channel between partitions                                               9.99
+East margin                                  x 594.00 to 603.99          9.99
+Die width                                                                603.99
+South margin                                 y 0 to 2.16                 2.16
+Partition row                                y 2.16 to 201.96            199.80
+Tower and notch                              y 201.96 to 480.06          278.10
+Die height                                                               480.06
+Notch                                        x 0 to 422.82               422.82
+Tower                                        x 422.82 to 603.99          181.17
+===========================================  ==========================  ========
+
+Partition 0 needs the west margin because its ``sch_`` pins are on its west
+edge and are reached from the channel beside it. The south margin lets the top
+run a short M5 stub from each ``drain_`` pin on the die edge to the partition's
+pin above it.
+
+Row height from M6
+==================
+
+The pool buses for subchannels 0 to 5 run west over the row on M6, which is the
+top's only horizontal signal layer there. The worst cut is at the tower's west
+edge (x = 422.82), where the wires below cross it, counted from the port lists
+in ``rtl/svendborg_wdb.sv`` and ``rtl/wdb_subchannel.sv``.
+
+======  ==============================================================================
+Wires   Group crossing x = 422.82 on M6
+======  ==============================================================================
+1,548   Pool buses of subchannels 0 to 5 (``pool_beat_valid``, ``pool_beat_last``,
+        ``pool_beat_data``)
+150     Per-partition signals of subchannels 0 to 5, 25 each (``enq_valid``,
+        ``enq_credit``, ``lookup_valid``, ``lookup_hit``, ``lookup_pool_line``,
+        ``pool_read_``, ``line_free_``)
+80      Shared ``enq_addr``, ``enq_pool_line`` and ``lookup_addr``
+48      Scan chains of partitions 6 and 7 from the west edge
+30      Top's own scan chains, ``ring_in_``, ``test_mode``, ``scan_en``, ``scan_clk``,
+        ``ring_clk`` and ``rst_ring_n``
+2       ``core_clk`` and ``rst_core_n`` from the notch corner
+1,858   Total
+======  ==============================================================================
+
+At the M6 pitch of 0.064 um with 60% of the tracks usable, 1,858 wires need a
+row 198.2 um high. The row is 740 rows of 0.27 um, 199.8 um, with 1,873 usable
+tracks.
+
+Partition size
+==============
+
+The partition's area is sized for 54% utilization on the routed design, where
+utilization is the area of cells, taps and SRAMs over the core. The plan takes
+the synthesized 4,000 um², adds 19% for scan and 16% for the clock tree and
+repairs, and adds the two table SRAMs of 16.72 x 42.0 um (1,404 um²).
+
+.. math::
+
+   A = \frac{4000 \cdot 1.19 \cdot 1.16 + 1404}{0.54}
+     = \frac{5522 + 1404}{0.54} = 12\,826\ \mathrm{um}^2
+
+At the row height of 199.8 um the width is 64.2 um, rounded up to 1,190 sites
+(64.26 um). The partition outline is 64.26 x 199.8 um, 12,839 um², with the
+core filling the outline, which gives 53.9% at the planned cell area. The
+growth factors are confirmed on the first routed partition before the outline is
+frozen. A ``WQ_DEPTH`` change of 8 entries moves the width by about 3.7 um.
+
+The regions inside the partition follow the data flow, as listed below.
+
+==================  ===================================================================================
+Region              Contents
+==================  ===================================================================================
+South               PHY FIFO and ``drain_`` register, ``drain_`` pins on M5, ``phy_clk`` and ``rst_phy_n``
+Middle              Write queue, age matrix and pick, history, overflow counters, bank state
+North               Table SRAMs and permutation, port flops of ``enq_``, ``lookup_``, ``pool_``,
+                    ``line_free_``, and their pins on M5
+West edge           ``sch_`` pins on M4 near the north end, ring output, scan and test pins on M4
+East edge           Ring input pins on M4
+==================  ===================================================================================
+
+The two table SRAMs are stacked in the north-east corner in R0 orientation, so
+their M4 pins on the west side face the logic. Each has a 2 um halo. The
+SRAMs block M1 to M4 only, so the partition routes over them on M5.
+
+Partition pins
+==============
+
+The partition's 773 pins are placed on its edges as counted below from
+``rtl/wdb_subchannel.sv``.
+
+=====  ==========================================================================  ====  =====  ============
+Edge   Ports                                                                       Pins  Layer  Track use
+=====  ==========================================================================  ====  =====  ============
+North  ``enq_`` (46), ``lookup_`` (45), ``pool_read_`` (7), ``pool_beat_`` (258),   365  M5     27% of 1,338
+       ``line_free_`` (7), ``core_clk``, ``rst_core_n``
+South  ``drain_`` (257), ``phy_clk``, ``rst_phy_n``                                 259  M5     19% of 1,338
+West   ``sch_`` (102), ``ring_out_`` (9), ``ring_clk``, ``rst_ring_n``,             140  M4     3% of 4,162
+       ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in`` (12), ``scan_out``
+       (12)
+East   ``ring_in_`` (9)                                                               9  M4     under 1%
+=====  ==========================================================================  ====  =====  ============
+
+Over partitions 0 to 5, the top reaches each north pin with an M7 climb from
+its M6 track. A partition's 64.26 um width gives 1,004 M7 tracks, 602 of them
+usable at 60%, so the 365 climbs take 61% and leave room for the power stacks.
+
+Tower
+=====
+
+The tower is 181.17 x 278.1 um. It holds the 16 pool SRAMs of 33.25 x 46.8 um
+in four columns and four rows. The two SRAMs of a subchannel (A and B) sit side
+by side with their pin edges facing across a pair channel. The SRAM west of a
+pair channel is mirrored (MY) so that its pins face east, and the SRAM east of
+it is in R0 with its pins facing west. The width is built as below.
+
+===================================  ==========
+Item                                 Width (um)
+===================================  ==========
+Four SRAM columns, 4 x 33.25         133.00
+Two pair channels, 2 x 14.0          28.00
+Central channel                      20.17
+Tower width                          181.17
+===================================  ==========
+
+The height holds a south strip of 36.0 um (pool bus launch flops, drain feed,
+allocation and forward logic), four SRAM rows of 46.8 um with three 4.32 um
+gaps (200.16 um), and a north strip of 41.94 um for the host ingest pipeline.
+The ingest data run from the north edge down the central channel. Subchannels 0
+and 1 take the southern SRAM row, nearest the point where the buses leave, 2
+and 3 the row above, 4 and 5 the third row and 6 and 7 the northern row. The
+forward response leaves on the east edge.
+
+Top pins
+========
+
+The top's 4,235 pins are placed as counted below from
+``rtl/svendborg_wdb.sv``.
+
+===============================  =========================================================  =====  =====
+Edge                             Ports                                                      Pins   Layer
+===============================  =========================================================  =====  =====
+Tower north                      ``host_`` (560)                                            560    M7
+Tower east                       ``fwd_`` (562)                                             562    M6
+Notch south edge (y = 201.96)    ``sch_`` of subchannels 0 to 5, above the channel west of  612    M5
+                                 each partition (102 each)
+Notch east edge (x = 422.82)     ``sch_`` of subchannels 6 and 7 (204), ``core_clk`` and    206    M6
+                                 ``rst_core_n`` at the notch corner
+South                            ``drain_`` under each partition (8 x 257), ``phy_clk[c]``  2,064  M5
+                                 and ``rst_phy_n[c]`` between partitions 2c and 2c+1
+West (y 2.16 to 201.96)          ``scan_in``, ``scan_out`` (208), ``test_mode``,            231    M6
+                                 ``scan_en``, ``scan_clk``, ``ring_clk``, ``rst_ring_n``,
+                                 ``ring_in_`` (9), ``ring_out_`` (9)
+===============================  =========================================================  =====  =====
+
+The notch pins are placed inside the die on the notch's inner edges. The
+``sch_`` signals of subchannels 6 and 7 run east through the tower's south
+strip and down the channels west of partitions 6 and 7.
+
+Bus drop and channels
+=====================
+
+The westward bundle must drop out of the tower inside its footprint, because
+the notch carries no wires. It drops on M7 over the eastern part of the row and
+on M3 and M5 in the two channels under the tower and the east margin. The
+channels under the tower also carry the signals of partitions 6 and 7 that
+enter from their west edges. The budget is below.
+
+=========================================================  ========  =====================
+Resource                                                   Tracks    Usable at 60%
+=========================================================  ========  =====================
+M7 over the tower foot (181.17 um)                         2,830     1,698
+M3 and M5 in channel 5-6, channel 6-7 and the east margin  3 x 485   3 x 291 = 873
+Total                                                                2,571
+=========================================================  ========  =====================
+
+The demand on these resources is listed below.
+
+======  ==============================================================================
+Wires   Demand
+======  ==============================================================================
+1,810   Bundle from the tower (the 1,858 above less the 48 scan wires of partitions 6
+        and 7)
+204     ``sch_`` of partitions 6 and 7
+58      Scan chains of partitions 6 and 7 and their five shared test and ring clock
+        wires
+29      Ring chain (root to 7, 7 to 6, 6 to 5), ``phy_clk[3]`` and ``rst_phy_n[3]``
+2,101   Total
+======  ==============================================================================
+
+The drop uses 82% of the usable tracks. Each channel is 9.99 um wide and gives
+277 M3 and 208 M5 tracks. The channels under the notch carry the top-level
+repeaters of the bundle, the ``sch_`` drops, the ring chain, the ``phy_clk``
+buffers and tap cells placed by script, because rows under 14 um get none from
+the flow. The two channels under the tower and the east margin carry taps, the
+drop and the wires listed above, and no repeaters. The bundle has launch flops
+at the tower edge and capture flops at the partition pins.
+
+=====
+Power
+=====
+
+The grid of each level is listed below. Widths and pitches are plan values to
+be confirmed by the IR analysis.
+
+=========  ========================  ==========  ========  ========  ==============================
+Level      Layer                     Direction   Width     Pitch     Use
+=========  ========================  ==========  ========  ========  ==============================
+Partition  M1, M2                    Rails       0.018 um  0.54 um   Follow the cell rows
+Partition  M4                        Horizontal  0.12 um   5.4 um    Joins rails, SRAM pins and M5
+Partition  M5                        Vertical    0.12 um   5.4 um    Straps, exposed as power pins
+Top        M1, M2 (tower, channels)  Rails       0.018 um  0.54 um   Follow the cell rows
+Top        M5 (tower, channels)      Vertical    0.12 um   5.4 um    Joins rails and pool SRAM pins
+Top        M8                        Horizontal  0.5 um    10.8 um   Straps over the row and tower
+Top        M9                        Vertical    0.5 um    10.8 um   Straps carrying the feed points
+=========  ========================  ==========  ========  ========  ==============================
+
+The top joins its M8 straps to the partitions' M5 power pins and to its own M5
+straps through stacked M6 and M7 vias at each crossing. Each channel carries
+one VDD and VSS pair of M5 straps for its taps and repeaters. The notch has no
+straps of this block.
+
+The static IR-drop limit of 3% per rail is shared between the levels, because
+their drops add. The partition is allowed 1% from its M5 pins, and the top 2%
+from its feed points to the partition pins and its own cells. The IR analysis
+takes each counter table SRAM at 1.2 mW and each pool SRAM at 4 mW, so the
+SRAMs add 2.4 mW per partition and 64 mW in the top. The cell power comes from
+the workload run, which has not been run yet.
+
+The top's feed points stand for the chip's bumps. They lie on a 54 um grid in
+both directions, starting at (27, 27) um, over the row and the tower and not
+over the notch, and alternate between VDD and VSS along each grid line. Each
+point is placed on the nearest M9 strap of its net. That gives 44 points over
+the row and 15 over the tower.
+
+==============
+Timing budgets
+==============
+
+Corners and derates
+===================
+
+Setup is met at the slow corner (SS, 0.63 V, 100 C) and hold at the slow and
+the fast corner, in both modes (``func`` and ``shift``). Sign-off uses 5% OCV,
+early and late, on cells and nets, and 10% on the SRAMs, which have typical
+views only. Figures that rest on the SRAM models are estimates. RVT is the
+default threshold, and SLVT cells stay under 25% of all cells.
+
+The clock uncertainties are below.
+
+==============  ======  ===========  ==========
+Clock           Period  Setup        Hold
+==============  ======  ===========  ==========
+``core_clk``    1.111   35 ps        10 ps
+``phy_clk0-3``  1.250   40 ps        10 ps
+``ring_clk``    5.000   35 ps        10 ps
+``scan_clk``    10.00   35 ps        10 ps
+==============  ======  ===========  ==========
+
+Top port budgets
+================
+
+The top's port budgets are external delays, counted from the mean clock
+arrival at the registers, with a BUFx2 driver and a 5 fF load.
+
+======================  ==========  ================  ==================
+Ports                   Clock       Input             Output
+======================  ==========  ================  ==================
+``sch_``                core_clk    450 ps            450 ps
+``host_``               core_clk    550 ps            550 ps
+``fwd_``                core_clk    550 ps            550 ps
+``drain_``              phy_clk[c]                    560 ps
+``ring_in_``            ring_clk    2.0 ns
+``ring_out_``           ring_clk                      2.0 ns
+======================  ==========  ================  ==================
+
+Partition port budgets
+======================
+
+The partition is timed on its own with the budgets below. They are plan
+figures, to be confirmed by the top's global route to partition 0, the farthest
+from the tower. Each port between the levels has a flop on both sides.
+
+===========  ===========================================  ========  =======  =======  =========================================
+Group        Ports                                        Clock     Input    Output   Basis
+===========  ===========================================  ========  =======  =======  =========================================
+Scheduler    ``sch_``                                     core_clk  570 ps   570 ps   Top budget 450 ps plus 120 ps for the
+                                                                                      route from the notch edge down the channel
+From top     ``enq_``, ``lookup_valid``, ``lookup_addr``  core_clk  826 ps            The partition keeps 250 ps from pin to flop
+             and ``pool_beat_``
+To top       ``enq_credit``, ``lookup_hit``,              core_clk           826 ps   The partition keeps 250 ps from flop to pin
+             ``lookup_pool_line``, ``pool_read_``,
+             ``line_free_``
+Drain        ``drain_``                                   phy_clk            570 ps   Top budget 560 ps plus 10 ps for the stub
+Ring         ``ring_in_``, ``ring_out_``                  ring_clk  2.5 ns   2.5 ns   Half the period on each side of a hop
+===========  ===========================================  ========  =======  =======  =========================================
+
+The 826 ps on the pool bus and the enqueue and lookup buses covers the launch
+flop, about 400 um of repeated M6 and the drop to partition 0. The top is timed
+with the partition's Liberty view. A flat timing script over both levels checks
+the paths that cross them.
+
+============
+Verification
+============
+
+The testbench is self-checking at the top level and is written from
+``interface.rst`` by someone other than the RTL's author. Its runs are listed
+below.
+
+===========================  ======================================================================
+Run                          Checks
+===========================  ======================================================================
+``+test=workload``           Sustained traffic. Ingest cycles per line and PHY cycles per drained
+                             line on the worst subchannel, and the activity for power.
+``+test=tracker``            Blacklisting, epochs, the history, RFM requests and dones, the
+                             notice-to-hold bound, enqueues around blacklisting and expiry.
+``+test=history_overflow``   17 and more blacklisted rows in one interval, overflow holds.
+``+test=forward``            Forwarding against the reference model, rewrites under a bank hold,
+                             pool occupancy, hits racing drains and replacements.
+``+test=holds_order``        Pick order with held entries and a stream behind them.
+``+test=reset_core``         ``rst_core_n`` alone in mid-traffic at several clock phases.
+``+test=reset_phy``          ``rst_phy_n[c]`` alone in mid-drain, the flush and the re-announced
+                             lines.
+``+test=reset_ring``         ``rst_ring_n`` alone during traffic and ring frames.
+``+test=ring_key``           Key loads while tracking is disabled and refused while enabled.
+``+test=full_port``          A full queue and a full pool at the host port, credits above the
+                             counter's range.
+===========================  ======================================================================
+
+The forwarding protocol (enqueue, replacement, lookup, completion and pool line
+free) is model-checked in Murphi before its RTL is written, in one model of the
+messages and one of the partition pipeline, run by ``make model``. No result of
+these models is recorded yet.
