@@ -17,8 +17,8 @@ The plan was reviewed before any design work by reviewers who had no part in
 it and who had only the requirements and the plan. They worked concrete cases
 through it, recomputed its budgets and reported only faults that they could
 show with a failing case. The plan was then fixed. A second review of the fixed
-plan found four more cases, and writing the specification found further ones.
-Each fix below is part of the specification.
+plan found four more cases, and writing the specification and the RTL found
+further ones. Each fix below is part of the specification.
 
 Severity is high where data are lost or wrong or the row-hammer bound can be
 broken, medium where capacity, a physical budget or a rule of the interface is
@@ -85,13 +85,13 @@ The findings of the first review are below.
 |     | remap eight times.                         |          |                                          |                            |
 +-----+--------------------------------------------+----------+------------------------------------------+----------------------------+
 | R7  | With in-order allocation, one held entry   | High     | A write takes any free slot, and an age  | ``+test=holds_order``      |
-|     | in slot 0 made the queue full after 39     |          | matrix gives the oldest ready entry in   |                            |
-|     | more writes, and the shared host port      |          | one AND-OR level per entry.              |                            |
-|     | stopped for up to a whole minimum          |          |                                          |                            |
-|     | interval. With any-slot allocation, a      |          |                                          |                            |
-|     | rotating scan from an oldest pointer       |          |                                          |                            |
-|     | picked a younger entry in slot 2 before an |          |                                          |                            |
-|     | older one in slot 30.                      |          |                                          |                            |
+|     | in slot 0 made the queue full after        |          | matrix gives the oldest ready entry in   |                            |
+|     | ``WQ_DEPTH`` - 1 more writes, and the      |          | one AND-OR level per entry.              |                            |
+|     | shared host port stopped for up to a whole |          |                                          |                            |
+|     | minimum interval. With any-slot            |          |                                          |                            |
+|     | allocation, a rotating scan from an oldest |          |                                          |                            |
+|     | pointer picked a younger entry in slot 2   |          |                                          |                            |
+|     | before an older one in slot 30.            |          |                                          |                            |
 +-----+--------------------------------------------+----------+------------------------------------------+----------------------------+
 | R8  | A line rewritten while its bank is held    | Medium   | The partition reports a replaced pool    | ``+test=forward``          |
 |     | never has a drain read, so under the rule  |          | line on ``line_free_`` in the cycle of   |                            |
@@ -168,91 +168,136 @@ below.
 |     | about a transfer.                          |          |                                          |                            |
 +-----+--------------------------------------------+----------+------------------------------------------+----------------------------+
 
-=======================================
-Findings from writing the specification
-=======================================
+===================================================
+Findings from writing the specification and the RTL
+===================================================
 
 The cases below were found while working concrete cases through the plan to
-write ``specification.rst`` and ``interface.rst``.
+write ``specification.rst`` and ``interface.rst`` (F1 to F11), and while
+writing the RTL (F12 to F15). The status gives where the fix is made: in the
+RTL, in the plan, accepted with the reason given, or open where the weakness
+has no fix yet.
 
-+-----+--------------------------------------------+----------+------------------------------------------+----------------------------+
-| ID  | Failing case                               | Severity | Fix, or reason for none                  | Covered by                 |
-+=====+============================================+==========+==========================================+============================+
-| F1  | Entry X (bank 2) is older than Y (bank 5), | High     | Completion follows pick order, from a    | ``+test=holds_order``,     |
-|     | and bank 2 is held. Y is picked at P, the  |          | list of the IN FLIGHT slots kept in pick | ``+test=forward``          |
-|     | done for bank 2 arrives and X is picked at |          | order.                                   |                            |
-|     | P+2. When Y's beats have been sent, the    |          |                                          |                            |
-|     | oldest IN FLIGHT entry by age is X, so X   |          |                                          |                            |
-|     | completes. Its pool line is freed while    |          |                                          |                            |
-|     | its drain read may still wait behind       |          |                                          |                            |
-|     | ingest writes, and lookups of X miss while |          |                                          |                            |
-|     | it is unsent.                              |          |                                          |                            |
-+-----+--------------------------------------------+----------+------------------------------------------+----------------------------+
-| F2  | Entry E (bank 3, row R) is picked at P. A  | High     | The history sets and clears the row hold | ``+test=reset_phy``        |
-|     | notice blacklists (3, R) at P+4, and its   |          | flag on QUEUED and IN FLIGHT entries, so |                            |
-|     | new history entry sets the row hold only   |          | a returned entry keeps it.               |                            |
-|     | on QUEUED entries. A PHY reset returns E   |          |                                          |                            |
-|     | to QUEUED with its hold clear, and after   |          |                                          |                            |
-|     | the done E is picked inside R's interval.  |          |                                          |                            |
-+-----+--------------------------------------------+----------+------------------------------------------+----------------------------+
-| F3  | ``rst_phy_n`` clears the read pointer      | High     | The PHY side holds its read pointer      | ``+test=reset_phy``        |
-|     | before the core side has seen its last     |          | until the core side has taken its final  |                            |
-|     | advance. A line sent just before the reset |          | value. A line whose second beat was sent |                            |
-|     | is sent again after the flush although its |          | is complete, and all other lines in      |                            |
-|     | notice stays valid, or a gray pointer      |          | flight are voided and sent again.        |                            |
-|     | sampled during the jump to 0 completes     |          |                                          |                            |
-|     | lines that were never sent.                |          |                                          |                            |
-+-----+--------------------------------------------+----------+------------------------------------------+----------------------------+
-| F4  | Software disables tracking, loads a new    | Medium   | The key is sealed by the first enable    | ``+test=ring_key``         |
-|     | key and enables tracking again. As in R6,  |          | after a core reset and stays sealed      |                            |
-|     | the counts gathered under the old key no   |          | until the next one, so a key write after |                            |
-|     | longer match their rows.                   |          | a disable is refused and flagged too.    |                            |
-+-----+--------------------------------------------+----------+------------------------------------------+----------------------------+
-| F5  | Writes to rows of one held bank fill that  | Medium   | None in the block, because the host port | ``+test=full_port``        |
-|     | partition's queue. ``host_ready`` must     |          | has one ready. The integration notes     |                            |
-|     | then be low for every write, because the   |          | require the scheduler to serve RFM       |                            |
-|     | port cannot see the next write's           |          | requests promptly.                       |                            |
-|     | subchannel, and the other seven            |          |                                          |                            |
-|     | subchannels get no writes until the RFM    |          |                                          |                            |
-|     | done arrives or the interval ends.         |          |                                          |                            |
-+-----+--------------------------------------------+----------+------------------------------------------+----------------------------+
-| F6  | Forward reads go before drain reads on a   | Low      | None, because the ingest write and the   | ``+test=workload``         |
-|     | subchannel's pool pair. When ingest writes |          | forward read keep fixed latencies and    |                            |
-|     | and forward hits of one subchannel take    |          | only the drain can wait. The interface   |                            |
-|     | more than 5 of every 9 cycles of its pair, |          | states the drain rate with this          |                            |
-|     | its drain falls below one line every two   |          | condition.                               |                            |
-|     | PHY cycles.                                |          |                                          |                            |
-+-----+--------------------------------------------+----------+------------------------------------------+----------------------------+
-| F7  | Partition 0 had no channel west of it for  | Medium   | A 9.99 um west margin serves partition   | Global route of the top    |
-|     | its ``sch_`` pins, and the channels west   |          | 0. The channels under the tower carry    |                            |
-|     | of partitions 6 and 7 lie under the tower, |          | these 291 wires beside the drop, which   |                            |
-|     | where the plan allowed only taps and the   |          | then uses 2,101 of 2,571 usable tracks.  |                            |
-|     | bus drop. Their ``sch_`` pins (204 wires), |          |                                          |                            |
-|     | scan chains, ring links and ``phy_clk[3]`` |          |                                          |                            |
-|     | had no path.                               |          |                                          |                            |
-+-----+--------------------------------------------+----------+------------------------------------------+----------------------------+
-| F8  | The plan took 3,600 um² of synthesized     | Medium   | The plan uses 4,000 um² and 19%, which   | Utilization script on the  |
-|     | cells and 12% for scan. The partition      |          | gives a partition of 64.26 x 199.8 um    | routed partition           |
-|     | holds about 10,300 flops, 4,096 of them in |          | and a die of 603.99 x 480.06 um. The     |                            |
-|     | the 16-beat FIFO, which take 3,000 um²     |          | factors are still confirmed on the first |                            |
-|     | before scan, and SDFHx1 adds 0.073 um² per |          | routed partition.                        |                            |
-|     | flop, about 19%. The 59 x 200 um outline   |          |                                          |                            |
-|     | would route at about 59%.                  |          |                                          |                            |
-+-----+--------------------------------------------+----------+------------------------------------------+----------------------------+
-| F9  | A done clears bank b at the edge at which  | Medium   | The set wins. The interface gives the    | ``+test=tracker``          |
-|     | a new blacklisting in b sets its request.  |          | outcome in terms of the two capture      |                            |
-|     | The plan did not say which wins, so the    |          | edges.                                   |                            |
-|     | fresh request could be lost and the bank   |          |                                          |                            |
-|     | released at once.                          |          |                                          |                            |
-+-----+--------------------------------------------+----------+------------------------------------------+----------------------------+
-| F10 | A row's history entry expires at the edge  | Medium   | The restart wins and the holds stay set. | ``+test=tracker``          |
-|     | at which the row is blacklisted again.     |          | An expiring entry is not free for a new  |                            |
-|     | Clearing the row holds on expiry would     |          | row at that edge.                        |                            |
-|     | release queued writes of a row that has    |          |                                          |                            |
-|     | just been blacklisted.                     |          |                                          |                            |
-+-----+--------------------------------------------+----------+------------------------------------------+----------------------------+
-| F11 | A ring reset, or a core reset while a node | Low      | The master times out after 200 ring      | ``+test=reset_ring``       |
-|     | waits for its core side, drops a frame,    |          | cycles and sends the frame again, which  |                            |
-|     | and the master waits for it on             |          | is safe because each register write can  |                            |
-|     | ``ring_out_`` for good.                    |          | be repeated.                             |                            |
-+-----+--------------------------------------------+----------+------------------------------------------+----------------------------+
++-----+--------------------------------------------+----------+------------------------------------------+---------------+----------------------------+
+| ID  | Failing case                               | Severity | Fix, or reason for none                  | Status        | Covered by                 |
++=====+============================================+==========+==========================================+===============+============================+
+| F1  | Entry X (bank 2) is older than Y (bank 5), | High     | Completion follows pick order, from a    | Fixed in RTL  | ``+test=holds_order``,     |
+|     | and bank 2 is held. Y is picked at P, the  |          | list of the IN FLIGHT slots kept in pick |               | ``+test=forward``          |
+|     | done for bank 2 arrives and X is picked at |          | order.                                   |               |                            |
+|     | P+2. When Y's beats have been sent, the    |          |                                          |               |                            |
+|     | oldest IN FLIGHT entry by age is X, so X   |          |                                          |               |                            |
+|     | completes. Its pool line is freed while    |          |                                          |               |                            |
+|     | its drain read may still wait behind       |          |                                          |               |                            |
+|     | ingest writes, and lookups of X miss while |          |                                          |               |                            |
+|     | it is unsent.                              |          |                                          |               |                            |
++-----+--------------------------------------------+----------+------------------------------------------+---------------+----------------------------+
+| F2  | Entry E (bank 3, row R) is picked at P. A  | High     | The history sets and clears the row hold | Fixed in RTL  | ``+test=reset_phy``        |
+|     | notice blacklists (3, R) at P+4, and its   |          | flag on QUEUED and IN FLIGHT entries, so |               |                            |
+|     | new history entry sets the row hold only   |          | a returned entry keeps it.               |               |                            |
+|     | on QUEUED entries. A PHY reset returns E   |          |                                          |               |                            |
+|     | to QUEUED with its hold clear, and after   |          |                                          |               |                            |
+|     | the done E is picked inside R's interval.  |          |                                          |               |                            |
++-----+--------------------------------------------+----------+------------------------------------------+---------------+----------------------------+
+| F3  | ``rst_phy_n`` clears the read pointer      | High     | The PHY side holds its read pointer      | Fixed in RTL  | ``+test=reset_phy``        |
+|     | before the core side has seen its last     |          | until the core side has taken its final  |               |                            |
+|     | advance. A line sent just before the reset |          | value. A line whose second beat was sent |               |                            |
+|     | is sent again after the flush although its |          | is complete, and all other lines in      |               |                            |
+|     | notice stays valid, or a gray pointer      |          | flight are voided and sent again.        |               |                            |
+|     | sampled during the jump to 0 completes     |          |                                          |               |                            |
+|     | lines that were never sent.                |          |                                          |               |                            |
++-----+--------------------------------------------+----------+------------------------------------------+---------------+----------------------------+
+| F4  | Software disables tracking, loads a new    | Medium   | The key is sealed in ``wdb_settings``    | Fixed in RTL  | ``+test=ring_key``         |
+|     | key and enables tracking again. As in R6,  |          | from the first write of 1 to ``CONTROL`` |               |                            |
+|     | the counts gathered under the old key no   |          | bit 0 until the next core reset, so a    |               |                            |
+|     | longer match their rows.                   |          | key write after a disable is refused and |               |                            |
+|     |                                            |          | flagged too.                             |               |                            |
++-----+--------------------------------------------+----------+------------------------------------------+---------------+----------------------------+
+| F5  | Writes to rows of one held bank fill that  | Medium   | None in the block, because the host port | Accepted      | ``+test=full_port``        |
+|     | partition's queue. ``host_ready`` must     |          | has one ready. The integration notes     |               |                            |
+|     | then be low for every write, because the   |          | require the scheduler to serve RFM       |               |                            |
+|     | port cannot see the next write's           |          | requests promptly.                       |               |                            |
+|     | subchannel, and the other seven            |          |                                          |               |                            |
+|     | subchannels get no writes until the RFM    |          |                                          |               |                            |
+|     | done arrives or the interval ends.         |          |                                          |               |                            |
++-----+--------------------------------------------+----------+------------------------------------------+---------------+----------------------------+
+| F6  | Forward reads go before drain reads on a   | Low      | None, because the ingest write and the   | Accepted      | ``+test=workload``         |
+|     | subchannel's pool pair. When ingest writes |          | forward read keep fixed latencies and    |               |                            |
+|     | and forward hits of one subchannel take    |          | only the drain can wait. The interface   |               |                            |
+|     | more than 5 of every 9 cycles of its pair, |          | states the drain rate with the cycles    |               |                            |
+|     | its drain falls below one line every two   |          | that the pair leaves to the drain.       |               |                            |
+|     | PHY cycles.                                |          |                                          |               |                            |
++-----+--------------------------------------------+----------+------------------------------------------+---------------+----------------------------+
+| F7  | Partition 0 had no channel west of it for  | Medium   | A 9.99 um west margin serves partition   | Fixed in plan | Global route of the top    |
+|     | its ``sch_`` pins, and the channels west   |          | 0. The channels under the tower carry    |               |                            |
+|     | of partitions 6 and 7 lie under the tower, |          | these 291 wires beside the drop, which   |               |                            |
+|     | where the plan allowed only taps and the   |          | then uses 2,101 of 2,571 usable tracks.  |               |                            |
+|     | bus drop. Their ``sch_`` pins (204 wires), |          |                                          |               |                            |
+|     | scan chains, ring links and ``phy_clk[3]`` |          |                                          |               |                            |
+|     | had no path.                               |          |                                          |               |                            |
++-----+--------------------------------------------+----------+------------------------------------------+---------------+----------------------------+
+| F8  | The plan took 3,600 um² of synthesized     | Medium   | The plan uses 4,000 um² and 19%, which   | Fixed in plan | Utilization script on the  |
+|     | cells and 12% for scan. The partition      |          | gives a partition of 64.26 x 199.8 um    |               | routed partition           |
+|     | holds about 10,300 flops, 4,096 of them in |          | and a die of 603.99 x 480.06 um. The     |               |                            |
+|     | the 16-beat FIFO, which take 3,000 um²     |          | factors are still confirmed on the first |               |                            |
+|     | before scan, and SDFHx1 adds 0.073 um² per |          | routed partition. The first synthesis    |               |                            |
+|     | flop, about 19%. The 59 x 200 um outline   |          | gave 6,520 um² of cells (run             |               |                            |
+|     | would route at about 59%.                  |          | 2026-12-20-partition-first-synthesis),   |               |                            |
+|     |                                            |          | and the floorplan script now derives the |               |                            |
+|     |                                            |          | height from the synthesized area.        |               |                            |
++-----+--------------------------------------------+----------+------------------------------------------+---------------+----------------------------+
+| F9  | A done clears bank b at the edge at which  | Medium   | The set wins. The interface gives the    | Fixed in RTL  | ``+test=tracker``          |
+|     | a new blacklisting in b sets its request.  |          | outcome in terms of the two capture      |               |                            |
+|     | The plan did not say which wins, so the    |          | edges.                                   |               |                            |
+|     | fresh request could be lost and the bank   |          |                                          |               |                            |
+|     | released at once.                          |          |                                          |               |                            |
++-----+--------------------------------------------+----------+------------------------------------------+---------------+----------------------------+
+| F10 | A row's history entry expires at the edge  | Medium   | The restart wins, and no write to the    | Fixed in RTL  | ``+test=tracker``          |
+|     | at which the row is blacklisted again.     |          | row is picked in between. An expiring    |               |                            |
+|     | Clearing the row holds on expiry would     |          | entry is not free for a new row at that  |               |                            |
+|     | release queued writes of a row that has    |          | edge.                                    |               |                            |
+|     | just been blacklisted.                     |          |                                          |               |                            |
++-----+--------------------------------------------+----------+------------------------------------------+---------------+----------------------------+
+| F11 | A ring reset, or a core reset while a node | Low      | The master times out after 200 ring      | Accepted      | ``+test=reset_ring``       |
+|     | waits for its core side, drops a frame,    |          | cycles and sends the frame again, which  |               |                            |
+|     | and the master waits for it on             |          | is safe because each register write can  |               |                            |
+|     | ``ring_out_`` for good.                    |          | be repeated.                             |               |                            |
++-----+--------------------------------------------+----------+------------------------------------------+---------------+----------------------------+
+| F12 | A host stream rewrites queued lines of one | Medium   | None. The ingest write keeps the pair    | Open          | None yet                   |
+|     | subchannel at every edge. Each replacement |          | first because its fixed latency orders   |               |                            |
+|     | returns its credit and its old pool line   |          | every lookup after the writes taken      |               |                            |
+|     | at once, so ``host_ready`` stays high and  |          | before it. The interface gives the       |               |                            |
+|     | the ingest writes that subchannel's pool   |          | forward latency and the drain rate with  |               |                            |
+|     | pair in every cycle. Its drain reads and   |          | this condition.                          |               |                            |
+|     | forward reads never get the pair, so its   |          |                                          |               |                            |
+|     | drain stops, and the in-order forward port |          |                                          |               |                            |
+|     | stalls for all subchannels once 8 requests |          |                                          |               |                            |
+|     | wait.                                      |          |                                          |               |                            |
++-----+--------------------------------------------+----------+------------------------------------------+---------------+----------------------------+
+| F13 | The same stream brings an enqueue that     | Medium   | None. The interface states when a        | Open          | None yet                   |
+|     | matches a QUEUED entry in every cycle,     |          | completion waits and how it delays the   |               |                            |
+|     | which keeps ``line_free_`` for the         |          | flush.                                   |               |                            |
+|     | replaced lines. A completed line waits in  |          |                                          |               |                            |
+|     | the one-entry register, and once that      |          |                                          |               |                            |
+|     | register is full every later completion    |          |                                          |               |                            |
+|     | waits too. No FIFO places return, so the   |          |                                          |               |                            |
+|     | pick and the drain of the subchannel stop, |          |                                          |               |                            |
+|     | and after a PHY reset ``sch_drain_flush``  |          |                                          |               |                            |
+|     | waits for the lines sent in full.          |          |                                          |               |                            |
++-----+--------------------------------------------+----------+------------------------------------------+---------------+----------------------------+
+| F14 | Frames carry no start marker, and each     | Medium   | None in the block. The integration notes | Open          | None yet                   |
+|     | node counts bytes from its ring reset. A   |          | require the master to be reset with the  |               |                            |
+|     | ring master that is not reset with the     |          | ring and to time out on a dropped frame  |               |                            |
+|     | ring, or that sends a frame before the     |          | before it sends again.                   |               |                            |
+|     | last one has come back, leaves a partial   |          |                                          |               |                            |
+|     | frame at a node. Every later frame is then |          |                                          |               |                            |
+|     | split at the wrong byte, and a value byte  |          |                                          |               |                            |
+|     | can be taken as a register number with the |          |                                          |               |                            |
+|     | write flag.                                |          |                                          |               |                            |
++-----+--------------------------------------------+----------+------------------------------------------+---------------+----------------------------+
+| F15 | ``MIN_INTERVAL`` is lowered while history  | Low      | None. The hold ends late, which is the   | Open          | None yet                   |
+|     | entries are live. Entries made before and  |          | safe side, and the interface gives the   |               |                            |
+|     | after the change reach their deadlines at  |          | bound.                                   |               |                            |
+|     | the same edge, and the history expires one |          |                                          |               |                            |
+|     | entry per cycle, so a row hold ends up to  |          |                                          |               |                            |
+|     | 15 cycles late.                            |          |                                          |               |                            |
++-----+--------------------------------------------+----------+------------------------------------------+---------------+----------------------------+

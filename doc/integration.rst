@@ -60,9 +60,11 @@ The effect of each reset alone is given in ``interface.rst``, section "Resets".
 In short, the core reset loses the writes still in the block and disables
 tracking, the PHY reset of a channel sends again each line that was not
 completely sent and pulses ``sch_drain_flush``, and the ring reset drops the
-frame on the ring and keeps all settings. After a core reset, ``host_ready``
-rises once the partitions have returned their queue credits, and software must
-load the tracker settings again before it enables tracking.
+frame on the ring and keeps all settings. After a core reset,
+``fwd_req_ready`` rises at the fifth ``core_clk`` edge after ``rst_core_n``
+rises and ``host_ready`` at the seventh, once the partitions have returned
+their first queue credits. Software must load the tracker settings again
+before it enables tracking.
 
 The ECC and DFI stage of channel c must treat a line that ``rst_phy_n[c]`` cuts
 after its first beat as not received.
@@ -103,6 +105,24 @@ Ports                          Clock               Input     Output    Edge of t
 ``rst_phy_n[c]`` on the south edge between partitions 2c and 2c+1, and the
 remaining clock, reset and test pins on the west edge.
 
+==================
+Host and forward
+==================
+
+A host write taken at edge A reaches its partition at A + 2, whatever its
+subchannel. A forward response is registered at B + 7 at the earliest for a
+request taken at edge B, and responses come in request order. A hit waits one
+cycle for each cycle in which the host port writes the pool pair of its
+subchannel, and the requests behind it wait too. The exact rules are in
+``interface.rst``, sections "Host ingest" and "Forward return".
+
+A host stream that rewrites queued lines of one subchannel in every cycle
+keeps ``host_ready`` high, because each rewrite returns its credit and its old
+pool line at once. It also takes that subchannel's pool pair in every cycle and
+holds its completions, so the subchannel's drain stops and the forward port
+stalls for as long as the stream lasts. The block does not limit such a stream
+(``design_review.rst``, findings F12 and F13).
+
 =============
 Register ring
 =============
@@ -114,12 +134,22 @@ top's registers is sent with hop count 0, and a frame to partition s with hop
 count 8 - s. Only one frame may be on the ring at a time, so software sends the
 next frame after the last one has come back.
 
-A frame that does not come back within 200 ring cycles has been dropped by a
-ring reset or by a core reset of the node it was meant for. Software must then
-send it again. A write in a dropped frame may or may not have taken effect, and
-each register write can be repeated without harm. A frame that comes back
-without the done flag was addressed past partition 0, and one with the refused
-flag changed nothing.
+A frame sent without idle cycles and executed by a node comes back with its
+last byte at the 111th ring edge after the root sampled its first byte, or the
+112th when an acknowledge crossing resolves late, and each idle cycle between
+its bytes adds one. A frame that has not come back by then has been dropped by
+a ring reset or by a core reset of the node it was meant for. The master must
+time out, for example after 200 ring cycles, and send it again, and it must not
+send another frame until the last one has come back or timed out. A write in a
+dropped frame may or may not have taken effect, and each register write can be
+repeated without harm. A frame that comes back without the done flag was
+addressed past partition 0, and one with the refused flag changed nothing.
+
+Frames carry no start marker, so each node finds the start of a frame by
+counting bytes from its ring reset. The ring master must therefore be reset
+with ``rst_ring_n`` and must not send bytes while the ring is in reset. A
+partial frame, from a master that was not reset with the ring or that sent a
+frame too early, shifts every later frame until the next ring reset.
 
 After a core reset, each partition is brought up in the order below.
 
@@ -194,13 +224,14 @@ Each ``sch_drain_valid[s]`` announces the next line on ``drain_`` of that
 subchannel, with its bank, row and column. The k-th complete line that the ECC
 and DFI stage receives belongs to the k-th valid notice.
 
-``sch_drain_flush[s]`` follows a PHY reset of the subchannel's channel. The
-scheduler must then drop each notice of the subchannel whose line the ECC and
-DFI stage had not received complete before the reset. The block announces those
-lines again later with new notices, each using a new credit. The credits used by
-the dropped notices are not returned, so the scheduler gives credits again as
-its room allows. A core reset resets the scheduler with the block, and no flush
-is given.
+``sch_drain_flush[s]`` follows a PHY reset of the subchannel's channel, 9 to 13
+``core_clk`` cycles after ``rst_phy_n[c]`` falls unless a completion waits
+(``interface.rst``, section "PHY reset alone"). The scheduler must then drop
+each notice of the subchannel whose line the ECC and DFI stage had not received
+complete before the reset. The block announces those lines again later with new
+notices, each using a new credit. The credits used by the dropped notices are
+not returned, so the scheduler gives credits again as its room allows. A core
+reset resets the scheduler with the block, and no flush is given.
 
 =================
 Floorplan slot

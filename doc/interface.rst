@@ -27,10 +27,11 @@ and a top field of w bits per subchannel holds subchannel s in bits
 
 Edges are rising edges of the clock named. Where a latency is given in edges,
 the edge at which the partition captures an input in its port flop is edge 1.
-The top has no logic on the ``sch_`` signals, so a ``sch_`` input is captured
-by the partition at the same edge at which it is sampled at the top's port.
-The figures ``L_E`` and ``L_F`` are latencies of the top, defined in section
-"Latencies".
+An output given at edge n is loaded into its output register at edge n, so the
+receiver samples it at edge n + 1. The top has no logic on the ``sch_``
+signals, so a ``sch_`` input is captured by the partition at the same edge at
+which it is sampled at the top's port. The figures ``L_E`` (2) and ``L_F`` (7)
+are latencies of the top, defined in section "Latencies".
 
 In the port tables, the reset value of an output is the value it has while the
 logic behind it is in reset. "none" marks a data output that is not reset and
@@ -122,20 +123,29 @@ Host ingest
 ``host_ready`` is a register output and does not depend on ``host_valid`` in
 the same cycle. The host may withdraw an offer that has not been taken. A
 write that is taken is never refused, delayed or lost later, except by a core
-reset. It is written into a pool line of its subchannel and enqueued to its
-partition ``L_E`` core cycles after it is taken, the same for all subchannels.
+reset. A write taken at edge A has its low half written into SRAM A of its
+subchannel's pool pair at A + 1 and its high half into SRAM B at A + 2, and
+its partition captures the enqueue at A + 2 (``L_E``), the same for all
+subchannels.
 
-``host_ready`` is high only when each subchannel has enough free queue
-credits and free pool lines for all writes that can be taken before a change
-of ``host_ready`` takes effect. The port cannot know the subchannel of the next
-write, so one subchannel that is short of either lowers ``host_ready`` for all
-of them. With room on all subchannels, ``host_ready`` stays high and one write
-is taken every core cycle.
+The top keeps, for each subchannel, a count of queue credits and a count of
+free pool lines. A credit counts from the second edge after the partition
+loads it into ``enq_credit``, and a freed line from the third edge after the
+partition loads it into ``line_free_``, later while a forward read of the line
+waits. A write taken at edge A uses one of each from A + 1. At each edge
+``host_ready`` is loaded with 1 when both counts of every subchannel are at
+least 1 + h + w, where h is 1 when ``host_ready`` was high before the edge and
+w is 1 for the subchannel of a write taken at the previous edge. The port
+cannot know the subchannel of the next write, so one subchannel that is short
+of either lowers ``host_ready`` for all of them. With room on all subchannels,
+``host_ready`` stays high and one write is taken every core cycle.
 
 ``host_ready`` is low while the top's core logic is in reset, from the earlier
-synchronizer stage, and until all partitions have returned their credits after
-reset. It rises within ``WQ_DEPTH``/2 + 12 core cycles after the top's logic
-leaves reset.
+synchronizer stage, and until the partitions have returned credits after
+reset. With the reset pin released between edges 0 and 1 (section "Resets"),
+each partition returns its first two credits at edge 4, the top counts them at
+edge 6 and ``host_ready`` rises at edge 7, so the first write can be taken at
+edge 8.
 
 Two writes to the same line are kept in the order taken. The later one
 replaces the earlier one in the queue when the earlier one has not yet been
@@ -157,14 +167,33 @@ such write to the line has not yet been completely sent on ``drain_``, and
 ``fwd_rsp_data`` is 0. After a line has left on ``drain_``, the DRAM
 scheduler owns the order of later reads.
 
-The response follows the request by ``L_F`` core cycles. It is later only while
-ingest writes to the same subchannel take its pool pair ahead of the forward
-read, and a later request waits for the responses before it. With no host
-writes, ``fwd_req_ready`` stays high and one request is taken every core cycle.
-``fwd_req_ready`` is low while the top's core logic is in reset, and falls when
-the requests waiting for a pool read reach the capacity of the forward
-pipeline. A line that leaves ``drain_`` close to a request is covered by case 6
-of section "Requests that meet".
+A request taken at edge B is captured by the partitions at B + 2, answered by
+them at B + 3 and its answer is captured by the top at B + 4. Its pool read
+issues at an edge I, at which a hit reads SRAM A of its subchannel's pair (SRAM
+B follows at I + 1). I is the first edge that is no earlier than B + 5, later
+than the issue edge of the request before it and, for a hit, not one at which a
+host write to the hit's subchannel taken at I - 1 uses the pair, because the
+ingest write goes first. A miss reads no SRAM and waits only for the requests
+before it. ``fwd_rsp_valid``, ``fwd_rsp_hit`` and ``fwd_rsp_data`` are
+registered at I + 2, so a response comes at B + 7 (``L_F``) at the earliest,
+and the requester samples it at B + 8. Responses stay in request order.
+
+The latency is therefore variable only through ingest writes to the
+subchannel of a waiting hit. A host stream that writes one subchannel at every
+edge, as rewrites of its queued lines can, holds that subchannel's hits for as
+long as it lasts, and every later response waits behind them (finding F12 of
+``design_review.rst``).
+
+``fwd_req_ready`` is a register output. At each edge it is loaded with 1 when
+the requests taken before that edge whose pool read issues at that edge or
+later, plus one when ``fwd_req_ready`` was high before the edge, number fewer
+than 8. At most 8 requests therefore wait between the port and the pool read.
+With no host writes to the subchannels of waiting hits, ``fwd_req_ready`` stays
+high and one request is taken every core cycle. ``fwd_req_ready`` is low while
+the top's core logic is in reset, from the earlier synchronizer stage, and
+rises at the edge after the first edge of the logic out of reset (edge 5 of
+section "Resets"). A line that leaves ``drain_`` close to a request is covered
+by case 6 of section "Requests that meet".
 
 ===================
 Scheduler sideband
@@ -231,10 +260,14 @@ except by a PHY reset, and a line cut by a PHY reset counts as not sent.
 
 The k-th complete line on ``drain_`` belongs to the k-th valid notice of the
 subchannel. Lines can follow each other back to back, one line every two PHY
-cycles. With a backlog of ready entries and credits in hand, a subchannel
-drains one line every two PHY cycles on average while its ingest writes and
-forward hits take at most 5 of every 9 cycles of its pool pair. The time from
-a notice to its line is not fixed.
+cycles. A drain read of the pool takes a cycle of the subchannel's pool pair
+with no ingest write or forward read, and never the cycle right after the
+previous drain read of the subchannel. With a backlog of ready entries and
+credits in hand, a subchannel drains one line every two PHY cycles on average
+while its pool pair offers the drain such a cycle once every 2.25 core cycles
+on average. The time from a notice to its line is not fixed. With no wait on
+the pool pair, the partition captures the two beats of a line picked at edge P
+at P + 5 and P + 6.
 
 =======
 Tracker
@@ -279,11 +312,12 @@ An epoch counter counts core cycles, and its epoch parity p starts at 0 when
 the core logic leaves reset. At each edge the counter advances by one, and
 when it would reach ``EPOCH_LENGTH`` it returns to 0 and p flips. That edge is
 an epoch boundary, so the first boundary after reset is the ``EPOCH_LENGTH``-th
-edge of the logic out of reset. A new ``EPOCH_LENGTH`` is used from the edge
-after it is written, and when the counter has already passed it, the boundary
-falls at that edge. The counter runs whether tracking is enabled or not. At the start of an epoch
-with parity p, count slot p is cleared, and the active count is slot ~p, the
-one cleared longer ago.
+edge of the logic out of reset. A new ``EPOCH_LENGTH`` L written at edge W
+applies to the running epoch. When that epoch began with the boundary at edge
+E, its boundary falls at E + L or at W + 2, whichever is later, unless the old
+length has already placed it at W + 1. The counter runs whether tracking is
+enabled or not. At the start of an epoch with parity p, count slot p is
+cleared, and the active count is slot ~p, the one cleared longer ago.
 
 Each word of each table has a 2-bit age in flops, which counts boundaries
 since the word was last written, saturates at 2 and resets to 2. A read applies
@@ -308,8 +342,11 @@ Blacklisting
 ============
 
 A tracked notice of bank b and row r is blacklisted when the active slot of
-its entry, after the increment, is at least ``THRESHOLD`` in both tables. A
-blacklisting has the effects below, all at edge 4.
+its entry, after the increment, is at least ``THRESHOLD``, as held after the
+notice's edge 2, in both tables. A blacklisting has the effects below. The RFM
+request is set at edge 4. The history and the overflow counter act at edge 5
+with ``MIN_INTERVAL`` as held after edge 4, and each interval ends as if it had
+been loaded at edge 4. ``STATUS.HISTORY_FULL`` is set at edge 5.
 
 * The RFM request of bank b is set if it is not already pending.
 * If (b, r) has a live history entry, its remaining interval restarts at
@@ -327,6 +364,12 @@ bank and row. An entry that expires at an edge is still live for a blacklisting
 of its own row at that edge, which restarts it, and it is not free for a new
 row at that edge. An overflow counter also decreases by one at each edge until
 it reaches 0.
+
+At most one history entry expires at an edge. Entries made with one
+``MIN_INTERVAL`` never reach 0 at the same edge, but after ``MIN_INTERVAL`` is
+lowered while entries are live, several can reach 0 together. They then expire
+one per edge, so a row hold can end up to 15 edges later than given here. A
+hold never ends early.
 
 Bank b is held while its RFM request is pending or its overflow counter is not
 zero. A queue entry is ready when it is QUEUED, its row hold flag is clear and
@@ -399,15 +442,33 @@ or read from, the live register, and the node then sets done (and refused when
 the access was refused) and sets the hop count to 15. A frame with hop count 1
 to 14 is passed on with the hop count reduced by one, and a frame with hop
 count 15 is passed on unchanged. A frame addressed past partition 0 returns
-without the done flag.
+without the done flag. Frames carry no start marker, so a node finds the first
+byte of a frame only by counting bytes from its ring reset. Bytes that arrive
+while a node holds or sends a frame are dropped.
+
+A node that passes a frame on loads its first byte into ``ring_out_`` at the
+edge that takes the last byte, and the other nine follow on the next nine
+edges. Each partition samples ``ring_in_`` in a port flop, one ring cycle
+before its node. A node that executes a frame raises its request to the core
+side one ring edge after it takes the last byte, and loads the first byte of
+the returned frame at the fourth ring edge after the last byte (the fifth when
+the acknowledge reaches the ring side one edge late).
+
+For a frame whose 10 bytes the master sends without idle cycles, with the
+first byte sampled by the root at ring edge S, the last byte of the returned
+frame is loaded into the top's ``ring_out_`` at S + 110 when a node executes
+the frame, and the master samples it at S + 111 (S + 112 with a late
+acknowledge). When no node executes the frame, its last byte is loaded at
+S + 106 and sampled at S + 107. Each idle cycle between the bytes sent adds
+one.
 
 A write places the value in the register. A read returns the register's value
 in the value bytes, in place of the bytes that were sent. A frame with both or
 neither of the write and read flags, a register number that the node does not
 have, a write to a read-only register or a write that the register refuses is
 refused, and nothing changes. Value bits above a register's width are ignored
-on a write and read as 0. A frame sent with no idle cycles returns complete on
-``ring_out_`` within 200 ring cycles of its first byte.
+on a write and read as 0. A refused frame returns its value bytes as they were
+sent.
 
 Partition registers
 ===================
@@ -538,9 +599,11 @@ no live write of the subchannel uses. At edge 2 the queue is updated as below.
 A new entry can be picked from edge 3, so its ``sch_drain_valid`` and
 ``pool_read_valid`` come at edge 4 at the earliest.
 
-After the partition leaves core reset it returns all ``WQ_DEPTH`` credits, at
-most two per cycle, from the first edge at which it is out of reset. The top's
-credit counters reset to 0.
+After the partition leaves core reset it returns all ``WQ_DEPTH`` credits, two
+at each edge from its first edge out of reset (edge 4 of section "Resets"), so
+the last of 32 is returned at edge 19. An edge with a completion, or with an
+enqueue that matches a QUEUED entry, returns fewer of them, and ``enq_credit``
+never exceeds 2. The top's credit counters reset to 0.
 
 Lookup
 ======
@@ -566,17 +629,37 @@ are IN FLIGHT.
 
 The top answers each ``pool_read_`` request with two beats on consecutive
 cycles, in request order, beat 0 (the low half) first and ``pool_beat_last``
-on beat 1. The partition writes them into the PHY FIFO.
+on beat 1. It captures the request at P + 2, reads SRAM A at P + 3 at the
+earliest and loads the beats into its launch registers at P + 4 and P + 5, so
+the partition captures them at P + 5 and P + 6 at the earliest. The read waits
+for each cycle in which the pair has an ingest write or a forward read, and
+for the cycle after the previous drain read of the subchannel. The partition
+writes the beats into the PHY FIFO one edge after it captures them.
 
 Completion and line free
 ========================
 
 When the PHY side has sent both beats of a line, which the core side sees
-through the read pointer, the IN FLIGHT entry picked earliest completes. Its
-slot is freed and counted in ``enq_credit``, and its pool line is reported on
-``line_free_``. Completion follows pick order and not age order, because a
-held older entry can be picked after a younger one. ``line_free_`` carries one
-line per cycle, replacements first, and a completion waits for a free cycle.
+through the read pointer, the IN FLIGHT entry picked earliest completes. The
+completion comes at the third ``core_clk`` edge after the ``phy_clk`` edge that
+loads the second beat into ``drain_``, one edge later when the synchronizer
+resolves late, and one completion is made per edge. Completion follows pick
+order and not age order, because a held older entry can be picked after a
+younger one. A lookup compared at the completion edge or earlier still hits
+the entry.
+
+A completion frees its slot at once, counted in ``enq_credit`` at the
+completion edge. Its pool line is loaded into ``line_free_`` at the same edge
+when no enqueue matches a QUEUED entry at that edge and no earlier completed
+line waits. Otherwise the line waits in a one-entry register and goes out at
+the first later edge without such a match, so ``line_free_`` carries
+replacements first and completed lines in completion order, one line per
+cycle. A completion itself waits, and its entry stays IN FLIGHT, only while
+that register is full and an enqueue matches a QUEUED entry. A host stream
+that rewrites queued lines of the subchannel at every edge can therefore hold
+completions, and then the drain of the subchannel, for as long as it lasts
+(finding F13 of ``design_review.rst``).
+
 The path from a replacement or a completion to ``line_free_`` is no shorter
 than the path from a lookup to ``lookup_hit``. A hit taken before the free
 therefore reaches the top no later than the free, and the top records the hit
@@ -603,7 +686,8 @@ Logic takes its reset values                             4, and each edge until 
 Inputs ignored after the pin falls                       Sampled at edge 4 or later
 Logic out of reset after the pin rises                   4 is the first normal edge
 Inputs taken after the pin rises                         Sampled at edge 4 or later
-Ready outputs may rise after the pin rises               After edge 5, first transfer at edge 6
+``fwd_req_ready`` rises after the core reset pin rises   5, first transfer at edge 6
+``host_ready`` rises after the core reset pin rises      7, first transfer at edge 8
 =======================================================  ======================================
 
 A reset pin must be held low for at least 4 cycles of its clock with the clock
@@ -628,8 +712,18 @@ The PHY side finishes a line whose first beat it has sent and then takes part
 in the FIFO clear. Beats of lines that have not started are discarded, and
 ``drain_`` never carries half a line. The core side keeps its write pointer and
 beats unchanged until the PHY side has acknowledged the clear, so no stale beat
-is sent. ``sch_drain_flush`` is not pulsed. A ring frame that waits for the
-core side of a node is dropped, and frames for other nodes pass.
+is sent. ``sch_drain_flush`` is not pulsed. No pick is made until the clear has
+ended, after the PHY side's acknowledge has risen and fallen again. With the
+PHY side running, picks are possible from ``core_clk`` edge 11 to 14 after the
+pin rises, and later when the PHY side is in reset too. The first write taken
+after the reset can therefore be picked up to two edges later than its edge 3.
+
+A ring frame for a node whose core side is in reset is dropped when its last
+byte arrives while the ring side sees the reset, or while it waits to raise its
+request. A request that is already raised is always answered, with an abort
+when the core side was in reset, and the frame is then dropped. Frames for
+other nodes pass, and the ring side keeps its acknowledge through a core
+reset.
 
 After the reset, ``host_ready`` and ``fwd_req_ready`` rise as given in the
 table above and in section "Host ingest". The first write taken is handled
@@ -645,11 +739,26 @@ the PHY side leaves reset, and a line in progress is cut. A line whose second
 beat was sent before the cut is complete and is never sent again. The PHY side
 holds its read pointer until the core side has taken its final value.
 
-The PHY FIFO is then cleared in both domains. Each IN FLIGHT entry returns to
-QUEUED with its age and row hold flag, except a SUPERSEDED one, which is
-completed (its slot and pool line are freed). Pool beats already requested are
-discarded when they arrive. ``sch_drain_flush`` is pulsed once, after the last
-``sch_drain_valid`` that it voids and within 24 core cycles after the pin falls.
+The core side sees the reset at the second ``core_clk`` edge after the PHY
+side enters it, makes no pick from the next edge, and waits three more edges
+while the last read pointer settles. The lines sent in full before the reset
+complete first. At the next edge with no such line left, every other IN
+FLIGHT entry returns to QUEUED with its age and row hold flag, and
+``sch_drain_flush`` is loaded for one cycle, after the last
+``sch_drain_valid`` that it voids. A SUPERSEDED entry is not returned but
+completed afterwards, one per edge, with its slot and pool line freed, and so
+is an entry that an enqueue supersedes at the flush edge. The FIFO is then
+cleared in both domains. Beats that arrive outside normal running are dropped,
+and beats of lines requested before the clear are discarded, counted by
+``pool_beat_last``.
+
+Counted as in section "Timing", the PHY side enters reset at ``phy_clk`` edge
+4, and ``sch_drain_flush`` is loaded at the sixth ``core_clk`` edge after that
+PHY edge. This is ``core_clk`` edge 9 to 11 after the pin falls, and up to 13
+when both synchronizers resolve late. It comes one edge later for each edge in
+which a completion of a line sent in full still waits for ``line_free_``
+(section "Completion and line free").
+
 No pick is made while the clear is in progress or the PHY side is in reset.
 After that, the returned entries are picked and announced again in age order
 with the rest. The credits, the tracker, the host port and forwarding are not
@@ -668,7 +777,8 @@ arrive during the reset are dropped. A frame on the ring is dropped wherever it
 is, so a write in it may or may not have taken effect. The live settings, the
 key and the tracker are unchanged, and core traffic goes on. A frame whose
 first byte is sampled at edge 4 of ``ring_clk`` after the pin rises, or later,
-is handled normally.
+is handled normally. Frames carry no start marker, so the ring master must be
+reset with the ring and must send no byte of a frame begun before the reset.
 
 Resets together
 ===============
@@ -712,10 +822,14 @@ meet on one address or resource, as listed below.
 |      | forward read of it is pending.     | read is done, so no new write overwrites it. A new write to  |
 |      |                                    | the same address takes another pool line.                    |
 +------+------------------------------------+--------------------------------------------------------------+
-| 6    | The second beat of the newest      | If it leaves within L_F core cycles before or after the      |
-|      | write to a line leaves ``drain_``  | request is accepted, the order is free, and the response is  |
-|      | close to a forward request of that | either a hit with that write's data or a miss. Outside that  |
-|      | line.                              | window the outcome follows section "Forward return".         |
+| 6    | The second beat of the newest      | Let S be the ``phy_clk`` edge that loads that beat into      |
+|      | write to a line leaves ``drain_``  | ``drain_``. The partition compares the request at B + 3.     |
+|      | close to a forward request of that | When that edge comes before S, the response is a hit with    |
+|      | line, taken at edge B.             | that write's data. When it comes after the completion of the |
+|      |                                    | line, at the third ``core_clk`` edge after S or later        |
+|      |                                    | (section "Completion and line free"), the response is a      |
+|      |                                    | miss. In between the order is free, and the response is      |
+|      |                                    | either of the two.                                           |
 +------+------------------------------------+--------------------------------------------------------------+
 | 7    | An epoch boundary falls between a  | The notice is judged with the parity it read with, so its    |
 |      | table read and its write-back (the | blacklisting decision belongs to the old epoch. The word is  |
@@ -746,8 +860,8 @@ meet on one address or resource, as listed below.
 |      |                                    | request is raised as usual. An entry that expires at the     |
 |      |                                    | same edge does not count as free.                            |
 +------+------------------------------------+--------------------------------------------------------------+
-| 13   | A history entry expires at the     | The entry restarts with MIN_INTERVAL, and the row holds stay |
-|      | edge at which its row is           | set.                                                         |
+| 13   | A history entry expires at the     | The entry restarts with MIN_INTERVAL, and no write to the    |
+|      | edge at which its row is           | row is picked before the new interval ends.                  |
 |      | blacklisted again.                 |                                                              |
 +------+------------------------------------+--------------------------------------------------------------+
 | 14   | A write is enqueued at the edge at | The write uses the history as it is after that edge. It gets |
@@ -768,21 +882,25 @@ meet on one address or resource, as listed below.
 |      | credit count is 15.                | unless a pick at the same edge takes a credit, in which case |
 |      |                                    | the count stays at 15.                                       |
 +------+------------------------------------+--------------------------------------------------------------+
-| 18   | A replacement and a completion     | ``enq_credit`` is 2. The replaced pool line is sent on       |
-|      | return slots in the same cycle.    | ``line_free_`` first, and the completed line in a later      |
-|      |                                    | cycle.                                                       |
+| 18   | A replacement and a completion     | ``enq_credit`` is 2. The replaced pool line is on            |
+|      | return slots in the same cycle.    | ``line_free_`` at that edge. The completed line waits in a   |
+|      |                                    | one-entry register and goes out at the first later edge with |
+|      |                                    | no enqueue that matches a QUEUED entry.                      |
 +------+------------------------------------+--------------------------------------------------------------+
 | 19   | An ingest write, a forward read    | The ingest write goes first, then the forward read, then the |
-|      | and a drain read meet on one pool  | drain read. The ingest write never waits.                    |
-|      | pair.                              |                                                              |
+|      | and a drain read meet on one pool  | drain read. The ingest write never waits. A drain read is    |
+|      | pair.                              | never made in the cycle right after the previous drain read  |
+|      |                                    | of the same subchannel.                                      |
 +------+------------------------------------+--------------------------------------------------------------+
 | 20   | A STATUS bit is set by an event at | The bit stays set.                                           |
 |      | the edge at which a STATUS write   |                                                              |
 |      | clears it.                         |                                                              |
 +------+------------------------------------+--------------------------------------------------------------+
 | 21   | A settings write lands while       | The write takes effect at the edge at which its transfer     |
-|      | notices are in the pipeline.       | lands. A notice uses THRESHOLD and MIN_INTERVAL as held      |
-|      |                                    | between its edges 3 and 4.                                   |
+|      | notices are in the pipeline.       | lands. A notice uses ``CONTROL`` bit 0 and ``KEY`` as held   |
+|      |                                    | after its edge 1, THRESHOLD as held after its edge 2 and     |
+|      |                                    | MIN_INTERVAL as held after its edge 4. A new EPOCH_LENGTH    |
+|      |                                    | applies as in section "Tables and epochs".                   |
 +------+------------------------------------+--------------------------------------------------------------+
 | 22   | A notice that blacklists a row     | With the notice sampled at edge 1, no ``sch_drain_valid``    |
 |      | meets a pick of the same bank.     | for its bank is asserted at edge 6 or later until all holds  |
@@ -792,42 +910,60 @@ meet on one address or resource, as listed below.
 | 23   | A reset of one domain arrives in   | As section "Resets".                                         |
 |      | mid-traffic.                       |                                                              |
 +------+------------------------------------+--------------------------------------------------------------+
+| 24   | A PHY clear returns IN FLIGHT      | That entry is superseded instead of returned, and it         |
+|      | entries at the edge at which an    | completes after the flush with its slot and pool line freed. |
+|      | enqueue of the line of one of them | The write takes a new slot as the youngest entry.            |
+|      | arrives.                           |                                                              |
++------+------------------------------------+--------------------------------------------------------------+
 
 =========
 Latencies
 =========
 
-The latencies at the top's ports are below. ``L_E`` and ``L_F`` are fixed by
-the design and the same for all subchannels.
+The latencies at the top's ports are below, as edges at which an output is
+loaded (section "Conventions"). ``L_E`` = 2 and ``L_F`` = 7 are fixed by the
+design and the same for all subchannels. A figure marked "at the earliest"
+varies only as stated.
 
-================================================  ================================================
-From                                              To, in core cycles
-================================================  ================================================
-Host write taken at edge A                        Enqueue captured by its partition at A + ``L_E``,
-                                                  with ``L_E`` at most 4
-Forward request taken at edge B                   Lookup captured at B + ``L_E``
-Forward request taken at edge B                   ``fwd_rsp_valid`` at B + ``L_F`` or later, with
-                                                  ``L_F`` at most 12
-Host write taken at edge A                        Its ``sch_drain_valid`` at A + ``L_E`` + 3 or later
-Top's core logic out of reset                     ``host_ready`` high within ``WQ_DEPTH``/2 + 12
-``rst_phy_n[c]`` falls                            ``sch_drain_flush`` within 24
-Ring frame with no idle bytes, first byte         Frame back on ``ring_out_`` within 200 ring cycles
-================================================  ================================================
+================================================  ====================================================
+From                                              To, in edges of the clock named
+================================================  ====================================================
+Host write taken at edge A                        SRAM A written at A + 1, SRAM B at A + 2, enqueue
+                                                  captured by its partition at A + ``L_E``
+Forward request taken at edge B                   Lookup captured at B + ``L_E``, answered at B + 3
+Forward request taken at edge B                   ``fwd_rsp_valid`` at B + ``L_F`` at the earliest,
+                                                  later while a hit waits for ingest writes to its
+                                                  pool pair or for the requests before it (section
+                                                  "Forward return")
+Host write taken at edge A                        Its ``sch_drain_valid`` at A + 5 at the earliest
+``rst_core_n`` rises between edges 0 and 1        ``fwd_req_ready`` at 5, ``host_ready`` at 7
+``rst_phy_n[c]`` falls between ``core_clk``       ``sch_drain_flush`` at ``core_clk`` edge 9 to 11,
+edges 0 and 1                                     13 with late synchronizers, later while a
+                                                  completion waits (section "PHY reset alone")
+Ring frame with no idle cycles, first byte        Last byte of the returned frame sampled by the
+sampled by the root at ring edge S                master at S + 111 when a node executes it (S + 112
+                                                  with a late acknowledge), S + 107 when none does
+================================================  ====================================================
 
 The partition latencies are below, with the capture edge as edge 1.
 
-================================================  ================================================
+================================================  ====================================================
 Input captured at edge 1                          Output or effect
-================================================  ================================================
+================================================  ====================================================
 ``enq_valid``                                     Queue updated, ``line_free_`` and ``enq_credit``
                                                   of a replacement at edge 2, earliest pick at 3
 ``lookup_valid``                                  ``lookup_hit`` and ``lookup_pool_line`` at 2
 Pick at edge P                                    ``pool_read_valid`` and ``sch_drain_valid`` at
-                                                  P + 1
+                                                  P + 1, beats captured at P + 5 and P + 6 at the
+                                                  earliest
 ``sch_act_valid``, blacklisted                    ``sch_rfm_req`` at 4, pick holds at 5, no drain
-                                                  notice of the bank from 6
+                                                  notice of the bank from 6,
+                                                  ``STATUS.HISTORY_FULL`` at 5 on a full history
 ``sch_act_valid``, blacklisted                    Row (or bank on overflow) not picked before
                                                   ``MIN_INTERVAL`` + 5
 ``sch_rfm_done_valid``                            ``sch_rfm_req`` falls at 2, bank pickable at 3
 ``sch_drain_credit``                              Counted at 2, usable by a pick at 3
-================================================  ================================================
+Second beat loaded into ``drain_`` at             Completion, slot in ``enq_credit``, at the third
+``phy_clk`` edge S                                ``core_clk`` edge after S at the earliest
+Core reset ends, first edge out of reset is 4     ``enq_credit`` of 2 at edges 4 to 19
+================================================  ====================================================

@@ -18,21 +18,22 @@ four-channel DDR5-6400 memory-expansion controller. It accepts 64-byte host
 writes, holds them per DDR5 subchannel, forwards queued data to reads and
 drains each subchannel to its ECC and DFI stage. Writes to banks and rows under
 row-hammer mitigation are held back until the mitigation allows them. The block
-is built in ASAP7 for a 900 MHz core clock, with about 209,000 placed cells and
-32 SRAMs.
+is built in ASAP7 for a 900 MHz core clock, with 32 SRAMs.
 
 The block has two hardened levels. The partition ``wdb_subchannel`` is
 hardened once and placed eight times, once for each subchannel. The top
 ``svendborg_wdb`` holds the write data pool, the host ingest and forward-return
 paths, pool allocation and the root of the register ring. The two levels are
-summarized below.
+summarized below. The planned cell counts are those corrected after the first
+synthesis (section "Size plan").
 
-==================  =========  =====================  ======================  ========  =========
-Level               Instances  Cells (plan estimate)  SRAMs                   Signal    Supply
-==================  =========  =====================  ======================  ========  =========
-``wdb_subchannel``  8          24,000 each            2 x fakeram_256x64      M1 to M5  M1 to M5
-``svendborg_wdb``   1          17,000 of its own      16 x fakeram7_64x256    M1 to M7  M8 and M9
-==================  =========  =====================  ======================  ========  =========
+==================  =========  ===============  ======================  ========  =========
+Level               Instances  Cells (planned)  SRAMs                   Signal    Supply
+==================  =========  ===============  ======================  ========  =========
+``wdb_subchannel``  8          48,000 each      2 x fakeram_256x64      M1 to M5  M1 to M5
+``svendborg_wdb``   1          34,000 of its    16 x fakeram7_64x256    M1 to M7  M8 and M9
+                               own
+==================  =========  ===============  ======================  ========  =========
 
 A host write enters the top on ``host_``. The top decodes its subchannel from
 ``host_addr[8:6]``, writes the line into a free line of that subchannel's pool
@@ -61,30 +62,43 @@ Partition units
 ===============
 
 The partition ``wdb_subchannel`` contains the units below, each in its own
-file.
+file. The tracker units are grouped in ``wdb_activation_tracker``.
 
-======================  ==========================================================================================
-Unit                    Function
-======================  ==========================================================================================
-``wdb_row_permute``     Keyed permutation of {bank, row}, a four-round Feistel network over 24 bits with a 64-bit key
-                        from the ring. Two disjoint 9-bit fields of the result index tables A and B.
-``wdb_count_table``     Two instances, A and B. Each holds 512 entries in one 256x64 SRAM, two entries a word, and
-                        each entry holds two 16-bit saturating counts. Each tracked notice does a read-modify-write.
-``wdb_epoch``           Half-refresh-window timer (length in core cycles from the ring) and the lazy clearing. Each
-                        SRAM word has a 2-bit saturating age in flops, so no sweep competes with notices for the SRAM.
-``wdb_history``         16 entries of {bank, row, remaining interval} for recently activated blacklisted rows.
-``wdb_overflow``        One down-counter per bank, loaded with the minimum interval when a blacklisted row of that
-                        bank finds the history full.
-``wdb_bank_state``      Refresh-management (RFM) request and bank hold for each of the 32 banks, drain credits and
-                        the sticky status bits.
-``wdb_write_queue``     ``WQ_DEPTH`` entries (default 40, range 32 to 48) with the 37-bit line-address CAM, the
-                        per-entry row hold flags, the entry states and an age matrix. A write takes any free slot.
-``wdb_drain_pick``      One-cycle pick of the oldest ready entry, and the list of picked entries in pick order.
-``wdb_phy_crossing``    Asynchronous FIFO of 16 beats of 256 bits from ``core_clk`` to ``phy_clk``, the clear
-                        handshake for either reset and the registered ``drain_`` outputs.
-``wdb_ring_node``       Ring node on ``ring_clk``. Each register access crosses into ``core_clk`` as one transfer by a
-                        request and acknowledge handshake. The live settings are ``core_clk`` registers.
-======================  ==========================================================================================
+==========================  ======================================================================================
+Unit                        Function
+==========================  ======================================================================================
+``wdb_activation_tracker``  Tracker pipeline from the notice port flops to the blacklisting decision. It contains
+                            ``wdb_row_permute``, the two ``wdb_count_table`` instances and ``wdb_epoch``, and
+                            holds the notice's bank and row from the permutation to the write-back.
+``wdb_row_permute``         Keyed permutation of {bank, row}, a four-round Feistel network over 24 bits with a
+                            64-bit key from the ring. Two disjoint 9-bit fields of the result index tables A and B.
+``wdb_count_table``         Two instances, A and B. Each holds 512 entries in one 256x64 SRAM, two entries a word,
+                            and each entry holds two 16-bit saturating counts. Each tracked notice does a
+                            read-modify-write. The 2-bit age of each word is kept in flops as two thermometer bits.
+``wdb_epoch``               Half-refresh-window timer (length in core cycles from the ring) and epoch parity. No
+                            sweep competes with notices for the SRAM, because the clearing is lazy.
+``wdb_history``             16 entries of {bank, row, deadline} for recently activated blacklisted rows. Deadlines
+                            are compared against one shared cycle counter, and one entry expires per cycle.
+``wdb_overflow``            One deadline per bank, loaded from the shared cycle counter when a blacklisted row of
+                            that bank finds the history full.
+``wdb_bank_state``          Refresh-management (RFM) request and bank hold for each of the 32 banks.
+``wdb_write_queue``         ``WQ_DEPTH`` entries (default 32, range 32 to 48) with the 37-bit line-address CAM, the
+                            per-entry row hold flags with the history slot of the row, the entry states and an age
+                            matrix. A write takes any free slot. It also keeps the IN FLIGHT entries in pick order,
+                            returns the enqueue credits and drives ``line_free_``.
+``wdb_drain_pick``          One-cycle pick of the oldest ready entry, a registered bank hold flag per entry and the
+                            drain credit counter.
+``wdb_phy_crossing``        Asynchronous FIFO of 16 beats of 256 bits from ``core_clk`` to ``phy_clk``, the clear
+                            handshake for either reset and the registered ``drain_`` outputs.
+``wdb_ring_node``           Ring node on ``ring_clk``. Each register access crosses into ``core_clk`` as one
+                            transfer by a four-phase request and acknowledge handshake.
+``wdb_settings``            Live settings on ``core_clk`` (``CONTROL``, ``KEY``, ``THRESHOLD``, ``EPOCH_LENGTH``,
+                            ``MIN_INTERVAL``), the key seal and the sticky ``STATUS`` bits.
+==========================  ======================================================================================
+
+The partition module itself holds the port flops, a clock mux for each of its
+three domains and a reset synchronizer for each. It takes the raw clock and
+reset pins from the top and roots and synchronizes them itself.
 
 =========
 Top units
@@ -95,28 +109,35 @@ The top ``svendborg_wdb`` contains the units below.
 ======================  ==========================================================================================
 Unit                    Function
 ======================  ==========================================================================================
-``wdb_ingest``          Host port with a registered ``host_ready``, subchannel decode, pool line allocation, pool
-                        write and the enqueue to the partition at a fixed latency. It also drives the lookup bus for
-                        forward requests at the same latency.
-``wdb_pool_alloc``      A 64-bit free map per subchannel. A line can be allocated again once the partition has
-                        freed it on ``line_free_`` and no forward read of it is pending.
-``wdb_pool``            16 x fakeram7_64x256 behind ``wdb_sram_64x256``, two per subchannel. SRAM A holds the low
-                        256-bit half of all 64 lines and SRAM B the high half.
-``wdb_drain_feed``      Takes ``pool_read_`` requests in order per subchannel, reads the pool and sends beat 0 and
-                        beat 1 over the subchannel's pool bus from launch flops at the tower edge.
-``wdb_forward``         Lookup to the partitions, hit and pool line back, pool read and the registered 512-bit
-                        ``fwd_rsp_data``, in request order.
+``wdb_ingest``          Host port with a registered ``host_ready``, subchannel decode, pool write and the enqueue to
+                        the partition at a fixed latency. It also drives the lookup bus for forward requests at the
+                        same latency.
+``wdb_pool_alloc``      A 64-bit free map per subchannel with the next line held in a candidate register, the free
+                        line and enqueue credit counts. A line can be allocated again once the partition has freed
+                        it on ``line_free_`` and no forward read of it is pending.
+``wdb_pool``            16 x fakeram7_64x256 behind ``wdb_sram_64x256``, two per subchannel, and the arbiter of
+                        each pair. SRAM A holds the low 256-bit half of all 64 lines and SRAM B the high half.
+``wdb_drain_feed``      Takes ``pool_read_`` requests in order per subchannel into an 8-entry queue, reads the pool
+                        and sends beat 0 and beat 1 over the subchannel's pool bus from launch flops at the tower
+                        edge.
+``wdb_forward``         Forward port with a registered ``fwd_req_ready``, hit and pool line back from the
+                        partitions, an 8-entry in-order queue of answers waiting for the pool, the mark that keeps
+                        a waiting hit's line allocated, and the registered 512-bit ``fwd_rsp_data``.
 ``wdb_ring_root``       Ring entry and hop-0 node with the top registers, then the chain through partitions 7 to 0.
 ======================  ==========================================================================================
 
 Each pool operation (ingest write, forward read, drain read) uses SRAM A in one
-cycle and SRAM B in the next, so each subchannel's pair starts one operation per
-cycle. When operations meet in a cycle, the ingest write goes first, then the
-forward read, then the drain read. The ingest write therefore never waits, and
-each accepted write reaches its pool line and its partition at a fixed
-latency. The ``enq_`` and ``lookup_`` address buses are shared by all
-partitions, with a valid for each partition, and both have the same latency
-from the top's ports, so a lookup sees all writes accepted in an earlier cycle.
+cycle and SRAM B in the next, so each subchannel's pair starts one operation
+per cycle. When operations meet in a cycle, the ingest write goes first, then
+the forward read, then the drain read. The ingest write therefore never waits,
+and each accepted write reaches its pool line and its partition at a fixed
+latency. A line takes two cycles on the pool bus, so no drain read of a
+subchannel is made in the cycle after its last one. The ``enq_`` and
+``lookup_`` address buses are shared by all partitions, with a valid for each
+partition, and both have the same latency from the top's ports, so a lookup
+sees all writes accepted in an earlier cycle. The top has clock muxes and reset
+synchronizers for ``core_clk`` and ``ring_clk`` only, and passes the raw clock
+and reset pins to the partitions.
 
 ==================
 Activation tracker
@@ -133,7 +154,8 @@ The tables are indexed through a keyed permutation of {bank, row}. The keyed
 mapping and the two tables that must both reach the threshold follow DAPPER: A
 Performance-Attack-Resilient Tracker, section "Proposed Solution", so that an
 attacker who does not know the key cannot aim many rows at one count. The key
-is loaded over the ring while tracking is disabled.
+is loaded over the ring after a core reset and is sealed by the first enable
+of tracking until the next core reset.
 
 The clearing is lazy. Each SRAM word has a 2-bit age in flops that counts epoch
 boundaries since its last write, and a read applies the clears that the age
@@ -195,13 +217,17 @@ captures the notice in its port flop as edge 1.
 ====  ============================================================================================
 Edge  Action
 ====  ============================================================================================
-1     Notice captured in the port flops. Tracking enable, as held after this edge, decides.
-2     Permutation result registered.
+1     Notice captured in the port flops. Tracking enable and the key, as held after this edge,
+      decide.
+2     Permutation result registered. ``THRESHOLD``, as held after this edge, is registered for
+      the compare.
 3     Both table SRAMs sample their read address.
 3-4   Lazy clear, increment and compare, combinational from the SRAM data.
-4     Write-back sampled by both SRAMs. History, RFM request, bank hold, overflow counter and row
-      hold flags updated. ``sch_rfm_req`` shows the new request.
-5     The pick uses the new hold.
+4     Write-back sampled by both SRAMs. RFM request set, so ``sch_rfm_req`` shows it, and the
+      pick's bank hold flags updated. The blacklisting is registered.
+5     The pick uses the new bank hold. History entry made or restarted, overflow counter loaded,
+      row hold flags set and ``STATUS.HISTORY_FULL`` set, with ``MIN_INTERVAL`` as held after
+      edge 4.
 6     No ``sch_drain_valid`` for the held bank from this edge on, until the hold ends.
 ====  ============================================================================================
 
@@ -209,6 +235,20 @@ Notices arrive at most every two core cycles, so each table SRAM alternates a
 read cycle and a write cycle and needs no bypass. The pick is blocked from edge
 5, one edge inside the six-cycle bound. A pick at edge 4 can still take the
 bank, and its ``sch_drain_valid`` appears at edge 5.
+
+The history and the overflow counters act one edge after the write-back, which
+keeps their compares out of the path from the SRAM data. Their intervals are
+loaded short by that edge, so every hold ends on the edge given in
+``interface.rst``, and the RFM request set at edge 4 holds the bank in the
+cycle between. Only ``STATUS.HISTORY_FULL`` is seen one edge later at the
+ports.
+
+History entries and overflow counters hold a deadline, compared against one
+cycle counter shared by the partition, and each queue entry holds the history
+slot of its row hold, so an expiry clears the row holds by slot. The history
+announces one expiry per cycle. When ``MIN_INTERVAL`` is lowered while entries
+are live, several entries can fall due at one edge, and a row hold can then end
+up to 15 cycles late, which is on the safe side.
 
 =====================
 Write queue and drain
@@ -228,56 +268,89 @@ holes. The row hold flag is kept on IN FLIGHT entries as well, so an entry that
 returns to QUEUED after a PHY reset still carries the hold of its row.
 
 The PHY FIFO depth follows from the loop from a pick to the return of its two
-places. The beats reach the FIFO about 5 core cycles after the pick, the PHY
-side reads them about 2.5 PHY cycles later, and the read pointer takes about
-2.5 core cycles to come back, so each place is held about 11 core cycles. One
-line every 2.25 core cycles therefore keeps about 10 beats in use. The FIFO
+places, which are reserved at the pick and returned at the completion. With no
+wait on the pool pair, the beats are written into the FIFO 6 and 7 core cycles
+after the pick. The PHY side starts the line at its third edge after the
+second write and sends the second beat one edge later, and the line completes
+at the third core edge after that, about 14 core cycles after the pick. One
+line every 2.25 core cycles therefore keeps about 12.5 beats in use. The FIFO
 holds 16 beats, which also covers drain reads delayed by ingest writes and
 forward reads on the same pool pair. At most 8 lines are IN FLIGHT.
 
 Lines complete in the order in which they were picked, because the FIFO keeps
-that order. The partition therefore keeps the slots of its IN FLIGHT entries in
-a list in pick order, and completes the head of that list when the PHY side has
-read both beats of a line. Age order is not used here, because an older entry
-held by its bank can be picked after a younger one.
+that order. The write queue therefore keeps the slots of its IN FLIGHT entries
+in a list in pick order, and completes the head of that list when the PHY side
+has read both beats of a line. Age order is not used here, because an older
+entry held by its bank can be picked after a younger one.
+
+A completion frees its slot at once. Its pool line goes out on ``line_free_``
+at the same edge, unless an enqueue matches a QUEUED entry then, because a
+replaced line goes first. The completed line then waits in a one-entry
+register. A completion itself waits only when that register is full and such
+an enqueue arrives. Two slots can therefore be returned in one cycle, and
+``enq_credit`` is 2 bits wide.
 
 =========
 Size plan
 =========
 
-The cell counts are plan estimates until the first synthesis. The partition is
-dominated by its flops, which are estimated below for ``WQ_DEPTH`` = 40.
+The partition was planned at 24,000 cells and the top's own logic at 17,000.
+The first synthesis of the partition, at ``WQ_DEPTH`` = 40, is recorded in
+``runs/2026-12-20-partition-first-synthesis.rst``, and its figures are compared
+with the plan below. The figures for 32 entries come from the next synthesis
+run.
 
-==============================  ===========================================================  ======
-Unit                            Storage                                                      Flops
-==============================  ===========================================================  ======
-``wdb_phy_crossing``            16 x 256 beat bits, ``drain_`` register, pointers, syncs      4,390
-``wdb_write_queue``, pick       40 x 47 entry bits, 780 age bits, pick list and register      2,750
-``wdb_count_table``, epoch      2 x 256 x 2 age bits, epoch counter, pipeline                 1,160
-``wdb_history``                 16 x 40                                                         640
-``wdb_overflow``                32 x 16                                                         512
-``wdb_row_permute``             Key and result                                                   90
-``wdb_ring_node``, settings     Frame, handshake, live settings                                 290
-``wdb_bank_state``              Requests, credits, status                                        50
-Port flops                      ``enq_``, ``lookup_``, ``pool_``, ``line_free_``, ``sch_``      460
-Total                                                                                        10,342
-==============================  ===========================================================  ======
+==================  ==================  =========================================  ====================
+Figure              Plan, 40 entries    First synthesis, 40 entries                32 entries
+                                        (2026-12-20-partition-first-synthesis)
+==================  ==================  =========================================  ====================
+Cells               24,300              41,230                                     see ``runs/``
+Flops               10,342              10,555                                     see ``runs/``
+Cell area (LEF)     4,000 um²           6,520 um²                                  see ``runs/``
+Table SRAMs         1,404 um²           1,404 um²                                  1,404 um²
+==================  ==================  =========================================  ====================
 
-With about 14,000 combinational cells the partition comes to about 24,300
-cells. As DFFHQNx1 (0.292 um²) the flops take about 3,000 um², and the
-combinational cells about 1,000 um² at an average of 0.07 um², so the
-synthesized partition is planned at 4,000 um². Each queue entry adds about 87
-flops and 150 other cells. ``WQ_DEPTH`` is set within 32 to 48 at the first
-synthesis to bring the partition nearest 24,000 cells. If the design is still
-off the estimate, the planned size is corrected and nothing is padded or cut.
+The flops came out close to the plan, and the excess is combinational. Each
+queue entry has three address compares (37, 37 and 23 bits) and a 32-to-1 bank
+select, and the age-matrix pick and the 256-bit FIFO read mux add to that.
+``WQ_DEPTH`` is therefore set to 32, the lowest value of its range of 32 to 48,
+to bring the partition nearest the plan. The saving is estimated at about 3,900
+cells and is to be confirmed by the next synthesis run. The partition stays far
+above 24,000 cells, so the planned size is corrected to 48,000 cells for each
+partition and 34,000 for the top's own logic. Nothing is padded or cut.
 
-The top's own logic is planned at about 6,000 flops (pool bus launch flops,
-host data pipeline, forward response, free maps) and 11,000 other cells, about
-2,500 um² synthesized. Its 16 pool SRAMs take 24,900 um².
+The flops of the RTL at ``WQ_DEPTH`` = 32 are counted below by unit from the
+elaborated design.
 
-Scan replaces each flop by SDFHx1, 0.073 um² larger, which adds about 750 um²
-or 19% to the partition. The clock tree, hold buffers and repairs are planned
-at 16%. The routed partition is sized from these factors in section
+==========================  ===========================================================================  ======
+Unit                        Storage                                                                       Flops
+==========================  ===========================================================================  ======
+``wdb_phy_crossing``        16 x 256 beat bits, ``drain_`` register, pointers, synchronizers              4,446
+``wdb_write_queue``         32 x 52 entry bits (address, pool line, history slot, state), 496 age bits,   2,332
+                            pick-order list, output registers
+``wdb_drain_pick``          Bank hold flag per entry, credit counter                                         36
+``wdb_activation_tracker``  2 x 256 x 2 age bits, epoch counter, notice, index and threshold registers    1,122
+``wdb_history``             16 x 39 entry bits, cycle counter, expiry                                       717
+``wdb_overflow``            32 x 16 deadlines, busy flags                                                   544
+``wdb_bank_state``          RFM requests                                                                     32
+``wdb_ring_node``           Frame, handshake, response                                                      162
+``wdb_settings``            Live settings, key seal, status                                                 134
+Port flops                  ``enq_``, ``lookup_``, ``pool_beat_``, ``sch_``, ring input                     380
+Reset synchronizers         Three domains                                                                     9
+Total                                                                                                     9,914
+==========================  ===========================================================================  ======
+
+Each queue entry adds about 90 flops, its own entry bits and one row of the age
+matrix, so a partition at ``WQ_DEPTH`` = 48 holds about 11,400 flops.
+
+The top's own logic was planned at about 6,000 flops (pool bus launch flops,
+host data pipeline, forward response, free maps) and 11,000 other cells. Its
+RTL holds about 5,570 flops, and its cell count comes from its first synthesis
+run (see ``runs/``). Its 16 pool SRAMs take 24,900 um².
+
+Scan replaces each flop by SDFHx1, 0.073 um² larger, which adds about 720 um²
+to the partition at 32 entries. The clock tree, hold buffers and repairs are
+planned at 16%. The routed partition is sized from these factors in section
 "Floorplan".
 
 ========
@@ -313,16 +386,21 @@ of that domain's generated clock. The top has muxes for ``core_clk`` and
 ``ring_clk``.
 
 Clock gates are ``wdb_clock_gate`` (ICGx1) with ``scan_en`` on the test enable.
-They are placed on the registers below.
+They are placed on the registers below, 103 in each partition at
+``WQ_DEPTH`` = 32 (111 at 40) and 14 in the top.
 
 ==========  =========  ========================================================================
 Domain      Level      Gated registers
 ==========  =========  ========================================================================
-core_clk    partition  PHY FIFO beat storage (one gate per beat), pool beat capture
-core_clk    top        Host data pipeline, pool bus launch registers (one per subchannel),
-                       forward response
+core_clk    partition  PHY FIFO beat storage (one gate per beat), pool beat capture, queue entry
+                       address (one per entry), history entries (one per entry), overflow
+                       deadlines (one per bank), word ages (one per table), notice registers,
+                       ring access response register
+core_clk    top        Host data capture, high half of the pool write, pool bus launch
+                       registers (one per subchannel), forward low half and response, ring
+                       access response register
 phy_clk     partition  ``drain_data`` output register
-ring_clk    both       Ring node frame shift register
+ring_clk    both       Ring node frame register
 ==========  =========  ========================================================================
 
 Insertion and skew
@@ -371,8 +449,8 @@ Other sinks       both        0         Unscheduled, port registers included
 
 The counter SRAM group is the clock pins of the two table SRAMs of each
 partition, and the pool SRAM group the 16 pool SRAM clock pins. The drain-pick
-loop group is the write queue's entry state flops, row hold flags, age matrix
-and pick register.
+loop group is the write queue's entry state flops, row hold flags and age
+matrix, and the drain pick's bank hold flags and credit counter.
 
 The offsets are plan figures. The loop itself (entry state, pick, entry state)
 gains nothing from the offset and must close in one cycle on its own. Port
@@ -392,8 +470,8 @@ Crossing        Structure                                             Constraint
 ==============  ====================================================  ==============================
 core to phy     FIFO beats written under a gray write pointer         Max delay 1.0 ns, no hold check
 phy to core     Gray read pointer, reset and clear handshake          Max delay 1.0 ns, no hold check
-ring and core   Request and acknowledge toggles through ``wdb_sync``  Max delay 4.0 ns, no hold check
-                with the transfer held stable
+ring and core   Four-phase request and acknowledge through            Max delay 4.0 ns, no hold check
+                ``wdb_sync``, with the access held stable
 reset pins      ``wdb_reset_sync`` in each domain of each level       Max delay one period of the
                                                                       receiving clock
 ==============  ====================================================  ==============================
@@ -435,17 +513,18 @@ The design has full scan with muxed scan flops, stitched after synthesis. The
 chain counts are fixed in ``rtl/wdb_pkg.sv`` as shown below.
 
 =============  ==================  ============  ==============================  ===============
-Level          Chains              Top ports     Flops per chain (plan)          Limit per chain
+Level          Chains              Top ports     Flops per chain                 Limit per chain
 =============  ==================  ============  ==============================  ===============
-Partition      12 each, 96 in all  8 + 12s + k   about 860 (10,342 / 12)         1,000
-Top            8                   0 to 7        about 750 (6,000 / 8)           1,000
+Partition      12 each, 96 in all  8 + 12s + k   about 830 (9,914 / 12)          1,000
+Top            8                   0 to 7        about 700 (5,570 / 8)           1,000
 =============  ==================  ============  ==============================  ===============
 
 Chain k of partition s is top chain 8 + 12s + k, and the top connects its
 ``scan_in`` and ``scan_out`` bits straight to the partition's ports. In the RTL
 the partition's ``scan_out`` and the top's own eight ``scan_out`` bits are tied
-low. At ``WQ_DEPTH`` = 48 a partition chain holds about 920 flops, still under
-the limit.
+low. The flop counts are those of the RTL (section "Size plan"). At
+``WQ_DEPTH`` = 48 a partition chain holds about 950 flops, still under the
+limit.
 
 Chains are stitched by location and by clock-tree branch. A lockup latch is
 placed where a chain crosses between tree branches, and where it enters or
@@ -539,7 +618,14 @@ At the row height of 199.8 um the width is 64.2 um, rounded up to 1,190 sites
 (64.26 um). The partition outline is 64.26 x 199.8 um, 12,839 um², with the
 core filling the outline, which gives 53.9% at the planned cell area. The
 growth factors are confirmed on the first routed partition before the outline is
-frozen. A ``WQ_DEPTH`` change of 8 entries moves the width by about 3.7 um.
+frozen.
+
+The first synthesis at 40 entries gave 6,520 um² of cells
+(``runs/2026-12-20-partition-first-synthesis.rst``), far above the planned
+4,000 um², so this outline cannot hold the partition. The floorplan script
+derives the partition height from the synthesized cell area at a fixed width of
+59.184 um, and the outline for 32 entries comes from the next synthesis run.
+The figures of this section are those of the plan until then.
 
 The regions inside the partition follow the data flow, as listed below.
 

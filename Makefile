@@ -1,0 +1,127 @@
+# =====================================================================
+# Makefile
+# Implementation flow by level and stage
+# =====================================================================
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES := 8
+BUILD     := build/flow
+PYTHON    ?= python3
+OPENROAD  := openroad -exit -no_init -threads $(NUM_CORES)
+
+STAGE     := $(PYTHON) flow/scripts/stage.py
+LEVELS    := wdb_subchannel svendborg_wdb
+
+# The platform sets DONT_USE_CELLS itself, so it is given on the command
+# line. DFFHQx4 has no scan twin and must not be mapped.
+DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# ---------------------------------------------------------------------
+# Sources by level
+# ---------------------------------------------------------------------
+wdb_subchannel_RTL ?= $(shell $(PYTHON) flow/scripts/design_files.py designs/wdb_subchannel.json)
+svendborg_wdb_RTL  ?= $(shell $(PYTHON) flow/scripts/design_files.py designs/svendborg_wdb.json)
+
+wdb_subchannel_FLOORPLAN := flow/scripts/floorplan_subchannel.tcl flow/scripts/pdn_subchannel.tcl
+svendborg_wdb_FLOORPLAN  := flow/scripts/floorplan_top.tcl flow/scripts/pdn_top.tcl
+
+# The top reads the partition through its abstract.
+PARTITION_VIEWS := $(BUILD)/wdb_subchannel/abstract/wdb_subchannel.lef \
+                   $(foreach corner,slow typ fast,$(BUILD)/wdb_subchannel/abstract/wdb_subchannel_$(corner).lib)
+wdb_subchannel_VIEWS :=
+svendborg_wdb_VIEWS  := $(PARTITION_VIEWS)
+
+COMMON_SCRIPTS := flow/scripts/setup.tcl
+
+.PHONY: all synth floorplan place abstract clean
+all: place
+
+synth:     $(addprefix synth-,$(LEVELS))
+floorplan: $(addprefix floorplan-,$(LEVELS))
+place:     $(addprefix place-,$(LEVELS))
+abstract:  abstract-wdb_subchannel
+
+# ---------------------------------------------------------------------
+# Stages
+# ---------------------------------------------------------------------
+# Each stage runs only when the content of its inputs has changed, and
+# leaves one database or netlist behind.
+define level_stages
+
+.PHONY: synth-$(1) floorplan-$(1) place-$(1)
+
+synth-$(1):
+	@mkdir -p $(BUILD)/$(1)
+	$(STAGE) --stamp $(BUILD)/$(1)/synth.sha256 --outputs $(BUILD)/$(1)/1_synth.v \
+	  --inputs $$($(1)_RTL) flow/$(1).mk flow/constraints/$(1).func.sdc flow/scripts/synth.sh \
+	  --settings "$(DONT_USE)" -- \
+	  flow/scripts/synth.sh $(1) "$$($(1)_RTL)" "$(DONT_USE)"
+
+floorplan-$(1): synth-$(1) $(if $(1:wdb_subchannel=),abstract-wdb_subchannel)
+	$(STAGE) --stamp $(BUILD)/$(1)/floorplan.sha256 --outputs $(BUILD)/$(1)/2_floorplan.odb \
+	  --inputs $(BUILD)/$(1)/1_synth.v $(COMMON_SCRIPTS) $$($(1)_FLOORPLAN) flow/scripts/scan_swap.tcl \
+	    $$($(1)_VIEWS) -- \
+	  $(MAKE) --no-print-directory run-$(1)-$$(notdir $$(firstword $$($(1)_FLOORPLAN))) LOG=2_floorplan
+
+place-$(1): floorplan-$(1)
+	$(STAGE) --stamp $(BUILD)/$(1)/place.sha256 --outputs $(BUILD)/$(1)/3_place.odb \
+	  --inputs $(BUILD)/$(1)/2_floorplan.odb $(COMMON_SCRIPTS) flow/scripts/place.tcl \
+	    flow/constraints/$(1).func.sdc $$($(1)_VIEWS) -- \
+	  $(MAKE) --no-print-directory run-$(1)-place.tcl LOG=3_place
+
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_stages,$(level))))
+
+# One OpenROAD session of a level's script
+run-%:
+	@mkdir -p $(BUILD)/$(LEVEL_OF)/logs
+	LEVEL=$(LEVEL_OF) BUILD_DIR=$(abspath $(BUILD)/$(LEVEL_OF)) PROJECT_ROOT=$(CURDIR) \
+	FLOW_HOME=$(FLOW_HOME) CORNERS="$(CORNERS)" ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) \
+	  $(OPENROAD) -log $(BUILD)/$(LEVEL_OF)/logs/$(LOG).log flow/scripts/$(SCRIPT_OF)
+
+run-%: LEVEL_OF  = $(firstword $(subst -, ,$*))
+run-%: SCRIPT_OF = $(word 2,$(subst -, ,$*))
+run-%: CORNERS  ?= slow fast
+
+# Congestion of a placed level, from a short global route
+.PHONY: congestion-%
+congestion-%:
+	$(MAKE) --no-print-directory run-$*-congestion.tcl LOG=3_place_congestion
+
+# ---------------------------------------------------------------------
+# Partition abstract
+# ---------------------------------------------------------------------
+# One session a corner, because with several corners loaded every view
+# gets the slow corner's clock to output delay.
+ABSTRACT_SOURCE ?= 3_place
+
+.PHONY: abstract-wdb_subchannel
+abstract-wdb_subchannel: place-wdb_subchannel
+	$(STAGE) --stamp $(BUILD)/wdb_subchannel/abstract.sha256 --outputs $(PARTITION_VIEWS) \
+	  --inputs $(BUILD)/wdb_subchannel/$(ABSTRACT_SOURCE).odb $(COMMON_SCRIPTS) flow/scripts/abstract.tcl \
+	  --settings "$(ABSTRACT_SOURCE)" -- \
+	  sh -c '$(foreach corner,slow typ fast,$(MAKE) --no-print-directory run-wdb_subchannel-abstract.tcl \
+	    CORNERS=$(corner) LOG=abstract_$(corner) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) && ) true'
+
+# ---------------------------------------------------------------------
+# Layout pictures
+# ---------------------------------------------------------------------
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+KIT_LEFS     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+wdb_subchannel_LEFS := $(KIT_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+svendborg_wdb_LEFS  := $(KIT_LEFS) $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
+                       $(BUILD)/wdb_subchannel/abstract/wdb_subchannel.lef
+
+# make image-LEVEL-STAGE, for example image-wdb_subchannel-3_place
+image-%:
+	FLOW_HOME=$(FLOW_HOME) klayout -zz -r flow/scripts/layout_image.py \
+	  -rd layout=$(abspath $(BUILD)/$(LEVEL_OF)/$(STAGE_OF).def) \
+	  -rd lefs="$(abspath $($(LEVEL_OF)_LEFS))" -rd out=$(abspath $(BUILD)/$(LEVEL_OF)/$(STAGE_OF).png)
+
+image-%: LEVEL_OF = $(firstword $(subst -, ,$*))
+image-%: STAGE_OF = $(word 2,$(subst -, ,$*))
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,284 @@
+# =====================================================================
+# floorplan_top.tcl
+# L outline, partition row, pool SRAMs, pins, taps and grid
+# =====================================================================
+
+source $::env(PROJECT_ROOT)/flow/scripts/setup.tcl
+read_physical_views
+
+read_verilog $build/1_synth.v
+link_design svendborg_wdb
+
+set block [ord::get_db_block]
+set tech  [[ord::get_db] getTech]
+
+proc instances_of {master_name} {
+  global block
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc place_fixed {inst x y orient} {
+  $inst setOrient $orient
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus FIRM
+}
+
+# ---------------------------------------------------------------------
+# Outline
+# ---------------------------------------------------------------------
+# Eight partitions in one row along the south edge, with channels of
+# 8.64 um on both sides of each. A 4.32 um strip under the row holds the
+# drain_ port buffers, and one over it the sch_ pins and repeaters. The
+# tower takes the eastern 165 um above that strip, 273.6 um tall: four
+# rows of pool SRAMs with their gaps (200.9 um), 8.64 um under them for
+# the bus drop and 64 um over them for ingest and forward. All sizes
+# are multiples of the site and track grids (0.432 um by 2.16 um).
+set partitions [instances_of wdb_subchannel]
+if {[llength $partitions] != 8} {
+  error "expected eight partitions, found [llength $partitions]"
+}
+set partition_master [[lindex $partitions 0] getMaster]
+set partition_width  [ord::dbu_to_microns [$partition_master getWidth]]
+set partition_height [ord::dbu_to_microns [$partition_master getHeight]]
+
+set channel     8.64
+set row_bottom  4.32
+set row_top     [expr {$row_bottom + $partition_height}]
+set notch_y     [expr {$row_top + 4.32}]
+set die_width   [expr {8 * $partition_width + 9 * $channel}]
+set die_height  [expr {$notch_y + 273.6}]
+set tower_x     [expr {$die_width - 165.024}]
+
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list 0 0 $die_width $die_height] -site asap7sc7p5t
+source $platform/openRoad/make_tracks.tcl
+
+# ---------------------------------------------------------------------
+# Constant drivers and scan flops
+# ---------------------------------------------------------------------
+repair_tie_fanout -separation 0 [get_lib_pins */TIELOx1_ASAP7_75t_L/L]
+repair_tie_fanout -separation 0 [get_lib_pins */TIEHIx1_ASAP7_75t_L/H]
+source $root/flow/scripts/scan_swap.tcl
+
+# ---------------------------------------------------------------------
+# Notch
+# ---------------------------------------------------------------------
+# The command scheduler owns the notch: no rows, cells, wires or straps
+# of this block. It is blocked for placement and on every routing layer.
+set notch [list 0 $notch_y $tower_x $die_height]
+set notch_dbu [lmap value $notch {ord::microns_to_dbu $value}]
+odb::dbBlockage_create $block {*}$notch_dbu
+foreach layer [$tech getLayers] {
+  if {[$layer getType] eq "ROUTING"} {
+    odb::dbObstruction_create $block $layer {*}$notch_dbu
+  }
+}
+
+foreach row [$block getRows] {
+  lassign [$row getOrigin] x y
+  if {$y + [ord::microns_to_dbu 0.27] > [lindex $notch_dbu 1] && $x < [lindex $notch_dbu 2]} {
+    set site [$row getSite]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set spacing [$row getSpacing]
+    set kept [expr {([[$row getBBox] xMax] - [lindex $notch_dbu 2]) / $spacing}]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block $name $site [lindex $notch_dbu 2] $y $orient HORIZONTAL $kept $spacing
+  }
+}
+
+# ---------------------------------------------------------------------
+# Partition row
+# ---------------------------------------------------------------------
+# Partition s sits at the s-th place from the west, its sch_ pins facing
+# the channel on its west side.
+foreach part $partitions {
+  regexp {g_subchannel\\?\[(\d+)\\?\]} [$part getName] -> index
+  set x [expr {$channel + $index * ($partition_width + $channel)}]
+  place_fixed $part $x $row_bottom R0
+  set partition_x($index) $x
+}
+
+# ---------------------------------------------------------------------
+# Pool SRAMs
+# ---------------------------------------------------------------------
+# Four columns of four, pins (all on one side, M4) facing the two logic
+# channels: west column mirrored, east of it unmirrored, and the same
+# again. A pair is the low and high SRAM of one subchannel, side by side
+# across a channel. Pairs 0 to 3 take the west channel from the bottom,
+# nearest the corner where the buses for partitions 0 to 5 leave the
+# tower; pairs 4 and 5 the lowest places of the east channel, and pairs
+# 6 and 7, whose partitions lie under the tower, the places above.
+set srams [instances_of fakeram7_64x256]
+if {[llength $srams] != 16} {
+  error "expected sixteen pool SRAMs, found [llength $srams]"
+}
+set sram_master  [[lindex $srams 0] getMaster]
+set sram_width   [ord::dbu_to_microns [$sram_master getWidth]]
+set sram_height  [ord::dbu_to_microns [$sram_master getHeight]]
+set logic_width  [expr {(165.024 - 4 * $sram_width) / 2}]
+set sram_row_gap 4.32
+set sram_bottom  [expr {$notch_y + 4.32}]
+
+set column_x [list $tower_x \
+  [expr {$tower_x + $sram_width + $logic_width}] \
+  [expr {$tower_x + 2 * $sram_width + $logic_width}] \
+  [expr {$tower_x + 3 * $sram_width + 2 * $logic_width}]]
+set pair_place {0 {0 0} 1 {0 1} 2 {0 2} 3 {0 3} 4 {1 0} 5 {1 1} 6 {1 2} 7 {1 3}}
+
+foreach sram $srams {
+  regexp {g_pair\\?\[(\d+)\\?\]\.u_(low|high)} [$sram getName] -> pair half
+  lassign [dict get $pair_place $pair] channel_index row
+  set column [expr {2 * $channel_index + ($half eq "high")}]
+  set orient [expr {$half eq "low" ? "MY" : "R0"}]
+  # SRAM pins lie on the M4 grid when y is a multiple of 0.048 um.
+  set y [expr {$sram_bottom + $row * ($sram_height + $sram_row_gap)}]
+  place_fixed $sram [lindex $column_x $column] $y $orient
+}
+
+# ---------------------------------------------------------------------
+# Taps
+# ---------------------------------------------------------------------
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x 0 -halo_width_y 0
+
+# Channel rows are too short for the flow's taps; each gets one at its
+# west end if the endcaps left none, so no cell is over 30 um from one.
+set tap_master [[ord::get_db] findMaster TAPCELL_ASAP7_75t_L]
+set taps_by_row [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] eq $tap_master} {
+    lassign [$inst getLocation] x y
+    dict lappend taps_by_row $y $x
+  }
+}
+set taps_added 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set covered 0
+  if {[dict exists $taps_by_row [$box yMin]]} {
+    foreach x [dict get $taps_by_row [$box yMin]] {
+      if {$x >= [$box xMin] && $x < [$box xMax]} {
+        set covered 1
+        break
+      }
+    }
+  }
+  if {!$covered} {
+    set tap [odb::dbInst_create $block $tap_master "channel_tap_$taps_added"]
+    $tap setOrient [$row getOrient]
+    $tap setLocation [$box xMin] [$box yMin]
+    $tap setPlacementStatus FIXED
+    incr taps_added
+  }
+}
+puts "channel taps added: $taps_added"
+
+# ---------------------------------------------------------------------
+# Power grid
+# ---------------------------------------------------------------------
+source $root/flow/scripts/pdn_top.tcl
+
+# ---------------------------------------------------------------------
+# Pins inside the die
+# ---------------------------------------------------------------------
+# The scheduler sideband of partition s leaves on the notch's south edge
+# above the channel west of that partition, on M7; for partitions 6 and
+# 7, under the tower, on the notch's east edge, on M6. core_clk and
+# rst_core_n enter at the notch corner.
+proc subchannel_pins {subchannel} {
+  set names {}
+  foreach bus {sch_act_valid sch_act_bank sch_act_row sch_rfm_req sch_rfm_done_valid
+               sch_rfm_done_bank sch_drain_credit sch_drain_valid sch_drain_bank sch_drain_row
+               sch_drain_column sch_drain_flush} {
+    set bits [llength [get_ports $bus*]]
+    set width [expr {$bits / 8}]
+    for {set bit [expr {$subchannel * $width}]} {$bit < ($subchannel + 1) * $width} {incr bit} {
+      lappend names "$bus\[$bit\]"
+    }
+  }
+  return $names
+}
+
+set pitch 0.128
+for {set subchannel 0} {$subchannel < 8} {incr subchannel} {
+  set names [subchannel_pins $subchannel]
+  if {$subchannel < 6} {
+    set x [expr {$partition_x($subchannel) - $channel + 0.4}]
+    foreach name $names {
+      place_pin -pin_name $name -layer M7 -location [list $x [expr {$notch_y - 0.2}]] \
+        -pin_size {0.064 0.4}
+      set x [expr {$x + $pitch}]
+    }
+  } else {
+    set y [expr {$notch_y + 4 + ($subchannel - 6) * 16}]
+    foreach name $names {
+      place_pin -pin_name $name -layer M6 -location [list [expr {$tower_x - 0.2}] $y] \
+        -pin_size {0.4 0.064}
+      set y [expr {$y + $pitch}]
+    }
+  }
+}
+place_pin -pin_name core_clk   -layer M7 -location [list [expr {$tower_x - 2}] [expr {$notch_y - 0.2}]] -pin_size {0.064 0.4}
+place_pin -pin_name rst_core_n -layer M7 -location [list [expr {$tower_x - 4}] [expr {$notch_y - 0.2}]] -pin_size {0.064 0.4}
+
+# ---------------------------------------------------------------------
+# Pins on the die edge
+# ---------------------------------------------------------------------
+proc port_names {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    foreach port [get_ports $pattern] {
+      lappend names [get_full_name $port]
+    }
+  }
+  return [lsort -dictionary $names]
+}
+
+set tower_left  [format %.3f [expr {$tower_x + 2}]]
+set tower_right [format %.3f [expr {$die_width - 2}]]
+set tower_low   [format %.3f [expr {$notch_y + 2}]]
+set tower_high  [format %.3f [expr {$die_height - 2}]]
+set west_high   [format %.3f [expr {$notch_y - 2}]]
+
+set_io_pin_constraint -region top:$tower_left-$tower_right -pin_names [port_names host_*]
+set_io_pin_constraint -region right:$tower_low-$tower_high -pin_names [port_names fwd_*]
+set_io_pin_constraint -region left:2-$west_high \
+  -pin_names [port_names {ring_* rst_ring_n test_mode scan_en scan_clk scan_in* scan_out*}]
+
+# drain_ under its partition; phy_clk and rst_phy_n of channel c in the
+# channel between partitions 2c and 2c+1.
+for {set subchannel 0} {$subchannel < 8} {incr subchannel} {
+  set names [list "drain_valid\[$subchannel\]"]
+  for {set bit [expr {256 * $subchannel}]} {$bit < 256 * ($subchannel + 1)} {incr bit} {
+    lappend names "drain_data\[$bit\]"
+  }
+  set low  [format %.3f [expr {$partition_x($subchannel) + 1}]]
+  set high [format %.3f [expr {$partition_x($subchannel) + $partition_width - 1}]]
+  set_io_pin_constraint -region bottom:$low-$high -pin_names $names
+}
+for {set channel_index 0} {$channel_index < 4} {incr channel_index} {
+  set low  [format %.3f [expr {$partition_x([expr {2 * $channel_index}]) + $partition_width + 1}]]
+  set high [format %.3f [expr {$low + $channel - 2}]]
+  set_io_pin_constraint -region bottom:$low-$high \
+    -pin_names [list "phy_clk\[$channel_index\]" "rst_phy_n\[$channel_index\]"]
+}
+
+# Pins follow a rough placement of the cells, which is then dropped.
+global_placement -skip_io -density 0.55
+place_pins -hor_layers M6 -ver_layers M7 -min_distance 2 -min_distance_in_tracks
+
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus NONE
+  }
+}
+
+write_db $build/2_floorplan.odb
+write_def $build/2_floorplan.def

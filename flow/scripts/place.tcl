@@ -1,0 +1,74 @@
+# =====================================================================
+# place.tcl
+# Global placement, scan stitching, repair and legalization
+# =====================================================================
+
+source $::env(PROJECT_ROOT)/flow/scripts/setup.tcl
+open_stage 2_floorplan.odb
+
+# ---------------------------------------------------------------------
+# Routing layers
+# ---------------------------------------------------------------------
+set top_layer [dict get {wdb_subchannel M5 svendborg_wdb M7} $level]
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment M2-$top_layer 0.25
+
+# ---------------------------------------------------------------------
+# Global placement
+# ---------------------------------------------------------------------
+# Ports get buffers first, so every pin has one driver or load at its
+# edge. Cells are spread to a density that leaves room for the tree,
+# the hold buffers and the repairs still to come.
+buffer_ports -inputs -outputs
+
+set density [dict get {wdb_subchannel 0.62 svendborg_wdb 0.55} $level]
+global_placement -timing_driven -routability_driven -density $density -pad_left 1 -pad_right 1
+write_db $build/3_1_global.odb
+
+# ---------------------------------------------------------------------
+# Scan chains
+# ---------------------------------------------------------------------
+# The top stitches only its own chains (0 to 7); the rest pass straight
+# to the partitions in the RTL.
+if {$level eq "svendborg_wdb"} {
+  set ::scan_chain_count 8
+}
+source $root/flow/scripts/scan_stitch.tcl
+
+# ---------------------------------------------------------------------
+# Repair
+# ---------------------------------------------------------------------
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 80
+
+# ---------------------------------------------------------------------
+# Legalization
+# ---------------------------------------------------------------------
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+write_db $build/3_place.odb
+write_def $build/3_place.def
+
+# ---------------------------------------------------------------------
+# Reports
+# ---------------------------------------------------------------------
+set reports $build/reports
+file mkdir $reports
+
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout input_pin net} \
+  -format full_clock_expanded -digits 1 > $reports/3_place_setup.rpt
+report_checks -path_delay min -group_path_count 10 -scenes fast -fields {slew cap input_pin net} \
+  -format full_clock_expanded -digits 1 > $reports/3_place_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/3_place_electrical.rpt
+
+report_checks -path_delay max -group_path_count 1 -format end > $reports/3_place_clocks.rpt
+report_worst_slack -max -digits 1 > $reports/3_place_summary.rpt
+report_tns -digits 1 >> $reports/3_place_summary.rpt
+report_worst_slack -min -digits 1 >> $reports/3_place_summary.rpt
+report_design_area >> $reports/3_place_summary.rpt

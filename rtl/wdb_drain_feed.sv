@@ -1,0 +1,138 @@
+// =====================================================================
+// wdb_drain_feed.sv
+// Drain pool reads and beat launch to the partitions
+// =====================================================================
+
+module wdb_drain_feed
+  import wdb_pkg::*;
+#(
+  parameter int QUEUE_DEPTH = 8
+) (
+  input  logic                                       clk,
+  input  logic                                       rst_n,
+  input  logic                                       test_enable,
+
+  // Partition requests
+  input  logic [SUBCHANNELS-1:0]                     pool_read_valid,
+  input  logic [SUBCHANNELS-1:0][POOL_LINE_BITS-1:0] pool_read_line,
+
+  // Pool
+  output logic [SUBCHANNELS-1:0]                     drain_request,
+  output logic [SUBCHANNELS-1:0][POOL_LINE_BITS-1:0] drain_line,
+  input  logic [SUBCHANNELS-1:0]                     drain_grant,
+  input  logic [SUBCHANNELS-1:0][BEAT_BITS-1:0]      read_low,
+  input  logic [SUBCHANNELS-1:0][BEAT_BITS-1:0]      read_high,
+
+  // Pool buses
+  output logic [SUBCHANNELS-1:0]                     pool_beat_valid,
+  output logic [SUBCHANNELS-1:0]                     pool_beat_last,
+  output logic [SUBCHANNELS-1:0][BEAT_BITS-1:0]      pool_beat_data
+);
+
+  localparam int POINTER_BITS = $clog2(QUEUE_DEPTH);
+
+  for (genvar s = 0; s < SUBCHANNELS; s++) begin : g_subchannel
+
+    logic                      request_valid_q;
+    logic [POOL_LINE_BITS-1:0] request_line_q;
+
+    logic [POOL_LINE_BITS-1:0] queue_line_q [QUEUE_DEPTH];
+    logic [POINTER_BITS-1:0]   head_q;
+    logic [POINTER_BITS-1:0]   tail_q;
+    logic [POINTER_BITS:0]     count_q;
+    logic                      queue_empty;
+    logic                      push;
+    logic                      pop;
+
+    logic                      low_q;
+    logic                      high_q;
+    logic                      beat_valid_q;
+    logic                      beat_last_q;
+    logic [BEAT_BITS-1:0]      beat_data_q;
+    logic                      beat_clk;
+
+    // Port capture
+    // The capture takes no reset. It reloads every cycle, and the
+    // partition holds its outputs low through its own core reset.
+    always_ff @(posedge clk) begin
+      request_valid_q <= pool_read_valid[s];
+      request_line_q  <= pool_read_line[s];
+    end
+
+    // Request queue
+    // Every request is written and every grant pops. A grant of the
+    // bypassed request pops the entry written on the same edge, so the
+    // queue writes never wait for the arbiter. Eight entries cover the
+    // most lines that a partition has between pick and beat return.
+    assign queue_empty = (count_q == '0);
+    assign pop         = drain_grant[s];
+    assign push        = request_valid_q;
+
+    always_ff @(posedge clk) begin
+      if (push) begin
+        queue_line_q[tail_q] <= request_line_q;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        head_q  <= '0;
+        tail_q  <= '0;
+        count_q <= '0;
+      end else begin
+        if (pop) begin
+          head_q <= head_q + 1'b1;
+        end
+        if (push) begin
+          tail_q <= tail_q + 1'b1;
+        end
+        count_q <= count_q + (POINTER_BITS + 1)'(push) - (POINTER_BITS + 1)'(pop);
+      end
+    end
+
+    // Read request
+    // A line takes two cycles on the pool bus, so a read is never
+    // requested in the cycle after a grant.
+    assign drain_request[s] = ~low_q & (request_valid_q | ~queue_empty);
+    assign drain_line[s]    = queue_empty ? request_line_q : queue_line_q[head_q];
+
+    // Beat launch
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        low_q        <= 1'b0;
+        high_q       <= 1'b0;
+        beat_valid_q <= 1'b0;
+        beat_last_q  <= 1'b0;
+      end else begin
+        low_q        <= drain_grant[s];
+        high_q       <= low_q;
+        beat_valid_q <= low_q | high_q;
+        beat_last_q  <= high_q;
+      end
+    end
+
+    wdb_clock_gate u_beat_gate (
+      .clk         (clk),
+      .enable      (low_q | high_q),
+      .test_enable (test_enable),
+      .gated_clk   (beat_clk)
+    );
+
+    // The stage flags are exclusive, so the select is a plain AND-OR.
+    always_ff @(posedge beat_clk) begin
+      beat_data_q <= ({BEAT_BITS{low_q}} & read_low[s]) | ({BEAT_BITS{high_q}} & read_high[s]);
+    end
+
+    assign pool_beat_valid[s] = beat_valid_q;
+    assign pool_beat_last[s]  = beat_last_q;
+    assign pool_beat_data[s]  = beat_data_q;
+
+    // Checks
+    queue_overflow : assert property (
+      @(posedge clk) disable iff (!rst_n) !push || pop || count_q != (POINTER_BITS + 1)'(QUEUE_DEPTH));
+    queue_underflow : assert property (
+      @(posedge clk) disable iff (!rst_n) !pop || push || !queue_empty);
+
+  end
+
+endmodule

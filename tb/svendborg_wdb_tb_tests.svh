@@ -1,0 +1,1152 @@
+// =====================================================================
+// svendborg_wdb_tb_tests.svh
+// Test sequences of the top-level testbench
+// =====================================================================
+
+  // ===================================================================
+  // Helpers
+  // ===================================================================
+  task automatic add_timed_write(longint clock_edge, host_addr_t addr);
+    timed_write_t entry;
+    int position;
+    entry.clock_edge = clock_edge;
+    entry.addr = addr;
+    position = host_timed.size();
+    while (position > 0 && host_timed[position - 1].clock_edge > clock_edge) begin
+      position--;
+    end
+    host_timed.insert(position, entry);
+  endtask
+
+  task automatic add_notice(int s, longint clock_edge, int bank, int row, int expect_blacklist = -1,
+                            int action = -1);
+    timed_act_t entry;
+    entry.clock_edge             = clock_edge;
+    entry.bank             = bank;
+    entry.row              = row;
+    entry.expect_blacklist = expect_blacklist;
+    entry.action           = action;
+    act_timed[s].push_back(entry);
+  endtask
+
+  task automatic add_done(int s, longint clock_edge, int bank);
+    timed_act_t entry;
+    entry.clock_edge = clock_edge;
+    entry.bank       = bank;
+    done_timed[s].push_back(entry);
+  endtask
+
+  task automatic wait_until_cycle(longint clock_edge);
+    while (cycle < clock_edge) begin
+      wait_cycles(1);
+    end
+  endtask
+
+  task automatic wait_notices_sent(int s);
+    while (act_timed[s].size() != 0) begin
+      wait_cycles(1);
+    end
+  endtask
+
+  task automatic set_credits(int mode_value, int target = 12);
+    for (int s = 0; s < SUBCHANNELS; s++) begin
+      credit_mode[s]   = mode_value;
+      credit_target[s] = target;
+    end
+  endtask
+
+  // Index of the next drain notice that a subchannel will log
+  function automatic int notice_mark(int s);
+    return notice_log_key[s].size();
+  endfunction
+
+  task automatic expect_notice_order(int s, int mark, line_key_t expected[$], string what);
+    for (int index = 0; index < expected.size(); index++) begin
+      if (mark + index >= notice_log_key[s].size()) begin
+        fail($sformatf("%s: only %0d of %0d drain notices came", what, index, expected.size()));
+        return;
+      end
+      if (notice_log_key[s][mark + index] != expected[index]) begin
+        fail($sformatf("%s: drain notice %0d was %s, expected %s", what, index,
+                       key_text(notice_log_key[s][mark + index]), key_text(expected[index])));
+        return;
+      end
+    end
+  endtask
+
+  // First drain notice of a line after a log position, or -1
+  function automatic longint first_notice(int s, line_key_t key, int mark = 0);
+    for (int index = mark; index < notice_log_key[s].size(); index++) begin
+      if (notice_log_key[s][index] == key) begin
+        return notice_log_cycle[s][index];
+      end
+    end
+    return -1;
+  endfunction
+
+  // Stop the credits of one subchannel and spend what the partition holds
+  task automatic use_up_credits(int s);
+    credit_mode[s]     = 0;
+    credit_directed[s] = 0;
+    wait_cycles(3);
+    for (int count = credit_count[s]; count > 0; count--) begin
+      host_directed.push_back(fresh_line(s));
+    end
+    wait_host_idle();
+    wait_queue_quiet(s);
+    if (credit_count[s] != 0) begin
+      fail($sformatf("bench: subchannel %0d still holds %0d credits", s, credit_count[s]));
+    end
+  endtask
+
+  task automatic wait_queue_quiet(int s, int limit = 400);
+    for (int count = 0; count < limit; count++) begin
+      if (scoreboard.in_flight[s].size() == 0 && !host_offer && host_directed.size() == 0) begin
+        wait_cycles(8);
+        return;
+      end
+      wait_cycles(1);
+    end
+    fail($sformatf("subchannel %0d did not settle", s));
+  endtask
+
+  // ===================================================================
+  // workload: sustained traffic on every unit, throughput figures
+  // ===================================================================
+  bit background_done = 1'b0;
+
+  task automatic enable_background_tracking();
+    for (int s = 1; s < SUBCHANNELS; s++) begin
+      reg_write(s, REG_CONTROL, 1);
+      tracking[s] = 1'b1;
+    end
+    background_done = 1'b1;
+  endtask
+
+  task automatic test_workload();
+    longint offered_start;
+    longint accepted_start;
+    real    ingest;
+    real    drain;
+    real    worst;
+
+    power_on();
+    set_tracker(0, 1, 64, 1'b1);
+    set_credits(1, 12);
+    done_delay_min = 10;
+    done_delay_max = 40;
+
+    host_rate       = 100;
+    host_spread     = 1'b1;
+    host_hot_lines  = 48;
+    host_fresh_rate = 50;
+    fwd_rate        = 40;
+    act_rate[0]     = 4;
+    act_rows[0]     = 16;
+    for (int s = 1; s < SUBCHANNELS; s++) begin
+      act_rate[s] = 100;
+      act_rows[s] = 4096;
+    end
+    fork
+      enable_background_tracking();
+    join_none
+
+    // Ingest with the traffic spread over the subchannels
+    wait_cycles(300);
+    offered_start  = host_offered;
+    accepted_start = host_accepted;
+    wait_cycles(3000);
+    ingest = real'(host_offered - offered_start) / real'(host_accepted - accepted_start);
+
+    // Drain with a backlog on every subchannel
+    act_rate[0] = 0;
+    wait (background_done);
+    wait_until_cycle(holds_end() + 60);
+    host_fresh_rate = 100;
+    for (int round = 0; round < 3; round++) begin
+      int stalled;
+      set_credits(0);
+      stalled = 0;
+      for (int count = 0; count < 800 && stalled < 30; count++) begin
+        wait_cycles(1);
+        stalled = host_valid && !host_ready ? stalled + 1 : 0;
+      end
+      rate_window = 1'b1;
+      set_credits(1, DRAIN_CREDIT_MAX);
+      for (int count = 0; count < 800; count++) begin
+        bit backlog;
+        wait_cycles(1);
+        backlog = 1'b0;
+        for (int s = 0; s < SUBCHANNELS; s++) begin
+          if (scoreboard.queued_count(s) >= BACKLOG_MIN) begin
+            backlog = 1'b1;
+          end
+        end
+        if (!backlog) begin
+          break;
+        end
+      end
+      rate_window = 1'b0;
+    end
+
+    worst = 0.0;
+    for (int s = 0; s < SUBCHANNELS; s++) begin
+      if (rate_lines[s] == 0) begin
+        fail($sformatf("subchannel %0d drained no line with a backlog", s));
+        continue;
+      end
+      drain = real'(rate_cycles[s]) / real'(rate_lines[s]);
+      $display("subchannel %0d: %0d lines with a backlog, %0.3f PHY cycles per line", s, rate_lines[s], drain);
+      if (drain > worst) begin
+        worst = drain;
+      end
+    end
+    $display("FIGURE ingest_cycles_per_line %0.3f", ingest);
+    $display("FIGURE drain_phy_cycles_per_line %0.3f", worst);
+    if (ingest > 1.0) begin
+      fail("host port did not take one write every cycle with room on all subchannels");
+    end
+    if (worst > 2.0) begin
+      fail("a subchannel with a backlog drained slower than one line every two PHY cycles");
+    end
+
+    finish_test();
+  endtask
+
+  // ===================================================================
+  // tracker: notices from the reference model's case, outcome per notice
+  // ===================================================================
+  // Epoch boundaries to the edge, on a partition of its own: epochs of 1000
+  // cycles from the first edge out of reset, threshold 2. A notice read
+  // just before boundary B and one read just before B + 1000 blacklist;
+  // one read just before B and one read at B + 1000 do not, because two
+  // boundaries clear the count. The first of them also has its write-back
+  // at the boundary edge itself.
+  //
+  // Then, at threshold 3, a row Z written in one epoch and read again at
+  // the next boundary edge itself must read its new slot as cleared, so
+  // a third notice two epochs on still counts only 2.
+  localparam int BOUNDARY_SUB   = 7;
+  localparam int BOUNDARY_EPOCH = 1000;
+  longint        boundary_first;
+
+  task automatic plan_boundary_notices();
+    logic [23:0] row_x;
+    logic [23:0] row_y;
+    logic [23:0] row_z;
+    logic [23:0] y_x;
+    logic [23:0] y_y;
+    logic [23:0] y_z;
+    longint      boundary;
+    int          attempt;
+    attempt = 0;
+    do begin
+      row_x = tracker_input(1, 1234 + attempt);
+      row_y = tracker_input(2, 4321 + attempt);
+      row_z = tracker_input(3, 777 + attempt);
+      y_x   = permute(64'h0, row_x);
+      y_y   = permute(64'h0, row_y);
+      y_z   = permute(64'h0, row_z);
+      attempt++;
+    end while (y_x[8:1] == y_y[8:1] || y_x[17:10] == y_y[17:10] ||
+               y_z[8:1] == y_x[8:1] || y_z[17:10] == y_x[17:10] ||
+               y_z[8:1] == y_y[8:1] || y_z[17:10] == y_y[17:10]);
+    boundary = core_start_cycle + BOUNDARY_EPOCH - 1;
+    while (boundary < cycle + 40) begin
+      boundary += BOUNDARY_EPOCH;
+    end
+    boundary_first = boundary;
+    add_notice(BOUNDARY_SUB, boundary - 5, 2, row_y[17:0], 0);
+    add_notice(BOUNDARY_SUB, boundary - 3, 1, row_x[17:0], 0);
+    add_notice(BOUNDARY_SUB, boundary + BOUNDARY_EPOCH - 4, 1, row_x[17:0], 1);
+    add_notice(BOUNDARY_SUB, boundary + BOUNDARY_EPOCH - 2, 2, row_y[17:0], 0);
+    add_notice(BOUNDARY_SUB, boundary + 2 * BOUNDARY_EPOCH - 200, 3, row_z[17:0], 0);
+    add_notice(BOUNDARY_SUB, boundary + 2 * BOUNDARY_EPOCH - 2, 3, row_z[17:0], 0);
+    add_notice(BOUNDARY_SUB, boundary + 3 * BOUNDARY_EPOCH + 100, 3, row_z[17:0], 0);
+    fork
+      raise_boundary_threshold();
+    join_none
+  endtask
+
+  task automatic raise_boundary_threshold();
+    wait_until_cycle(boundary_first + BOUNDARY_EPOCH + 10);
+    reg_write(BOUNDARY_SUB, REG_THRESHOLD, 3);
+    if (cycle >= boundary_first + 2 * BOUNDARY_EPOCH - 200) begin
+      fail("bench: threshold 3 landed after the first notice of row Z");
+    end
+  endtask
+
+  task automatic test_tracker();
+    logic [63:0] case_act[0:1023];
+    logic [63:0] case_expect[0:1023];
+    logic [63:0] key;
+    int          threshold;
+    int          min_interval;
+    int          epoch_length;
+    int          notices;
+    int          status;
+    longint      clock_edge;
+    int          s;
+
+    s = 3;
+    for (int index = 0; index < 1024; index++) begin
+      case_act[index]    = '0;
+      case_expect[index] = '0;
+    end
+    $readmemh("tests/cases/tracker_act.hex", case_act);
+    $readmemh("tests/cases/tracker_expect.hex", case_expect);
+    key          = case_act[0];
+    threshold    = case_act[1][63:48];
+    min_interval = case_act[1][47:32];
+    epoch_length = case_act[1][31:0];
+    notices      = case_act[2][63:48];
+    status       = case_act[2][15:0];
+    if (notices == 0 || notices > 1000) begin
+      fail("tracker case file missing or malformed");
+      $display("BENCH FAIL");
+      $finish;
+    end
+
+    // Epochs run from the core reset. The length is written before the
+    // first boundary, so boundaries fall every EPOCH_LENGTH edges from
+    // the first edge out of reset, and the case starts just after one.
+    power_on();
+    reg_write(BOUNDARY_SUB, REG_EPOCH_LENGTH, BOUNDARY_EPOCH);
+    if (cycle >= core_start_cycle + BOUNDARY_EPOCH - 1) begin
+      fail("bench: EPOCH_LENGTH of the boundary partition landed after its first boundary");
+    end
+    reg_write(s, REG_EPOCH_LENGTH, epoch_length);
+    if (cycle - core_start_cycle > epoch_length - 50) begin
+      fail("bench: EPOCH_LENGTH landed after the first epoch boundary");
+    end
+    reg_write(s, REG_KEY, key);
+    reg_write(s, REG_THRESHOLD, threshold);
+    reg_write(s, REG_MIN_INTERVAL, min_interval);
+    scoreboard.holds[s].min_interval = min_interval;
+    set_credits(1, 12);
+    done_delay_min = 1;
+    done_delay_max = 3;
+
+    // Writes to the rows under test, so holds meet real decisions
+    host_rate       = 25;
+    host_spread     = 1'b0;
+    host_fresh_rate = 0;
+    fwd_rate        = 10;
+    for (int index = 0; index < 24; index++) begin
+      logic [63:0] notice;
+      notice = case_act[3 + index * 5];
+      add_timed_write(cycle + 10 + index, make_addr(s, notice[36:32], notice[17:0], index));
+    end
+
+    reg_write(BOUNDARY_SUB, REG_THRESHOLD, 2);
+    reg_write(BOUNDARY_SUB, REG_CONTROL, 1);
+    tracking[BOUNDARY_SUB] = 1'b1;
+    reg_write(s, REG_CONTROL, 1);
+    tracking[s] = 1'b1;
+    mode[s]     = MODE_NONE;
+    plan_boundary_notices();
+
+    clock_edge = core_start_cycle + epoch_length - 1;
+    while (clock_edge + 200 < cycle + 20) begin
+      clock_edge += epoch_length;
+    end
+    clock_edge += 200;
+    for (int index = 0; index < notices; index++) begin
+      logic [63:0] notice;
+      logic [63:0] outcome;
+      notice  = case_act[3 + index];
+      outcome = case_expect[index];
+      clock_edge    += notice[63:48];
+      add_notice(s, clock_edge, notice[36:32], notice[17:0], outcome[63:60] != 0,
+                 outcome[63:60] != 0 ? int'(outcome[59:56]) : -1);
+      if (index % 6 == 0) begin
+        add_timed_write(clock_edge + 1 + $urandom % 8, make_addr(s, notice[36:32], notice[17:0], 100 + index));
+      end
+    end
+
+    // Each notice must leave on its own edge
+    for (int index = 0; act_timed[s].size() != 0; index++) begin
+      longint planned;
+      longint sent;
+      planned = act_timed[s][0].clock_edge;
+      while (act_timed[s].size() != 0 && act_timed[s][0].clock_edge == planned) begin
+        wait_cycles(1);
+      end
+      wait_cycles(1);
+      sent = act_last[s];
+      if (sent != planned) begin
+        fail($sformatf("bench: notice planned for cycle %0d left at cycle %0d", planned, sent));
+      end
+    end
+    wait_cycles(40);
+
+    if (scoreboard.holds[s].action_mismatches != 0) begin
+      $display("note: the history model of the bench disagreed %0d times with the case file",
+               scoreboard.holds[s].action_mismatches);
+    end
+    $display("tracker: %0d notices, %0d entries made, %0d restarted, %0d overflows", notices,
+             scoreboard.holds[s].actions[ACTION_MADE], scoreboard.holds[s].actions[ACTION_RESTARTED],
+             scoreboard.holds[s].actions[ACTION_OVERFLOW]);
+    reg_expect(s, REG_STATUS, status);
+
+    finish_test();
+  endtask
+
+  // ===================================================================
+  // history_overflow: more blacklisted rows than history entries
+  // ===================================================================
+  task automatic test_history_overflow();
+    localparam int S        = 3;
+    localparam int INTERVAL = 500;
+    longint      base;
+    line_key_t   free_bank[$];
+    longint      release_bank3;
+    longint      release_bank4;
+
+    power_on();
+    set_tracker(S, 1, INTERVAL, 1'b1);
+    set_credits(1, 12);
+    use_up_credits(S);
+    done_delay_min  = 5;
+    done_delay_max  = 15;
+    host_rate       = 20;
+    host_mask       = ~(8'b1 << S);
+    host_spread     = 1'b1;
+    host_fresh_rate = 30;
+    fwd_rate        = 20;
+
+    // Queued lines: free and overflowing banks, and the listed rows
+    for (int bank = 3; bank <= 5; bank++) begin
+      for (int row = 900; row < 904; row++) begin
+        host_directed.push_back(make_addr(S, bank, row, 5, $urandom));
+        if (bank == 5) begin
+          free_bank.push_back(key_of(make_addr(S, bank, row, 5)));
+        end
+      end
+    end
+    for (int index = 0; index < HISTORY_ENTRIES; index++) begin
+      host_directed.push_back(make_addr(S, 6 + index % 4, 100 + index, 9, $urandom));
+    end
+    wait_cycles(60);
+
+    // Sixteen entries, then overflows in banks 3 and 4 and a reload of 3
+    base = cycle + 4;
+    for (int index = 0; index < HISTORY_ENTRIES; index++) begin
+      add_notice(S, base + 2 * index, 6 + index % 4, 100 + index, 1, ACTION_MADE);
+    end
+    add_notice(S, base + 40, 3, 200, 1, ACTION_OVERFLOW);
+    add_notice(S, base + 140, 4, 201, 1, ACTION_OVERFLOW);
+    add_notice(S, base + 250, 3, 202, 1, ACTION_OVERFLOW);
+    add_notice(S, base + 252, 6, 100, 1, ACTION_RESTARTED);
+
+    // Entry 1 expires at the edge of this blacklisting and is not yet free;
+    // two cycles later it is
+    add_timed_write(base + 480, make_addr(S, 5, 998, 1, $urandom));
+    add_notice(S, base + 502, 5, 999, 1, ACTION_OVERFLOW);
+    add_notice(S, base + 504, 5, 997, 1, ACTION_MADE);
+    release_bank3 = base + 250 + NOTICE_TO_STATE + INTERVAL;
+    release_bank4 = base + 140 + NOTICE_TO_STATE + INTERVAL;
+    wait_until_cycle(base + 145);
+    credit_mode[S] = 1;
+    wait_cycles(150);
+
+    // The free bank keeps draining
+    foreach (free_bank[index]) begin
+      if (first_notice(S, free_bank[index]) < 0) begin
+        fail($sformatf("line %s of a free bank did not drain beside the held banks",
+                       key_text(free_bank[index])));
+      end
+    end
+    reg_expect(S, REG_STATUS, 64'h1 << STATUS_HISTORY_FULL);
+
+    // The overflowed banks are held to the end of their intervals
+    wait_until_cycle(release_bank3 + 200);
+    for (int bank = 3; bank <= 4; bank++) begin
+      for (int row = 900; row < 904; row++) begin
+        longint drained;
+        longint release_edge;
+        drained = first_notice(S, key_of(make_addr(S, bank, row, 5)));
+        release_edge = bank == 3 ? release_bank3 : release_bank4;
+        if (drained < 0) begin
+          fail($sformatf("bank %0d row %0d did not drain after its overflow interval", bank, row));
+        end else if (drained < release_edge + 2) begin
+          fail($sformatf("bank %0d row %0d drained at cycle %0d, before the overflow interval ended at %0d",
+                         bank, row, drained, release_edge));
+        end
+      end
+    end
+    reg_write(S, REG_STATUS, 64'h1 << STATUS_HISTORY_FULL);
+
+    // With an interval of two cycles the entries free again at once, so
+    // the history never fills
+    reg_write(S, REG_MIN_INTERVAL, 2);
+    scoreboard.holds[S].min_interval = 2;
+    base = cycle + 4;
+    for (int index = 0; index < 20; index++) begin
+      add_notice(S, base + 2 * index, 10 + index % 8, 400 + index, 1, -1);
+    end
+    wait_notices_sent(S);
+    wait_cycles(20);
+    reg_expect(S, REG_STATUS, 64'h0);
+
+    finish_test();
+  endtask
+
+  // ===================================================================
+  // holds_order: enqueue races with the history, held entries, pick order
+  // ===================================================================
+  task automatic test_holds_order();
+    localparam int S        = 1;
+    localparam int INTERVAL = 400;
+    longint      base;
+    longint      last_expiry;
+    longint      notice_edge;
+    longint      stalls_start;
+    longint      offered_start;
+    line_key_t   expected[$];
+    line_key_t   held[$];
+    int          mark;
+
+    power_on();
+    set_tracker(S, 1, INTERVAL, 1'b1);
+    set_credits(1, 12);
+    done_delay_min = 4;
+    done_delay_max = 8;
+
+    // Writes in each cycle around a blacklisting and around its expiry
+    base = cycle + 20;
+    for (int offset = -6; offset <= 6; offset++) begin
+      int index;
+      int bank;
+      int row;
+      index = offset + 6;
+      bank  = 2 + index % 6;
+      row   = 300 + index;
+      notice_edge = base + 30 * index;
+      add_notice(S, notice_edge, bank, row, 1, ACTION_MADE);
+      add_timed_write(notice_edge + offset, make_addr(S, bank, row, 10, $urandom));
+      add_timed_write(notice_edge + NOTICE_TO_STATE + INTERVAL - 3 + offset, make_addr(S, bank, row, 20, $urandom));
+      last_expiry = notice_edge + NOTICE_TO_STATE + INTERVAL;
+    end
+    wait_until_cycle(last_expiry + 150);
+    if (scoreboard.undrained() != 0) begin
+      fail($sformatf("%0d lines still held 150 cycles after their rows' intervals ended", scoreboard.undrained()));
+    end
+
+    // A held row with a stream behind it
+    notice_edge = cycle + 4;
+    add_notice(S, notice_edge, 7, 50, 1, ACTION_MADE);
+    wait_cycles(12);
+    for (int column = 0; column < 6; column++) begin
+      host_directed.push_back(make_addr(S, 7, 50, column, $urandom));
+      held.push_back(key_of(make_addr(S, 7, 50, column)));
+    end
+    wait_host_idle();
+    host_rate       = 100;
+    host_spread     = 1'b1;
+    host_fresh_rate = 100;
+    fwd_rate        = 30;
+    wait_cycles(50);
+    stalls_start  = host_stalls;
+    offered_start = host_offered;
+    wait_cycles(300);
+    if (host_stalls != stalls_start) begin
+      fail($sformatf("host port stalled %0d of %0d cycles with held entries queued",
+                     host_stalls - stalls_start, host_offered - offered_start));
+    end
+    host_rate = 0;
+    fwd_rate  = 0;
+    wait_host_idle();
+
+    // Pick order behind the held entries, credit by credit. The row's
+    // entry is restarted first, so its interval covers this part.
+    notice_edge = cycle + 4;
+    add_notice(S, notice_edge, 7, 50, 1);
+    use_up_credits(S);
+    for (int index = 0; index < 16; index++) begin
+      host_addr_t addr;
+      if (index == 4 || index == 11) begin
+        addr = make_addr(S, 7, 50, 6 + index, $urandom);
+        held.push_back(key_of(addr));
+      end else begin
+        addr = make_addr(S, (index * 13) % BANKS == 7 ? 8 : (index * 13) % BANKS, 60 + index, index, $urandom);
+        expected.push_back(key_of(addr));
+      end
+      host_directed.push_back(addr);
+    end
+    wait_host_idle();
+    wait_cycles(20);
+    mark = notice_mark(S);
+    credit_directed[S] = 10;
+    wait_cycles(120);
+    if (notice_mark(S) != mark + 10) begin
+      fail($sformatf("%0d drain notices for 10 credits", notice_mark(S) - mark));
+    end
+    begin
+      line_key_t first_ten[$];
+      for (int index = 0; index < 10; index++) begin
+        first_ten.push_back(expected[index]);
+      end
+      expect_notice_order(S, mark, first_ten, "oldest ready first");
+    end
+    credit_directed[S] = 4;
+    wait_cycles(60);
+
+    // The held row leaves first once its interval ends
+    expected.delete();
+    for (int index = 0; index < 5; index++) begin
+      host_addr_t addr;
+      addr = make_addr(S, 12 + index, 70 + index, 1, $urandom);
+      host_directed.push_back(addr);
+    end
+    wait_host_idle();
+    wait_until_cycle(notice_edge + NOTICE_TO_STATE + INTERVAL + 4);
+    foreach (held[index]) begin
+      expected.push_back(held[index]);
+    end
+    mark = notice_mark(S);
+    credit_directed[S] = 13;
+    wait_cycles(100);
+    begin
+      line_key_t first_held[$];
+      foreach (held[index]) begin
+        first_held.push_back(held[index]);
+      end
+      expect_notice_order(S, mark, first_held, "released held row");
+    end
+    credit_mode[S] = 1;
+
+    // A history entry made over lines already queued
+    use_up_credits(S);
+    for (int column = 0; column < 4; column++) begin
+      host_directed.push_back(make_addr(S, 11, 9, column, $urandom));
+      host_directed.push_back(make_addr(S, 13, 9, column, $urandom));
+    end
+    wait_host_idle();
+    wait_cycles(10);
+    notice_edge = cycle + 3;
+    add_notice(S, notice_edge, 11, 9, 1, ACTION_MADE);
+    wait_cycles(12);
+    credit_mode[S] = 1;
+    wait_cycles(100);
+    for (int column = 0; column < 4; column++) begin
+      if (first_notice(S, key_of(make_addr(S, 13, 9, column))) < 0) begin
+        fail("a line of an unheld row did not drain beside a held row");
+      end
+    end
+
+    // Blacklisted again at the edge its entry expires: the entry restarts
+    // and the row stays held
+    notice_edge = cycle + 4;
+    add_notice(S, notice_edge, 5, 600, 1, ACTION_MADE);
+    add_timed_write(notice_edge + 10, make_addr(S, 5, 600, 1, $urandom));
+    add_notice(S, notice_edge + INTERVAL, 5, 600, 1, ACTION_RESTARTED);
+    wait_until_cycle(notice_edge + 2 * INTERVAL + 20);
+    if (first_notice(S, key_of(make_addr(S, 5, 600, 1))) < notice_edge + 2 * INTERVAL + 5) begin
+      fail("a row blacklisted again at its expiry edge was released");
+    end
+
+    finish_test();
+  endtask
+
+  // ===================================================================
+  // forward: lookups around writes, replacements under a hold, drains
+  // ===================================================================
+  task automatic test_forward();
+    localparam int S = 5;
+    longint      base;
+    host_addr_t  line;
+    host_addr_t  rewritten;
+    int          free_expected[SUBCHANNELS];
+    longint      due[$];
+    host_addr_t  due_addr[$];
+
+    power_on();
+    set_tracker(S, 1, 200, 1'b1);
+    set_credits(1, 12);
+
+    // Requests in every cycle around two writes of one line
+    for (int index = 0; index < 24; index++) begin
+      int s;
+      s = index % SUBCHANNELS == S ? 6 : index % SUBCHANNELS;
+      line = make_addr(s, index % BANKS, 40 + index, 7, $urandom);
+      base = cycle + 6;
+      add_timed_write(base, line);
+      add_timed_write(base + 5, line);
+      for (int count = 0; count < 14; count++) begin
+        fwd_directed.push_back({line[45:6], 6'($urandom)});
+      end
+      wait_cycles(24);
+    end
+    if (same_cycle_cases == 0) begin
+      fail("no forward request met a write of its line in one cycle");
+    end
+
+    // Replacements of one line while its bank is held
+    done_auto[S] = 1'b0;
+    add_notice(S, cycle + 2, 9, 77, 1, ACTION_MADE);
+    wait_cycles(10);
+    rewritten = make_addr(S, 9, 500, 3);
+    for (int index = 0; index < 80; index++) begin
+      host_directed.push_back({rewritten[45:6], 6'($urandom)});
+      fwd_directed.push_back(rewritten);
+      if (index % 16 == 0) begin
+        host_directed.push_back(make_addr(S, 9, 510 + index / 16, 3, $urandom));
+      end
+    end
+    wait_host_idle();
+    wait_cycles(60);
+    for (int s = 0; s < SUBCHANNELS; s++) begin
+      free_expected[s] = POOL_LINES;
+    end
+    free_expected[S] = POOL_LINES - 6;
+    expect_free_lines(free_expected);
+    done_directed[S].push_back(9);
+    done_auto[S] = 1'b1;
+    wait_cycles(100);
+
+    // Hits whose lines leave before the forward read
+    for (int index = 0; index < 48; index++) begin
+      line = make_addr(6, index % BANKS, 700 + index, 1, $urandom);
+      host_directed.push_back(line);
+      due.push_back(cycle + 1 + index % 24);
+      due_addr.push_back(line);
+      wait_cycles(2);
+      for (int pending = due.size() - 1; pending >= 0; pending--) begin
+        if (due[pending] <= cycle) begin
+          fwd_directed.push_back(due_addr[pending]);
+          due.delete(pending);
+          due_addr.delete(pending);
+        end
+      end
+    end
+    foreach (due_addr[index]) begin
+      fwd_directed.push_back(due_addr[index]);
+    end
+
+    // Mixed traffic on a small set of lines
+    host_rate       = 70;
+    host_spread     = 1'b0;
+    host_hot_lines  = 12;
+    host_fresh_rate = 10;
+    fwd_rate        = 90;
+    for (int s = 0; s < SUBCHANNELS; s++) begin
+      credit_target[s] = 2 + $urandom % 12;
+    end
+    wait_cycles(2000);
+
+    $display("forward: %0d same-cycle write and lookup cases, %0d hits answered after the drain",
+             same_cycle_cases, scoreboard.forward_hits_after_drain);
+    finish_test();
+  endtask
+
+  // ===================================================================
+  // reset_core: core reset alone in mid-traffic
+  // ===================================================================
+  bit ring_drop_checked = 1'b0;
+
+  task automatic ring_expect_drop(int node, logic [3:0] register);
+    logic [79:0] reply;
+    bit          ok;
+    int          saved;
+    saved = ring_timeout_cycles;
+    ring_timeout_cycles = 200;
+    ring_expect_loss = 1'b1;
+    ring_transfer({64'h0, 8'h02, node_hop(node), register}, reply, ok);
+    ring_expect_loss = 1'b0;
+    ring_timeout_cycles = saved;
+    if (ok) begin
+      fail($sformatf("frame for %s came back although its core side was in reset", node_text(node)));
+    end
+    ring_drop_checked = 1'b1;
+  endtask
+
+  task automatic test_reset_core();
+    real phases[4] = '{0.12, 0.37, 0.62, 0.87};
+    int  notices_before;
+
+    power_on();
+    set_tracker(0, 1, 100, 1'b1);
+    set_credits(1, 12);
+    host_rate       = 90;
+    host_spread     = 1'b0;
+    host_hot_lines  = 24;
+    host_fresh_rate = 40;
+    fwd_rate        = 50;
+    act_rate[0]     = 10;
+    act_rows[0]     = 8;
+
+    for (int round = 0; round < 4; round++) begin
+      wait_cycles(350);
+      host_rate      = 100;
+      fwd_rate       = 100;
+      boundary_probe = round == 0;
+      if (round == 0) begin
+        host_mask      = ~(8'b1 << 6);
+        credit_mode[6] = 0;
+      end
+      // The last reset is long, and a frame for a partition arrives while
+      // its core side is in reset and is dropped.
+      if (round == 3) begin
+        fork
+          ring_expect_drop(5, REG_THRESHOLD);
+        join_none
+        pulse_core_reset(phases[round], phases[3 - round], 400);
+      end else begin
+        pulse_core_reset(phases[round], phases[3 - round], 5 + round);
+      end
+      act_rate[0] = 0;
+      wait_cycles(40);
+      host_rate = 90;
+      fwd_rate  = 50;
+
+      // The first cycle out of reset takes the credit and the done
+      wait_cycles(8);
+      boundary_probe = 1'b0;
+      if (round == 0) begin
+        host_rate = 0;
+        fwd_rate  = 0;
+        wait_host_idle();
+        notices_before = notice_mark(6);
+        for (int index = 0; index < 3; index++) begin
+          host_directed.push_back(make_addr(6, 20 + index, 5, 5, $urandom));
+        end
+        wait_host_idle();
+        wait_cycles(60);
+        if (notice_mark(6) != notices_before + 1) begin
+          fail($sformatf("subchannel 6 gave %0d drain notices for the one credit taken at reset release",
+                         notice_mark(6) - notices_before));
+        end
+        credit_mode[6] = 1;
+        host_mask      = '1;
+        reg_expect(4, REG_STATUS, 64'h0);
+        reg_expect(5, REG_STATUS, 64'h1 << STATUS_DONE_UNMATCHED);
+        reg_expect(0, REG_THRESHOLD, THRESHOLD_RESET);
+        reg_expect(0, REG_CONTROL, 64'h0);
+        host_rate = 90;
+        fwd_rate  = 50;
+      end
+    end
+
+    wait_cycles(300);
+    while (!ring_drop_checked) begin
+      wait_cycles(1);
+    end
+    finish_test();
+  endtask
+
+  // ===================================================================
+  // reset_phy: PHY reset of one channel alone in mid-traffic
+  // ===================================================================
+  task automatic test_reset_phy();
+    real phases[5] = '{0.12, 0.37, 0.62, 0.87, 0.5};
+
+    power_on();
+    set_credits(1, 12);
+    host_rate       = 100;
+    host_spread     = 1'b1;
+    host_hot_lines  = 24;
+    host_fresh_rate = 40;
+    fwd_rate        = 60;
+
+    // Traffic into the channel under reset builds a backlog, so picks
+    // and pool reads are in flight when the reset comes
+    for (int round = 0; round < 5; round++) begin
+      host_mask = 8'b11 << (2 * (round % CHANNELS));
+      wait_cycles(250);
+      pulse_phy_reset(round % CHANNELS, phases[round], phases[4 - round], 4 + round);
+      host_mask = '1;
+    end
+
+    wait_cycles(200);
+    finish_test();
+  endtask
+
+  // ===================================================================
+  // reset_ring: ring reset alone while the tracker works
+  // ===================================================================
+  // A write of the value the register already holds, so the settings are
+  // the same whether or not the dropped frame took effect
+  task automatic ring_frame_in_flight(int delay);
+    fork
+      reg_write(2, REG_THRESHOLD, 1);
+    join_none
+    repeat (delay) @(posedge ring_clk);
+  endtask
+
+  task automatic test_reset_ring();
+    real phases[4] = '{0.1, 0.35, 0.6, 0.85};
+    int  delays[4] = '{3, 25, 60, 95};
+
+    power_on();
+    set_tracker(2, 1, 150, 1'b1);
+    set_credits(1, 12);
+    host_rate       = 60;
+    host_spread     = 1'b1;
+    host_hot_lines  = 24;
+    host_fresh_rate = 40;
+    fwd_rate        = 30;
+    act_rate[2]     = 6;
+    act_rows[2]     = 12;
+
+    for (int round = 0; round < 4; round++) begin
+      ring_frame_in_flight(delays[round]);
+      pulse_ring_reset(phases[round], phases[3 - round], 4 + round);
+      disable fork;
+      ring_in_valid <= 1'b0;
+
+      // A frame whose first byte arrives at the first edge out of reset.
+      // After an edge with the second stage set and the third clear, the
+      // edge after next is the first normal one.
+      do begin
+        @(posedge ring_clk);
+        #0.01;
+      end while (!(ring_sync2 && !ring_sync3));
+      @(posedge ring_clk);
+      ring_aborted = 1'b0;
+      reg_expect(2, round % 2 == 0 ? REG_THRESHOLD : REG_MIN_INTERVAL, round % 2 == 0 ? 1 : 150);
+      wait_cycles(100);
+    end
+    reg_expect(2, REG_CONTROL, 1);
+    finish_test();
+  endtask
+
+  // ===================================================================
+  // ring_key: key refused while tracking, register reads
+  // ===================================================================
+  // Counts of both tables under one key, for threshold 2
+  int unsigned key_count_a[int];
+  int unsigned key_count_b[int];
+
+  function automatic bit key_notice(logic [63:0] key, logic [23:0] x);
+    logic [23:0] y;
+    y = permute(key, x);
+    key_count_a[y[8:0]]  = key_count_a.exists(y[8:0])  ? key_count_a[y[8:0]] + 1  : 1;
+    key_count_b[y[17:9]] = key_count_b.exists(y[17:9]) ? key_count_b[y[17:9]] + 1 : 1;
+    return key_count_a[y[8:0]] >= 2 && key_count_b[y[17:9]] >= 2;
+  endfunction
+
+  task automatic send_key_notice(int s, logic [63:0] key, logic [23:0] x, int must);
+    bit blacklisted;
+    blacklisted = key_notice(key, x);
+    if (must >= 0 && blacklisted != must) begin
+      fail("bench: key case does not give the intended collision");
+    end
+    add_notice(s, cycle + 2, x[22:18], x[17:0], blacklisted, -1);
+    wait_notices_sent(s);
+    wait_cycles(12);
+  endtask
+
+  task automatic test_ring_key();
+    localparam int S = 3;
+    logic [63:0] key_one;
+    logic [63:0] key_two;
+    logic [23:0] row_one;
+    logic [23:0] twin_one;
+    logic [23:0] row_two;
+    logic [23:0] twin_two;
+    logic [63:0] value;
+    logic [79:0] reply;
+    bit          ok;
+
+    power_on();
+    set_credits(1, 12);
+    host_rate      = 30;
+    host_hot_lines = 16;
+    fwd_rate       = 20;
+
+    // Top registers and refused frames
+    reg_expect(-1, REG_IDENT, IDENT_VALUE);
+    reg_write(-1, REG_IDENT, 64'h1234, 1'b1);
+    ring_access(-1, 4'd7, 1'b0, 64'h0, 1'b1, value);
+    ring_transfer({64'h0, 8'h03, node_hop(4), REG_THRESHOLD}, reply, ok);
+    if (ok && reply[15:0] != {8'hc3, RING_HOP_DONE, REG_THRESHOLD}) begin
+      fail($sformatf("frame with both write and read came back as %h", reply));
+    end
+    ring_transfer({64'h0, 8'h00, node_hop(4), REG_CONTROL}, reply, ok);
+    if (ok && reply[15:0] != {8'hc0, RING_HOP_DONE, REG_CONTROL}) begin
+      fail($sformatf("frame with neither write nor read came back as %h", reply));
+    end
+    ring_access(4, 4'd9, 1'b0, 64'h0, 1'b1, value);
+
+    // Frames addressed past the last node come back unexecuted
+    ring_transfer({64'hfeed_0000_cafe_0001, 8'h02, 4'd12, REG_THRESHOLD}, reply, ok);
+    if (ok && reply != {64'hfeed_0000_cafe_0001, 8'h02, 4'd3, REG_THRESHOLD}) begin
+      fail($sformatf("frame with hop 12 came back as %h", reply));
+    end
+
+    // Reset values at both ends of the ring
+    reg_expect(0, REG_KEY, 64'h0);
+    reg_expect(0, REG_EPOCH_LENGTH, EPOCH_LENGTH_RESET);
+    reg_expect(0, REG_MIN_INTERVAL, MIN_INTERVAL_RESET);
+    reg_expect(0, REG_STATUS, 64'h0);
+    reg_expect(7, REG_CONTROL, 64'h0);
+    reg_expect(7, REG_THRESHOLD, THRESHOLD_RESET);
+
+    // Rows that share both entries under the first key but not the second
+    key_one = {$urandom, $urandom};
+    do begin
+      key_two  = {$urandom, $urandom};
+      row_one  = tracker_input($urandom % BANKS, $urandom);
+      twin_one = table_twin(key_one, row_one);
+      row_two  = tracker_input($urandom % BANKS, $urandom);
+      twin_two = table_twin(key_two, row_two);
+    end while (twin_one == row_one || twin_two == row_two ||
+               permute(key_one, row_two)[17:0] == permute(key_one, twin_two)[17:0]);
+
+    // Settings: upper bits ignored, zero refused
+    reg_write(S, REG_KEY, key_one);
+    reg_write(S, REG_THRESHOLD, 64'hffff_0000_dead_0002);
+    reg_expect(S, REG_THRESHOLD, 2);
+    reg_write(S, REG_MIN_INTERVAL, 0, 1'b1);
+    reg_write(S, REG_EPOCH_LENGTH, 0, 1'b1);
+    reg_write(S, REG_MIN_INTERVAL, 80);
+    scoreboard.holds[S].min_interval = 80;
+    reg_write(S, REG_CONTROL, 1);
+    tracking[S] = 1'b1;
+
+    // Sealed by the enable: same permutation and counts after a refused key
+    send_key_notice(S, key_one, row_one, 0);
+    send_key_notice(S, key_one, row_two, -1);
+    reg_write(S, REG_KEY, key_two, 1'b1);
+    send_key_notice(S, key_one, twin_two, -1);
+    send_key_notice(S, key_one, twin_one, 1);
+    reg_expect(S, REG_STATUS, 64'h1 << STATUS_KEY_REFUSED);
+    reg_write(S, REG_STATUS, 64'h1 << STATUS_KEY_REFUSED);
+
+    // Still sealed with tracking disabled again
+    reg_write(S, REG_CONTROL, 0);
+    tracking[S] = 1'b0;
+    reg_write(S, REG_KEY, key_two, 1'b1);
+    reg_write(S, REG_CONTROL, 1);
+    tracking[S] = 1'b1;
+    send_key_notice(S, key_one, row_one, 1);
+    reg_expect(S, REG_STATUS, 64'h1 << STATUS_KEY_REFUSED);
+    reg_expect(S, REG_KEY, 64'h0);
+
+    finish_test();
+  endtask
+
+  // ===================================================================
+  // full_port: full queue, pool accounting, credits above the counter
+  // ===================================================================
+  task automatic test_full_port();
+    localparam int S      = 2;
+    localparam int CREDIT = 7;
+    longint base;
+    int     dropped_before;
+    longint accept_edge;
+    longint accepted_start;
+    longint accepted_full;
+    int     free_expected[SUBCHANNELS];
+    int     mark;
+
+    power_on();
+    set_tracker(S, 1, 100, 1'b1);
+    set_credits(1, 12);
+
+    // Queue full of a held bank: the port stops and stays stopped
+    done_auto[S] = 1'b0;
+    add_notice(S, cycle + 2, 6, 1, 1, ACTION_MADE);
+    wait_cycles(10);
+    accepted_start = host_accepted;
+    for (int index = 0; index < 60; index++) begin
+      host_directed.push_back(make_addr(S, 6, 10 + index, index, $urandom));
+    end
+    wait_cycles(120);
+    accepted_full = host_accepted - accepted_start;
+    if (accepted_full > 40 || accepted_full < 32) begin
+      fail($sformatf("host port took %0d writes into a 40-entry queue of a held bank", accepted_full));
+    end
+    for (int index = 0; index < 8; index++) begin
+      fwd_directed.push_back(make_addr(S, 6, 10 + index, index));
+    end
+    wait_cycles(200);
+    if (host_accepted - accepted_start != accepted_full) begin
+      fail("host port took a write while the queue was full");
+    end
+    for (int s = 0; s < SUBCHANNELS; s++) begin
+      free_expected[s] = POOL_LINES;
+    end
+    free_expected[S] = POOL_LINES - accepted_full;
+    expect_free_lines(free_expected);
+    done_directed[S].push_back(6);
+    done_auto[S] = 1'b1;
+    wait_host_idle();
+
+    // Second blacklisting of a pending bank, and a done with none pending
+    done_auto[S] = 1'b0;
+    add_notice(S, cycle + 2, 8, 3, 1, ACTION_MADE);
+    add_notice(S, cycle + 10, 8, 4, 1, ACTION_MADE);
+    wait_cycles(20);
+    done_directed[S].push_back(20);
+    wait_cycles(4);
+    done_directed[S].push_back(8);
+    wait_cycles(6);
+
+    // A done and a second blacklisting of a pending bank close together:
+    // the set wins two edges before the done, the done three edges after
+    base = cycle + 4;
+    add_notice(S, base, 12, 7, 1);
+    add_notice(S, base + 2, 13, 7, 1);
+    add_notice(S, base + 20, 12, 8, 1);
+    add_notice(S, base + 22, 13, 8, 1);
+    add_done(S, base + 22, 12);
+    add_done(S, base + 25, 13);
+    wait_cycles(40);
+    done_auto[S] = 1'b1;
+    reg_expect(S, REG_STATUS, 64'h1 << STATUS_DONE_UNMATCHED);
+
+    // Pool pressure from rewrites with forward reads pending
+    host_rate       = 100;
+    host_spread     = 1'b0;
+    host_mask       = 8'b1 << S;
+    host_hot_lines  = 4;
+    host_fresh_rate = 0;
+    fwd_rate        = 100;
+    wait_cycles(400);
+    host_rate = 0;
+    fwd_rate  = 0;
+    host_mask = '1;
+    wait_host_idle();
+
+    // Credits beyond the counter are dropped and flagged
+    use_up_credits(CREDIT);
+    credit_directed[CREDIT] = DRAIN_CREDIT_MAX + 5;
+    wait_cycles(40);
+    mark = notice_mark(CREDIT);
+    for (int index = 0; index < 20; index++) begin
+      host_directed.push_back(make_addr(CREDIT, index, 30, index, $urandom));
+    end
+    wait_host_idle();
+    wait_cycles(150);
+    if (notice_mark(CREDIT) - mark != DRAIN_CREDIT_MAX) begin
+      fail($sformatf("%0d drain notices for a full credit counter of %0d", notice_mark(CREDIT) - mark,
+                     DRAIN_CREDIT_MAX));
+    end
+    credit_directed[CREDIT] = 1;
+    wait_cycles(60);
+    if (notice_mark(CREDIT) - mark != DRAIN_CREDIT_MAX + 1) begin
+      fail("a credit after the counter emptied gave no drain notice");
+    end
+    reg_expect(CREDIT, REG_STATUS, 64'h1 << STATUS_CREDIT_DROPPED);
+    reg_write(CREDIT, REG_STATUS, 64'h1 << STATUS_CREDIT_DROPPED);
+
+    // A credit at a full counter is kept when a pick takes one at the edge
+    // that counts it
+    use_up_credits(CREDIT);
+    credit_directed[CREDIT] = DRAIN_CREDIT_MAX;
+    wait_cycles(30);
+    dropped_before = credit_dropped[CREDIT];
+    accept_edge = cycle + 4;
+    add_timed_write(accept_edge, make_addr(CREDIT, 3, 31, 3, $urandom));
+    credit_timed[CREDIT].push_back(accept_edge + scoreboard.enqueue_latency + 1);
+    wait_cycles(30);
+    if (credit_dropped[CREDIT] != dropped_before || last_accept_cycle != accept_edge) begin
+      fail("bench: the credit did not meet the pick at a full counter");
+    end
+    reg_expect(CREDIT, REG_STATUS, 64'h0);
+    credit_mode[CREDIT] = 1;
+
+    finish_test();
+  endtask
