@@ -125,3 +125,49 @@ image-%: STAGE_OF = $(word 2,$(subst -, ,$*))
 
 clean:
 	rm -rf $(BUILD)
+
+# ---------------------------------------------------------------------
+# Continuous integration
+# ---------------------------------------------------------------------
+# The checks of every landing: sign-off's function checks on both
+# levels, the partition through placement with its early timing checks
+# and the floorplan and scan check, the top's early checks on its
+# synthesized netlist, and the floorplan check seen failing on a
+# damaged copy.
+CI_OUT  := build/ci
+SIGNOFF := signoff run
+
+.PHONY: ci ci-function ci-partition ci-top ci-floorplan-fault model-test
+ci: ci-function model-test ci-partition ci-top ci-floorplan-fault
+
+ci-function:
+	$(SIGNOFF) signoff/svendborg_wdb.toml --only lock,design,bench --out $(CI_OUT)/svendborg_wdb
+	$(SIGNOFF) signoff/wdb_subchannel.toml --only lock,design,bench --out $(CI_OUT)/wdb_subchannel
+
+model-test:
+	$(PYTHON) -m unittest tests.test_model
+
+ci-partition: place-wdb_subchannel
+	$(SIGNOFF) signoff/wdb_subchannel.toml --early $(BUILD)/wdb_subchannel/3_place.odb \
+	  --out $(CI_OUT)/wdb_subchannel.early
+	LEVEL=wdb_subchannel ODB=$(BUILD)/wdb_subchannel/3_place.odb \
+	  openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl
+
+ci-top: synth-svendborg_wdb
+	$(SIGNOFF) signoff/svendborg_wdb.toml --early $(BUILD)/svendborg_wdb/1_synth.v \
+	  --out $(CI_OUT)/svendborg_wdb.early
+
+# The check must fail on a copy with a turned SRAM and a stray pin.
+ci-floorplan-fault: place-wdb_subchannel
+	@mkdir -p $(CI_OUT)
+	IN=$(BUILD)/wdb_subchannel/3_place.odb OUT=$(CI_OUT)/damaged.odb \
+	  openroad -exit -no_init -threads 1 tests/faults/damage_floorplan.tcl
+	if LEVEL=wdb_subchannel ODB=$(CI_OUT)/damaged.odb \
+	  openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl > $(CI_OUT)/damaged.log 2>&1; then \
+	  echo "floorplan check passed a damaged layout"; exit 1; fi
+	grep -q "FAIL  east_edge" $(CI_OUT)/damaged.log
+	grep -q "FAIL  pins/sch_" $(CI_OUT)/damaged.log
+	@echo "floorplan check fails on the damaged copy, as it must"
+
+# Murphi models, outside CI
+include model/model.mk

@@ -160,6 +160,49 @@ if {$level eq "wdb_subchannel"} {
   }
 }
 
+# Macros overlap nothing else that is a macro, and sit on the
+# manufacturing grid (1 nm)
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+set overlaps 0
+set off_grid 0
+for {set i 0} {$i < [llength $macros]} {incr i} {
+  set a [[lindex $macros $i] getBBox]
+  lassign [[lindex $macros $i] getLocation] x y
+  set grid [ord::microns_to_dbu 0.001]
+  if {$x % $grid != 0 || $y % $grid != 0} {
+    incr off_grid
+  }
+  for {set j [expr {$i + 1}]} {$j < [llength $macros]} {incr j} {
+    set b [[lindex $macros $j] getBBox]
+    if {[$a xMax] > [$b xMin] && [$a xMin] < [$b xMax] && [$a yMax] > [$b yMin] && [$a yMin] < [$b yMax]} {
+      incr overlaps
+    }
+  }
+}
+report macro_overlap [expr {$overlaps == 0 && $off_grid == 0}] \
+  "$overlaps overlapping macro pairs, $off_grid macros off the grid"
+
+# Every supply pin of every instance is on a supply net
+set loose 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ni {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne $type} {
+      incr loose
+    }
+  }
+}
+report supplies [expr {$loose == 0}] "$loose supply pins not on a supply net of their kind"
+
 # No standard cell inside a SRAM's halo
 set halo [ord::microns_to_dbu $sram_halo]
 set intruders 0

@@ -81,6 +81,16 @@ driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5
 against   = "mean"
 
+# In functional mode each scan output is a functional flop's output,
+# given half a core period outside.
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 0.555]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+against   = "mean"
+
 # Clocks, resets and test pins: drive and load only.
 [[timing.port]]
 name    = "*"

@@ -51,6 +51,10 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# Buffers from the port and repair steps join the supplies by the
+# floorplan's connection rules.
+global_connect
+
 estimate_parasitics -placement
 write_db $build/3_place.odb
 write_def $build/3_place.def
