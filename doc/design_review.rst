@@ -220,12 +220,14 @@ has no fix yet.
 |     | subchannels get no writes until the RFM    |          |                                          |               |                            |
 |     | done arrives or the interval ends.         |          |                                          |               |                            |
 +-----+--------------------------------------------+----------+------------------------------------------+---------------+----------------------------+
-| F6  | Forward reads go before drain reads on a   | Low      | None, because the ingest write and the   | Accepted      | ``+test=workload``         |
+| F6  | Forward reads go before drain reads on a   | Medium   | None, because the ingest write and the   | Accepted      | ``+test=workload``         |
 |     | subchannel's pool pair. When ingest writes |          | forward read keep fixed latencies and    |               |                            |
 |     | and forward hits of one subchannel take    |          | only the drain can wait. The interface   |               |                            |
-|     | more than 5 of every 9 cycles of its pair, |          | states the drain rate with the cycles    |               |                            |
-|     | its drain falls below one line every two   |          | that the pair leaves to the drain.       |               |                            |
-|     | PHY cycles.                                |          |                                          |               |                            |
+|     | over 20% of the cycles of its pair, its    |          | states the drain rate with the cycles    |               |                            |
+|     | drain falls below one line every two PHY   |          | that the pair leaves to the drain. The   |               |                            |
+|     | cycles (2.03 at 22%), because a drain read |          | workload run's default seed meets the    |               |                            |
+|     | can't use the cycle after the previous one |          | rate; three other seeds measure 2.03.    |               |                            |
+|     | and one cycle in 2.25 is the only slack.   |          |                                          |               |                            |
 +-----+--------------------------------------------+----------+------------------------------------------+---------------+----------------------------+
 | F7  | Partition 0 had no channel west of it for  | Medium   | A 9.99 um west margin serves partition   | Fixed in plan | Global route of the top    |
 |     | its ``sch_`` pins, and the channels west   |          | 0. The channels under the tower carry    |               |                            |

@@ -264,8 +264,10 @@ cycles. A drain read of the pool takes a cycle of the subchannel's pool pair
 with no ingest write or forward read, and never the cycle right after the
 previous drain read of the subchannel. With a backlog of ready entries and
 credits in hand, a subchannel drains one line every two PHY cycles on average
-while its pool pair offers the drain such a cycle once every 2.25 core cycles
-on average. The time from a notice to its line is not fixed. With no wait on
+while ingest writes and forward reads take at most about 20% of its pool pair's
+cycles, spread at random. A drain read then waits for a free cycle about once
+every four lines, which the one cycle of slack in every 2.25 absorbs. Busier
+pairs drain more slowly, for example 2.03 PHY cycles a line at 22%. The time from a notice to its line is not fixed. With no wait on
 the pool pair, the partition captures the two beats of a line picked at edge P
 at P + 5 and P + 6.
 

@@ -21,8 +21,12 @@ set_global_routing_layer_adjustment M2-$top_layer 0.25
 # the hold buffers and the repairs still to come.
 buffer_ports -inputs -outputs
 
+# The top's congestion comes from the buses between its macros, whose
+# pins the placer cannot move, and routability mode only inflates its
+# few cells without end: the top is placed for timing alone.
 set density [dict get {wdb_subchannel 0.62 svendborg_wdb 0.55} $level]
-global_placement -timing_driven -routability_driven -density $density -pad_left 1 -pad_right 1
+set routability [dict get {wdb_subchannel -routability_driven svendborg_wdb {}} $level]
+global_placement -timing_driven {*}$routability -density $density -pad_left 1 -pad_right 1
 write_db $build/3_1_global.odb
 
 # ---------------------------------------------------------------------
