@@ -113,11 +113,6 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flops are swapped for scan flops at the floorplan and chains are stitched after global placement"
 
-[[allow]]
-what   = "latch"
-names  = ["scan_lockup_*"]
-reason = "lockup latches where a scan chain passes from one clock domain to the next"
-
 # ------------------------------------------------------------------
 # Crossings
 # ------------------------------------------------------------------

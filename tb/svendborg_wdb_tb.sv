@@ -141,6 +141,7 @@ module svendborg_wdb_tb;
   localparam int WQ_DEPTH_DEFAULT = 40;
 
   string             test_name;
+  int unsigned       seed = 1;
   int                trace_sub = -1;
   wdb_tb_scoreboard  scoreboard;
   bit                checks_on = 1'b0;
@@ -243,6 +244,7 @@ module svendborg_wdb_tb;
   bit                     credit_drive   [SUBCHANNELS];
   bit                     credit_taken   [SUBCHANNELS];
   bit                     credit_counting[SUBCHANNELS];
+  bit                     credit_counted [SUBCHANNELS];
   int                     credit_count   [SUBCHANNELS];
   int                     credit_dropped [SUBCHANNELS];
 
@@ -305,6 +307,7 @@ module svendborg_wdb_tb;
       credit_drive[s]    = 1'b0;
       credit_taken[s]    = 1'b0;
       credit_counting[s] = 1'b0;
+      credit_counted[s]  = 1'b0;
       credit_count[s]    = 0;
       credit_dropped[s]  = 0;
       flush_count[s]     = 0;
@@ -428,6 +431,7 @@ module svendborg_wdb_tb;
       credit_dropped[s]  = 0;
       credit_taken[s]    = 1'b0;
       credit_counting[s] = 1'b0;
+      credit_counted[s]  = 1'b0;
       scoreboard.holds[s].min_interval = MIN_INTERVAL_RESET;
       for (int bank = 0; bank < BANKS; bank++) begin
         done_due[s][bank] = -1;
@@ -530,11 +534,11 @@ module svendborg_wdb_tb;
         fail("forward response with no request outstanding");
       end else begin
         request = fwd_outstanding.pop_front();
-        if (fwd_calibrated && cycle < request.cycle + scoreboard.forward_latency) begin
-          fail($sformatf("forward response at cycle %0d for the request of cycle %0d, L_F is %0d", cycle,
+        if (fwd_calibrated && cycle < response_due(request.cycle)) begin
+          fail($sformatf("forward response sampled at cycle %0d for the request of cycle %0d, L_F is %0d", cycle,
                          request.cycle, scoreboard.forward_latency));
         end
-        fwd_last_late     = cycle > request.cycle + scoreboard.forward_latency;
+        fwd_last_late     = cycle > response_due(request.cycle);
         fwd_last_response = cycle;
         if (key_subchannel(request.key) == trace_sub) begin
           $display("trace %0d: forward response %0d data of write %0d for request of cycle %0d",
@@ -556,9 +560,15 @@ module svendborg_wdb_tb;
     end
   endtask
 
-  // A response comes L_F cycles after its request, later only behind
-  // ingest writes to its subchannel or behind a late response before it.
-  // Judged at the edge where the oldest request is due.
+  // A response is registered L_F edges after its request and sampled one
+  // edge later. It is later only when its pool read is refused, behind a
+  // host write to its subchannel taken at the edge before the earliest
+  // issue (L_F - 3 edges after the request) or later, or behind a late
+  // response before it. Judged at the edge where the oldest request is due.
+  function automatic longint response_due(longint request_cycle);
+    return request_cycle + scoreboard.forward_latency + 1;
+  endfunction
+
   function automatic bit ingest_near(int unsigned s, longint first, longint last);
     foreach (sub_write_cycle[s][index]) begin
       if (sub_write_cycle[s][index] >= first && sub_write_cycle[s][index] <= last) begin
@@ -573,17 +583,17 @@ module svendborg_wdb_tb;
     if (!fwd_calibrated) begin
       return;
     end
-    due = request.cycle + scoreboard.forward_latency;
+    due = response_due(request.cycle);
     if (cycle != due) begin
       return;
     end
     if (fwd_last_late && fwd_last_response >= request.cycle) begin
       return;
     end
-    if (ingest_near(key_subchannel(request.key), request.cycle - 16, due)) begin
+    if (ingest_near(key_subchannel(request.key), request.cycle + scoreboard.forward_latency - 3, due)) begin
       return;
     end
-    fail($sformatf("forward response for the request of cycle %0d not given at cycle %0d", request.cycle, due));
+    fail($sformatf("forward response for the request of cycle %0d not sampled at cycle %0d", request.cycle, due));
   endtask
 
   task automatic plan_forward();
@@ -641,15 +651,16 @@ module svendborg_wdb_tb;
       scoreboard.in_flight[s][0].notice_cycle = cycle;
     end
 
-    // A certainly ready entry on an idle subchannel is picked at once
-    if (!sch_drain_valid[s] && core_sync3 && core_run_q) begin
+    // A certainly ready entry on an idle subchannel is picked at once, and
+    // a pick two edges ago would be announced now
+    if (!sch_drain_valid[s] && core_run_q && core_run_qq) begin
       wdb_tb_entry missed;
-      missed = scoreboard.certain_pick(s, cycle - 1, credit_count[s],
+      missed = scoreboard.certain_pick(s, cycle - 2, credit_count[s],
                                !phy_in_reset[channel] && !flush_allowed[channel] &&
                                $realtime > phy_release_at[channel] + 200.0);
       if (missed != null) begin
         fail($sformatf("subchannel %0d: write %0d (%s) was ready with a credit at cycle %0d but not picked",
-                       s, missed.age, key_text(missed.key), cycle - 1));
+                       s, missed.age, key_text(missed.key), cycle - 2));
       end
     end
 
@@ -706,14 +717,18 @@ module svendborg_wdb_tb;
       end
     end
 
-    // A credit taken at edge 1 is counted at edge 2, after that edge's pick
-    if (credit_counting[s]) begin
+    // A credit taken at edge 1 is counted at edge 2, after that edge's
+    // pick. The bench applies it at edge 4, where the notice of that pick
+    // has just been sampled, so credit_count is what a pick two edges ago
+    // saw.
+    if (credit_counted[s]) begin
       if (credit_count[s] == DRAIN_CREDIT_MAX) begin
         credit_dropped[s]++;
       end else begin
         credit_count[s]++;
       end
     end
+    credit_counted[s]  = credit_counting[s];
     credit_counting[s] = credit_taken[s];
     credit_taken[s]    = core_sync3 && credit_drive[s] && sch_drain_credit[s];
     if (act_drive[s]) begin
@@ -809,7 +824,7 @@ module svendborg_wdb_tb;
       credit_directed[s]--;
       credit_drive[s] = 1'b1;
     end else if (credit_mode[s] == 1 && core_sync3 &&
-                 credit_count[s] + credit_taken[s] + credit_counting[s] < credit_target[s]) begin
+                 credit_count[s] + credit_taken[s] + credit_counting[s] + credit_counted[s] < credit_target[s]) begin
       credit_drive[s] = 1'b1;
     end
     if (boundary_probe) begin
@@ -1188,16 +1203,18 @@ module svendborg_wdb_tb;
     calibrate();
   endtask
 
-  // L_E and L_F are design constants with upper bounds. They are measured
-  // once on an idle block and then held exact.
+  // L_E and L_F measured once on an idle block. A write taken at edge A
+  // is picked at A + L_E + 2 and announced at the next edge, which the
+  // bench samples at A + L_E + 4. A response registered at B + L_F is
+  // sampled at B + L_F + 1.
   task automatic calibrate();
     host_addr_t addr;
     longint     accepted;
     longint     requested;
     int         mark;
+    int         measured;
     addr = make_addr(0, 31, 262100, 5);
-    scoreboard.core_period     = core_period;
-    scoreboard.enqueue_latency = 1;
+    scoreboard.core_period = core_period;
     mark = notice_log_key[0].size();
     host_directed.push_back(addr);
     wait_host_idle();
@@ -1207,13 +1224,12 @@ module svendborg_wdb_tb;
     end
     if (notice_log_key[0].size() == mark) begin
       fail("calibration write was not announced");
-      scoreboard.enqueue_latency = 4;
     end else begin
-      scoreboard.enqueue_latency = notice_log_cycle[0][mark] - accepted - 3;
-    end
-    if (scoreboard.enqueue_latency < 0 || scoreboard.enqueue_latency > 4) begin
-      fail($sformatf("enqueue latency L_E measured as %0d, above its bound of 4",
-                     scoreboard.enqueue_latency));
+      measured = notice_log_cycle[0][mark] - accepted - 4;
+      $display("measured L_E %0d core cycles", measured);
+      if (measured != ENQUEUE_LATENCY) begin
+        fail($sformatf("enqueue latency L_E measured as %0d, expected %0d", measured, ENQUEUE_LATENCY));
+      end
     end
     wait_cycles(20);
     fwd_directed.push_back(addr);
@@ -1224,13 +1240,12 @@ module svendborg_wdb_tb;
     while (fwd_outstanding.size() != 0) begin
       wait_cycles(1);
     end
-    scoreboard.forward_latency = fwd_last_response - requested;
-    if (scoreboard.forward_latency < 1 || scoreboard.forward_latency > 12) begin
-      fail($sformatf("forward latency L_F measured as %0d, above its bound of 12",
-                     scoreboard.forward_latency));
+    measured = fwd_last_response - requested - 1;
+    $display("measured L_F %0d core cycles", measured);
+    if (measured != FORWARD_LATENCY) begin
+      fail($sformatf("forward latency L_F measured as %0d, expected %0d", measured, FORWARD_LATENCY));
     end
     fwd_calibrated = 1'b1;
-    $display("measured L_E %0d and L_F %0d core cycles", scoreboard.enqueue_latency, scoreboard.forward_latency);
   endtask
 
   // ===================================================================
@@ -1297,9 +1312,14 @@ module svendborg_wdb_tb;
   // ===================================================================
   initial begin
     void'($value$plusargs("test=%s", test_name));
+    if ($value$plusargs("seed=%d", seed) && seed == 0) begin
+      $display("BENCH FAIL: +seed must not be 0");
+      $finish;
+    end
+    void'($urandom(seed));
     void'($value$plusargs("trace=%d", trace_sub));
     void'($value$plusargs("max_errors=%d", error_limit));
-    $display("test %s, core period %0.3f ns", test_name, core_period);
+    $display("test %s, seed %0d, core period %0.3f ns", test_name, seed, core_period);
     wait (scoreboard != null);
     case (test_name)
       "workload":         watchdog_ns = 16000.0;

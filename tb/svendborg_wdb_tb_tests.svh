@@ -88,7 +88,9 @@
   task automatic use_up_credits(int s);
     credit_mode[s]     = 0;
     credit_directed[s] = 0;
-    wait_cycles(3);
+    while (credit_drive[s] || credit_taken[s] || credit_counting[s] || credit_counted[s]) begin
+      wait_cycles(1);
+    end
     for (int count = credit_count[s]; count > 0; count--) begin
       host_directed.push_back(fresh_line(s));
     end
@@ -469,9 +471,9 @@
         release_edge = bank == 3 ? release_bank3 : release_bank4;
         if (drained < 0) begin
           fail($sformatf("bank %0d row %0d did not drain after its overflow interval", bank, row));
-        end else if (drained < release_edge + 2) begin
-          fail($sformatf("bank %0d row %0d drained at cycle %0d, before the overflow interval ended at %0d",
-                         bank, row, drained, release_edge));
+        end else if (scoreboard.pick_of_notice(drained) < release_edge + 1) begin
+          fail($sformatf("bank %0d row %0d picked at cycle %0d, before the overflow interval ended at %0d",
+                         bank, row, scoreboard.pick_of_notice(drained), release_edge));
         end
       end
     end
@@ -636,14 +638,22 @@
     end
 
     // Blacklisted again at the edge its entry expires: the entry restarts
-    // and the row stays held
+    // and the row stays held until the pick at edge MIN_INTERVAL + 5 of
+    // the second notice
     notice_edge = cycle + 4;
     add_notice(S, notice_edge, 5, 600, 1, ACTION_MADE);
     add_timed_write(notice_edge + 10, make_addr(S, 5, 600, 1, $urandom));
     add_notice(S, notice_edge + INTERVAL, 5, 600, 1, ACTION_RESTARTED);
     wait_until_cycle(notice_edge + 2 * INTERVAL + 20);
-    if (first_notice(S, key_of(make_addr(S, 5, 600, 1))) < notice_edge + 2 * INTERVAL + 5) begin
-      fail("a row blacklisted again at its expiry edge was released");
+    begin
+      longint drained;
+      drained = first_notice(S, key_of(make_addr(S, 5, 600, 1)));
+      if (drained < 0) begin
+        fail("a row blacklisted again at its expiry edge did not drain after its interval");
+      end else if (scoreboard.pick_of_notice(drained) < notice_edge + 2 * INTERVAL + NOTICE_TO_STATE + 1) begin
+        fail($sformatf("a row blacklisted again at its expiry edge was picked at cycle %0d",
+                       scoreboard.pick_of_notice(drained)));
+      end
     end
 
     finish_test();

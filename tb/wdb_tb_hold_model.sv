@@ -54,9 +54,9 @@ package wdb_tb_hold_model_pkg;
     int unsigned      subchannel;
     int               min_interval;
 
-    // RFM requests after the latest edge, and after the one before
+    // RFM requests after the latest edge, and after each recent edge
     logic [BANKS-1:0] pending;
-    logic [BANKS-1:0] pending_before;
+    logic [BANKS-1:0] pending_after[longint];
 
     window_t          overflow[BANKS][$];
     history_entry_t   history[$];
@@ -80,7 +80,7 @@ package wdb_tb_hold_model_pkg;
     // Core reset of the partition
     function void clear(longint clock_edge);
       pending             = '0;
-      pending_before      = '0;
+      pending_after.delete();
       history.delete();
       blacklists.delete();
       dones.delete();
@@ -145,7 +145,6 @@ package wdb_tb_hold_model_pkg;
       logic [BANKS-1:0] set_now;
       window_t          window;
 
-      pending_before = pending;
       last_edge      = clock_edge;
       set_now        = '0;
 
@@ -219,6 +218,9 @@ package wdb_tb_hold_model_pkg;
         end
       end
 
+      pending_after[clock_edge] = pending;
+      pending_after.delete(clock_edge - 16);
+
       // Forget what has long ended
       for (int index = history.size() - 1; index >= 0; index--) begin
         if (history[index].expires + 16 < clock_edge) begin
@@ -234,7 +236,7 @@ package wdb_tb_hold_model_pkg;
 
     // ----------------------------------------------------------------
     // Queries for the pick at edge pick_edge, which sees the state after
-    // edge pick_edge-1. Called before step(pick_edge).
+    // edge pick_edge-1. Called after step(pick_edge-1).
     // ----------------------------------------------------------------
     function bit trusted(longint pick_edge);
       return pick_edge > trusted_from;
@@ -253,7 +255,10 @@ package wdb_tb_hold_model_pkg;
       if (!trusted(pick_edge)) begin
         return 1'b0;
       end
-      return pending_before[bank] || overflow_active(bank, pick_edge - 1);
+      if (!pending_after.exists(pick_edge - 1)) begin
+        return pending[bank] || overflow_active(bank, pick_edge - 1);
+      end
+      return pending_after[pick_edge - 1][bank] || overflow_active(bank, pick_edge - 1);
     endfunction
 
     function bit row_held(longint pick_edge, int bank, int row);

@@ -32,10 +32,14 @@ package wdb_tb_scoreboard_pkg;
     bit        old;
   } notice_t;
 
+  // Enqueue latency L_E and forward latency L_F of the top
+  localparam int ENQUEUE_LATENCY = 2;
+  localparam int FORWARD_LATENCY = 7;
+
   class wdb_tb_scoreboard;
 
-    // Enqueue latency L_E and forward latency L_F, measured at start-up.
-    // A write taken at edge A is in the queue for a pick at A + L_E + 2.
+    // L_E and L_F, checked at start-up. A write taken at edge A is in the
+    // queue for a pick at A + L_E + 2.
     int                enqueue_latency;
     int                forward_latency;
     real               core_period;
@@ -71,8 +75,8 @@ package wdb_tb_scoreboard_pkg;
     int unsigned       order_checks;
 
     function new();
-      enqueue_latency = 4;
-      forward_latency = 12;
+      enqueue_latency = ENQUEUE_LATENCY;
+      forward_latency = FORWARD_LATENCY;
       core_period     = 1.111;
       epoch           = 0;
       forward_hits    = 0;
@@ -96,6 +100,11 @@ package wdb_tb_scoreboard_pkg;
     // Edge from which a write taken at edge accepted can be picked
     function longint pickable_from(longint accepted);
       return accepted + enqueue_latency + 2;
+    endfunction
+
+    // A notice sampled at edge X was loaded at X - 1, one edge after its pick
+    function longint pick_of_notice(longint notice_cycle);
+      return notice_cycle - 2;
     endfunction
 
     // ----------------------------------------------------------------
@@ -161,7 +170,7 @@ package wdb_tb_scoreboard_pkg;
       longint        pick_edge;
 
       notices[s]++;
-      pick_edge = cycle - 1;
+      pick_edge = pick_of_notice(cycle);
       last_notice[s] = cycle;
       unsettled[s] = 1'b0;
 
@@ -172,11 +181,12 @@ package wdb_tb_scoreboard_pkg;
 
       // Bank and row holds
       if (holds[s].bank_held(pick_edge, key_bank(key))) begin
-        fail($sformatf("drain notice at cycle %0d for held bank (%s)", cycle, key_text(key)));
+        fail($sformatf("drain notice at cycle %0d, picked at %0d, for held bank (%s)", cycle, pick_edge,
+                       key_text(key)));
       end
       if (holds[s].row_held(pick_edge, key_bank(key), key_row(key))) begin
-        fail($sformatf("drain notice at cycle %0d for a row inside its interval (%s)", cycle,
-                       key_text(key)));
+        fail($sformatf("drain notice at cycle %0d, picked at %0d, for a row inside its interval (%s)", cycle,
+                       pick_edge, key_text(key)));
       end
 
       record.key          = key;
@@ -261,7 +271,7 @@ package wdb_tb_scoreboard_pkg;
       end
       record    = in_flight[s].pop_front();
       serial    = line_sequence(data);
-      pick_edge = record.notice_cycle - 1;
+      pick_edge = pick_of_notice(record.notice_cycle);
       lines_drained[s]++;
 
       if (serial >= writes.size()) begin
