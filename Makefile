@@ -53,7 +53,7 @@ define level_stages
 synth-$(1):
 	@mkdir -p $(BUILD)/$(1)
 	$(STAGE) --stamp $(BUILD)/$(1)/synth.sha256 --outputs $(BUILD)/$(1)/1_synth.v \
-	  --inputs $$($(1)_RTL) flow/$(1).mk flow/constraints/$(1).func.sdc flow/scripts/synth.sh \
+	  --inputs $$($(1)_RTL) flow/$(1).mk flow/scripts/synth.sh \
 	  --settings "$(DONT_USE)" -- \
 	  flow/scripts/synth.sh $(1) "$$($(1)_RTL)" "$(DONT_USE)"
 
@@ -129,11 +129,12 @@ clean:
 # ---------------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------------
-# The checks of every landing: sign-off's function checks on both
-# levels, the partition through placement with its early timing checks
-# and the floorplan and scan check, the top's early checks on its
-# synthesized netlist, and the floorplan check seen failing on a
-# damaged copy.
+# The checks of every landing: sign-off's lock, design and bench checks
+# on both levels and the mutants at the top, whose draw covers every
+# module of both levels; the model self-test; the partition through
+# placement with its early timing checks and the floorplan and scan
+# check; the top's early checks on its synthesized netlist; and the
+# floorplan check seen failing on a damaged copy.
 CI_OUT  := build/ci
 SIGNOFF := signoff run
 
@@ -141,7 +142,7 @@ SIGNOFF := signoff run
 ci: ci-function model-test ci-partition ci-top ci-floorplan-fault
 
 ci-function:
-	$(SIGNOFF) signoff/svendborg_wdb.toml --only lock,design,bench --out $(CI_OUT)/svendborg_wdb
+	$(SIGNOFF) signoff/svendborg_wdb.toml --only lock,design,bench,mutants --out $(CI_OUT)/svendborg_wdb
 	$(SIGNOFF) signoff/wdb_subchannel.toml --only lock,design,bench --out $(CI_OUT)/wdb_subchannel
 
 model-test:
