@@ -7,9 +7,13 @@ include = "signoff/svendborg_wdb.limits.toml"
 design  = "designs/svendborg_wdb.json"
 patience = 3
 
+# A run on an earlier stage's database: -D stage=3_place
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/flow/svendborg_wdb/1_synth.v"
-odb   = "build/flow/svendborg_wdb/6_final.odb"
+odb   = "build/flow/svendborg_wdb/$stage.odb"
 gds   = "build/flow/svendborg_wdb/6_final.gds"
 
 # ------------------------------------------------------------------

@@ -6,9 +6,13 @@
 include = "signoff/wdb_subchannel.limits.toml"
 design  = "designs/wdb_subchannel.json"
 
+# A run on an earlier stage's database: -D stage=3_place
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/flow/wdb_subchannel/1_synth.v"
-odb   = "build/flow/wdb_subchannel/6_final.odb"
+odb   = "build/flow/wdb_subchannel/$stage.odb"
 gds   = "build/flow/wdb_subchannel/6_final.gds"
 
 # ------------------------------------------------------------------
@@ -125,8 +129,9 @@ reason = "each reset pin is asserted and released through its own domain's synch
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_phy_crossing.write_gray_q*", "u_phy_crossing.request_q*",
-          "u_phy_crossing.read_gray_q*", "u_phy_crossing.need_q*", "u_phy_crossing.ack_q*"]
-reason = "PHY FIFO Gray pointers and the four-phase clear handshake between core_clk and phy_clk"
+          "u_phy_crossing.read_gray_q*", "u_phy_crossing.need_q*", "u_phy_crossing.ack_q*",
+          "u_phy_crossing.write_ptr_q[4]", "u_phy_crossing.read_ptr_q[4]"]
+reason = "PHY FIFO Gray pointers and the four-phase clear handshake between core_clk and phy_clk; a Gray code's top bit equals the binary pointer's, and synthesis keeps one flop for both"
 
 [[crossing]]
 scheme = "qualified"

@@ -473,7 +473,7 @@ module svendborg_wdb_tb;
 
   function automatic host_addr_t fresh_line(int unsigned s);
     host_fresh++;
-    return make_addr(s, $urandom % BANKS, 2000 + host_fresh % 200000, $urandom, $urandom);
+    return make_addr(s, $urandom % BANKS, 2000 + (host_fresh * 97) % 200000, $urandom, $urandom);
   endfunction
 
   task automatic plan_host();
@@ -1323,8 +1323,9 @@ module svendborg_wdb_tb;
     wait (scoreboard != null);
     case (test_name)
       "workload":         watchdog_ns = 16000.0;
-      "tracker":          watchdog_ns = 30000.0;
-      "ring_key":         watchdog_ns = 30000.0;
+      "tracker":          watchdog_ns = 45000.0;
+      "ring_key":         watchdog_ns = 60000.0;
+      "history_overflow": watchdog_ns = 40000.0;
       "reset_phy":        watchdog_ns = 8000.0;
       default:            watchdog_ns = 16000.0;
     endcase

@@ -278,6 +278,85 @@
     end
   endtask
 
+  // The other partitions take one stream of notices under the reset key
+  // and epoch, over rows that reach every word of both tables. The
+  // outcome comes from the bench's own count of both tables.
+  localparam int SPREAD_THRESHOLD = 3;
+  localparam int SPREAD_GAP       = 3;
+  int            spread_subs[$] = '{0, 1, 2, 4, 5, 6};
+
+  task automatic setup_spread_notices();
+    foreach (spread_subs[index]) begin
+      reg_write(spread_subs[index], REG_THRESHOLD, SPREAD_THRESHOLD);
+      reg_write(spread_subs[index], REG_CONTROL, 1);
+      tracking[spread_subs[index]] = 1'b1;
+      mode[spread_subs[index]]     = MODE_NONE;
+    end
+  endtask
+
+  task automatic plan_spread_notices(longint start);
+    logic [23:0] pool[$];
+    logic [23:0] stream[$];
+    bit          seen_a[256];
+    bit          seen_b[256];
+    int          missing;
+    int unsigned count_a[512];
+    int unsigned count_b[512];
+    longint      clock_edge;
+
+    // Rows until every word of both tables has been reached
+    foreach (seen_a[index]) begin
+      seen_a[index] = 1'b0;
+      seen_b[index] = 1'b0;
+    end
+    missing = 512;
+    while (missing != 0) begin
+      logic [23:0] x;
+      logic [23:0] y;
+      x = tracker_input($urandom % BANKS, $urandom % (1 << ROW_BITS));
+      y = permute(64'h0, x);
+      if (!seen_a[y[8:1]] || !seen_b[y[17:10]]) begin
+        missing -= int'(!seen_a[y[8:1]]) + int'(!seen_b[y[17:10]]);
+        seen_a[y[8:1]]   = 1'b1;
+        seen_b[y[17:10]] = 1'b1;
+        pool.push_back(x);
+      end
+    end
+
+    // Each row three times in a shuffled order
+    for (int round = 0; round < SPREAD_THRESHOLD; round++) begin
+      foreach (pool[index]) begin
+        stream.push_back(pool[index]);
+      end
+    end
+    stream.shuffle();
+
+    foreach (count_a[index]) begin
+      count_a[index] = 0;
+      count_b[index] = 0;
+    end
+    clock_edge = start;
+    foreach (stream[index]) begin
+      logic [23:0] y;
+      bit          blacklisted;
+      y = permute(64'h0, stream[index]);
+      count_a[y[8:0]]++;
+      count_b[y[17:9]]++;
+      blacklisted = count_a[y[8:0]] >= SPREAD_THRESHOLD && count_b[y[17:9]] >= SPREAD_THRESHOLD;
+      foreach (spread_subs[sub]) begin
+        add_notice(spread_subs[sub], clock_edge, stream[index][22:18], stream[index][17:0], blacklisted, -1);
+        if (index % spread_subs.size() == sub) begin
+          add_timed_write(clock_edge + 1 + $urandom % 8,
+                          make_addr(spread_subs[sub], stream[index][22:18], stream[index][17:0], index % 128,
+                                    $urandom));
+        end
+      end
+      clock_edge += SPREAD_GAP;
+    end
+    $display("tracker: %0d rows, %0d notices on each of %0d other partitions", pool.size(), stream.size(),
+             spread_subs.size());
+  endtask
+
   task automatic test_tracker();
     logic [63:0] case_act[0:1023];
     logic [63:0] case_expect[0:1023];
@@ -346,7 +425,9 @@
     reg_write(s, REG_CONTROL, 1);
     tracking[s] = 1'b1;
     mode[s]     = MODE_NONE;
+    setup_spread_notices();
     plan_boundary_notices();
+    plan_spread_notices(cycle + 20);
 
     clock_edge = core_start_cycle + epoch_length - 1;
     while (clock_edge + 200 < cycle + 20) begin
@@ -380,6 +461,9 @@
         fail($sformatf("bench: notice planned for cycle %0d left at cycle %0d", planned, sent));
       end
     end
+    foreach (spread_subs[index]) begin
+      wait_notices_sent(spread_subs[index]);
+    end
     wait_cycles(40);
 
     if (scoreboard.holds[s].action_mismatches != 0) begin
@@ -397,86 +481,119 @@
   // ===================================================================
   // history_overflow: more blacklisted rows than history entries
   // ===================================================================
+  // Every partition runs the same case, with its banks rotated and its
+  // rows moved into high row bits, so each copy of the history, the
+  // overflow counters and the queue address bits is exercised.
+  function automatic int overflow_bank(int s, int bank);
+    return (bank + 22 * (s + SUBCHANNELS - 3)) % BANKS;
+  endfunction
+
+  function automatic int overflow_row(int s, int row);
+    return s == 3 ? row : row + (s << 12);
+  endfunction
+
   task automatic test_history_overflow();
     localparam int S        = 3;
     localparam int INTERVAL = 500;
     longint      base;
-    line_key_t   free_bank[$];
+    line_key_t   free_bank[SUBCHANNELS][$];
     longint      release_bank3;
     longint      release_bank4;
 
     power_on();
-    set_tracker(S, 1, INTERVAL, 1'b1);
+    for (int s = 0; s < SUBCHANNELS; s++) begin
+      set_tracker(s, 1, INTERVAL, 1'b1);
+    end
     set_credits(1, 12);
-    use_up_credits(S);
+    for (int s = 0; s < SUBCHANNELS; s++) begin
+      use_up_credits(s);
+    end
     done_delay_min  = 5;
     done_delay_max  = 15;
-    host_rate       = 20;
-    host_mask       = ~(8'b1 << S);
+    host_rate       = 0;
+    host_mask       = '0;
     host_spread     = 1'b1;
     host_fresh_rate = 30;
     fwd_rate        = 20;
 
     // Queued lines: free and overflowing banks, and the listed rows
-    for (int bank = 3; bank <= 5; bank++) begin
-      for (int row = 900; row < 904; row++) begin
-        host_directed.push_back(make_addr(S, bank, row, 5, $urandom));
-        if (bank == 5) begin
-          free_bank.push_back(key_of(make_addr(S, bank, row, 5)));
+    for (int s = 0; s < SUBCHANNELS; s++) begin
+      for (int bank = 3; bank <= 5; bank++) begin
+        for (int row = 900; row < 904; row++) begin
+          host_addr_t addr;
+          addr = make_addr(s, overflow_bank(s, bank), overflow_row(s, row), 5);
+          host_directed.push_back({addr[45:6], 6'($urandom)});
+          if (bank == 5) begin
+            free_bank[s].push_back(key_of(addr));
+          end
         end
       end
+      for (int index = 0; index < HISTORY_ENTRIES; index++) begin
+        host_directed.push_back(make_addr(s, overflow_bank(s, 6 + index % 4), overflow_row(s, 100 + index), 9,
+                                          $urandom));
+      end
     end
-    for (int index = 0; index < HISTORY_ENTRIES; index++) begin
-      host_directed.push_back(make_addr(S, 6 + index % 4, 100 + index, 9, $urandom));
-    end
-    wait_cycles(60);
+    wait_host_idle();
+    wait_cycles(20);
 
     // Sixteen entries, then overflows in banks 3 and 4 and a reload of 3
     base = cycle + 4;
-    for (int index = 0; index < HISTORY_ENTRIES; index++) begin
-      add_notice(S, base + 2 * index, 6 + index % 4, 100 + index, 1, ACTION_MADE);
-    end
-    add_notice(S, base + 40, 3, 200, 1, ACTION_OVERFLOW);
-    add_notice(S, base + 140, 4, 201, 1, ACTION_OVERFLOW);
-    add_notice(S, base + 250, 3, 202, 1, ACTION_OVERFLOW);
-    add_notice(S, base + 252, 6, 100, 1, ACTION_RESTARTED);
+    for (int s = 0; s < SUBCHANNELS; s++) begin
+      for (int index = 0; index < HISTORY_ENTRIES; index++) begin
+        add_notice(s, base + 2 * index, overflow_bank(s, 6 + index % 4), overflow_row(s, 100 + index), 1,
+                   ACTION_MADE);
+      end
+      add_notice(s, base + 40, overflow_bank(s, 3), overflow_row(s, 200), 1, ACTION_OVERFLOW);
+      add_notice(s, base + 140, overflow_bank(s, 4), overflow_row(s, 201), 1, ACTION_OVERFLOW);
+      add_notice(s, base + 250, overflow_bank(s, 3), overflow_row(s, 202), 1, ACTION_OVERFLOW);
+      add_notice(s, base + 252, overflow_bank(s, 6), overflow_row(s, 100), 1, ACTION_RESTARTED);
 
-    // Entry 1 expires at the edge of this blacklisting and is not yet free;
-    // two cycles later it is
-    add_timed_write(base + 480, make_addr(S, 5, 998, 1, $urandom));
-    add_notice(S, base + 502, 5, 999, 1, ACTION_OVERFLOW);
-    add_notice(S, base + 504, 5, 997, 1, ACTION_MADE);
+      // Entry 1 expires at the edge of this blacklisting and is not yet
+      // free; two cycles later it is
+      add_timed_write(base + 480, make_addr(s, overflow_bank(s, 5), overflow_row(s, 998), 1, $urandom));
+      add_notice(s, base + 502, overflow_bank(s, 5), overflow_row(s, 999), 1, ACTION_OVERFLOW);
+      add_notice(s, base + 504, overflow_bank(s, 5), overflow_row(s, 997), 1, ACTION_MADE);
+    end
     release_bank3 = base + 250 + NOTICE_TO_STATE + INTERVAL;
     release_bank4 = base + 140 + NOTICE_TO_STATE + INTERVAL;
     wait_until_cycle(base + 145);
-    credit_mode[S] = 1;
+    set_credits(1, 12);
     wait_cycles(150);
 
     // The free bank keeps draining
-    foreach (free_bank[index]) begin
-      if (first_notice(S, free_bank[index]) < 0) begin
-        fail($sformatf("line %s of a free bank did not drain beside the held banks",
-                       key_text(free_bank[index])));
-      end
-    end
-    reg_expect(S, REG_STATUS, 64'h1 << STATUS_HISTORY_FULL);
-
-    // The overflowed banks are held to the end of their intervals
-    wait_until_cycle(release_bank3 + 200);
-    for (int bank = 3; bank <= 4; bank++) begin
-      for (int row = 900; row < 904; row++) begin
-        longint drained;
-        longint release_edge;
-        drained = first_notice(S, key_of(make_addr(S, bank, row, 5)));
-        release_edge = bank == 3 ? release_bank3 : release_bank4;
-        if (drained < 0) begin
-          fail($sformatf("bank %0d row %0d did not drain after its overflow interval", bank, row));
-        end else if (scoreboard.pick_of_notice(drained) < release_edge + 1) begin
-          fail($sformatf("bank %0d row %0d picked at cycle %0d, before the overflow interval ended at %0d",
-                         bank, row, scoreboard.pick_of_notice(drained), release_edge));
+    for (int s = 0; s < SUBCHANNELS; s++) begin
+      foreach (free_bank[s][index]) begin
+        if (first_notice(s, free_bank[s][index]) < 0) begin
+          fail($sformatf("line %s of a free bank did not drain beside the held banks",
+                         key_text(free_bank[s][index])));
         end
       end
     end
+    for (int s = 0; s < SUBCHANNELS; s++) begin
+      reg_expect(s, REG_STATUS, 64'h1 << STATUS_HISTORY_FULL);
+    end
+
+    // The overflowed banks are held to the end of their intervals
+    wait_until_cycle(release_bank3 + 200);
+    for (int s = 0; s < SUBCHANNELS; s++) begin
+      for (int bank = 3; bank <= 4; bank++) begin
+        for (int row = 900; row < 904; row++) begin
+          longint drained;
+          longint release_edge;
+          drained = first_notice(s, key_of(make_addr(s, overflow_bank(s, bank), overflow_row(s, row), 5)));
+          release_edge = bank == 3 ? release_bank3 : release_bank4;
+          if (drained < 0) begin
+            fail($sformatf("subchannel %0d bank %0d row %0d did not drain after its overflow interval", s,
+                           overflow_bank(s, bank), row));
+          end else if (scoreboard.pick_of_notice(drained) < release_edge + 1) begin
+            fail($sformatf("subchannel %0d bank %0d row %0d picked at cycle %0d, before the overflow interval ended at %0d",
+                           s, overflow_bank(s, bank), row, scoreboard.pick_of_notice(drained), release_edge));
+          end
+        end
+      end
+    end
+    host_mask = '1;
+    host_rate = 20;
     reg_write(S, REG_STATUS, 64'h1 << STATUS_HISTORY_FULL);
 
     // With an interval of two cycles the entries free again at once, so
@@ -992,6 +1109,21 @@
     reg_expect(0, REG_STATUS, 64'h0);
     reg_expect(7, REG_CONTROL, 64'h0);
     reg_expect(7, REG_THRESHOLD, THRESHOLD_RESET);
+
+    // Every other partition: a long epoch and a refused key, both with
+    // bit 0 clear, must leave CONTROL set
+    for (int s = 0; s < SUBCHANNELS; s++) begin
+      logic [63:0] length;
+      if (s == S) begin
+        continue;
+      end
+      length = 64'h0000_0000_0123_4560 + 64'(s << 21);
+      reg_write(s, REG_CONTROL, 1);
+      tracking[s] = 1'b1;
+      reg_write(s, REG_EPOCH_LENGTH, length);
+      reg_write(s, REG_KEY, {$urandom, $urandom} & ~64'h1, 1'b1);
+      reg_expect(s, REG_CONTROL, 64'h1);
+    end
 
     // Rows that share both entries under the first key but not the second
     key_one = {$urandom, $urandom};
