@@ -10,27 +10,32 @@ subchannel partition `wdb_subchannel` is hardened once and placed eight times
 in a row along the south edge; the top `svendborg_wdb` holds the 16 pool SRAMs,
 ingest, forward return and the register ring root in a tower at the east end.
 
-![Placed partition](runs/2026-12-20-partition-place-1.png)
+![Placed partition](runs/2026-12-20-partition-place-3.png)
 
-The design is **not signed off**. It has been taken through placement at both
-levels; clock trees, routing, GDS and the full sign-off run are the next work.
+The design is **not signed off**. The partition has been taken through
+placement; the top through floorplan and global placement, with its detailed
+placement still failing (see below). Clock trees, routing, GDS and the full
+sign-off run are the next work.
 
 ## Targets and results
 
-Figures are from commit `COMMIT` and the runs named in the table; a dash means
-the stage that measures the target has not run yet.
+Figures are from the commit that last changed this table and the runs named
+in it; a dash means that the stage that measures the target has not run yet.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Drain rate, worst subchannel with a backlog | at most 2.0 PHY cycles per line | RESULT | bench `+test=workload` |
-| Host ingest, spread traffic | at most 1.0 core cycles per line | RESULT | bench `+test=workload` |
-| Partition cells (planned size in the locked limits) | 48,000, synthesis at most 1.5 times | RESULT | runs/ |
-| Partition setup slack at placement, SS, core_clk | no worse than -55 ps | RESULT | runs/ |
-| Top setup slack at placement, SS | no worse than -55 ps | RESULT | runs/ |
-| Partition utilization | 54% routed | RESULT placed | scripts/check_floorplan.tcl |
-| Channels between partitions | at most 10 um | RESULT | flow/scripts/floorplan_top.tcl |
-| Setup and hold in both modes, SS and FF, routed | met | - | not routed yet |
+| Drain rate, worst subchannel with a backlog | at most 2.0 PHY cycles per line | 2.000 | bench `+test=workload`, seed 1 (signoff bench) |
+| Host ingest, spread traffic | at most 1.0 core cycles per line | 1.000 | bench `+test=workload`, seed 1 |
+| Bench runs | all pass | 10 of 10 | `signoff run --only bench` |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 | `signoff run --only mutants` |
+| Partition cells | planned 48,000, synthesis at most 1.5 times | 41,230 at `WQ_DEPTH` 40; 32 entries in runs/ | runs/2026-12-20-partition-first-synthesis.rst |
+| Partition setup slack at placement, SS, ideal clocks | no worse than -55 ps | +17.5 ps | runs/2026-12-20-partition-placement.rst, run 3 |
+| Partition utilization | 54% routed | 49.0% placed | scripts/check_floorplan.tcl |
+| Partition scan chains | at most 1,000 flops | 12 chains, longest 946 | scripts/check_floorplan.tcl |
+| Top setup slack at placement | no worse than -55 ps | - | detailed placement fails |
+| Channels between partitions | at most 10 um | 8.64 um (by construction) | flow/scripts/floorplan_top.tcl |
 | SLVT share | at most 25% of cells | 0% (LVT and RVT only) | flow settings |
+| Setup and hold in both modes, SS and FF, routed | met | - | not routed yet |
 | Skew, insertion delay, skew schedule | 80/100 ps, 600 ps, 15 ps | - | no clock tree yet |
 | Hold buffers | under 8% (partition), 10% (top) | - | no clock tree yet |
 | Static IR drop | 1% partition, 2% top | - | not routed yet |
@@ -41,14 +46,20 @@ Closed: the specification and interface (doc/), the review table with its
 covering runs, the two Murphi models (`make model`, no error), the reference
 model and its tracker case, the full-size RTL of both levels, constraints by
 mode, synthesis and the project's floorplan, grid, scan and placement stages,
-and `signoff run --early` on the placed partition and the top's netlist.
+`signoff run --early` on the placed partition and the top's netlist, the
+testbench (all ten runs pass) and the mutant bars.
 
-Open: every row of signoff/pending, which lists the bench runs that fail on RTL
-faults the testbench found; mutants and coverage in CI (they start once the
-bench passes); clock trees, the skew schedule, routing, GDS, the full sign-off
-run at each level and `make signoff`; the own scripts for flat timing, SLVT
-share, hold-buffer area and summed IR drop. doc/design_review.rst lists the
-open weaknesses (F12 to F15).
+Open: the top's detailed placement, which fails on a few dozen cells after
+global placement; clock trees, the skew schedule, routing, GDS, the full
+sign-off run at each level and `make signoff`; coverage in CI (from RTL freeze);
+the own scripts for flat timing, SLVT share, hold-buffer area and summed IR
+drop. The drain rate holds at 2.000 PHY cycles a line on the workload's default
+seed but measures 2.01 to 2.03 on three other seeds (review finding F6), and
+the mutant check takes about 15 to 26 minutes, which puts CI above its 20-minute
+aim. doc/design_review.rst lists the open weaknesses (F12 to F15). The
+specification's floorplan section still gives the plan's outline; the flow
+derives the partition height from the synthesized area (59.2 x 283 um in
+run 3).
 
 ## Use
 
