@@ -50,3 +50,15 @@ flops; that choice is left to the RTL owners.
 
 Not checked: the figure of 24,000 cells in the locked limits is 48,000,
 which this netlist meets (the size check allows 1.5 times that).
+
+Queue of 32. ``WQ_DEPTH`` was then set to 32, the end of its range
+nearest the plan's 24,000 cells. The next synthesis, used by placement
+runs 2 and 3 of ``runs/2026-12-20-partition-placement.rst``, gave:
+
+.. code-block:: text
+
+   37832 7.37E+03 cells
+   Chip area for module '\wdb_subchannel': 7372.666840
+
+The partition stays about 1.6 times the plan's estimate and within the
+locked planned size of 48,000 cells. Nothing was padded or cut.

@@ -1,3 +1,9 @@
 date,run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-20,partition-first-synthesis,wdb_subchannel,synth,,,,,,7896
 2026-12-20,partition-place-1,wdb_subchannel,place,11.0,0.0,-0.1,28125,,9025
+2026-12-20,partition-synthesis-32,wdb_subchannel,synth,,,,,,7373
+2026-12-20,partition-place-2,wdb_subchannel,place,16.1,0.0,-0.3,3164,,8982
+2026-12-20,partition-place-3,wdb_subchannel,place,17.5,0.0,-0.3,,,8289
+2026-12-20,top-synthesis,svendborg_wdb,synth,,,,,,27648
+2026-12-20,top-place-1,svendborg_wdb,global placement (did not converge),,,,,,
+2026-12-20,top-place-3,svendborg_wdb,detailed placement failed (24 cells),,,,,,

@@ -28,7 +28,8 @@ in it; a dash means that the stage that measures the target has not run yet.
 | Host ingest, spread traffic | at most 1.0 core cycles per line | 1.000 | bench `+test=workload`, seed 1 |
 | Bench runs | all pass | 10 of 10 | `signoff run --only bench` |
 | Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 | `signoff run --only mutants` |
-| Partition cells | planned 48,000, synthesis at most 1.5 times | 41,230 at `WQ_DEPTH` 40; 32 entries in runs/ | runs/2026-12-20-partition-first-synthesis.rst |
+| Partition cells | planned 48,000, synthesis at most 1.5 times | 37,832 (`WQ_DEPTH` 32) | runs/2026-12-20-partition-first-synthesis.rst |
+| Top cells, own and macros | planned 34,000 | 24,704 | runs/2026-12-20-top-placement.rst |
 | Partition setup slack at placement, SS, ideal clocks | no worse than -55 ps | +17.5 ps | runs/2026-12-20-partition-placement.rst, run 3 |
 | Partition utilization | 54% routed | 49.0% placed | scripts/check_floorplan.tcl |
 | Partition scan chains | at most 1,000 flops | 12 chains, longest 946 | scripts/check_floorplan.tcl |
