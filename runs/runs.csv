@@ -7,3 +7,4 @@ date,run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-20,top-synthesis,svendborg_wdb,synth,,,,,,27648
 2026-12-20,top-place-1,svendborg_wdb,global placement (did not converge),,,,,,
 2026-12-20,top-place-3,svendborg_wdb,detailed placement failed (24 cells),,,,,,
+2026-12-20,top-place-4,svendborg_wdb,place,-585.4,-2058.5,-56.1,,,165016

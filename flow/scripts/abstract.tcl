@@ -27,16 +27,21 @@ create_clock -name ring_clk -period 5000  [get_ports ring_clk]
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 set_load 5 [all_outputs]
 
+# Before the partition has its own tree, a trial tree is built in this
+# session only, so that the model's clock insertion is near the final
+# one rather than the delay of one unbuffered net to every flop.
 set_estimates
 if {[string match 3_* $source]} {
   estimate_parasitics -placement
-} elseif {[file exists $build/[string range $source 0 0]_final.spef]} {
+  clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
+    -root_buf BUFx12_ASAP7_75t_L -sink_clustering_enable
+  estimate_parasitics -placement
+} elseif {[file exists $build/6_final.spef]} {
   read_spef $build/6_final.spef
-  set_propagated_clock [all_clocks]
 } else {
   estimate_parasitics -placement
-  set_propagated_clock [all_clocks]
 }
+set_propagated_clock [all_clocks]
 
 # ---------------------------------------------------------------------
 # Views

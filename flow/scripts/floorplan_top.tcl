@@ -145,8 +145,9 @@ foreach sram $srams {
 # ---------------------------------------------------------------------
 # Taps
 # ---------------------------------------------------------------------
+# Rows stop 1.08 um short of every macro, so no cell abuts one.
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
-  -halo_width_x 0 -halo_width_y 0
+  -halo_width_x 1.08 -halo_width_y 1.08
 
 # Channel rows are too short for the flow's taps; each gets one at its
 # west end if the endcaps left none, so no cell is over 30 um from one.

@@ -50,8 +50,18 @@ repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 80
 # ---------------------------------------------------------------------
 # Legalization
 # ---------------------------------------------------------------------
+# Repair puts some of the top's buffers over partitions, SRAMs or the
+# notch, up to 150 um from the nearest row, so the top allows that move.
 set_placement_padding -global -left 0 -right 0
-detailed_placement
+set displacement [dict get {wdb_subchannel {} svendborg_wdb {-max_displacement {300 300}}} $level]
+detailed_placement {*}$displacement
+
+# Cells moved far by legalization leave long wires behind; one more
+# round of repair on the legal placement, then legalization again.
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 80
+detailed_placement {*}$displacement
 optimize_mirroring
 check_placement -verbose
 
