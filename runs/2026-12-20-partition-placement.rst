@@ -46,7 +46,14 @@ Run    Outline (um)   WNS (ps)   TNS       Hold      Overflow    Area
 1      59.2 x 302.4   +11.0      0         -0.1      28,125      9,025
 2      59.2 x 306.7   +16.1      0         -0.3      3,164       8,982
 3      59.2 x 283.0   +17.5      0         -0.3      --          8,289
+4      59.2 x 283.0   +17.5      0         -0.3      1           8,289
 =====  =============  =========  ========  ========  ==========  =========
+
+Run 4 is run 3's netlist placed again with the scan outputs timed
+against their own clocks and a second repair round after legalization
+(which found nothing to repair here). Its five-round global route
+overflowed once, so the partition as placed is routable at this
+outline.
 
 The worst path of run 2 runs from the history's new entry to the write
 queue: ``u_history.hold_set_row[12]`` through the {bank, row} compare
@@ -58,5 +65,5 @@ against all 40 entries (XOR, OR4, OR5, OR3, AND4) into
 760 ps, then into the bank hold of ``u_drain_pick.bank_held_q[1]`` at
 1,035 ps. The skew schedule's early SRAM clock is meant for this path.
 
-Not checked: run 3's congestion, clock tree, hold at the fast corner
-with a real tree, and routing.
+Not checked: the clock tree, hold at the fast corner with a real tree,
+and routing.

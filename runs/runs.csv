@@ -8,3 +8,5 @@ date,run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-20,top-place-1,svendborg_wdb,global placement (did not converge),,,,,,
 2026-12-20,top-place-3,svendborg_wdb,detailed placement failed (24 cells),,,,,,
 2026-12-20,top-place-4,svendborg_wdb,place,-585.4,-2058.5,-56.1,,,165016
+2026-12-20,partition-place-4,wdb_subchannel,place,17.5,0.0,-0.3,1,,8289
+2026-12-20,top-place-5,svendborg_wdb,place,-85.8,-166.5,-56.5,36558,,165085

@@ -48,11 +48,12 @@ driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5
 
 # In functional mode each scan output is a functional flop's output,
-# given half a core period outside.
+# timed against that flop's own clock; nothing outside samples it in
+# this mode, so it has all but 100 ps of the period.
 [[timing.port]]
 name      = "scan_out*"
 modes     = ["func"]
-output_ns = [0.0, 0.555]
+output_ns = [0.0, 0.100]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5
 
@@ -93,18 +94,26 @@ reason = "flops are swapped for scan flops at the floorplan and the top's own ch
 # Crossings
 # ------------------------------------------------------------------
 [[crossing]]
-scheme = "reset"
+scheme = "other"
 from   = ["rst_core_n", "rst_ring_n", "rst_phy_n"]
+to     = ["g_subchannel*.u_subchannel.rst_core_n", "g_subchannel*.u_subchannel.rst_ring_n",
+          "g_subchannel*.u_subchannel.rst_phy_n"]
 modes  = ["func"]
-reason = "each reset pin is asserted and released through its own domain's synchronizer, in the top and in each partition"
+reason = "each partition takes the raw reset pins and synchronizes them itself, proved at its own level"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_ring_n"]
+modes  = ["func"]
+reason = "the top's own reset pins are asserted and released through its own domains' synchronizers"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ring_root.u_ring_node.request_q*", "u_ring_root.u_ring_node.ack_q*",
+from   = ["u_ring_root.u_node.request_q*", "u_ring_root.u_node.ack_q*",
           "u_core_reset_sync.stage3_q*", "u_ring_reset_sync.stage3_q*"]
 reason = "ring root register transfer handshake, and each side's reset state seen by the other"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_ring_root.u_ring_node.frame_q*", "u_ring_root.u_ring_node.response_*"]
+from   = ["u_ring_root.u_node.frame_q*", "u_ring_root.u_node.response_*"]
 reason = "ring frame and core response, held from before the request until after the acknowledge"

@@ -86,11 +86,12 @@ load_ff   = 5
 against   = "mean"
 
 # In functional mode each scan output is a functional flop's output,
-# given half a core period outside.
+# timed against that flop's own clock; nothing outside samples it in
+# this mode, so it has all but 100 ps of the period.
 [[timing.port]]
 name      = "scan_out*"
 modes     = ["func"]
-output_ns = [0.0, 0.555]
+output_ns = [0.0, 0.100]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5
 against   = "mean"

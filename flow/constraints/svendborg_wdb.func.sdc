@@ -130,12 +130,30 @@ set_output_delay {*}$ring_outside -max 2000 [get_ports ring_out_*]
 set_output_delay {*}$ring_outside -min 0    [get_ports ring_out_*]
 
 # ---------------------------------------------------------------------
-# Scan outputs, core_clk
+# Scan outputs, by the clock of the flop that ends each chain
 # ---------------------------------------------------------------------
-# Each scan_out is also the output of a functional flop. Half a period
-# keeps it constrained; the chains themselves are timed in shift mode.
-set_output_delay {*}$core_outside -max 555 [get_ports scan_out*]
-set_output_delay {*}$core_outside -min 0   [get_ports scan_out*]
+# Each scan_out is also the output of a functional flop. It is timed
+# against that flop's own clock, so that no chain end looks like a
+# crossing, with 100 ps outside: nothing samples it in this mode, and
+# the chains are timed in shift mode.
+proc launch_clock {port} {
+  foreach start [get_fanin -to $port -flat -startpoints_only] {
+    foreach clock [get_property $start clocks] {
+      return [get_full_name $clock]
+    }
+  }
+  return core_clk
+}
+
+set chain_ends [dict create]
+foreach port [get_ports scan_out*] {
+  dict lappend chain_ends [launch_clock $port] $port
+}
+dict for {clock ports} $chain_ends {
+  set outside [at_mean_arrival $clock]
+  set_output_delay {*}$outside -max 100 $ports
+  set_output_delay {*}$outside -min 0   $ports
+}
 
 # ---------------------------------------------------------------------
 # Reset inputs
@@ -157,12 +175,16 @@ set_false_path -hold -from $reset_ports
 # ---------------------------------------------------------------------
 # Crossings between ring_clk and core_clk
 # ---------------------------------------------------------------------
-# Ring root register transfer handshake. The value is held until the
-# acknowledge, which takes two synchronizer stages.
-set_max_delay 2000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+# Ring root register transfer handshake. The partitions' pins are
+# clocked by the port clocks and the top's own flops by the generated
+# ones, so both are named. The value is held until the acknowledge,
+# which takes two synchronizer stages.
+set core_clocks [get_clocks {core_clk core_clk_pin}]
+set ring_clocks [get_clocks {ring_clk ring_clk_pin}]
+set_max_delay 2000 -ignore_clock_latency -from $ring_clocks -to $core_clocks
 # The clocks are asynchronous, so a hold check has no meaning.
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_false_path -hold -from $ring_clocks -to $core_clocks
 # Acknowledge and read value back into ring_clk, bounded alike.
-set_max_delay 2000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_max_delay 2000 -ignore_clock_latency -from $core_clocks -to $ring_clocks
 # The clocks are asynchronous, so a hold check has no meaning.
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_false_path -hold -from $core_clocks -to $ring_clocks

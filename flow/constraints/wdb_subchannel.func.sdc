@@ -133,12 +133,30 @@ set_output_delay {*}$ring_outside -max 2600 [get_ports ring_out_*]
 set_output_delay {*}$ring_outside -min 0    [get_ports ring_out_*]
 
 # ---------------------------------------------------------------------
-# Scan outputs, core_clk
+# Scan outputs, by the clock of the flop that ends each chain
 # ---------------------------------------------------------------------
-# Each scan_out is also the output of a functional flop. Half a period
-# keeps it constrained; the chains themselves are timed in shift mode.
-set_output_delay {*}$core_outside -max 555 [get_ports scan_out*]
-set_output_delay {*}$core_outside -min 0   [get_ports scan_out*]
+# Each scan_out is also the output of a functional flop. It is timed
+# against that flop's own clock, so that no chain end looks like a
+# crossing, with 100 ps outside: nothing samples it in this mode, and
+# the chains are timed in shift mode.
+proc launch_clock {port} {
+  foreach start [get_fanin -to $port -flat -startpoints_only] {
+    foreach clock [get_property $start clocks] {
+      return [get_full_name $clock]
+    }
+  }
+  return core_clk
+}
+
+set chain_ends [dict create]
+foreach port [get_ports scan_out*] {
+  dict lappend chain_ends [launch_clock $port] $port
+}
+dict for {clock ports} $chain_ends {
+  set outside [at_mean_arrival $clock]
+  set_output_delay {*}$outside -max 100 $ports
+  set_output_delay {*}$outside -min 0   $ports
+}
 
 # ---------------------------------------------------------------------
 # Reset inputs

@@ -13,8 +13,9 @@ ingest, forward return and the register ring root in a tower at the east end.
 ![Placed partition](runs/2026-12-20-partition-place-3.png)
 
 The design is **not signed off**. Both levels have been placed at full size.
-The partition meets placed timing; the top misses by 585 ps on one slew path
-that repair has not yet buffered (runs/2026-12-20-top-placement.rst). Clock
+The partition meets placed timing; the top misses by 86 ps on the drain feed,
+which follows its loads out of the tower (runs/2026-12-20-top-placement.rst), and
+its global route overflows where the pool buses leave the tower. Clock
 trees, routing, GDS and the full sign-off run are the next work.
 
 ## Targets and results
@@ -33,7 +34,7 @@ in it; a dash means that the stage that measures the target has not run yet.
 | Partition setup slack at placement, SS, ideal clocks | no worse than -55 ps | +17.5 ps | runs/2026-12-20-partition-placement.rst, run 3 |
 | Partition utilization | 54% routed | 49.0% placed | scripts/check_floorplan.tcl |
 | Partition scan chains | at most 1,000 flops | 12 chains, longest 946 | scripts/check_floorplan.tcl |
-| Top setup slack at placement, SS, ideal clocks | no worse than -55 ps | -585.4 ps (unrepaired slew) | runs/2026-12-20-top-placement.rst, run 4 |
+| Top setup slack at placement, SS, ideal clocks | no worse than -55 ps | -85.8 ps | runs/2026-12-20-top-placement.rst, run 5 |
 | Channels between partitions | at most 10 um | 8.64 um (by construction) | flow/scripts/floorplan_top.tcl |
 | SLVT share | at most 25% of cells | 0% (LVT and RVT only) | flow settings |
 | Setup and hold in both modes, SS and FF, routed | met | - | not routed yet |
@@ -50,7 +51,7 @@ mode, synthesis and the project's floorplan, grid, scan and placement stages,
 `signoff run --early` on the placed partition and the top's netlist, the
 testbench (all ten runs pass) and the mutant bars.
 
-Open: the top's placed timing (-585.4 ps setup, -56.1 ps hold at ideal
+Open: the top's placed timing (-85.8 ps setup, -56.5 ps hold at ideal
 clocks); clock trees, the skew schedule, routing, GDS, the full
 sign-off run at each level and `make signoff`; coverage in CI (from RTL freeze);
 the own scripts for flat timing, SLVT share, hold-buffer area and summed IR
