@@ -4,10 +4,14 @@
 # =====================================================================
 
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES := 8
 BUILD     := build/flow
 PYTHON    ?= python3
-OPENROAD  := openroad -exit -no_init -threads $(NUM_CORES)
+
+# Threads are fixed by level, since a run repeats exactly only at a
+# fixed count. The two levels run side by side on 15 cores.
+THREADS_wdb_subchannel := 8
+THREADS_svendborg_wdb  := 6
+OPENROAD  = openroad -exit -no_init -threads $(THREADS_$(LEVEL_OF))
 
 STAGE     := $(PYTHON) flow/scripts/stage.py
 LEVELS    := wdb_subchannel svendborg_wdb
@@ -65,7 +69,7 @@ floorplan-$(1): synth-$(1) $(if $(1:wdb_subchannel=),abstract-wdb_subchannel)
 
 place-$(1): floorplan-$(1)
 	$(STAGE) --stamp $(BUILD)/$(1)/place.sha256 --outputs $(BUILD)/$(1)/3_place.odb \
-	  --inputs $(BUILD)/$(1)/2_floorplan.odb $(COMMON_SCRIPTS) flow/scripts/place.tcl \
+	  --inputs $(BUILD)/$(1)/2_floorplan.odb $(COMMON_SCRIPTS) flow/scripts/place.tcl flow/settings/$(1).place.tcl \
 	    flow/constraints/$(1).func.sdc $$($(1)_VIEWS) -- \
 	  $(MAKE) --no-print-directory run-$(1)-place.tcl LOG=3_place
 
@@ -130,7 +134,8 @@ clean:
 # Continuous integration
 # ---------------------------------------------------------------------
 # The checks of every landing: sign-off's lock, design and bench checks
-# on both levels and the mutants at the top, whose draw covers every
+# on both levels, and the mutants and coverage at the top, whose draw and
+# bench cover every
 # module of both levels; the model self-test; the partition through
 # placement with its early timing checks and the floorplan and scan
 # check; the top's early checks on its synthesized netlist; and the
@@ -142,7 +147,7 @@ SIGNOFF := signoff run
 ci: ci-function model-test ci-partition ci-top ci-floorplan-fault
 
 ci-function:
-	$(SIGNOFF) signoff/svendborg_wdb.toml --only lock,design,bench,mutants --out $(CI_OUT)/svendborg_wdb
+	$(SIGNOFF) signoff/svendborg_wdb.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/svendborg_wdb
 	$(SIGNOFF) signoff/wdb_subchannel.toml --only lock,design,bench --out $(CI_OUT)/wdb_subchannel
 
 model-test:

@@ -4,6 +4,7 @@
 # =====================================================================
 
 source $::env(PROJECT_ROOT)/flow/scripts/setup.tcl
+source $root/flow/settings/$level.place.tcl
 open_stage 2_floorplan.odb
 
 # ---------------------------------------------------------------------
@@ -20,13 +21,8 @@ set_global_routing_layer_adjustment M2-$top_layer 0.25
 # edge. Cells are spread to a density that leaves room for the tree,
 # the hold buffers and the repairs still to come.
 buffer_ports -inputs -outputs
-
-# The top's congestion comes from the buses between its macros, whose
-# pins the placer cannot move, and routability mode only inflates its
-# few cells without end: the top is placed for timing alone.
-set density [dict get {wdb_subchannel 0.62 svendborg_wdb 0.55} $level]
-set routability [dict get {wdb_subchannel -routability_driven svendborg_wdb {}} $level]
-global_placement -timing_driven {*}$routability -density $density -pad_left 1 -pad_right 1
+global_placement -timing_driven {*}$place_routability -density $place_density \
+  -pad_left 1 -pad_right 1
 write_db $build/3_1_global.odb
 
 # ---------------------------------------------------------------------
@@ -42,6 +38,7 @@ source $root/flow/scripts/scan_stitch.tcl
 # ---------------------------------------------------------------------
 # Repair
 # ---------------------------------------------------------------------
+before_repair
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 
@@ -50,18 +47,16 @@ repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 80
 # ---------------------------------------------------------------------
 # Legalization
 # ---------------------------------------------------------------------
-# Repair puts some of the top's buffers over partitions, SRAMs or the
-# notch, up to 150 um from the nearest row, so the top allows that move.
+before_legalization
 set_placement_padding -global -left 0 -right 0
-set displacement [dict get {wdb_subchannel {} svendborg_wdb {-max_displacement {300 300}}} $level]
-detailed_placement {*}$displacement
+detailed_placement {*}$legal_displacement
 
 # Cells moved far by legalization leave long wires behind; one more
 # round of repair on the legal placement, then legalization again.
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 80
-detailed_placement {*}$displacement
+detailed_placement {*}$legal_displacement
 optimize_mirroring
 check_placement -verbose
 
