@@ -135,9 +135,8 @@ clean:
 # ---------------------------------------------------------------------
 # The checks of every landing: sign-off's lock, design and bench checks
 # on both levels, and the mutants and coverage at the top, whose draw and
-# bench cover every
-# module of both levels; the model self-test; the partition through
-# placement with its early timing checks and the floorplan and scan
+# bench cover every module of both levels; the model self-test; the
+# partition through placement with its early timing checks and the floorplan and scan
 # check; the top's early checks on its synthesized netlist; and the
 # floorplan check seen failing on a damaged copy.
 CI_OUT  := build/ci
