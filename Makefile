@@ -143,7 +143,10 @@ CI_OUT  := build/ci
 SIGNOFF := signoff run
 
 .PHONY: ci ci-function ci-partition ci-top ci-floorplan-fault model-test
-ci: ci-function model-test ci-partition ci-top ci-floorplan-fault
+# The function checks and the flow run side by side, within 15 cores.
+ci:
+	$(MAKE) --no-print-directory -j3 --output-sync=target \
+	  ci-function model-test ci-partition ci-top ci-floorplan-fault
 
 ci-function:
 	$(SIGNOFF) signoff/svendborg_wdb.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/svendborg_wdb

@@ -441,23 +441,23 @@ Counter SRAMs     partition   -60 ps    The 218 ps read feeds the compare, the w
                                         launch without buffers.
 Pool SRAMs        top         -60 ps    The 218 ps read feeds the pool bus launch flops and the forward
                                         response. The 50 ps input hold is met without buffers.
-Drain-pick loop   partition   +40 ps    The paths into the one-cycle pick (bank hold select, credit and
-                                        FIFO room, tracker hold update) gain 40 ps. The paths out of it
-                                        end in a registered output mux.
 Other sinks       both        0         Unscheduled, port registers included
 ================  ==========  ========  ==================================================================
 
 The counter SRAM group is the clock pins of the two table SRAMs of each
-partition, and the pool SRAM group the 16 pool SRAM clock pins. The drain-pick
-loop group is the write queue's entry state flops, row hold flags and age
-matrix, and the drain pick's bank hold flags and credit counter.
+partition, and the pool SRAM group the 16 pool SRAM clock pins. The same
+groups are listed in ``flow/skew_schedule.tsv``, which the clock-tree stage
+and the clock measurement read.
 
-The offsets are plan figures. The loop itself (entry state, pick, entry state)
-gains nothing from the offset and must close in one cycle on its own. Port
-registers stay unscheduled, so the port budgets count from the mean arrival.
-Early SRAM clocks make the SRAM outputs change earlier, which the 218 ps access
-time covers at the fast corner. Scan paths into the late loop flops pass a
-lockup latch (section "Scan").
+The offsets are plan figures. Port registers stay unscheduled, so the port
+budgets count from the mean arrival. Early SRAM clocks make the SRAM outputs
+change earlier, which the 218 ps access time covers at the fast corner.
+
+A late group for the drain-pick loop flops (the write queue's entry state, row
+hold flags and age matrix, and the drain pick's hold flags and credit counter)
+was planned at +40 ps. It is not used, because the placed partition met setup
+with 17.5 ps of slack without it (run ``partition-place-3``), and the loop must
+close in one cycle on its own in any case.
 
 Crossings
 =========
@@ -527,8 +527,10 @@ low. The flop counts are those of the RTL (section "Size plan"). At
 limit.
 
 Chains are stitched by location and by clock-tree branch. A lockup latch is
-placed where a chain crosses between tree branches, and where it enters or
-leaves the late drain-pick group of the skew schedule. No chain ends on the
+placed where a chain crosses between clock domains. Inside one domain the
+branches of the tree are balanced to one insertion, and the shift paths between
+them get hold repair like any other path, so no latch is placed there. No chain
+ends on the
 first stage of a synchronizer. In shift mode ``test_mode`` and ``scan_en`` are
 1, all domains run on ``scan_clk`` and all clock gates are open. Hold repair
 at the fast corner leaves the scan enable free, and the hold buffers stay under
