@@ -3,7 +3,7 @@
 # Top sign-off configuration
 # ------------------------------------------------------------------
 
-include = "signoff/svendborg_wdb.limits.toml"
+include = ["signoff/svendborg_wdb.limits.toml", "signoff/svendborg_wdb.power.toml"]
 design  = "designs/svendborg_wdb.json"
 patience = 3
 
