@@ -179,3 +179,7 @@ ci-floorplan-fault: place-wdb_subchannel
 
 # Murphi models, outside CI
 include model/model.mk
+
+# Own target checks, scan shift and four-state simulations
+include flow/checks.mk
+include flow/scan.mk
