@@ -607,38 +607,41 @@ Partition size
 ==============
 
 The partition's area is sized for 54% utilization on the routed design, where
-utilization is the area of cells, taps and SRAMs over the core. The plan takes
-the synthesized 4,000 um², adds 19% for scan and 16% for the clock tree and
-repairs, and adds the two table SRAMs of 16.72 x 42.0 um (1,404 um²).
+utilization is the area of cells, taps and SRAMs over the core. The floorplan
+script derives the outline from the synthesized netlist. It adds 9% to the
+synthesized cell area for scan and 16% for the clock tree, hold buffers and
+repairs, adds the two table SRAMs of 16.72 x 42.0 um (1,404 um²), and divides by
+0.54 at a fixed width.
 
 .. math::
 
-   A = \frac{4000 \cdot 1.19 \cdot 1.16 + 1404}{0.54}
-     = \frac{5522 + 1404}{0.54} = 12\,826\ \mathrm{um}^2
+   A = \frac{5997 \cdot 1.09 \cdot 1.16 + 1404}{0.54}
+     = \frac{7583 + 1404}{0.54} = 16\,643\ \mathrm{um}^2
 
-At the row height of 199.8 um the width is 64.2 um, rounded up to 1,190 sites
-(64.26 um). The partition outline is 64.26 x 199.8 um, 12,839 um², with the
-core filling the outline, which gives 53.9% at the planned cell area. The
-growth factors are confirmed on the first routed partition before the outline is
-frozen.
+The width of 59.184 um (137 M5 pitches of 0.432 um) is set by the top's row,
+which holds eight partitions and nine channels in about 550 um. The height is
+rounded up to a multiple of 2.16 um, so the outline is 59.184 x 282.96 um
+(16,747 um²). The synthesized cell area of 5,997 um² at ``WQ_DEPTH`` = 32 is
+the floorplan stage's own sum in run ``partition-place-4``.
 
-The first synthesis at 40 entries gave 6,520 um² of cells
-(``runs/2026-12-20-partition-first-synthesis.rst``), far above the planned
-4,000 um², so this outline cannot hold the partition. The floorplan script
-derives the partition height from the synthesized cell area at a fixed width of
-59.184 um, and the outline for 32 entries comes from the next synthesis run.
-The figures of this section are those of the plan until then.
+The plan's outline of 64.26 x 199.8 um assumed 4,000 um² of synthesized cells
+and cannot hold the partition. The taller outline keeps the row of eight within
+the die width, and its M6 height over the row (282.96 um, 4,421 tracks) is
+larger than the 200 um that the bus count needs (section "Row height from
+M6"). Utilization was 49.5% after placement and 52.4% after the clock tree
+(runs ``partition-place-4`` and ``partition-route``).
 
 The regions inside the partition follow the data flow, as listed below.
 
 ==================  ===================================================================================
 Region              Contents
 ==================  ===================================================================================
-South               PHY FIFO and ``drain_`` register, ``drain_`` pins on M5, ``phy_clk`` and ``rst_phy_n``
+South               PHY FIFO and ``drain_`` register, ``pool_beat_`` input flops, ``drain_`` and
+                    ``pool_beat_`` pins on M5, ``phy_clk`` and ``rst_phy_n``
 Middle              Write queue, age matrix and pick, history, overflow counters, bank state
-North               Table SRAMs and permutation, port flops of ``enq_``, ``lookup_``, ``pool_``,
+North               Table SRAMs and permutation, port flops of ``enq_``, ``lookup_``, ``pool_read_``,
                     ``line_free_``, and their pins on M5
-West edge           ``sch_`` pins on M4 near the north end, ring output, scan and test pins on M4
+West edge           ``sch_`` pins, clocks, resets, scan and test pins and the ring output on M4
 East edge           Ring input pins on M4
 ==================  ===================================================================================
 
@@ -649,24 +652,26 @@ SRAMs block M1 to M4 only, so the partition routes over them on M5.
 Partition pins
 ==============
 
-The partition's 773 pins are placed on its edges as counted below from
-``rtl/wdb_subchannel.sv``.
+The partition's 772 signal pins are placed on its edges as counted below from
+the placed layout. Buses are kept together and in bit order, in groups of at
+most 48 pins between two M5 straps.
 
-=====  ==========================================================================  ====  =====  ============
-Edge   Ports                                                                       Pins  Layer  Track use
-=====  ==========================================================================  ====  =====  ============
-North  ``enq_`` (46), ``lookup_`` (45), ``pool_read_`` (7), ``pool_beat_`` (258),   365  M5     27% of 1,338
-       ``line_free_`` (7), ``core_clk``, ``rst_core_n``
-South  ``drain_`` (257), ``phy_clk``, ``rst_phy_n``                                 259  M5     19% of 1,338
-West   ``sch_`` (102), ``ring_out_`` (9), ``ring_clk``, ``rst_ring_n``,             140  M4     3% of 4,162
-       ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in`` (12), ``scan_out``
-       (12)
-East   ``ring_in_`` (9)                                                               9  M4     under 1%
-=====  ==========================================================================  ====  =====  ============
+=====  ==========================================================================  ====  =====
+Edge   Ports                                                                       Pins  Layer
+=====  ==========================================================================  ====  =====
+North  ``enq_`` (46), ``lookup_`` (45), ``pool_read_`` (7), ``line_free_`` (7)      105   M5
+South  ``pool_beat_`` (258), ``drain_`` (257), ``phy_clk``, ``rst_phy_n``          517   M5
+West   ``sch_`` (102), ``ring_out_`` (9), ``core_clk``, ``ring_clk``, ``scan_clk``,  141   M4
+       ``rst_core_n``, ``rst_ring_n``, ``test_mode``, ``scan_en``, ``scan_in``
+       (12), ``scan_out`` (12)
+East   ``ring_in_`` (9)                                                              9   M4
+=====  ==========================================================================  ====  =====
 
-Over partitions 0 to 5, the top reaches each north pin with an M7 climb from
-its M6 track. A partition's 64.26 um width gives 1,004 M7 tracks, 602 of them
-usable at 60%, so the 365 climbs take 61% and leave room for the power stacks.
+The pool beats enter at the south edge, beside the PHY FIFO that stores them,
+rather than at the north. With them at the north, a global route of the placed
+partition overflowed on every vertical track beside the SRAMs (about 28,000
+overflow, run ``partition-place-1``). The top brings each beat bus down over
+its own partition on M7, where the partition has no wires.
 
 Tower
 =====
