@@ -10,3 +10,6 @@ date,run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-20,top-place-4,svendborg_wdb,place,-585.4,-2058.5,-56.1,,,165016
 2026-12-20,partition-place-4,wdb_subchannel,place,17.5,0.0,-0.3,1,,8289
 2026-12-20,top-place-5,svendborg_wdb,place,-85.8,-166.5,-56.5,36558,,165085
+2026-12-20,top-place-6,svendborg_wdb,place,-177.8,-9147.1,-50.1,202765,,165500
+2026-12-20,top-place-7,svendborg_wdb,place,3.3,0.0,-50.0,135058,,167831
+2026-12-20,top-place-8,svendborg_wdb,place,15.1,0.0,-51.3,128242,,166931

@@ -69,6 +69,10 @@ set_clock_uncertainty -hold  10 [get_clocks {ring_clk_pin ring_clk}]
 # ---------------------------------------------------------------------
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
+# The partitions' and SRAMs' views give their input pins no slew limit,
+# so a long net from the tower into a partition went unbuffered to a
+# 2.9 ns slew. Every pin is held to the kit's own 320 ps.
+set_max_transition 320 [current_design]
 
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late  -cell_delay 1.05

@@ -6,12 +6,25 @@
 source $::env(PROJECT_ROOT)/flow/scripts/setup.tcl
 open_stage 3_place.odb
 
-set top_layer [dict get {wdb_subchannel M5 svendborg_wdb M7} $level]
-set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-set_global_routing_layer_adjustment M2-$top_layer 0.25
+# The top's layers and capacities are those of its routing stage.
+if {$level eq "svendborg_wdb"} {
+  source $root/flow/settings/svendborg_wdb.route.tcl
+} else {
+  set_routing_layers -signal M2-M5 -clock M4-M5
+  set_global_routing_layer_adjustment M2-M5 0.25
+}
 
 # A few rounds show where the overflow is; the full repair belongs to
 # the routing stage.
-file mkdir $build/reports
-global_route -allow_congestion -congestion_iterations 5 \
-  -congestion_report_file $build/reports/3_place_congestion.rpt
+set reports $build/reports
+file mkdir $reports
+global_route -allow_congestion -verbose -congestion_iterations 5 \
+  -congestion_report_file $reports/3_place_congestion.rpt
+
+# The map of every routing cell's usage exists only in a session with
+# the GUI (openroad -gui, with QT_QPA_PLATFORM=offscreen on a server).
+if {[gui::enabled]} {
+  gui::dump_heatmap Routing $reports/3_place_congestion.csv
+} else {
+  puts "congestion map not written: the session has no GUI"
+}

@@ -36,9 +36,9 @@ proc place_fixed {inst x y orient} {
 # 8.64 um on both sides of each. A 4.32 um strip under the row holds the
 # drain_ port buffers, and one over it the sch_ pins and repeaters. The
 # tower takes the eastern 165 um above that strip, 273.6 um tall: four
-# rows of pool SRAMs with their gaps (200.9 um), 8.64 um under them for
-# the bus drop and 64 um over them for ingest and forward. All sizes
-# are multiples of the site and track grids (0.432 um by 2.16 um).
+# rows of pool SRAMs with a gap under each (239.0 um) and 34.6 um over
+# them for ingest and forward. All sizes are multiples of the site and
+# track grids (0.432 um by 2.16 um).
 set partitions [instances_of wdb_subchannel]
 if {[llength $partitions] != 8} {
   error "expected eight partitions, found [llength $partitions]"
@@ -111,10 +111,13 @@ foreach part $partitions {
 # Four columns of four, pins (all on one side, M4) facing the two logic
 # channels: west column mirrored, east of it unmirrored, and the same
 # again. A pair is the low and high SRAM of one subchannel, side by side
-# across a channel. Pairs 0 to 3 take the west channel from the bottom,
-# nearest the corner where the buses for partitions 0 to 5 leave the
-# tower; pairs 4 and 5 the lowest places of the east channel, and pairs
-# 6 and 7, whose partitions lie under the tower, the places above.
+# across a channel. The pairs of the four farthest partitions take the
+# bottom rows, 0 and 1 in the west channel and 2 and 3 in the east, so
+# that their beat registers sit at the tower's foot and their buses
+# leave it at once, split between the two channels. Left higher, the
+# repeaters of those buses fell in the notch and were legalized into the
+# strip under it. Pairs 5 and 6 take the upper rows of the west channel
+# and pairs 4 and 7 those of the east.
 set srams [instances_of fakeram7_64x256]
 if {[llength $srams] != 16} {
   error "expected sixteen pool SRAMs, found [llength $srams]"
@@ -123,14 +126,19 @@ set sram_master  [[lindex $srams 0] getMaster]
 set sram_width   [ord::dbu_to_microns [$sram_master getWidth]]
 set sram_height  [ord::dbu_to_microns [$sram_master getHeight]]
 set logic_width  [expr {(165.024 - 4 * $sram_width) / 2}]
-set sram_row_gap 4.32
-set sram_bottom  [expr {$notch_y + 4.32}]
+# Over an SRAM only M6 runs horizontally, so the gaps under the rows
+# carry the tower's crossing traffic on M2, M4 and M6: the forward data
+# between the two channels and the buses fanning out to the drop. With
+# gaps of 4.32 um the horizontal overflow over the SRAMs was the largest
+# part of the top's global route overflow.
+set sram_row_gap 12.96
+set sram_bottom  [expr {$notch_y + $sram_row_gap}]
 
 set column_x [list $tower_x \
   [expr {$tower_x + $sram_width + $logic_width}] \
   [expr {$tower_x + 2 * $sram_width + $logic_width}] \
   [expr {$tower_x + 3 * $sram_width + 2 * $logic_width}]]
-set pair_place {0 {0 0} 1 {0 1} 2 {0 2} 3 {0 3} 4 {1 0} 5 {1 1} 6 {1 2} 7 {1 3}}
+set pair_place {0 {0 0} 1 {0 1} 2 {1 0} 3 {1 1} 4 {1 2} 5 {0 2} 6 {0 3} 7 {1 3}}
 
 foreach sram $srams {
   regexp {g_pair\\?\[(\d+)\\?\]\.u_(low|high)} [$sram getName] -> pair half
@@ -141,6 +149,37 @@ foreach sram $srams {
   set y [expr {$sram_bottom + $row * ($sram_height + $sram_row_gap)}]
   place_fixed $sram [lindex $column_x $column] $y $orient
 }
+
+# ---------------------------------------------------------------------
+# Tower fence
+# ---------------------------------------------------------------------
+# Global placement keeps the top's own cells in the tower. Left free,
+# the drain feed follows the pool_beat_ and pool_read_ pins of the
+# nearer partitions into the channels and row strips, where its cells
+# are legalized up to 143 um away. The bands along the tower's north and
+# east edges stay outside the fence for the host_ and fwd_ port buffers,
+# which placement adds later. The fence is dropped before legalization
+# (flow/settings/svendborg_wdb.place.tcl), so that repair buffers can
+# stay where repair puts them.
+#
+# The global placer counts every placement blockage against a fence's
+# free area, wherever the blockage lies, so the notch is made part of
+# the fence: it has no rows and stays blocked. The pool SRAMs join the
+# group, because the placer sees only the group's own fixed cells.
+set port_band 6.48
+set fence_top [expr {$die_height - $port_band}]
+set fence [list $tower_x $notch_y [expr {$die_width - $port_band}] $fence_top]
+set tower_region [odb::dbRegion_create $block tower]
+foreach box [list $fence [list 0 $notch_y $tower_x $fence_top]] {
+  odb::dbBox_create $tower_region {*}[lmap value $box {ord::microns_to_dbu $value}]
+}
+set tower_group [odb::dbGroup_create $tower_region tower_logic]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne [$partition_master getName]} {
+    $tower_group addInst $inst
+  }
+}
+puts "tower fence: [llength [$tower_group getInsts]] cells"
 
 # ---------------------------------------------------------------------
 # Taps
@@ -272,8 +311,11 @@ for {set channel_index 0} {$channel_index < 4} {incr channel_index} {
 }
 
 # Pins follow a rough placement of the cells, which is then dropped.
+# The pool SRAMs reach the tower's east edge, so the 562 fwd_ pins have
+# only the gaps between the SRAM rows and the space above them: at two
+# tracks apart 540 places were left, and pins go one track apart.
 global_placement -skip_io -density 0.55
-place_pins -hor_layers M6 -ver_layers M7 -min_distance 2 -min_distance_in_tracks
+place_pins -hor_layers M6 -ver_layers M7 -min_distance 1 -min_distance_in_tracks
 
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {

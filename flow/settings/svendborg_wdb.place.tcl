@@ -6,12 +6,96 @@
 # The top's congestion comes from the buses between its macros, whose
 # pins the placer cannot move, and routability mode only inflates its
 # few cells without end: the top is placed for timing alone.
+#
+# Timing-driven placement keeps no buffers of its own. Its buffers join
+# no group, so those of the tower's nets are kept out of the fence and
+# crowd its edges: with them the placer oscillated near 0.5 overflow.
 set place_density     0.55
-set place_routability {}
+set place_routability {-keep_resize_below_overflow 0}
 
 # Repair puts some of the top's buffers over partitions, SRAMs or the
 # notch, up to 150 um from the nearest row, so the top allows that move.
 set legal_displacement {-max_displacement {300 300}}
 
-proc before_repair {} {}
-proc before_legalization {} {}
+# ---------------------------------------------------------------------
+# Pool bus repeaters
+# ---------------------------------------------------------------------
+# Repair puts the repeaters of a pool bus on the straight line from the
+# tower to the partition, and legalization moves them into the nearest
+# channel, so all six westward buses ran in one diagonal band over
+# partitions 3 to 5, where M6 overflowed. Each wire of the buses for
+# partitions 0 to 5 is given its own height instead, spread over the
+# row and interleaved between buses: a repeater in the channel under
+# the tower next to its pair, one in every channel it crosses at that
+# height, and one low in the channel east of its partition, from which
+# it reaches its pin on the south edge. Repair buffers the vertical
+# runs in the channels as it needs.
+proc before_repair {} {
+  set channel_pitch 67.824
+  set lowest        12.0
+  set highest       276.0
+  set drop_height   60.0
+  set buffer_cell   BUFx4_ASAP7_75t_R
+
+  set wires {}
+  foreach cell [get_cells -hierarchical *u_subchannel] {
+    regexp {g_subchannel\[(\d+)\]} [get_full_name $cell] -> subchannel
+    if {$subchannel > 5} {
+      continue
+    }
+    set bit 0
+    foreach pin [get_pins [get_full_name $cell]/pool_beat_*] {
+      lappend wires [list $bit $subchannel $pin]
+      incr bit
+    }
+  }
+  set wires [lsort -integer -index 0 $wires]
+
+  set block [ord::get_db_block]
+  set slot 0
+  foreach wire $wires {
+    lassign $wire bit subchannel load
+    set y [expr {$lowest + ($highest - $lowest) * ($slot + 0.5) / [llength $wires]}]
+    incr slot
+
+    # The pair's channel in the tower gives the first channel under it.
+    set driver [get_pins -of_objects [get_nets -of_objects $load] -filter "direction == output"]
+    set driver_x [lindex [[$block findInst [get_full_name [get_cells -of_objects $driver]]] getLocation] 0]
+    set first [expr {[ord::dbu_to_microns $driver_x] < 468.72 ? 6 : 7}]
+
+    set channels {}
+    if {$y > $drop_height + 20} {
+      lappend channels [list [expr {$subchannel + 1}] $drop_height]
+    }
+    for {set channel [expr {$subchannel + 1}]} {$channel <= $first} {incr channel} {
+      lappend channels [list $channel $y]
+    }
+    foreach place $channels {
+      lassign $place channel height
+      set x [expr {$channel * $channel_pitch + 4.32}]
+      insert_buffer -buffer_cell $buffer_cell -load_pins $load -location [list $x $height] \
+        -buffer_name bus_repeater -net_name bus_wire
+      set load [get_pins -of_objects [get_cells -of_objects \
+        [get_pins -of_objects [get_nets -of_objects $load] -filter "direction == output"]] \
+        -filter "direction == input"]
+    }
+  }
+  puts "pool bus repeaters: [llength $wires] wires"
+}
+
+# ---------------------------------------------------------------------
+# Tower fence
+# ---------------------------------------------------------------------
+# The detailed placer keeps every cell outside a group out of its
+# region, so the repair buffers in the tower would be pushed out of it.
+# Global placement has put the fenced cells in the tower by now, and the
+# fence is dropped.
+proc before_legalization {} {
+  set block [ord::get_db_block]
+  foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+  }
+}
