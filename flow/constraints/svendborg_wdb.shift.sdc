@@ -18,9 +18,11 @@ set_case_analysis 0 [get_ports {core_clk phy_clk* ring_clk}]
 # ---------------------------------------------------------------------
 # Domain roots
 # ---------------------------------------------------------------------
-# The output of the wdb_clock_mux whose functional input comes from a port
+# The output of the wdb_clock_mux whose functional input comes from a port.
+# The search stays at the top's own level: in a flat netlist the
+# partitions' muxes are fed from the same ports.
 proc domain_root {port} {
-  foreach root [get_pins -hierarchical *u_mux/Y] {
+  foreach root [get_pins *u_mux/Y] {
     set select [get_pins [regsub {/Y$} [get_full_name $root] /A1]]
     foreach start [get_fanin -to $select -flat -startpoints_only -trace_arcs all] {
       if {[get_full_name $start] eq $port} {
