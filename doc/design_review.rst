@@ -303,3 +303,26 @@ has no fix yet.
 |     | entry per cycle, so a row hold ends up to  |          |                                          |               |                            |
 |     | 15 cycles late.                            |          |                                          |               |                            |
 +-----+--------------------------------------------+----------+------------------------------------------+---------------+----------------------------+
+| F16 | The partition's pins and the pool SRAMs'   | Medium   | The top's SDCs hold every pin to the     | Fixed in SDC  | Run top-place-7            |
+|     | pins have no slew limit in their timing    |          | kit's 320 ps with set_max_transition.    |               | (runs/2026-12-20-top-      |
+|     | views, so placement left a 640 um wire     |          |                                          |               | floorplan.rst)             |
+|     | from the tower to a partition's pool_beat_ |          |                                          |               |                            |
+|     | pin without a repeater, at a 2.9 ns slew.  |          |                                          |               |                            |
++-----+--------------------------------------------+----------+------------------------------------------+---------------+----------------------------+
+| F17 | The westward pool buses and their          | Medium   | Open. The floorplan spreads the buses    | Open          | Runs top-place-6 to top-   |
+|     | repeaters meet at the tower's foot, over   |          | over the row and widens the SRAM row     |               | place-8                    |
+|     | partitions 5 and 6 and in the channel      |          | gaps; the foot and the tower's           |               | (runs/2026-12-20-top-      |
+|     | between them, and the forward read crosses |          | horizontal capacity are not solved yet.  |               | floorplan.rst)             |
+|     | between the tower's two SRAM channels      |          |                                          |               |                            |
+|     | 1,339 times. Five rounds of global routing |          |                                          |               |                            |
+|     | overflow 128,242 times.                    |          |                                          |               |                            |
++-----+--------------------------------------------+----------+------------------------------------------+---------------+----------------------------+
+| F18 | The partition's clock tree, with its clock | Medium   | Open. The tree's depth behind the clock  | Open          | Partition clock-tree       |
+|     | gates and the port buffer, reaches its     |          | gates and its buffer sizes are to be     |               | stage, clock report after  |
+|     | sinks up to 655 ps after the partition's   |          | reworked before the partition's views    |               | the tree (run partition-   |
+|     | clock pin at the slow corner with          |          | are frozen.                              |               | route)                     |
+|     | estimated parasitics, against 300 ps       |          |                                          |               |                            |
+|     | planned inside a partition. With the top's |          |                                          |               |                            |
+|     | trunk the 600 ps insertion budget cannot   |          |                                          |               |                            |
+|     | be met.                                    |          |                                          |               |                            |
++-----+--------------------------------------------+----------+------------------------------------------+---------------+----------------------------+
