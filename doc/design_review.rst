@@ -306,7 +306,7 @@ has no fix yet.
 | F16 | The partition's pins and the pool SRAMs'   | Medium   | The top's SDCs hold every pin to the     | Fixed in SDC  | Run top-place-7            |
 |     | pins have no slew limit in their timing    |          | kit's 320 ps with set_max_transition.    |               | (runs/2026-12-20-top-      |
 |     | views, so placement left a 640 um wire     |          |                                          |               | floorplan.rst)             |
-|     | from the tower to a partition's pool_beat_ |          |                                          |               |                            |
+|     | from the tower to a partition's beat input |          |                                          |               |                            |
 |     | pin without a repeater, at a 2.9 ns slew.  |          |                                          |               |                            |
 +-----+--------------------------------------------+----------+------------------------------------------+---------------+----------------------------+
 | F17 | The westward pool buses and their          | Medium   | Open. The floorplan spreads the buses    | Open          | Runs top-place-6 to top-   |

@@ -656,16 +656,16 @@ The partition's 772 signal pins are placed on its edges as counted below from
 the placed layout. Buses are kept together and in bit order, in groups of at
 most 48 pins between two M5 straps.
 
-=====  ===========================================================================  ====  =====
-Edge   Ports                                                                        Pins  Layer
-=====  ===========================================================================  ====  =====
-North  ``enq_`` (46), ``lookup_`` (45), ``pool_read_`` (7), ``line_free_`` (7)      105   M5
-South  ``pool_beat_`` (258), ``drain_`` (257), ``phy_clk``, ``rst_phy_n``           517   M5
-West   ``sch_`` (102), ``ring_out_`` (9), ``core_clk``, ``ring_clk``, ``scan_clk``, 141   M4
+=====  ============================================================================  ====  =====
+Edge   Ports                                                                         Pins  Layer
+=====  ============================================================================  ====  =====
+North  ``enq_`` (46), ``lookup_`` (45), ``pool_read_`` (7), ``line_free_`` (7)       105   M5
+South  ``pool_beat_`` (258), ``drain_`` (257), ``phy_clk``, ``rst_phy_n``            517   M5
+West   ``sch_`` (102), ``ring_out_`` (9), ``core_clk``, ``ring_clk``, ``scan_clk``,  141   M4
        ``rst_core_n``, ``rst_ring_n``, ``test_mode``, ``scan_en``, ``scan_in``
        (12), ``scan_out`` (12)
-East   ``ring_in_`` (9)                                                             9     M4
-=====  ===========================================================================  ====  =====
+East   ``ring_in_`` (9)                                                              9     M4
+=====  ============================================================================  ====  =====
 
 The pool beats enter at the south edge, beside the PHY FIFO that stores them,
 rather than at the north. With them at the north, a global route of the placed
