@@ -10,13 +10,14 @@ subchannel partition `wdb_subchannel` is hardened once and placed eight times
 in a row along the south edge; the top `svendborg_wdb` holds the 16 pool SRAMs,
 ingest, forward return and the register ring root in a tower at the east end.
 
-![Placed partition](runs/2026-12-20-partition-place-3.png)
+![Placed top, run 8](runs/2026-12-20-top-place-8.png)
 
-The design is **not signed off**. Both levels have been placed at full size.
-The partition meets placed timing; the top misses by 86 ps on the drain feed,
-which follows its loads out of the tower (runs/2026-12-20-top-placement.rst), and
-its global route overflows where the pool buses leave the tower. Clock
-trees, routing, GDS and the full sign-off run are the next work.
+The design is **not signed off**. Both levels are placed at full size within
+5% of the period: the partition at +17.5 ps and the top at +15.1 ps setup (SS,
+ideal clocks). The top's global route still overflows at the tower's foot
+(runs/2026-12-20-top-floorplan.rst), and the partition's clock tree and timing
+repair are being brought up, so neither level has been routed, and no full
+sign-off run has been made.
 
 ## Targets and results
 
@@ -29,18 +30,20 @@ in it; a dash means that the stage that measures the target has not run yet.
 | Host ingest, spread traffic | at most 1.0 core cycles per line | 1.000 | bench `+test=workload`, seed 1 |
 | Bench runs | all pass | 10 of 10 | `signoff run --only bench` |
 | Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 | `signoff run --only mutants` |
+| RTL coverage | 90% of lines and branches | 99.4% lines, 98.6% branches | `signoff run --only coverage` (top) |
 | Partition cells | planned 48,000, synthesis at most 1.5 times | 37,832 (`WQ_DEPTH` 32) | runs/2026-12-20-partition-first-synthesis.rst |
 | Top cells, own and macros | planned 34,000 | 24,704 | runs/2026-12-20-top-placement.rst |
-| Partition setup slack at placement, SS, ideal clocks | no worse than -55 ps | +17.5 ps | runs/2026-12-20-partition-placement.rst, run 3 |
-| Partition utilization | 54% routed | 49.0% placed | scripts/check_floorplan.tcl |
-| Partition scan chains | at most 1,000 flops | 12 chains, longest 946 | scripts/check_floorplan.tcl |
-| Top setup slack at placement, SS, ideal clocks | no worse than -55 ps | -85.8 ps | runs/2026-12-20-top-placement.rst, run 5 |
-| Channels between partitions | at most 10 um | 8.64 um (by construction) | flow/scripts/floorplan_top.tcl |
-| SLVT share | at most 25% of cells | 0% (LVT and RVT only) | flow settings |
+| Partition setup slack at placement, SS, ideal clocks | no worse than -55 ps | +17.5 ps | runs/2026-12-20-partition-placement.rst, run 4 |
+| Top setup slack at placement, SS, ideal clocks | no worse than -55 ps | +15.1 ps | runs/2026-12-20-top-floorplan.rst, run 8 |
+| Top global route | no overflow | 128,242 after five rounds | runs/2026-12-20-top-floorplan.rst, run 8 |
+| Partition utilization | 54% routed | 49.5% placed, 52.4% with the tree | scripts/check_utilization.tcl, clock-tree stage report |
+| Scan chains | at most 1,000 flops | partition: 12 chains, longest 946; top: 8 own chains | scripts/scan_shift.py (shift simulation passes on the placed partition) |
+| Channels between partitions | at most 10 um | 8.64 um | scripts/check_channels.tcl |
+| SLVT share | at most 25% of cells | 0% at both levels | scripts/check_slvt.tcl |
 | Setup and hold in both modes, SS and FF, routed | met | - | not routed yet |
-| Skew, insertion delay, skew schedule | 80/100 ps, 600 ps, 15 ps | - | no clock tree yet |
-| Hold buffers | under 8% (partition), 10% (top) | - | no clock tree yet |
-| Static IR drop | 1% partition, 2% top | - | not routed yet |
+| Skew, insertion delay, skew schedule | 80/100 ps, 600 ps, 15 ps | - | scripts/check_clocks.tcl needs routed levels |
+| Hold buffers | under 8% (partition), 10% (top) | - | scripts/check_hold_buffers.tcl, after hold repair |
+| Static IR drop | 1% partition, 2% top, 3% summed | - | scripts/check_ir_sum.py, needs sign-off runs |
 
 ## What is closed and what is open
 
@@ -48,20 +51,22 @@ Closed: the specification and interface (doc/), the review table with its
 covering runs, the two Murphi models (`make model`, no error), the reference
 model and its tracker case, the full-size RTL of both levels, constraints by
 mode, synthesis and the project's floorplan, grid, scan and placement stages,
-`signoff run --early` on the placed partition and the top's netlist, the
-testbench (all ten runs pass) and the mutant bars.
+placed timing within 5% of the period at both levels, `signoff run --early` on
+the placed partition and the top's netlist, the testbench (all ten runs pass),
+the mutant bars and coverage (in CI), the scan shift simulation and the
+four-state reset simulation (scripts/scan_shift.py, tb/*_xcheck_tb.sv), and
+the own target scripts, each seen failing on its bad input (`make
+check-faults`, `make scan-faults`, `make xcheck-fault`).
 
-Open: the top's placed timing (-85.8 ps setup, -56.5 ps hold at ideal
-clocks); clock trees, the skew schedule, routing, GDS, the full
-sign-off run at each level and `make signoff`; coverage in CI (from RTL freeze);
-the own scripts for flat timing, SLVT share, hold-buffer area and summed IR
-drop. The drain rate holds at 2.000 PHY cycles a line on the workload's default
-seed but measures 2.01 to 2.03 on three other seeds (review finding F6), and
-the mutant check takes about 15 to 26 minutes, which puts CI above its 20-minute
-aim. doc/design_review.rst lists the open weaknesses (F12 to F15). The
-specification's floorplan section still gives the plan's outline; the flow
-derives the partition height from the synthesized area (59.2 x 283 um in
-run 3).
+Open: the top's routability (review finding F17); the partition's clock tree,
+whose insertion exceeds its plan (F18), timing repair after the tree, routing
+and GDS at both levels; the full sign-off run at each level in both modes,
+flat timing and the target scripts on routed levels; `make signoff`; RTL
+freeze and the outline goal. The drain rate holds at 2.000 PHY cycles a line
+on the workload's default seed but measures 2.01 to 2.03 on three other seeds
+(review finding F6), and the mutant check takes about 15 to 26 minutes, which
+keeps CI above its 20-minute aim even with its parts run side by side.
+doc/design_review.rst lists the open weaknesses (F12 to F18).
 
 ## Use
 
@@ -73,8 +78,10 @@ only, `rumur` (Debian package). OpenROAD-flow-scripts is taken from
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off's lock, design and bench checks on both levels, the model self-test, the partition through placement with its early sign-off run and the floorplan and scan check, the top's early run, and the floorplan check on a damaged copy |
+| `make ci` | The test command: sign-off's lock, design and bench checks on both levels, mutants and coverage at the top, the model self-test, the partition through placement with its early sign-off run and the floorplan and scan check, the top's early run, and the floorplan check on a damaged copy |
 | `make place` | Synthesis, floorplan, grid, scan and placement of both levels |
+| `make check-targets`, `make check-faults` | The own target scripts (utilization, channels, SLVT share, hold buffers, summed IR drop, clocks, flat timing), and each on its bad input |
+| `make scan-shift`, `make xcheck`, `make scan-faults`, `make xcheck-fault` | Scan shift simulation through every chain, the four-state reset simulation, and each on its bad input |
 | `make model` | The Murphi models (outside CI, about 2.5 minutes) |
 | `signoff run signoff/LEVEL.toml` | The whole sign-off of one level |
 
