@@ -126,12 +126,157 @@ of 1,339. ABC rebuilds the OR tree, so the two parts need a hierarchy
 that synthesis keeps, or registers of their own on the low half, where
 ``low_data_q`` already is one.
 
+Runs 9 to 12
+------------
+
+Runs 9 to 12 start from the floorplan of run 8 (the floorplan stage was
+kept unchanged) and change the placement hook and the routing settings.
+Each ran the place and floorplan recipes of
+``make place-svendborg_wdb`` directly, without the Makefile's steps
+for the partition, and then ``flow/scripts/congestion.tcl`` in a GUI
+session.
+
+Over a partition the report gives a horizontal capacity of 3 in each
+routing cell, against 8 over an SRAM, although both have only M6:
+
+.. code-block:: text
+
+   comment: capacity:3 usage:4 overflow:1
+   bbox = (357.3900, 75.2400) - (357.9600, 75.8100) on Layer -
+   M6         Horizontal    3305065       2715897          17.83%
+
+The global router halves a layer over every macro that blocks the
+layer below it, when the default via between them is wider than 0.8 of
+the upper layer's pitch. M6 over the partitions' M5 blockage is such a
+layer, and the tenth kept free then rounds the remaining 4 tracks of a
+cell down to 3. Over the row's height that is about 1,490 tracks,
+against 1,290 bus wires over partition 5 and about 220 shared and
+per-partition wires to the north edges. Run 9 gives M6 no adjustment
+(``flow/settings/svendborg_wdb.route.tcl``), which leaves 4 tracks a
+cell over the partitions and 1,980 over the row. No signal via lands on
+M5 inside a partition, and M6 holds no cell or macro pins in the top,
+only ports on the die's and the notch's edges.
+
+Global placement puts the output inverters of all six westward buses in
+the tower's foot between x = 405 and 470 um, and run 8 gave every wire
+its first repeater in channel 6, so all 1,548 wires came down into the
+row west of x = 470 um. Run 9 gives each wire a first repeater in the
+foot and lets it come down beside that repeater. Each bus takes a
+sixth of the foot's width from 388 to 549 um, partition 0 at the west
+end, and the wires of a bus are spread over its part by a golden-ratio
+sequence. Overflow fell from 128,242 to 23,017. The report now lists
+every region (14,257, whose overflow sums to 19,769), and they lie
+here:
+
+==========================================  ==========
+Place (run 9)                               Overflow
+==========================================  ==========
+Partitions, horizontal (capacity 4, M6)     6,215
+Tower, vertical (capacity 13 over SRAMs)    5,226
+Tower, horizontal (capacity 9 over SRAMs)   4,772
+Notch corner (capacity 0)                   1,737
+Foot, strips and channels                   1,648
+Partitions, vertical                        171
+==========================================  ==========
+
+``congestion.tcl`` now also writes one map a layer
+(``3_place_congestion_M2.csv`` to ``_M7.csv``). The map is rebuilt
+after each layer is chosen, since without that every file repeated the
+map of all layers, which is what a rerun on run 8's database gave. The
+share of M4 in run 8 was therefore not located. In run 9 M4 overflows
+in 3,461 cells. Of them 1,981 lie over the partitions, where M4 has no
+capacity: 1,749 over partitions 5 and 6, of which about 750 are inside
+and the rest within 4 um of the edges at channels 5 and 6. Another 876
+lie in the tower, and the rest in the foot, the strip under the notch
+and the notch's corner.
+
+The buffers that repair put on the way down from the foot stood in
+channels 6 and 7 at 160 to 220 um and near 100 um, and the horizontal
+overflow over partitions 6 and 7 lies beside those channels at the
+same heights, where the wires jog into them. Over partition 5 it lies
+mostly above 240 um, where the shared wires run to the north edges.
+Run 10 puts a repeater halfway down a drop longer than 150 um, in the
+wire's first channel, and brings the wire down the rest of the way
+over the partition west of that channel. The highest bus wire moves
+from 276 to 268 um.
+
+Run 10 missed setup by 135.8 ps on ``pool_beat_valid`` of partition 0.
+Global placement had put its driver over the notch at x = 96 um, from
+where it was legalized into the strip under the notch, and the planned
+chain took the wire east to the foot and back:
+
+.. code-block:: text
+
+   _20151_ (INVx6) @ (96, 291) -> wire72424 (115, 291) -> wire72423 (208, 291)
+     -> wire72422 (302, 291) -> wire71884 (403, 295) -> wire71883 (345, 228)
+     -> ... -> g_subchannel[0].u_subchannel/pool_beat_valid   -135.8 slack
+
+Its global route was stopped. Run 11 leaves a wire whose driver lies
+west of the foot to repair (one wire) and is otherwise run 10.
+
+Run 11 met setup at +25.1 ps, but overflowed 25,068 times against
+23,017 in run 9, with M6 at 12,002. The overflow over partition 6
+stayed (2,401 against 2,472 in the report), so the halfway repeaters
+did not cure it, and that over partition 5 rose from 2,853 to
+3,947 between 160 and 240 um, where the wires now run from the halfway
+repeaters in channel 6. Run 12 therefore returns to run 9's repeaters
+and band and keeps only the check on the driver's place.
+
+Run 12 placed as run 9 did, at +13.5 ps on core_clk (an SRAM address)
+and +24.3 ps on the partitions' pins, and overflowed 23,287 times.
+
+The tower is now the largest part. The gates of the forward read's
+AND-OR are placed in the gaps between the SRAM rows in the middle of
+the tower, x = 430 to 490 um, between the two logic channels, and take
+the read data of both channels there. The loads of pair 3's read data,
+for example, stand at x = 464 to 489 um in the gap above row 0, which
+is also where the tower's vertical overflow is highest (y = 351 to
+364 um). Splitting the OR per SRAM channel in ``wdb_forward.sv`` was
+not tried, because it needs a hierarchy that synthesis keeps and a
+new run of the bench.
+
+The table gives each run as above.
+
+=====  ==========  =========  ========  =======  ===========  ==========
+Run    WNS (ps)    TNS (ps)   Hold      Util.    Max. move    Overflow
+=====  ==========  =========  ========  =======  ===========  ==========
+8      +15.1       0          -51.3     54%      148 um       128,242
+9      +13.5       0          -51.3     54%      148 um       23,017
+10     -135.8      -135.8     -51.3     54%      148 um       not run
+11     +25.1       0          -51.3     54%      148 um       25,068
+12     +13.5       0          -51.3     54%      148 um       23,287
+=====  ==========  =========  ========  =======  ===========  ==========
+
+The overflow by layer follows.
+
+=====  ========  ========  ========  ========  ========  ========
+Run    M2        M3        M4        M5        M6        M7
+=====  ========  ========  ========  ========  ========  ========
+8      8,630     6,680     43,413    9,065     51,061    9,393
+9      2,260     1,671     4,081     2,831     10,548    1,626
+11     1,778     1,792     5,097     2,902     12,002    1,497
+12     2,101     1,683     4,141     2,918     10,888    1,556
+=====  ========  ========  ========  ========  ========  ========
+
+Run 9 changed the M6 capacity and the first repeaters together, so
+their shares are not separated. The maps are
+``2026-12-20-top-congestion-9.png``, ``-11.png`` and ``-12.png``, the placements
+``2026-12-20-top-place-9.png`` to ``-12.png``.
+
 Not done
 --------
 
-The top is not routable yet. Hold (-51.3 ps) is left to the tree, and
-82 slew misses remain on ``test_mode``, ``scan_clk`` and the clock
-muxes, which the flow leaves under case analysis. Neither a detailed
-route nor an IR analysis was run on the new floorplan, and the
-floorplan check (``scripts/check_floorplan.tcl``) was not run on the
-top.
+The top is not routable yet. The best global route leaves about 23,000
+overflows, most of them in the tower around the gaps above SRAM rows 0
+and 1, over partitions 5 and 6 beside channel 6, and at the notch's
+corner, which the router crosses although it has no capacity there.
+Splitting the forward read's OR per SRAM channel is the next step for
+the tower. Hold (-51.3 ps) is left to the tree, and 82 slew misses
+remain on ``test_mode``, ``scan_clk`` and the clock muxes, which the
+flow leaves under case analysis. Neither a detailed route nor an IR
+analysis was run on the new floorplan, so whether the detailed router
+uses the M6 tracks that the global router now counts over the
+partitions is not checked. The floorplan check
+(``scripts/check_floorplan.tcl``) was not run on the top. RTL and
+constraints were not changed in runs 9 to 12, so neither the bench nor
+the early checks were run again.

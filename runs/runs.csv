@@ -13,3 +13,7 @@ date,run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-20,top-place-6,svendborg_wdb,place,-177.8,-9147.1,-50.1,202765,,165500
 2026-12-20,top-place-7,svendborg_wdb,place,3.3,0.0,-50.0,135058,,167831
 2026-12-20,top-place-8,svendborg_wdb,place,15.1,0.0,-51.3,128242,,166931
+2026-12-20,top-place-9,svendborg_wdb,place,13.5,0.0,-51.3,23017,,167116
+2026-12-20,top-place-10,svendborg_wdb,place,-135.8,-135.8,-51.3,,,166858
+2026-12-20,top-place-11,svendborg_wdb,place,25.1,0.0,-51.3,25068,,166856
+2026-12-20,top-place-12,svendborg_wdb,place,13.5,0.0,-51.3,23287,,167117

@@ -25,6 +25,13 @@ global_route -allow_congestion -verbose -congestion_iterations 5 \
 # the GUI (openroad -gui, with QT_QPA_PLATFORM=offscreen on a server).
 if {[gui::enabled]} {
   gui::dump_heatmap Routing $reports/3_place_congestion.csv
+
+  # One map a layer, since the report names no layer
+  foreach layer {M2 M3 M4 M5 M6 M7} {
+    gui::set_heatmap Routing Layer $layer
+    gui::set_heatmap Routing rebuild
+    gui::dump_heatmap Routing $reports/3_place_congestion_$layer.csv
+  }
 } else {
   puts "congestion map not written: the session has no GUI"
 }

@@ -25,16 +25,27 @@ set legal_displacement {-max_displacement {300 300}}
 # channel, so all six westward buses ran in one diagonal band over
 # partitions 3 to 5, where M6 overflowed. Each wire of the buses for
 # partitions 0 to 5 is given its own height instead, spread over the
-# row and interleaved between buses: a repeater in the channel under
-# the tower next to its pair, one in every channel it crosses at that
-# height, and one low in the channel east of its partition, from which
-# it reaches its pin on the south edge. Repair buffers the vertical
-# runs in the channels as it needs.
+# row and interleaved between buses, with a repeater in every channel
+# it crosses at that height and one low in the channel east of its
+# partition, from which it reaches its pin on the south edge.
+#
+# The beat registers' output stages are placed in the tower's foot west
+# of x = 470 um, and with the first repeater of every wire in channel 6
+# all 1,548 wires came down between x = 386 and 470 um, where the row
+# gives about 1,100 vertical tracks. Each wire therefore gets a first
+# repeater at the tower's foot and comes down beside it to its height.
+# Each bus takes a sixth of the foot's width, the farthest partition
+# the west end, so that its long paths make no detour east. Repair
+# buffers the runs as it needs.
 proc before_repair {} {
   set channel_pitch 67.824
   set lowest        12.0
   set highest       276.0
   set drop_height   60.0
+  set foot_left     388.0
+  set foot_right    549.0
+  set foot_bottom   292.2
+  set foot_rows     8
   set buffer_cell   BUFx4_ASAP7_75t_R
 
   set wires {}
@@ -51,36 +62,51 @@ proc before_repair {} {
   }
   set wires [lsort -integer -index 0 $wires]
 
+  # A driver that global placement left west of the tower, over the
+  # notch, is legalized into the strip under it. A planned chain would
+  # take that wire east to the foot and back (136 ps late on
+  # pool_beat_valid of partition 0), so such wires are left to repair.
   set block [ord::get_db_block]
+  set skipped 0
   set slot 0
   foreach wire $wires {
     lassign $wire bit subchannel load
     set y [expr {$lowest + ($highest - $lowest) * ($slot + 0.5) / [llength $wires]}]
-    incr slot
 
-    # The pair's channel in the tower gives the first channel under it.
     set driver [get_pins -of_objects [get_nets -of_objects $load] -filter "direction == output"]
     set driver_x [lindex [[$block findInst [get_full_name [get_cells -of_objects $driver]]] getLocation] 0]
-    set first [expr {[ord::dbu_to_microns $driver_x] < 468.72 ? 6 : 7}]
+    if {[ord::dbu_to_microns $driver_x] < $foot_left} {
+      incr skipped
+      incr slot
+      continue
+    }
 
-    set channels {}
+    # Heights and places within the bus's part of the foot are paired by
+    # a golden-ratio sequence, so every height band comes down spread.
+    set fraction [expr {($subchannel + fmod($bit * 0.6180339887, 1.0)) / 6.0}]
+    set foot_x [expr {$foot_left + ($foot_right - $foot_left) * $fraction}]
+    set foot_y [expr {$foot_bottom + 1.08 * ($slot % $foot_rows)}]
+    set first [expr {int($foot_x / $channel_pitch)}]
+    incr slot
+
+    set places {}
     if {$y > $drop_height + 20} {
-      lappend channels [list [expr {$subchannel + 1}] $drop_height]
+      lappend places [list [expr {($subchannel + 1) * $channel_pitch + 4.32}] $drop_height]
     }
     for {set channel [expr {$subchannel + 1}]} {$channel <= $first} {incr channel} {
-      lappend channels [list $channel $y]
+      lappend places [list [expr {$channel * $channel_pitch + 4.32}] $y]
     }
-    foreach place $channels {
-      lassign $place channel height
-      set x [expr {$channel * $channel_pitch + 4.32}]
-      insert_buffer -buffer_cell $buffer_cell -load_pins $load -location [list $x $height] \
+    lappend places [list $foot_x $foot_y]
+
+    foreach place $places {
+      insert_buffer -buffer_cell $buffer_cell -load_pins $load -location $place \
         -buffer_name bus_repeater -net_name bus_wire
       set load [get_pins -of_objects [get_cells -of_objects \
         [get_pins -of_objects [get_nets -of_objects $load] -filter "direction == output"]] \
         -filter "direction == input"]
     }
   }
-  puts "pool bus repeaters: [llength $wires] wires"
+  puts "pool bus repeaters: [expr {[llength $wires] - $skipped}] wires, $skipped left to repair"
 }
 
 # ---------------------------------------------------------------------
