@@ -36,13 +36,21 @@ wdb_subchannel_VIEWS :=
 svendborg_wdb_VIEWS  := $(PARTITION_VIEWS)
 
 COMMON_SCRIPTS := flow/scripts/setup.tcl
+REPORT_SCRIPTS := flow/scripts/stage_reports.tcl flow/scripts/skew_schedule.tcl flow/skew_schedule.tsv
 
-.PHONY: all synth floorplan place abstract clean
+# The top's GDS takes in the partition's.
+wdb_subchannel_STREAMS :=
+svendborg_wdb_STREAMS  := $(BUILD)/wdb_subchannel/6_final.gds
+
+.PHONY: all synth floorplan place cts route final abstract signoff clean
 all: place
 
 synth:     $(addprefix synth-,$(LEVELS))
 floorplan: $(addprefix floorplan-,$(LEVELS))
 place:     $(addprefix place-,$(LEVELS))
+cts:       $(addprefix cts-,$(LEVELS))
+route:     $(addprefix route-,$(LEVELS))
+final:     $(addprefix final-,$(LEVELS))
 abstract:  abstract-wdb_subchannel
 
 # ---------------------------------------------------------------------
@@ -52,7 +60,7 @@ abstract:  abstract-wdb_subchannel
 # leaves one database or netlist behind.
 define level_stages
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) final-$(1) signoff-$(1)
 
 synth-$(1):
 	@mkdir -p $(BUILD)/$(1)
@@ -72,6 +80,28 @@ place-$(1): floorplan-$(1)
 	  --inputs $(BUILD)/$(1)/2_floorplan.odb $(COMMON_SCRIPTS) flow/scripts/place.tcl flow/settings/$(1).place.tcl \
 	    flow/constraints/$(1).func.sdc $$($(1)_VIEWS) -- \
 	  $(MAKE) --no-print-directory run-$(1)-place.tcl LOG=3_place
+
+cts-$(1): place-$(1)
+	$(STAGE) --stamp $(BUILD)/$(1)/cts.sha256 --outputs $(BUILD)/$(1)/4_cts.odb \
+	  --inputs $(BUILD)/$(1)/3_place.odb $(COMMON_SCRIPTS) $(REPORT_SCRIPTS) flow/scripts/cts.tcl \
+	    $$(wildcard flow/settings/$(1).cts.tcl) flow/constraints/$(1).func.sdc $$($(1)_VIEWS) -- \
+	  $(MAKE) --no-print-directory run-$(1)-cts.tcl LOG=4_cts
+
+route-$(1): cts-$(1)
+	$(STAGE) --stamp $(BUILD)/$(1)/route.sha256 --outputs $(BUILD)/$(1)/5_route.odb \
+	  --inputs $(BUILD)/$(1)/4_cts.odb $(COMMON_SCRIPTS) $(REPORT_SCRIPTS) flow/scripts/route.tcl \
+	    $$(wildcard flow/settings/$(1).route.tcl) flow/constraints/$(1).func.sdc $$($(1)_VIEWS) -- \
+	  $(MAKE) --no-print-directory run-$(1)-route.tcl LOG=5_route
+
+final-$(1): route-$(1) $(if $(1:wdb_subchannel=),final-wdb_subchannel)
+	$(STAGE) --stamp $(BUILD)/$(1)/final.sha256 \
+	  --outputs $(foreach view,odb def v spef gds,$(BUILD)/$(1)/6_final.$(view)) \
+	  --inputs $(BUILD)/$(1)/5_route.odb $(COMMON_SCRIPTS) $(REPORT_SCRIPTS) flow/scripts/final.tcl \
+	    flow/constraints/$(1).func.sdc $$($(1)_VIEWS) $$($(1)_STREAMS) -- \
+	  $(MAKE) --no-print-directory run-$(1)-final.tcl LOG=6_final
+
+signoff-$(1): final-$(1)
+	$$(SIGNOFF) signoff/$(1).toml --out build/signoff/$(1)
 
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_stages,$(level))))
@@ -99,8 +129,10 @@ congestion-%:
 # gets the slow corner's clock to output delay.
 ABSTRACT_SOURCE ?= 3_place
 
+# The views come from the stage that wrote ABSTRACT_SOURCE, for example
+# make abstract-wdb_subchannel ABSTRACT_SOURCE=6_final.
 .PHONY: abstract-wdb_subchannel
-abstract-wdb_subchannel: place-wdb_subchannel
+abstract-wdb_subchannel: $(word 2,$(subst _, ,$(ABSTRACT_SOURCE)))-wdb_subchannel
 	$(STAGE) --stamp $(BUILD)/wdb_subchannel/abstract.sha256 --outputs $(PARTITION_VIEWS) \
 	  --inputs $(BUILD)/wdb_subchannel/$(ABSTRACT_SOURCE).odb $(COMMON_SCRIPTS) flow/scripts/abstract.tcl \
 	  --settings "$(ABSTRACT_SOURCE)" -- \
@@ -176,6 +208,22 @@ ci-floorplan-fault: place-wdb_subchannel
 	grep -q "FAIL  east_edge" $(CI_OUT)/damaged.log
 	grep -q "FAIL  pins/sch_" $(CI_OUT)/damaged.log
 	@echo "floorplan check fails on the damaged copy, as it must"
+
+# ---------------------------------------------------------------------
+# Sign-off of every level
+# ---------------------------------------------------------------------
+# The partition is built to GDS and signed off first; the top then reads
+# the partition's routed views. Every run and script runs, and any miss
+# fails the target at the end.
+signoff:
+	$(MAKE) --no-print-directory final-wdb_subchannel
+	$(MAKE) --no-print-directory abstract-wdb_subchannel ABSTRACT_SOURCE=6_final
+	$(MAKE) --no-print-directory final-svendborg_wdb ABSTRACT_SOURCE=6_final
+	status=0; \
+	$(SIGNOFF) signoff/wdb_subchannel.toml --out build/signoff/wdb_subchannel || status=1; \
+	$(SIGNOFF) signoff/svendborg_wdb.toml --out build/signoff/svendborg_wdb || status=1; \
+	$(MAKE) --no-print-directory -k check-targets scan-shift xcheck SCAN_STAGE=6_final || status=1; \
+	exit $$status
 
 # Murphi models, outside CI
 include model/model.mk

@@ -1,0 +1,100 @@
+# =====================================================================
+# route.tcl
+# Global route, repair, detailed route and fill
+# =====================================================================
+
+source $::env(PROJECT_ROOT)/flow/scripts/setup.tcl
+source $root/flow/scripts/stage_reports.tcl
+
+# Port budgets count from the tree's mean arrival.
+set ::clock_tree_built 1
+open_stage 4_cts.odb
+set_propagated_clock [all_clocks]
+
+set top_layer [dict get {wdb_subchannel M5 svendborg_wdb M7} $level]
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment M2-$top_layer 0.25
+set route_setup_floor -20
+set hold_margin       10
+set hold_cells        [get_lib_cells */HB*xp67_ASAP7_75t_L]
+set fill_cells        {}
+foreach vt $thresholds {
+  lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+set settings $root/flow/settings/$level.route.tcl
+if {[file exists $settings]} {
+  source $settings
+}
+
+set reports $build/reports
+file mkdir $reports
+
+# ---------------------------------------------------------------------
+# Global route
+# ---------------------------------------------------------------------
+# Any overflow left after the congestion rounds stops the stage here.
+global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_grt_congestion.rpt \
+  -verbose
+estimate_parasitics -global_routing
+stage_reports 5_1_grt_before_repair
+
+# ---------------------------------------------------------------------
+# Repair on global route parasitics
+# ---------------------------------------------------------------------
+# test_mode is held by case analysis in both modes, so repair_design
+# would pass over its nets, whose slew is still checked. It is freed for
+# this step alone.
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports test_mode]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 80
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin -max_utilization 80
+set_dont_use $hold_cells
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_timing.rpt
+
+# ---------------------------------------------------------------------
+# Antennas
+# ---------------------------------------------------------------------
+if {[check_antennas -report_file $reports/5_1_grt_antennas.rpt]} {
+  repair_antennas -iterations 5
+  check_placement -verbose
+}
+
+estimate_parasitics -global_routing
+write_db $build/5_1_grt.odb
+write_guides $build/5_1_grt.guide
+stage_reports 5_1_grt
+
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+if {$setup_slack < $route_setup_floor} {
+  error [format "setup slack %.1f ps at global route is below %.1f ps: no detailed route" \
+    $setup_slack $route_setup_floor]
+}
+
+# ---------------------------------------------------------------------
+# Detailed route
+# ---------------------------------------------------------------------
+detailed_route -output_drc $reports/5_route_drc.rpt -verbose 1
+write_db $build/5_2_route.odb
+
+check_antennas -report_file $reports/5_route_antennas.rpt
+
+# ---------------------------------------------------------------------
+# Fill
+# ---------------------------------------------------------------------
+# Fill cells only, no decap: decap drawn in after routing can break its
+# spacing to the wires. Each threshold needs its own fill, since a gap
+# takes the implant of its neighbours.
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+
+write_db $build/5_route.odb

@@ -13,11 +13,13 @@ ingest, forward return and the register ring root in a tower at the east end.
 ![Placed top, run 8](runs/2026-12-20-top-place-8.png)
 
 The design is **not signed off**. Both levels are placed at full size within
-5% of the period: the partition at +17.5 ps and the top at +15.1 ps setup (SS,
-ideal clocks). The top's global route still overflows at the tower's foot
-(runs/2026-12-20-top-floorplan.rst), and the partition's clock tree and timing
-repair are being brought up, so neither level has been routed, and no full
-sign-off run has been made.
+5% of the period: the partition at +17.5 ps and the top at +13.5 ps setup (SS,
+ideal clocks). The partition has a clock tree and a first detailed route
+(setup +9.1 ps and hold +8.5 ps at global route, one routing violation left),
+but no GDS or sign-off run yet (runs/2026-12-20-partition-route.rst). The
+top's global route still overflows, in the tower over the SRAMs and over
+partitions 4 to 7 (runs/2026-12-20-top-floorplan.rst), so the top has not
+been routed.
 
 ## Targets and results
 
@@ -34,15 +36,17 @@ in it; a dash means that the stage that measures the target has not run yet.
 | Partition cells | planned 48,000, synthesis at most 1.5 times | 37,832 (`WQ_DEPTH` 32) | runs/2026-12-20-partition-first-synthesis.rst |
 | Top cells, own and macros | planned 34,000 | 24,704 | runs/2026-12-20-top-placement.rst |
 | Partition setup slack at placement, SS, ideal clocks | no worse than -55 ps | +17.5 ps | runs/2026-12-20-partition-placement.rst, run 4 |
-| Top setup slack at placement, SS, ideal clocks | no worse than -55 ps | +15.1 ps | runs/2026-12-20-top-floorplan.rst, run 8 |
-| Top global route | no overflow | 128,242 after five rounds | runs/2026-12-20-top-floorplan.rst, run 8 |
-| Partition utilization | 54% routed | 49.5% placed, 52.4% with the tree | scripts/check_utilization.tcl, clock-tree stage report |
+| Top setup slack at placement, SS, ideal clocks | no worse than -55 ps | +13.5 ps | runs/2026-12-20-top-floorplan.rst, run 12 |
+| Top global route | no overflow | 23,287 after five rounds | runs/2026-12-20-top-floorplan.rst, run 12 |
+| Partition setup and hold after the tree and global route, SS and FF, estimated | met | +9.1 ps, +8.5 ps | runs/2026-12-20-partition-route.rst |
+| Partition routing violations | none | 1 (M4 spacing) after the first detailed route | runs/2026-12-20-partition-route.rst |
+| Partition utilization | 54% routed | 55.3% after global-route repair | route stage report; scripts/check_utilization.tcl on the routed database not run yet |
 | Scan chains | at most 1,000 flops | partition: 12 chains, longest 946; top: 8 own chains | scripts/scan_shift.py (shift simulation passes on the placed partition) |
 | Channels between partitions | at most 10 um | 8.64 um | scripts/check_channels.tcl |
 | SLVT share | at most 25% of cells | 0% at both levels | scripts/check_slvt.tcl |
 | Setup and hold in both modes, SS and FF, routed | met | - | not routed yet |
-| Skew, insertion delay, skew schedule | 80/100 ps, 600 ps, 15 ps | - | scripts/check_clocks.tcl needs routed levels |
-| Hold buffers | under 8% (partition), 10% (top) | - | scripts/check_hold_buffers.tcl, after hold repair |
+| Skew, insertion delay, skew schedule | 80/100 ps, 600 ps, 15 ps | partition alone: 651 ps to the latest core_clk sink (estimate); SRAM offsets within 16.5 ps at the tree | scripts/check_clocks.tcl needs routed levels |
+| Hold buffers | under 8% (partition), 10% (top) | partition 6.0% of cell area (global route) | route stage report; scripts/check_hold_buffers.tcl on the routed database not run yet |
 | Static IR drop | 1% partition, 2% top, 3% summed | - | scripts/check_ir_sum.py, needs sign-off runs |
 
 ## What is closed and what is open
@@ -58,9 +62,9 @@ four-state reset simulation (scripts/scan_shift.py, tb/*_xcheck_tb.sv), and
 the own target scripts, each seen failing on its bad input (`make
 check-faults`, `make scan-faults`, `make xcheck-fault`).
 
-Open: the top's routability (review finding F17); the partition's clock tree,
-whose insertion exceeds its plan (F18), timing repair after the tree, routing
-and GDS at both levels; the full sign-off run at each level in both modes,
+Open: the top's routability (review finding F17); the partition's clock
+insertion, which exceeds its plan (F18); the partition's last routing
+violation, fill and GDS; the top's tree, routing and GDS; the full sign-off run at each level in both modes,
 flat timing and the target scripts on routed levels; `make signoff`; RTL
 freeze and the outline goal. The drain rate holds at 2.000 PHY cycles a line
 on the workload's default seed but measures 2.01 to 2.03 on three other seeds
@@ -80,6 +84,8 @@ only, `rumur` (Debian package). OpenROAD-flow-scripts is taken from
 |---|---|
 | `make ci` | The test command: sign-off's lock, design and bench checks on both levels, mutants and coverage at the top, the model self-test, the partition through placement with its early sign-off run and the floorplan and scan check, the top's early run, and the floorplan check on a damaged copy |
 | `make place` | Synthesis, floorplan, grid, scan and placement of both levels |
+| `make cts`, `make route`, `make final` | Clock trees with the skew schedule, global and detailed routing with fill, and the final database, netlist and GDS |
+| `make signoff` | Every level through `make final`, then `signoff run` on each |
 | `make check-targets`, `make check-faults` | The own target scripts (utilization, channels, SLVT share, hold buffers, summed IR drop, clocks, flat timing), and each on its bad input |
 | `make scan-shift`, `make xcheck`, `make scan-faults`, `make xcheck-fault` | Scan shift simulation through every chain, the four-state reset simulation, and each on its bad input |
 | `make model` | The Murphi models (outside CI, about 2.5 minutes) |
