@@ -40,13 +40,13 @@ in it; a dash means that the stage that measures the target has not run yet.
 | Top global route | no overflow | 23,287 after five rounds | runs/2026-12-20-top-floorplan.rst, run 12 |
 | Partition setup and hold after the tree and global route, SS and FF, estimated | met | +9.1 ps, +8.5 ps | runs/2026-12-20-partition-route.rst |
 | Partition routing violations | none | 1 (M4 spacing) after the first detailed route | runs/2026-12-20-partition-route.rst |
-| Partition utilization | 54% routed | 55.3% after global-route repair | route stage report; scripts/check_utilization.tcl on the routed database not run yet |
+| Partition utilization | 54% routed | 55.3% (band 52 to 56%) | scripts/check_utilization.tcl on the partition's 6_final.odb |
 | Scan chains | at most 1,000 flops | partition: 12 chains, longest 946; top: 8 own chains | scripts/scan_shift.py (shift simulation passes on the placed partition) |
 | Channels between partitions | at most 10 um | 8.64 um | scripts/check_channels.tcl |
-| SLVT share | at most 25% of cells | 0% at both levels | scripts/check_slvt.tcl |
+| SLVT share | at most 25% of cells | 0% (routed partition, placed top) | scripts/check_slvt.tcl |
 | Setup and hold in both modes, SS and FF, routed | met | - | not routed yet |
 | Skew, insertion delay, skew schedule | 80/100 ps, 600 ps, 15 ps | partition alone: 651 ps to the latest core_clk sink (estimate); SRAM offsets within 16.5 ps at the tree | scripts/check_clocks.tcl needs routed levels |
-| Hold buffers | under 8% (partition), 10% (top) | partition 6.0% of cell area (global route) | route stage report; scripts/check_hold_buffers.tcl on the routed database not run yet |
+| Hold buffers | under 8% (partition), 10% (top) | partition 5.99% of cell area | scripts/check_hold_buffers.tcl on the partition's 6_final.odb; top not routed |
 | Static IR drop | 1% partition, 2% top, 3% summed | - | scripts/check_ir_sum.py, needs sign-off runs |
 
 ## What is closed and what is open
