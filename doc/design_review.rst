@@ -317,12 +317,12 @@ has no fix yet.
 |     | 1,339 times. Five rounds of global routing |          |                                          |               |                            |
 |     | overflow 128,242 times.                    |          |                                          |               |                            |
 +-----+--------------------------------------------+----------+------------------------------------------+---------------+----------------------------+
-| F18 | The partition's clock tree, with its clock | Medium   | Open. The tree's depth behind the clock  | Open          | Partition clock-tree       |
-|     | gates and the port buffer, reaches its     |          | gates and its buffer sizes are to be     |               | stage, clock report after  |
-|     | sinks up to 655 ps after the partition's   |          | reworked before the partition's views    |               | the tree (run partition-   |
-|     | clock pin at the slow corner with          |          | are frozen.                              |               | route)                     |
-|     | estimated parasitics, against 300 ps       |          |                                          |               |                            |
-|     | planned inside a partition. With the top's |          |                                          |               |                            |
-|     | trunk the 600 ps insertion budget cannot   |          |                                          |               |                            |
-|     | be met.                                    |          |                                          |               |                            |
+| F18 | The partition's core_clk tree, behind its  | Medium   | Open. The tree's depth behind the clock  | Open          | scripts/check_clocks.tcl   |
+|     | port buffer, clock mux and clock gates,    |          | gates and its buffer sizes are to be     |               | on the routed partition,   |
+|     | reaches its sinks 494 ps after the         |          | reworked before the partition's views    |               | run partition-route        |
+|     | partition's clock port at SS once routed,  |          | are frozen.                              |               |                            |
+|     | with 90.3 ps of skew among unscheduled     |          |                                          |               |                            |
+|     | sinks, against 300 ps and 80 ps planned.   |          |                                          |               |                            |
+|     | With the top's trunk the 600 ps insertion  |          |                                          |               |                            |
+|     | budget cannot be met.                      |          |                                          |               |                            |
 +-----+--------------------------------------------+----------+------------------------------------------+---------------+----------------------------+

@@ -80,11 +80,59 @@ cells need RVT ones:
 
    [ERROR DPL-0050] No fillers found for RVTN.
 
-The stage was started again with both fill flavours. The remaining
-violation is for the ECO stage on the routed database.
+The stage was started again with both fill flavours and repeated the
+route to the same single violation. The final stage then wrote the
+database, netlist and GDS (``runs/2026-12-20-partition-route.png``).
+
+First sign-off run
+------------------
+
+``signoff run signoff/wdb_subchannel.toml`` ran every check on the
+routed partition in both modes (verdict FAIL). DRC and LVS of the GDS
+pass, as do equivalence, crossings, clocks, the constraints checks,
+placement, macros, power and coverage. The misses, each listed in
+``signoff/pending``:
+
+.. code-block:: text
+
+   slack       setup/func/SS: -0.01669 ns, enq_addr_q[9]$_DFF_P_/QN to u_write_queue.superseded_q[3]$_SDFF_PN0_/D; 27 of 19963 endpoints miss
+   slack       hold/func/FF: -0.013871 ns, enq_addr[36] to enq_addr_q[36]$_DFF_P_/D; 23 of 19944 endpoints miss
+   slack       hold/shift/SS: -0.14 ns, u_ring_node.request_q$_SDFFE_PN0P_/QN to u_ring_node.u_to_core.stage1_q[1]$_DFF_P_/D; 134 of 19970 endpoints miss
+   grid        connected/VSS: 574 pins and shapes are cut off: PHY_EDGE_ROW_0_Left_1048/VSS, ...
+   ir          drop/VSS: VSS is not in one piece; see the check grid
+   routing     rules/Metal_Spacing/M4: 1, inst:u_tracker.u_table_b.u_sram.u_ram and u_tracker.u_table_a.read_word[0]
+   electrical  slew/func/SS: 3 pins over; worst _42242_/B 0.413 ns (at most 0.32)
+   electrical  port_buffers: scan_in[7], scan_in[9], scan_out[0], scan_out[1], scan_out[3]
+   mutants     all: 76.667 % (at least 85), 23 of 30 caught
+   gatesim     synth/test=workload: fails from seed1, seed3, ones: Assertion failed in
+               svendborg_wdb_tb.dut.u_pool_alloc.g_subchannel[1].free_of_free_line
+
+The gate-level runs stop at 1,000 ns in every test, on both the
+synthesized and the routed netlist, while the RTL runs pass (review
+finding F19). The hold misses in shift mode lie on the ring node's
+clock-domain crossing, whose synchronizer input is timed as a scan
+shift path there.
+
+The own scripts on the routed database and sign-off's extraction gave
+the figures below.
+
+==============================  ==================================================================  ======
+Script                          Figure                                                              Result
+==============================  ==================================================================  ======
+scripts/check_utilization.tcl   55.3% (band 52 to 56%)                                              pass
+scripts/check_slvt.tcl          0.0%                                                                pass
+scripts/check_hold_buffers.tcl  5.99% of cell area                                                  pass
+scripts/check_clocks.tcl        core_clk skew 90.3 ps (limit 80), phy_clk 9.9 ps, ring_clk 22.2 ps  miss
+                                SRAM offsets -53.8 and -57.5 ps (-60 scheduled, within 15)          pass
+==============================  ==================================================================  ======
+
+The same script gives 494 ps of core_clk insertion from the
+partition's own port at SS (F18).
 
 Not done
 --------
 
-At the time of this record the partition had no GDS and no sign-off
-run; flat timing, the clock measurement and the IR sum need them.
+The partition's ECO for its routing violation, its grid fix and a
+second sign-off run; the scan shift simulation on the routed netlist;
+the routed partition's abstract, and everything at the top that needs
+it.

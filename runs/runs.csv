@@ -17,3 +17,4 @@ date,run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-20,top-place-10,svendborg_wdb,place,-135.8,-135.8,-51.3,,,166858
 2026-12-20,top-place-11,svendborg_wdb,place,25.1,0.0,-51.3,25068,,166856
 2026-12-20,top-place-12,svendborg_wdb,place,13.5,0.0,-51.3,23287,,167117
+2026-12-20,partition-route-1,wdb_subchannel,route (signoff run),-16.7,-145.5,-13.9,0,1,9255

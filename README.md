@@ -10,16 +10,17 @@ subchannel partition `wdb_subchannel` is hardened once and placed eight times
 in a row along the south edge; the top `svendborg_wdb` holds the 16 pool SRAMs,
 ingest, forward return and the register ring root in a tower at the east end.
 
-![Placed top, run 8](runs/2026-12-20-top-place-8.png)
+![Placed top, run 12](runs/2026-12-20-top-place-12.png)
 
 The design is **not signed off**. Both levels are placed at full size within
 5% of the period: the partition at +17.5 ps and the top at +13.5 ps setup (SS,
-ideal clocks). The partition has a clock tree and a first detailed route
-(setup +9.1 ps and hold +8.5 ps at global route, one routing violation left),
-but no GDS or sign-off run yet (runs/2026-12-20-partition-route.rst). The
-top's global route still overflows, in the tower over the SRAMs and over
-partitions 4 to 7 (runs/2026-12-20-top-floorplan.rst), so the top has not
-been routed.
+ideal clocks). The partition is routed to GDS, and its first full sign-off
+run passes DRC, LVS, equivalence, crossings and clocks but misses setup by
+16.7 ps, hold by 13.9 ps (140 ps in shift mode), one routing rule, its VSS
+grid and the gate-level simulation (runs/2026-12-20-partition-route.rst,
+signoff/pending). The top's global route still overflows, in the tower over
+the SRAMs and over partitions 4 to 7 (runs/2026-12-20-top-floorplan.rst), so
+the top has not been routed.
 
 ## Targets and results
 
@@ -39,13 +40,13 @@ in it; a dash means that the stage that measures the target has not run yet.
 | Top setup slack at placement, SS, ideal clocks | no worse than -55 ps | +13.5 ps | runs/2026-12-20-top-floorplan.rst, run 12 |
 | Top global route | no overflow | 23,287 after five rounds | runs/2026-12-20-top-floorplan.rst, run 12 |
 | Partition setup and hold after the tree and global route, SS and FF, estimated | met | +9.1 ps, +8.5 ps | runs/2026-12-20-partition-route.rst |
-| Partition routing violations | none | 1 (M4 spacing) after the first detailed route | runs/2026-12-20-partition-route.rst |
+| Partition routing violations, DRC, LVS | none, pass, pass | 1 M4 spacing; DRC and LVS pass | `signoff run` on the partition |
 | Partition utilization | 54% routed | 55.3% (band 52 to 56%) | scripts/check_utilization.tcl on the partition's 6_final.odb |
 | Scan chains | at most 1,000 flops | partition: 12 chains, longest 946; top: 8 own chains | scripts/scan_shift.py (shift simulation passes on the placed partition) |
 | Channels between partitions | at most 10 um | 8.64 um | scripts/check_channels.tcl |
 | SLVT share | at most 25% of cells | 0% (routed partition, placed top) | scripts/check_slvt.tcl |
-| Setup and hold in both modes, SS and FF, routed | met | - | not routed yet |
-| Skew, insertion delay, skew schedule | 80/100 ps, 600 ps, 15 ps | partition alone: 651 ps to the latest core_clk sink (estimate); SRAM offsets within 16.5 ps at the tree | scripts/check_clocks.tcl needs routed levels |
+| Setup and hold in both modes, SS and FF, routed | met | partition: setup -16.7 ps, hold -13.9 ps (func), -140 ps (shift); top not routed | `signoff run` on the partition (signoff/pending) |
+| Skew, insertion delay, skew schedule | 80/100 ps, 600 ps, 15 ps | routed partition: core_clk skew 90.3 ps (miss), 494 ps from its own port; SRAM offsets -53.8 and -57.5 ps (pass) | scripts/check_clocks.tcl on the partition; top not routed |
 | Hold buffers | under 8% (partition), 10% (top) | partition 5.99% of cell area | scripts/check_hold_buffers.tcl on the partition's 6_final.odb; top not routed |
 | Static IR drop | 1% partition, 2% top, 3% summed | - | scripts/check_ir_sum.py, needs sign-off runs |
 
@@ -63,10 +64,11 @@ the own target scripts, each seen failing on its bad input (`make
 check-faults`, `make scan-faults`, `make xcheck-fault`).
 
 Open: the top's routability (review finding F17); the partition's clock
-insertion, which exceeds its plan (F18); the partition's last routing
-violation, fill and GDS; the top's tree, routing and GDS; the full sign-off run at each level in both modes,
-flat timing and the target scripts on routed levels; `make signoff`; RTL
-freeze and the outline goal. The drain rate holds at 2.000 PHY cycles a line
+insertion and skew, which exceed their plan (F18); the partition's sign-off
+misses in signoff/pending, among them the gate-level simulation (F19); the
+top's tree, routing, GDS and sign-off run; flat timing, the summed IR drop
+and the scan shift simulation on routed levels; `make signoff` from a clean
+checkout; RTL freeze and the outline goal. The drain rate holds at 2.000 PHY cycles a line
 on the workload's default seed but measures 2.01 to 2.03 on three other seeds
 (review finding F6). CI (`.ci/run` on a fresh clone of commit fecb007, empty
 HOME) passed in 15 min 54 s, with its parts run side by side and the mutant
