@@ -326,3 +326,11 @@ has no fix yet.
 |     | With the top's trunk the 600 ps insertion  |          |                                          |               |                            |
 |     | budget cannot be met.                      |          |                                          |               |                            |
 +-----+--------------------------------------------+----------+------------------------------------------+---------------+----------------------------+
+| F19 | With the partition simulated as its        | High     | Open. The cause is being traced.         | Open          | Sign-off gatesim check of  |
+|     | synthesized or routed netlist inside the   |          |                                          |               | the partition (run         |
+|     | top's testbench, every run stops at 1,000  |          |                                          |               | partition-route)           |
+|     | ns: the top's pool allocator asserts that  |          |                                          |               |                            |
+|     | a line_free notice of subchannel 1 names a |          |                                          |               |                            |
+|     | line that is already free. The same runs   |          |                                          |               |                            |
+|     | pass on the RTL.                           |          |                                          |               |                            |
++-----+--------------------------------------------+----------+------------------------------------------+---------------+----------------------------+
