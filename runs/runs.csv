@@ -17,4 +17,7 @@ date,run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-20,top-place-10,svendborg_wdb,place,-135.8,-135.8,-51.3,,,166858
 2026-12-20,top-place-11,svendborg_wdb,place,25.1,0.0,-51.3,25068,,166856
 2026-12-20,top-place-12,svendborg_wdb,place,13.5,0.0,-51.3,23287,,167117
+2026-12-20,partition-route-1,wdb_subchannel,cts,-2.5,-2.5,8.0,,,9230
+2026-12-20,partition-route-1,wdb_subchannel,global route,9.1,0.0,8.5,0,,9255
+2026-12-20,partition-route-1,wdb_subchannel,final,-16.7,-145.5,-16.1,,1,9255
 2026-12-20,partition-route-1,wdb_subchannel,route (signoff run),-16.7,-145.5,-13.9,0,1,9255
