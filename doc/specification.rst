@@ -547,44 +547,45 @@ The outline is an L. The eight partitions sit in one row along the south edge,
 in order 0 to 7 from west to east. The top is a tower above the eastern 30% of
 the row, and the command scheduler fills the notch above the western 70%. The
 notch has no rows, cells, wires or straps of this block. The die is the
-bounding box, and the notch is covered by placement and routing blockages. All
-figures in this section are plan estimates until the first routed partition
-confirms the growth factors, and the outline is frozen at RTL freeze.
+bounding box, and the notch is covered by placement and routing blockages. The
+outline is frozen at RTL freeze.
 
-The outline is built from the figures below, in um. Widths are multiples of the
-0.054 um site and heights of the 0.27 um row.
+The outline is built by ``flow/scripts/floorplan_top.tcl`` from the figures
+below, in um. Every size is a multiple of the 0.432 um M5 pitch in x and of
+2.16 um in y, so each partition copy sits on the same site and track grids.
 
 ===========================================  ==========================  ========
 Item                                         Extent                      Size
 ===========================================  ==========================  ========
-West margin (channel for partition 0)        x 0 to 9.99                 9.99
-Partition s, s = 0 to 7                      x 9.99 + 74.25 s            64.26
-Channel between partitions                                               9.99
-East margin                                  x 594.00 to 603.99          9.99
-Die width                                                                603.99
-South margin                                 y 0 to 2.16                 2.16
-Partition row                                y 2.16 to 201.96            199.80
-Tower and notch                              y 201.96 to 480.06          278.10
-Die height                                                               480.06
-Notch                                        x 0 to 422.82               422.82
-Tower                                        x 422.82 to 603.99          181.17
+West margin (channel for partition 0)        x 0 to 8.64                 8.64
+Partition s, s = 0 to 7                      x 8.64 + 67.824 s           59.184
+Channel between partitions                                               8.64
+East margin                                  x 542.592 to 551.232        8.64
+Die width                                                                551.232
+South strip                                  y 0 to 4.32                 4.32
+Partition row                                y 4.32 to 287.28            282.96
+Strip over the row                           y 287.28 to 291.60          4.32
+Tower and notch                              y 291.60 to 565.20          273.60
+Die height                                                               565.20
+Notch                                        x 0 to 386.208              386.208
+Tower                                        x 386.208 to 551.232        165.024
 ===========================================  ==========================  ========
 
-Partition 0 needs the west margin because its ``sch_`` pins are on its west
-edge and are reached from the channel beside it. The south margin lets the top
-run a short M5 stub from each ``drain_`` pin on the die edge to the partition's
-pin above it.
+The die is 551.232 x 565.2 um (311,556 um²). Partition 0 needs the west margin
+because its ``sch_`` pins are on its west edge and are reached from the channel
+beside it. The south strip holds the ``drain_`` port buffers, and the strip
+over the row the ``sch_`` pins' repeaters.
 
 Row height from M6
 ==================
 
 The pool buses for subchannels 0 to 5 run west over the row on M6, which is the
 top's only horizontal signal layer there. The worst cut is at the tower's west
-edge (x = 422.82), where the wires below cross it, counted from the port lists
+edge (x = 386.208), where the wires below cross it, counted from the port lists
 in ``rtl/svendborg_wdb.sv`` and ``rtl/wdb_subchannel.sv``.
 
 ======  ==============================================================================
-Wires   Group crossing x = 422.82 on M6
+Wires   Group crossing x = 386.208 on M6
 ======  ==============================================================================
 1,548   Pool buses of subchannels 0 to 5 (``pool_beat_valid``, ``pool_beat_last``,
         ``pool_beat_data``)
@@ -600,8 +601,11 @@ Wires   Group crossing x = 422.82 on M6
 ======  ==============================================================================
 
 At the M6 pitch of 0.064 um with 60% of the tracks usable, 1,858 wires need a
-row 198.2 um high. The row is 740 rows of 0.27 um, 199.8 um, with 1,873 usable
-tracks.
+row 198.2 um high. The built row is 282.96 um high (4,421 M6 tracks), set by
+the partition's area. The global router counts only half of M6 over a macro
+that blocks M5, because the M5 to M6 via is wide for the M6 pitch, so the top
+gives M6 no further adjustment (``flow/settings/svendborg_wdb.route.tcl``).
+No signal via lands on M5 inside a partition, so the tracks are usable there.
 
 Partition size
 ==============
@@ -676,54 +680,58 @@ its own partition on M7, where the partition has no wires.
 Tower
 =====
 
-The tower is 181.17 x 278.1 um. It holds the 16 pool SRAMs of 33.25 x 46.8 um
+The tower is 165.024 x 273.6 um. It holds the 16 pool SRAMs of 33.25 x 46.8 um
 in four columns and four rows. The two SRAMs of a subchannel (A and B) sit side
-by side with their pin edges facing across a pair channel. The SRAM west of a
-pair channel is mirrored (MY) so that its pins face east, and the SRAM east of
+by side with their pin edges facing across a logic channel. The SRAM west of a
+logic channel is mirrored (MY) so that its pins face east, and the SRAM east of
 it is in R0 with its pins facing west. The width is built as below.
 
 ===================================  ==========
 Item                                 Width (um)
 ===================================  ==========
-Four SRAM columns, 4 x 33.25         133.00
-Two pair channels, 2 x 14.0          28.00
-Central channel                      20.17
-Tower width                          181.17
+Four SRAM columns, 4 x 33.25         133.000
+Two logic channels, 2 x 16.012       32.024
+Tower width                          165.024
 ===================================  ==========
 
-The height holds a south strip of 36.0 um (pool bus launch flops, drain feed,
-allocation and forward logic), four SRAM rows of 46.8 um with three 4.32 um
-gaps (200.16 um), and a north strip of 41.94 um for the host ingest pipeline.
-The ingest data run from the north edge down the central channel. Subchannels 0
-and 1 take the southern SRAM row, nearest the point where the buses leave, 2
-and 3 the row above, 4 and 5 the third row and 6 and 7 the northern row. The
-forward response leaves on the east edge.
+The SRAM rows start 12.96 um above the tower's foot and are 12.96 um apart, so
+the tower has M2, M4 and M6 across its width at four heights, which the SRAMs
+block elsewhere up to M4. The pairs of subchannels 0 to 3, whose partitions lie
+farthest west, take the two lower rows of both logic channels, so their beat
+registers sit at the foot where the buses leave. Pairs 5 and 6 take the upper
+rows of the west channel and pairs 4 and 7 those of the east channel.
+
+The top's own cells are fenced into the tower for global placement, with bands
+of 6.48 um along its north and east edges left for the port buffers. Without
+the fence the drain feed followed the partitions' pins into the channels and
+strips, and missed timing by 85.8 ps (run ``top-place-5``). The fence is dropped
+before legalization, so repair buffers stay where repair puts them.
 
 Top pins
 ========
 
-The top's 4,235 pins are placed as counted below from
-``rtl/svendborg_wdb.sv``.
+The top's 4,235 signal pins are placed as counted below from the floorplan
+database.
 
 ===============================  =========================================================  =====  =====
 Edge                             Ports                                                      Pins   Layer
 ===============================  =========================================================  =====  =====
 Tower north                      ``host_`` (560)                                            560    M7
-Tower east                       ``fwd_`` (562)                                             562    M6
-Notch south edge (y = 201.96)    ``sch_`` of subchannels 0 to 5, above the channel west of  612    M5
+Tower east                       ``fwd_`` (562), one track apart                            562    M6
+Notch south edge (y = 291.6)     ``sch_`` of subchannels 0 to 5, above the channel west of  612    M7
                                  each partition (102 each)
-Notch east edge (x = 422.82)     ``sch_`` of subchannels 6 and 7 (204), ``core_clk`` and    206    M6
+Notch east edge (x = 386.208)    ``sch_`` of subchannels 6 and 7 (204), ``core_clk`` and    206    M6, M7
                                  ``rst_core_n`` at the notch corner
-South                            ``drain_`` under each partition (8 x 257), ``phy_clk[c]``  2,064  M5
+South                            ``drain_`` under each partition (8 x 257), ``phy_clk[c]``  2,064  M7
                                  and ``rst_phy_n[c]`` between partitions 2c and 2c+1
-West (y 2.16 to 201.96)          ``scan_in``, ``scan_out`` (208), ``test_mode``,            231    M6
+West (y 2 to 289.6)              ``scan_in``, ``scan_out`` (208), ``test_mode``,            231    M6
                                  ``scan_en``, ``scan_clk``, ``ring_clk``, ``rst_ring_n``,
                                  ``ring_in_`` (9), ``ring_out_`` (9)
 ===============================  =========================================================  =====  =====
 
 The notch pins are placed inside the die on the notch's inner edges. The
-``sch_`` signals of subchannels 6 and 7 run east through the tower's south
-strip and down the channels west of partitions 6 and 7.
+``fwd_`` pins are one track apart because the SRAMs reach the tower's east
+edge, and at two tracks only 540 places were left for 562 pins.
 
 Bus drop and channels
 =====================
@@ -737,9 +745,9 @@ enter from their west edges. The budget is below.
 =========================================================  ========  =====================
 Resource                                                   Tracks    Usable at 60%
 =========================================================  ========  =====================
-M7 over the tower foot (181.17 um)                         2,830     1,698
-M3 and M5 in channel 5-6, channel 6-7 and the east margin  3 x 485   3 x 291 = 873
-Total                                                                2,571
+M7 over the tower foot (165.024 um)                        2,578     1,547
+M3 and M5 in channel 5-6, channel 6-7 and the east margin  3 x 420   3 x 252 = 756
+Total                                                                2,303
 =========================================================  ========  =====================
 
 The demand on these resources is listed below.
@@ -756,37 +764,48 @@ Wires   Demand
 2,101   Total
 ======  ==============================================================================
 
-The drop uses 82% of the usable tracks. Each channel is 9.99 um wide and gives
-277 M3 and 208 M5 tracks. The channels under the notch carry the top-level
-repeaters of the bundle, the ``sch_`` drops, the ring chain, the ``phy_clk``
-buffers and tap cells placed by script, because rows under 14 um get none from
-the flow. The two channels under the tower and the east margin carry taps, the
-drop and the wires listed above, and no repeaters. The bundle has launch flops
-at the tower edge and capture flops at the partition pins.
+The drop uses 91% of the usable tracks. Each channel is 8.64 um wide and gives
+240 M3 and 180 M5 tracks. The channels carry the top-level repeaters of the
+bundle, the ``sch_`` drops, the ring chain, the ``phy_clk`` buffers and tap
+cells placed by script, because rows under 14 um get none from the flow. The
+bundle has launch flops in the tower and capture flops at the partition pins.
+
+Placement gives each of the 1,548 bus wires to partitions 0 to 5 its own
+height over the row, interleaved between buses, a first repeater in its bus's
+sixth of the tower's foot and a repeater in every channel that it crosses
+(``before_repair`` in ``flow/settings/svendborg_wdb.place.tcl``). Five rounds
+of global routing of that placement still overflow 23,287 times (run
+``top-place-12``), in the tower over the SRAMs, where the forward read's
+AND-OR gathers the data of both logic channels, and on M6 over partitions 4 to
+7. The top is not routable in this state (review finding F17).
 
 =====
 Power
 =====
 
-The grid of each level is listed below. Widths and pitches are plan values to
-be confirmed by the IR analysis.
+The grid of each level is listed below, as ``flow/scripts/pdn_subchannel.tcl``
+and ``flow/scripts/pdn_top.tcl`` build it. A pitch is that of one VDD and VSS
+pair.
 
 =========  ========================  ==========  ========  ========  ==============================
 Level      Layer                     Direction   Width     Pitch     Use
 =========  ========================  ==========  ========  ========  ==============================
 Partition  M1, M2                    Rails       0.018 um  0.54 um   Follow the cell rows
-Partition  M4                        Horizontal  0.12 um   5.4 um    Joins rails, SRAM pins and M5
-Partition  M5                        Vertical    0.12 um   5.4 um    Straps, exposed as power pins
+Partition  M5                        Vertical    0.12 um   10.8 um   Straps, exposed as power pins
 Top        M1, M2 (tower, channels)  Rails       0.018 um  0.54 um   Follow the cell rows
-Top        M5 (tower, channels)      Vertical    0.12 um   5.4 um    Joins rails and pool SRAM pins
-Top        M8                        Horizontal  0.5 um    10.8 um   Straps over the row and tower
-Top        M9                        Vertical    0.5 um    10.8 um   Straps carrying the feed points
+Top        M5                        Vertical    0.12 um   10.8 um   Joins rails and pool SRAM pins
+Top        M6                        Horizontal  0.288 um  10.8 um   Crosses the partitions' M5 pins
+Top        M7                        Vertical    0.544 um  21.6 um   Joins M6 to M8
+Top        M8                        Horizontal  1.6 um    43.2 um   Straps over the row and tower
+Top        M9                        Vertical    1.6 um    43.2 um   Straps carrying the feed points
 =========  ========================  ==========  ========  ========  ==============================
 
-The top joins its M8 straps to the partitions' M5 power pins and to its own M5
-straps through stacked M6 and M7 vias at each crossing. Each channel carries
-one VDD and VSS pair of M5 straps for its taps and repeaters. The notch has no
-straps of this block.
+The partition has no M4 straps: its M5 straps join the M1 and M2 rails through
+via stacks, and the table SRAMs' M4 pins directly. The top's M6 straps cross
+the partitions' M5 pins and its own M5 straps, and M7 carries the supply up to
+M8 and M9. The vias between M6 and M7 use a cut pitch of 0.34 by 0.08 um and
+those between M8 and M9 one of 0.114 um, because pdngen's default arrays break
+the kit's cut spacing rules. The notch has no straps of this block.
 
 The static IR-drop limit of 3% per rail is shared between the levels, because
 their drops add. The partition is allowed 1% from its M5 pins, and the top 2%
@@ -798,8 +817,10 @@ the workload run, which has not been run yet.
 The top's feed points stand for the chip's bumps. They lie on a 54 um grid in
 both directions, starting at (27, 27) um, over the row and the tower and not
 over the notch, and alternate between VDD and VSS along each grid line. Each
-point is placed on the nearest M9 strap of its net. That gives 44 points over
-the row and 15 over the tower.
+point is placed on the nearest M9 strap of its net by
+``flow/scripts/bump_sources.tcl``, which writes them into
+``signoff/svendborg_wdb.power.toml``. On the built outline that gives 33 VDD
+and 32 VSS points.
 
 ==============
 Timing budgets
