@@ -148,6 +148,11 @@ utilization 55.3% (pass, 52 to 56%), hold buffers 5.99% (pass), SLVT
 0% (pass), core_clk skew 90.3 ps (fail, at most 80), both SRAM offsets
 within 15 ps (pass).
 
+The scan shift simulation (``make scan-shift-wdb_subchannel
+SCAN_STAGE=6_final``) traced 12 chains and 9,862 flops and passed, and
+the four-state reset simulation of the routed netlist passed
+(``XCHECK PASS``, 3,431 samples).
+
 The partition's views were then written from ``6_final``: the LEF and
 one Liberty file a corner, each session with the flow's own extraction
 (``6_final.spef``) and no driving cell on the clock pins.

@@ -42,7 +42,7 @@ in it; a dash means that the stage that measures the target has not run yet.
 | Partition setup and hold after the tree and global route, SS and FF, estimated | met | +9.1 ps, +8.5 ps | runs/2026-12-20-partition-route.rst |
 | Partition routing violations, DRC, LVS | none, pass, pass | 1 M4 spacing; DRC and LVS pass | `signoff run` on the partition |
 | Partition utilization | 54% routed | 55.3% (band 52 to 56%) | scripts/check_utilization.tcl on the partition's 6_final.odb |
-| Scan chains | at most 1,000 flops | partition: 12 chains, longest 946; top: 8 own chains | scripts/scan_shift.py (shift simulation passes on the placed partition) |
+| Scan chains | at most 1,000 flops | partition: 12 chains, longest 946; top: 8 own chains | scripts/scan_shift.py: shift simulation passes on the routed partition (6_final); the four-state reset simulation passes on the routed partition's netlist |
 | Channels between partitions | at most 10 um | 8.64 um | scripts/check_channels.tcl |
 | SLVT share | at most 25% of cells | 0% (routed partition, placed top) | scripts/check_slvt.tcl |
 | Setup and hold in both modes, SS and FF, routed | met | partition: setup -16.7 ps, hold -13.9 ps (func), -140 ps (shift); top not routed | `signoff run` on the partition (signoff/pending) |
@@ -67,7 +67,7 @@ Open: the top's routability (review finding F17); the partition's clock
 insertion and skew, which exceed their plan (F18); the partition's sign-off
 misses in signoff/pending, among them the gate-level simulation (F19); the
 top's tree, routing, GDS and sign-off run; flat timing, the summed IR drop
-and the scan shift simulation on routed levels; `make signoff` from a clean
+and the top's scan shift simulation on routed levels; `make signoff` from a clean
 checkout; RTL freeze and the outline goal. The drain rate holds at 2.000 PHY cycles a line
 on the workload's default seed but measures 2.01 to 2.03 on three other seeds
 (review finding F6). CI (`.ci/run` on a fresh clone of commit fecb007, empty
