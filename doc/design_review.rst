@@ -326,11 +326,16 @@ has no fix yet.
 |     | With the top's trunk the 600 ps insertion  |          |                                          |               |                            |
 |     | budget cannot be met.                      |          |                                          |               |                            |
 +-----+--------------------------------------------+----------+------------------------------------------+---------------+----------------------------+
-| F19 | With the partition simulated as its        | High     | Open. The cause is being traced.         | Open          | Sign-off gatesim check of  |
-|     | synthesized or routed netlist inside the   |          |                                          |               | the partition (run         |
-|     | top's testbench, every run stops at 1,000  |          |                                          |               | partition-route)           |
-|     | ns: the top's pool allocator asserts that  |          |                                          |               |                            |
-|     | a line_free notice of subchannel 1 names a |          |                                          |               |                            |
-|     | line that is already free. The same runs   |          |                                          |               |                            |
-|     | pass on the RTL.                           |          |                                          |               |                            |
+| F19 | Gate-level runs of the partition inside    | Medium   | The testbench turns the design's         | Fixed in the  | Sign-off gatesim check of  |
+|     | the top's testbench start from random or   |          | assertions on only once every reset pin  | testbench     | the partition, seeds 1 and |
+|     | all-ones register values and stop at the   |          | has been held low for six ring cycles    |               | 3 and the all-ones start   |
+|     | first or second core edge, on the pool     |          | ($assertoff and $asserton in             |               |                            |
+|     | allocator's and the forward unit's         |          | tb/svendborg_wdb_tb.sv). Nothing in the  |               |                            |
+|     | assertions. The reset synchronizers have   |          | design changes; the assertions are not   |               |                            |
+|     | no reset of their own, so the synchronized |          | checked while the resets are held.       |               |                            |
+|     | core reset, which disables the assertions, |          |                                          |               |                            |
+|     | can read high before every domain has been |          |                                          |               |                            |
+|     | reset. The RTL fails the same way from the |          |                                          |               |                            |
+|     | same start values; it passed only from an  |          |                                          |               |                            |
+|     | all-zero start.                            |          |                                          |               |                            |
 +-----+--------------------------------------------+----------+------------------------------------------+---------------+----------------------------+

@@ -148,6 +148,17 @@ utilization 55.3% (pass, 52 to 56%), hold buffers 5.99% (pass), SLVT
 0% (pass), core_clk skew 90.3 ps (fail, at most 80), both SRAM offsets
 within 15 ps (pass).
 
+The gate-level runs stopped at the first or second core edge because
+the testbench started from random or all-ones register values, and the
+reset synchronizers, which have no reset of their own, let the
+synchronized core reset read high before every domain was reset. The
+design's assertions, disabled only by that reset, then checked
+registers not yet reset; the RTL fails the same way from the same start
+values (review finding F19). The testbench now turns the assertions on
+once every reset pin has been held low for six ring cycles. With that
+change ``signoff run signoff/wdb_subchannel.toml --only gatesim`` passes
+20 of 20 runs on the synthesized and the routed netlist.
+
 The scan shift simulation (``make scan-shift-wdb_subchannel
 SCAN_STAGE=6_final``) traced 12 chains and 9,862 flops and passed, and
 the four-state reset simulation of the routed netlist passed

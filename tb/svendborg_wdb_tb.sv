@@ -1180,6 +1180,7 @@ module svendborg_wdb_tb;
     rst_ring_n = 1'b0;
     #(6 * RING_PERIOD);
     checks_on = 1'b1;
+    $asserton;
     #(0.37 * RING_PERIOD);
     rst_ring_n = 1'b1;
     for (int c = 0; c < CHANNELS; c++) begin
@@ -1311,6 +1312,11 @@ module svendborg_wdb_tb;
   // Main
   // ===================================================================
   initial begin
+    // The reset synchronizers have no reset of their own, so in a run from
+    // random start values the synchronized resets can read high for the
+    // first edges. The design's assertions wait until power_on has held
+    // every reset pin low for six ring cycles.
+    $assertoff;
     void'($value$plusargs("test=%s", test_name));
     if ($value$plusargs("seed=%d", seed) && seed == 0) begin
       $display("BENCH FAIL: +seed must not be 0");

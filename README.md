@@ -15,10 +15,10 @@ ingest, forward return and the register ring root in a tower at the east end.
 The design is **not signed off**. Both levels are placed at full size within
 5% of the period: the partition at +17.5 ps and the top at +13.5 ps setup (SS,
 ideal clocks). The partition is routed to GDS, and its first full sign-off
-run passes DRC, LVS, equivalence, crossings and clocks but misses setup by
-16.7 ps, hold by 13.9 ps (140 ps in shift mode), one routing rule, its VSS
-grid and the gate-level simulation (runs/2026-12-20-partition-route.rst,
-signoff/pending). The top's global route still overflows, in the tower over
+run passes DRC, LVS, equivalence, crossings, clocks and (after a testbench
+fix, review F19) the gate-level simulation, but misses setup by 16.7 ps, hold
+by 13.9 ps (140 ps in shift mode), one routing rule and its VSS grid
+(runs/2026-12-20-partition-route.rst, signoff/pending). The top's global route still overflows, in the tower over
 the SRAMs and over partitions 4 to 7 (runs/2026-12-20-top-floorplan.rst), so
 the top has not been routed.
 
@@ -65,7 +65,7 @@ check-faults`, `make scan-faults`, `make xcheck-fault`).
 
 Open: the top's routability (review finding F17); the partition's clock
 insertion and skew, which exceed their plan (F18); the partition's sign-off
-misses in signoff/pending, among them the gate-level simulation (F19); the
+misses in signoff/pending; the
 top's tree, routing, GDS and sign-off run; flat timing, the summed IR drop
 and the top's scan shift simulation on routed levels; `make signoff` from a clean
 checkout; RTL freeze and the outline goal. The drain rate holds at 2.000 PHY cycles a line
@@ -92,7 +92,7 @@ only, `rumur` (Debian package). OpenROAD-flow-scripts is taken from
 | `make check-targets`, `make check-faults` | The own target scripts (utilization, channels, SLVT share, hold buffers, summed IR drop, clocks, flat timing), and each on its bad input |
 | `make scan-shift`, `make xcheck`, `make scan-faults`, `make xcheck-fault` | Scan shift simulation through every chain, the four-state reset simulation, and each on its bad input |
 | `make model` | The Murphi models (outside CI, about 2.5 minutes) |
-| `signoff run signoff/LEVEL.toml` | The whole sign-off of one level |
+| `signoff run signoff/LEVEL.toml` | The whole sign-off of one level; with `--record` it writes runs/signoff.csv, whose figures later runs are held to |
 
 ## Layout
 
@@ -106,4 +106,4 @@ only, `rumur` (Debian package). OpenROAD-flow-scripts is taken from
 | signoff/ | Sign-off configuration of each level, the locked limits, the pending list |
 | scripts/ | The project's own checks |
 | tests/ | Test inputs (cases/), deliberately damaged inputs for the own checks (faults/), model self-test |
-| runs/ | Run table, run records and layout pictures |
+| runs/ | Run table, run records, layout pictures, and signoff.csv (written by `signoff run --record`) |
