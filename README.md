@@ -18,9 +18,9 @@ ideal clocks). The partition is routed to GDS, and its first full sign-off
 run passes DRC, LVS, equivalence, crossings, clocks and (after a testbench
 fix, review F19) the gate-level simulation, but misses setup by 16.7 ps, hold
 by 13.9 ps (140 ps in shift mode), one routing rule and its VSS grid
-(runs/2026-12-20-partition-route.rst, signoff/pending). The top's global route still overflows, in the tower over
-the SRAMs and over partitions 4 to 7 (runs/2026-12-20-top-floorplan.rst), so
-the top has not been routed.
+(runs/2026-12-20-partition-route.rst, signoff/pending). The top's global
+route still overflows, in the tower over the SRAMs and over partitions 4 to 7
+(runs/2026-12-20-top-floorplan.rst), so the top has not been routed.
 
 ## Targets and results
 
@@ -32,7 +32,7 @@ in it; a dash means that the stage that measures the target has not run yet.
 | Drain rate, worst subchannel with a backlog | at most 2.0 PHY cycles per line | 2.000 | bench `+test=workload`, seed 1 (signoff bench) |
 | Host ingest, spread traffic | at most 1.0 core cycles per line | 1.000 | bench `+test=workload`, seed 1 |
 | Bench runs | all pass | 10 of 10 | `signoff run --only bench` |
-| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 | `signoff run --only mutants` |
+| Mutants caught | 26 of 30, 14 of 20 in control | top's draw over both levels: 26 of 30, 16 of 20; partition's own draw: 23 of 30 (miss) | `signoff run --only mutants` on each level |
 | RTL coverage | 90% of lines and branches | 99.4% lines, 98.6% branches | `signoff run --only coverage` (top) |
 | Partition cells | planned 48,000, synthesis at most 1.5 times | 37,832 (`WQ_DEPTH` 32) | runs/2026-12-20-partition-first-synthesis.rst |
 | Top cells, own and macros | planned 34,000 | 24,704 | runs/2026-12-20-top-placement.rst |
@@ -65,15 +65,17 @@ check-faults`, `make scan-faults`, `make xcheck-fault`).
 
 Open: the top's routability (review finding F17); the partition's clock
 insertion and skew, which exceed their plan (F18); the partition's sign-off
-misses in signoff/pending; the
-top's tree, routing, GDS and sign-off run; flat timing, the summed IR drop
-and the top's scan shift simulation on routed levels; `make signoff` from a clean
-checkout; RTL freeze and the outline goal. The drain rate holds at 2.000 PHY cycles a line
-on the workload's default seed but measures 2.01 to 2.03 on three other seeds
-(review finding F6). CI (`.ci/run` on a fresh clone of commit fecb007, empty
+misses in signoff/pending, and an ECO stage for them; the top's tree,
+routing, GDS and sign-off run; flat timing, the summed IR drop and the top's
+scan shift simulation on routed levels; `make signoff` from a clean checkout;
+RTL freeze and the outline goal. The drain rate holds at 2.000 PHY cycles a
+line on the workload's default seed but measures 2.01 to 2.03 on three other
+seeds (review finding F6). CI (`.ci/run` on a fresh clone of commit fecb007, empty
 HOME) passed in 15 min 54 s, with its parts run side by side and the mutant
 check (14.6 minutes) the longest.
 doc/design_review.rst lists the open weaknesses (F12 to F18).
+The testbench's bench and mutant runs start from all-zero register values,
+so only the gate-level runs exercise random start values (F19).
 
 ## Use
 
