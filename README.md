@@ -74,8 +74,8 @@ seeds (review finding F6). CI (`.ci/run` on a fresh clone of commit fecb007, emp
 HOME) passed in 15 min 54 s, with its parts run side by side and the mutant
 check (14.6 minutes) the longest.
 doc/design_review.rst lists the open weaknesses (F12 to F18).
-The testbench's bench and mutant runs start from all-zero register values,
-so only the gate-level runs exercise random start values (F19).
+Sign-off's RTL bench runs start from all-zero register values, so only its
+gate-level runs exercise random start values (F19).
 
 ## Use
 
