@@ -70,9 +70,9 @@ routing, GDS and sign-off run; flat timing, the summed IR drop and the top's
 scan shift simulation on routed levels; `make signoff` from a clean checkout;
 RTL freeze and the outline goal. The drain rate holds at 2.000 PHY cycles a
 line on the workload's default seed but measures 2.01 to 2.03 on three other
-seeds (review finding F6). CI (`.ci/run` on a fresh clone of commit fecb007, empty
-HOME) passed in 15 min 54 s, with its parts run side by side and the mutant
-check (14.6 minutes) the longest.
+seeds (review finding F6). CI (`.ci/run` on a fresh clone of commit cca9815, empty
+HOME) passed in 16 min 5 s, with its parts run side by side and the mutant
+check (about 14.5 minutes) the longest.
 doc/design_review.rst lists the open weaknesses (F12 to F18).
 Sign-off's RTL bench runs start from all-zero register values, so only its
 gate-level runs exercise random start values (F19).
