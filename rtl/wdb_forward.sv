@@ -48,6 +48,10 @@ module wdb_forward
   localparam int POINTER_BITS  = $clog2(QUEUE_DEPTH);
   localparam int LOOKUP_STAGES = 3;
 
+  // Tower logic channel of each pool pair, 0 west and 1 east
+  // (specification, section "Tower")
+  localparam logic [SUBCHANNELS-1:0] POOL_CHANNEL = 8'b1001_1100;
+
   logic                          ready_q;
   logic                          running_q;
   logic                          request_valid_q;
@@ -98,6 +102,8 @@ module wdb_forward
   logic                          high_hit_q;
   logic [2:0]                    high_subchannel_q;
   logic [BEAT_BITS-1:0]          low_data_q;
+  (* keep *) logic [BEAT_BITS-1:0] low_half [2];
+  (* keep *) logic [BEAT_BITS-1:0] high_half [2];
   logic [BEAT_BITS-1:0]          low_word;
   logic [BEAT_BITS-1:0]          high_word;
   logic                          low_clk;
@@ -374,18 +380,28 @@ module wdb_forward
   end
 
   // A miss selects no pair, so its data reads as zero.
+  //
+  // The pairs are gathered in two halves, one for each logic channel of
+  // the tower, and the halves are kept through synthesis. Gathered in
+  // one tree, the read data of both channels met in the SRAM row gaps and
+  // overflowed the global route there.
   always_comb begin
-    low_word  = '0;
-    high_word = '0;
+    for (int half = 0; half < 2; half++) begin
+      low_half[half]  = '0;
+      high_half[half] = '0;
+    end
     for (int s = 0; s < SUBCHANNELS; s++) begin
       if (low_hit_q && low_subchannel_q == 3'(s)) begin
-        low_word = low_word | read_low[s];
+        low_half[POOL_CHANNEL[s]] = low_half[POOL_CHANNEL[s]] | read_low[s];
       end
       if (high_hit_q && high_subchannel_q == 3'(s)) begin
-        high_word = high_word | read_high[s];
+        high_half[POOL_CHANNEL[s]] = high_half[POOL_CHANNEL[s]] | read_high[s];
       end
     end
   end
+
+  assign low_word  = low_half[0] | low_half[1];
+  assign high_word = high_half[0] | high_half[1];
 
   wdb_clock_gate u_low_gate (
     .clk         (clk),
