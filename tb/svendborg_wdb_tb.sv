@@ -255,6 +255,13 @@ module svendborg_wdb_tb;
   realtime                phy_release_at [CHANNELS];
   longint                 phy_fall_edge  [CHANNELS];
   bit                     phy_in_reset   [CHANNELS];
+  realtime                phy_enter_at   [CHANNELS];
+  int                     phy_enter_edges[CHANNELS];
+
+  // The PHY side enters reset at its edge 4 after the pin falls. The flush
+  // is loaded at the sixth core edge after that, never earlier, and later
+  // only while a completion waits.
+  localparam int          FLUSH_EDGES_MIN = 6;
 
   longint                 notice_log_cycle[SUBCHANNELS][$];
   line_key_t              notice_log_key  [SUBCHANNELS][$];
@@ -328,6 +335,8 @@ module svendborg_wdb_tb;
     for (int c = 0; c < CHANNELS; c++) begin
       flush_allowed[c]  = 1'b0;
       phy_fall_edge[c]  = -1;
+      phy_enter_at[c]   = 0.0;
+      phy_enter_edges[c] = 0;
       phy_release_at[c] = 0.0;
       phy_in_reset[c]   = 1'b1;
     end
@@ -341,6 +350,11 @@ module svendborg_wdb_tb;
     reset_acting = checks_on && !core_sync3 && core_run_q;
     if (core_sync3 && !core_run_q) begin
       core_start_cycle = cycle;
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (flush_allowed[c] && $realtime > phy_enter_at[c]) begin
+        phy_enter_edges[c]++;
+      end
     end
 
     if (checks_on) begin
@@ -692,6 +706,9 @@ module svendborg_wdb_tb;
       end else if (cycle > phy_fall_edge[channel] + 24) begin
         fail($sformatf("subchannel %0d sch_drain_flush %0d cycles after rst_phy_n fell", s,
                        cycle - phy_fall_edge[channel] + 1));
+      end else if (phy_enter_edges[channel] < FLUSH_EDGES_MIN + 1) begin
+        fail($sformatf("subchannel %0d sch_drain_flush loaded at core edge %0d after the PHY side entered reset, not before edge %0d",
+                       s, phy_enter_edges[channel] - 1, FLUSH_EDGES_MIN));
       end
       flush_count[s]++;
       flush_cycle[s] = cycle;
@@ -1269,6 +1286,8 @@ module svendborg_wdb_tb;
     flushes_before[0] = flush_count[2*c];
     flushes_before[1] = flush_count[2*c + 1];
     @(posedge phy_clk[c]);
+    phy_enter_at[c]    = $realtime + 4 * PHY_PERIOD;
+    phy_enter_edges[c] = 0;
     #(fall_phase * PHY_PERIOD);
     flush_allowed[c] = 1'b1;
     phy_in_reset[c]  = 1'b1;
