@@ -92,6 +92,7 @@
       "+test=workload",
       "+test=tracker",
       "+test=history_overflow",
+      "+test=epochs",
       "+test=forward",
       "+test=holds_order",
       "+test=reset_core",

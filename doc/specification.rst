@@ -905,6 +905,8 @@ Run                          Checks
 ``+test=tracker``            Blacklisting, epochs, the history, RFM requests and dones, the
                              notice-to-hold bound, enqueues around blacklisting and expiry.
 ``+test=history_overflow``   17 and more blacklisted rows in one interval, overflow holds.
+``+test=epochs``             Lazy clearing two epochs on with one table ahead of the other, both
+                             count slots of both tables, and epochs of one cycle.
 ``+test=forward``            Forwarding against the reference model, rewrites under a bank hold,
                              pool occupancy, hits racing drains and replacements.
 ``+test=holds_order``        Pick order with held entries and a stream behind them.

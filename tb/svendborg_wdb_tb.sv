@@ -1366,6 +1366,7 @@ module svendborg_wdb_tb;
       "reset_ring":       test_reset_ring();
       "ring_key":         test_ring_key();
       "full_port":        test_full_port();
+      "epochs":           test_epochs();
       default: begin
         $display("BENCH FAIL: unknown test '%s'", test_name);
         $finish;

@@ -868,6 +868,130 @@
   endtask
 
   // ===================================================================
+  // epochs: lazy clearing across epochs, one-cycle epochs
+  // ===================================================================
+  // Epochs of 1000 cycles from the first edge out of reset and threshold
+  // 4. Epoch 1 has parity 1, so count slot 0 is active. A row whose table
+  // B entry already holds 3 is counted three times, and its table A count
+  // must not reach the threshold. A second row is counted three times as
+  // well. Its words are two boundaries old in epoch 3, where a row that
+  // shares its table A entry brings that entry to 3 again. The second
+  // row's table B count must then start from zero.
+  localparam int EPOCH_SUB       = 4;
+  localparam int EPOCH_CYCLES    = 1000;
+  localparam int EPOCH_THRESHOLD = 4;
+  localparam int EPOCH_GAP       = 4;
+  localparam int SHORT_SUB       = 6;
+
+  // Another {bank, row} under this key that shares the table A entry
+  // (same_a) or the table B entry of x, in another word of the other table
+  function automatic logic [23:0] entry_twin(input logic [63:0] key, input logic [23:0] x, input bit same_a);
+    logic [23:0] y;
+    logic [23:0] candidate;
+    y = permute(key, x);
+    for (int other = 1; other < 256; other++) begin
+      for (int upper = 0; upper < 64; upper++) begin
+        if (same_a) begin
+          candidate = unpermute(key, {y[23:18] ^ upper[5:0], y[17:10] ^ other[7:0], y[9:0]});
+        end else begin
+          candidate = unpermute(key, {y[23:18] ^ upper[5:0], y[17:9], y[8:1] ^ other[7:0], y[0]});
+        end
+        if (!candidate[23]) begin
+          return candidate;
+        end
+      end
+    end
+    return x;
+  endfunction
+
+  function automatic bit words_apart(input logic [23:0] rows[$], input bit table_b);
+    foreach (rows[first]) begin
+      for (int second = first + 1; second < rows.size(); second++) begin
+        logic [23:0] y_first;
+        logic [23:0] y_second;
+        y_first  = permute(64'h0, rows[first]);
+        y_second = permute(64'h0, rows[second]);
+        if (table_b ? y_first[17:10] == y_second[17:10] : y_first[8:1] == y_second[8:1]) begin
+          return 1'b0;
+        end
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic add_notices(int s, inout longint clock_edge, input logic [23:0] x, input int count,
+                             input int gap);
+    for (int index = 0; index < count; index++) begin
+      add_notice(s, clock_edge, x[22:18], x[17:0], 0);
+      clock_edge += gap;
+    end
+  endtask
+
+  task automatic test_epochs();
+    logic [23:0] row_a;
+    logic [23:0] twin_b;
+    logic [23:0] row_c;
+    logic [23:0] twin_a;
+    logic [23:0] row_s;
+    longint      first_boundary;
+    longint      clock_edge;
+    int          attempt;
+
+    power_on();
+    reg_write(EPOCH_SUB, REG_EPOCH_LENGTH, EPOCH_CYCLES);
+    first_boundary = core_start_cycle + EPOCH_CYCLES - 1;
+    if (cycle >= first_boundary) begin
+      fail("bench: EPOCH_LENGTH landed after the first epoch boundary");
+    end
+    reg_write(EPOCH_SUB, REG_THRESHOLD, EPOCH_THRESHOLD);
+    reg_write(EPOCH_SUB, REG_CONTROL, 1);
+    tracking[EPOCH_SUB] = 1'b1;
+    mode[EPOCH_SUB]     = MODE_NONE;
+
+    // Rows in words of their own, apart from the shared entries
+    attempt = 0;
+    do begin
+      row_a  = tracker_input(3, 5000 + attempt);
+      row_c  = tracker_input(11, 7000 + 3 * attempt);
+      twin_b = entry_twin(64'h0, row_a, 1'b0);
+      twin_a = entry_twin(64'h0, row_c, 1'b1);
+      attempt++;
+    end while (twin_b == row_a || twin_a == row_c ||
+               !words_apart('{row_a, twin_b, row_c}, 1'b0) || !words_apart('{row_a, row_c, twin_a}, 1'b1));
+
+    // Epoch 1: table B ahead of table A, then the second row
+    clock_edge = cycle + 10 > first_boundary + 10 ? cycle + 10 : first_boundary + 10;
+    if (clock_edge + 10 * EPOCH_GAP >= first_boundary + EPOCH_CYCLES) begin
+      fail("bench: no room left in epoch 1 for its notices");
+    end
+    add_notices(EPOCH_SUB, clock_edge, twin_b, EPOCH_THRESHOLD - 1, EPOCH_GAP);
+    add_notices(EPOCH_SUB, clock_edge, row_a, EPOCH_THRESHOLD - 1, EPOCH_GAP);
+    add_notices(EPOCH_SUB, clock_edge, row_c, EPOCH_THRESHOLD - 1, EPOCH_GAP);
+
+    // Epoch 3: table A ahead, table B two boundaries old
+    clock_edge = first_boundary + 2 * EPOCH_CYCLES + 10;
+    add_notices(EPOCH_SUB, clock_edge, twin_a, EPOCH_THRESHOLD - 1, EPOCH_GAP);
+    add_notices(EPOCH_SUB, clock_edge, row_c, 2, EPOCH_GAP);
+
+    // Epochs of one cycle: every edge is a boundary, so every read finds
+    // its word two boundaries old and no count passes 1
+    reg_write(SHORT_SUB, REG_EPOCH_LENGTH, 1);
+    reg_write(SHORT_SUB, REG_THRESHOLD, 2);
+    reg_write(SHORT_SUB, REG_CONTROL, 1);
+    tracking[SHORT_SUB] = 1'b1;
+    mode[SHORT_SUB]     = MODE_NONE;
+    row_s      = tracker_input(17, 9000);
+    clock_edge = cycle + 4;
+    add_notices(SHORT_SUB, clock_edge, row_s, 6, 2);
+    add_notices(SHORT_SUB, clock_edge, row_s, 4, 3);
+
+    wait_notices_sent(EPOCH_SUB);
+    wait_notices_sent(SHORT_SUB);
+    wait_cycles(20);
+    finish_test();
+  endtask
+
+  // ===================================================================
   // reset_core: core reset alone in mid-traffic
   // ===================================================================
   bit ring_drop_checked = 1'b0;
