@@ -1109,8 +1109,63 @@
       host_mask = '1;
     end
 
+    host_rate = 0;
+    fwd_rate  = 0;
+    phy_reset_under_rewrites(2);
+
     wait_cycles(200);
     finish_test();
+  endtask
+
+  // Eight lines are picked and then superseded, and the PHY reset voids
+  // their notices. A rewrite of a queued line at every edge keeps the
+  // pool pair busy, so none of the eight is sent, and keeps line_free_
+  // busy while the superseded entries complete after the flush. All of
+  // their pool lines must still be freed.
+  task automatic phy_reset_under_rewrites(int s);
+    localparam int LINES  = 8;
+    localparam int STREAM = 90;
+    host_addr_t picked[$];
+    host_addr_t waiting[$];
+    longint     base;
+    longint     stalls_start;
+
+    wait_host_idle();
+    use_up_credits(s);
+    for (int index = 0; index < LINES; index++) begin
+      picked.push_back(make_addr(s, 4 + index, 900 + index, index));
+      host_directed.push_back({picked[index][45:6], 6'($urandom)});
+    end
+    for (int index = 0; index < 4; index++) begin
+      waiting.push_back(make_addr(s, 20 + index, 950 + index, index));
+      host_directed.push_back({waiting[index][45:6], 6'($urandom)});
+    end
+    wait_host_idle();
+    wait_cycles(10);
+
+    // Credits for the older eight alone, taken while the stream runs
+    base = cycle + 4;
+    for (int index = 0; index < LINES; index++) begin
+      credit_timed[s].push_back(base + 1 + index);
+    end
+    for (int index = 0; index < STREAM; index++) begin
+      if (index < 13) begin
+        add_timed_write(base + index, waiting[index % 4]);
+      end else if (index < 13 + LINES) begin
+        add_timed_write(base + index, picked[index - 13]);
+      end else if ((index - 13) % 12 < 4) begin
+        add_timed_write(base + index, waiting[(index - 13) % 12]);
+      end else begin
+        add_timed_write(base + index, picked[(index - 13) % 12 - 4]);
+      end
+    end
+    stalls_start = host_stalls;
+    wait_until_cycle(base + 23);
+    pulse_phy_reset(s / 2, 0.3, 0.6, 6);
+    if (host_stalls != stalls_start || last_accept_cycle != base + STREAM - 1) begin
+      fail("bench: the rewrite stream was not taken at every edge");
+    end
+    credit_mode[s] = 1;
   endtask
 
   // ===================================================================
