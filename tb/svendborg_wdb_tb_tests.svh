@@ -773,6 +773,34 @@
       end
     end
 
+    // Every queue slot filled with writes to one held row, after a later
+    // blacklisting of another row. Each write keeps the hold of its own
+    // row, so all leave once that row's interval ends, well before the
+    // other row's entry expires.
+    for (int count = 0; count < 400 && scoreboard.queued_count(S) != 0; count++) begin
+      wait_cycles(1);
+    end
+    wait_queue_quiet(S);
+    held.delete();
+    notice_edge = cycle + 4;
+    add_notice(S, notice_edge, 9, 800, 1, ACTION_MADE);
+    add_notice(S, notice_edge + 300, 10, 801, 1, ACTION_MADE);
+    wait_until_cycle(notice_edge + 310);
+    for (int column = 0; column < 48; column++) begin
+      host_addr_t addr;
+      addr = make_addr(S, 9, 800, 40 + column, $urandom);
+      host_directed.push_back(addr);
+      held.push_back(key_of(addr));
+    end
+    wait_until_cycle(notice_edge + NOTICE_TO_STATE + INTERVAL + 200);
+    foreach (held[index]) begin
+      if (first_notice(S, held[index]) < 0) begin
+        fail($sformatf("write to %s still held 200 cycles after its row's interval ended",
+                       key_text(held[index])));
+        break;
+      end
+    end
+
     finish_test();
   endtask
 
