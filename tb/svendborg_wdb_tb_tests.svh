@@ -516,7 +516,8 @@
     host_fresh_rate = 30;
     fwd_rate        = 20;
 
-    // Queued lines: free and overflowing banks, and the listed rows
+    // Queued lines: free and overflowing banks, the listed rows and a
+    // second line of one of them, so each queue holds 29 entries
     for (int s = 0; s < SUBCHANNELS; s++) begin
       for (int bank = 3; bank <= 5; bank++) begin
         for (int row = 900; row < 904; row++) begin
@@ -532,6 +533,7 @@
         host_directed.push_back(make_addr(s, overflow_bank(s, 6 + index % 4), overflow_row(s, 100 + index), 9,
                                           $urandom));
       end
+      host_directed.push_back(make_addr(s, overflow_bank(s, 6), overflow_row(s, 108), 10, $urandom));
     end
     wait_host_idle();
     wait_cycles(20);
@@ -547,6 +549,13 @@
       add_notice(s, base + 140, overflow_bank(s, 4), overflow_row(s, 201), 1, ACTION_OVERFLOW);
       add_notice(s, base + 250, overflow_bank(s, 3), overflow_row(s, 202), 1, ACTION_OVERFLOW);
       add_notice(s, base + 252, overflow_bank(s, 6), overflow_row(s, 100), 1, ACTION_RESTARTED);
+
+      // Restarts of four more entries, whose queued lines must stay held
+      // to the new end of their intervals
+      for (int index = 4; index < 8; index++) begin
+        add_notice(s, base + 248 + 2 * index, overflow_bank(s, 6 + index % 4), overflow_row(s, 100 + index), 1,
+                   ACTION_RESTARTED);
+      end
 
       // Entry 1 expires at the edge of this blacklisting and is not yet
       // free; two cycles later it is
