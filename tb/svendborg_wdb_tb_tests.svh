@@ -1280,6 +1280,11 @@
     wait_cycles(12);
   endtask
 
+  localparam int LONG_SUB      = 4;
+  localparam int LONG_INTERVAL = 9000;
+  longint        long_notice;
+  line_key_t     long_line;
+
   task automatic test_ring_key();
     localparam int S = 3;
     logic [63:0] key_one;
@@ -1339,6 +1344,18 @@
       reg_write(s, REG_EPOCH_LENGTH, length);
       reg_write(s, REG_KEY, {$urandom, $urandom} & ~64'h1, 1'b1);
       reg_expect(s, REG_CONTROL, 64'h1);
+
+      // A minimum interval longer than 8,192 cycles still ends
+      if (s == LONG_SUB) begin
+        reg_write(s, REG_MIN_INTERVAL, LONG_INTERVAL);
+        reg_write(s, REG_THRESHOLD, 1);
+        scoreboard.holds[s].min_interval = LONG_INTERVAL;
+        long_notice = cycle + 4;
+        add_notice(s, long_notice, 5, 4321, 1, ACTION_MADE);
+        wait_cycles(12);
+        long_line = key_of(make_addr(s, 5, 4321, 3));
+        host_directed.push_back(make_addr(s, 5, 4321, 3, $urandom));
+      end
     end
 
     // Rows that share both entries under the first key but not the second
@@ -1381,6 +1398,12 @@
     send_key_notice(S, key_one, row_one, 1);
     reg_expect(S, REG_STATUS, 64'h1 << STATUS_KEY_REFUSED);
     reg_expect(S, REG_KEY, 64'h0);
+
+    wait_until_cycle(long_notice + NOTICE_TO_STATE + LONG_INTERVAL + 100);
+    if (first_notice(LONG_SUB, long_line) < 0) begin
+      fail($sformatf("write to %s still held 100 cycles after an interval of %0d cycles ended",
+                     key_text(long_line), LONG_INTERVAL));
+    end
 
     finish_test();
   endtask
