@@ -904,17 +904,21 @@ Run                          Checks
                              line on the worst subchannel, and the activity for power.
 ``+test=tracker``            Blacklisting, epochs, the history, RFM requests and dones, the
                              notice-to-hold bound, enqueues around blacklisting and expiry.
-``+test=history_overflow``   17 and more blacklisted rows in one interval, overflow holds.
-``+test=epochs``             Lazy clearing two epochs on with one table ahead of the other, both
-                             count slots of both tables, and epochs of one cycle.
+``+test=history_overflow``   17 and more blacklisted rows in one interval, overflow holds,
+                             restarts over queued lines.
+``+test=epochs``             Counts in slot 0 and the lazy clear two epochs on, each with one table
+                             ahead of the other, and epochs of one cycle.
 ``+test=forward``            Forwarding against the reference model, rewrites under a bank hold,
                              pool occupancy, hits racing drains and replacements.
-``+test=holds_order``        Pick order with held entries and a stream behind them.
+``+test=holds_order``        Pick order with held entries and a stream behind them, a held row
+                             in every queue slot.
 ``+test=reset_core``         ``rst_core_n`` alone in mid-traffic at several clock phases.
-``+test=reset_phy``          ``rst_phy_n[c]`` alone in mid-drain, the flush and the re-announced
-                             lines.
+``+test=reset_phy``          ``rst_phy_n[c]`` alone in mid-drain, the flush and its earliest edge,
+                             the re-announced lines, superseded lines voided under a rewrite at
+                             every edge.
 ``+test=reset_ring``         ``rst_ring_n`` alone during traffic and ring frames.
-``+test=ring_key``           Key loads while tracking is disabled and refused while enabled.
+``+test=ring_key``           Key loads while tracking is disabled and refused while enabled, a
+                             minimum interval over 8,192 cycles.
 ``+test=full_port``          A full queue and a full pool at the host port, credits above the
                              counter's range.
 ===========================  ======================================================================
