@@ -100,12 +100,13 @@ too long for a bench run. Mutant 101 (``wdb_phy_crossing.sv:279``, the PHY
 side starts a line while a clear is requested) sends lines that a core reset
 should discard, but ``interface.rst`` gives no edge by which the PHY side
 stops starting lines, so no bound can be checked. Mutant 103
-(``wdb_ring_node.sv:124``, in the chain of line 119) keeps a frame that
-arrived for partition 4 during its core reset, and executes and returns it
-once the reset ends, where ``interface.rst`` drops it. The bench checks that
-drop for partition 5 alone, so a dropped frame for each partition during a
-longer core reset in ``+test=reset_core`` would catch it. That test was not
-written. Mutant 108 (``wdb_count_table.sv:82``) lets table B write in the
+(``wdb_ring_node.sv:124``, in the chain of line 119) matters only when the
+core side of partition 4 enters reset in the one ring cycle between the
+node's taking a frame's last byte and raising its request. The node then
+keeps the frame and executes it after the reset, where ``interface.rst``
+drops it. A frame that arrives during the reset is dropped either way, as a
+second drop check in ``+test=reset_core`` showed. A test would have to place
+the last byte on that one ring edge, and none was written. Mutant 108 (``wdb_count_table.sv:82``) lets table B write in the
 first cycle of a core reset, which the reset of all ages to 2 hides.
 
 The figures before and after are below, from the commands named.
