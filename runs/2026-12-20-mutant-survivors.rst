@@ -105,8 +105,9 @@ core side of partition 4 enters reset in the one ring cycle between the
 node's taking a frame's last byte and raising its request. The node then
 keeps the frame and executes it after the reset, where ``interface.rst``
 drops it. A frame that arrives during the reset is dropped either way, as a
-second drop check in ``+test=reset_core`` showed. A test would have to place
-the last byte on that one ring edge, and none was written. Mutant 108 (``wdb_count_table.sv:82``) lets table B write in the
+trial with a second drop check in ``+test=reset_core`` showed (the trial was
+not kept). A test would have to place the last byte on that one ring edge,
+and none was written. Mutant 108 (``wdb_count_table.sv:82``) lets table B write in the
 first cycle of a core reset, which the reset of all ages to 2 hides.
 
 The figures before and after are below, from the commands named.
