@@ -516,7 +516,8 @@
     host_fresh_rate = 30;
     fwd_rate        = 20;
 
-    // Queued lines: free and overflowing banks, and the listed rows
+    // Queued lines: free and overflowing banks, the listed rows and a
+    // second line of one of them, so each queue holds 29 entries
     for (int s = 0; s < SUBCHANNELS; s++) begin
       for (int bank = 3; bank <= 5; bank++) begin
         for (int row = 900; row < 904; row++) begin
@@ -532,6 +533,7 @@
         host_directed.push_back(make_addr(s, overflow_bank(s, 6 + index % 4), overflow_row(s, 100 + index), 9,
                                           $urandom));
       end
+      host_directed.push_back(make_addr(s, overflow_bank(s, 6), overflow_row(s, 108), 10, $urandom));
     end
     wait_host_idle();
     wait_cycles(20);
@@ -547,6 +549,13 @@
       add_notice(s, base + 140, overflow_bank(s, 4), overflow_row(s, 201), 1, ACTION_OVERFLOW);
       add_notice(s, base + 250, overflow_bank(s, 3), overflow_row(s, 202), 1, ACTION_OVERFLOW);
       add_notice(s, base + 252, overflow_bank(s, 6), overflow_row(s, 100), 1, ACTION_RESTARTED);
+
+      // Restarts of four more entries, whose queued lines must stay held
+      // to the new end of their intervals
+      for (int index = 4; index < 8; index++) begin
+        add_notice(s, base + 248 + 2 * index, overflow_bank(s, 6 + index % 4), overflow_row(s, 100 + index), 1,
+                   ACTION_RESTARTED);
+      end
 
       // Entry 1 expires at the edge of this blacklisting and is not yet
       // free; two cycles later it is
@@ -773,6 +782,34 @@
       end
     end
 
+    // Every queue slot filled with writes to one held row, after a later
+    // blacklisting of another row. Each write keeps the hold of its own
+    // row, so all leave once that row's interval ends, well before the
+    // other row's entry expires.
+    for (int count = 0; count < 400 && scoreboard.queued_count(S) != 0; count++) begin
+      wait_cycles(1);
+    end
+    wait_queue_quiet(S);
+    held.delete();
+    notice_edge = cycle + 4;
+    add_notice(S, notice_edge, 9, 800, 1, ACTION_MADE);
+    add_notice(S, notice_edge + 300, 10, 801, 1, ACTION_MADE);
+    wait_until_cycle(notice_edge + 310);
+    for (int column = 0; column < 48; column++) begin
+      host_addr_t addr;
+      addr = make_addr(S, 9, 800, 40 + column, $urandom);
+      host_directed.push_back(addr);
+      held.push_back(key_of(addr));
+    end
+    wait_until_cycle(notice_edge + NOTICE_TO_STATE + INTERVAL + 200);
+    foreach (held[index]) begin
+      if (first_notice(S, held[index]) < 0) begin
+        fail($sformatf("write to %s still held 200 cycles after its row's interval ended",
+                       key_text(held[index])));
+        break;
+      end
+    end
+
     finish_test();
   endtask
 
@@ -864,6 +901,130 @@
 
     $display("forward: %0d same-cycle write and lookup cases, %0d hits answered after the drain",
              same_cycle_cases, scoreboard.forward_hits_after_drain);
+    finish_test();
+  endtask
+
+  // ===================================================================
+  // epochs: lazy clearing across epochs, one-cycle epochs
+  // ===================================================================
+  // Epochs of 1000 cycles from the first edge out of reset and threshold
+  // 4. Epoch 1 has parity 1, so count slot 0 is active. A row whose table
+  // B entry already holds 3 is counted three times, and its table A count
+  // must not reach the threshold. A second row is counted three times as
+  // well. Its words are two boundaries old in epoch 3, where a row that
+  // shares its table A entry brings that entry to 3 again. The second
+  // row's table B count must then start from zero.
+  localparam int EPOCH_SUB       = 4;
+  localparam int EPOCH_CYCLES    = 1000;
+  localparam int EPOCH_THRESHOLD = 4;
+  localparam int EPOCH_GAP       = 4;
+  localparam int SHORT_SUB       = 6;
+
+  // Another {bank, row} under this key that shares the table A entry
+  // (same_a) or the table B entry of x, in another word of the other table
+  function automatic logic [23:0] entry_twin(input logic [63:0] key, input logic [23:0] x, input bit same_a);
+    logic [23:0] y;
+    logic [23:0] candidate;
+    y = permute(key, x);
+    for (int other = 1; other < 256; other++) begin
+      for (int upper = 0; upper < 64; upper++) begin
+        if (same_a) begin
+          candidate = unpermute(key, {y[23:18] ^ upper[5:0], y[17:10] ^ other[7:0], y[9:0]});
+        end else begin
+          candidate = unpermute(key, {y[23:18] ^ upper[5:0], y[17:9], y[8:1] ^ other[7:0], y[0]});
+        end
+        if (!candidate[23]) begin
+          return candidate;
+        end
+      end
+    end
+    return x;
+  endfunction
+
+  function automatic bit words_apart(input logic [23:0] rows[$], input bit table_b);
+    foreach (rows[first]) begin
+      for (int second = first + 1; second < rows.size(); second++) begin
+        logic [23:0] y_first;
+        logic [23:0] y_second;
+        y_first  = permute(64'h0, rows[first]);
+        y_second = permute(64'h0, rows[second]);
+        if (table_b ? y_first[17:10] == y_second[17:10] : y_first[8:1] == y_second[8:1]) begin
+          return 1'b0;
+        end
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic add_notices(int s, inout longint clock_edge, input logic [23:0] x, input int count,
+                             input int gap);
+    for (int index = 0; index < count; index++) begin
+      add_notice(s, clock_edge, x[22:18], x[17:0], 0);
+      clock_edge += gap;
+    end
+  endtask
+
+  task automatic test_epochs();
+    logic [23:0] row_a;
+    logic [23:0] twin_b;
+    logic [23:0] row_c;
+    logic [23:0] twin_a;
+    logic [23:0] row_s;
+    longint      first_boundary;
+    longint      clock_edge;
+    int          attempt;
+
+    power_on();
+    reg_write(EPOCH_SUB, REG_EPOCH_LENGTH, EPOCH_CYCLES);
+    first_boundary = core_start_cycle + EPOCH_CYCLES - 1;
+    if (cycle >= first_boundary) begin
+      fail("bench: EPOCH_LENGTH landed after the first epoch boundary");
+    end
+    reg_write(EPOCH_SUB, REG_THRESHOLD, EPOCH_THRESHOLD);
+    reg_write(EPOCH_SUB, REG_CONTROL, 1);
+    tracking[EPOCH_SUB] = 1'b1;
+    mode[EPOCH_SUB]     = MODE_NONE;
+
+    // Rows in words of their own, apart from the shared entries
+    attempt = 0;
+    do begin
+      row_a  = tracker_input(3, 5000 + attempt);
+      row_c  = tracker_input(11, 7000 + 3 * attempt);
+      twin_b = entry_twin(64'h0, row_a, 1'b0);
+      twin_a = entry_twin(64'h0, row_c, 1'b1);
+      attempt++;
+    end while (twin_b == row_a || twin_a == row_c ||
+               !words_apart('{row_a, twin_b, row_c}, 1'b0) || !words_apart('{row_a, row_c, twin_a}, 1'b1));
+
+    // Epoch 1: table B ahead of table A, then the second row
+    clock_edge = cycle + 10 > first_boundary + 10 ? cycle + 10 : first_boundary + 10;
+    if (clock_edge + 10 * EPOCH_GAP >= first_boundary + EPOCH_CYCLES) begin
+      fail("bench: no room left in epoch 1 for its notices");
+    end
+    add_notices(EPOCH_SUB, clock_edge, twin_b, EPOCH_THRESHOLD - 1, EPOCH_GAP);
+    add_notices(EPOCH_SUB, clock_edge, row_a, EPOCH_THRESHOLD - 1, EPOCH_GAP);
+    add_notices(EPOCH_SUB, clock_edge, row_c, EPOCH_THRESHOLD - 1, EPOCH_GAP);
+
+    // Epoch 3: table A ahead, table B two boundaries old
+    clock_edge = first_boundary + 2 * EPOCH_CYCLES + 10;
+    add_notices(EPOCH_SUB, clock_edge, twin_a, EPOCH_THRESHOLD - 1, EPOCH_GAP);
+    add_notices(EPOCH_SUB, clock_edge, row_c, 2, EPOCH_GAP);
+
+    // Epochs of one cycle: every edge is a boundary, so every read finds
+    // its word two boundaries old and no count passes 1
+    reg_write(SHORT_SUB, REG_EPOCH_LENGTH, 1);
+    reg_write(SHORT_SUB, REG_THRESHOLD, 2);
+    reg_write(SHORT_SUB, REG_CONTROL, 1);
+    tracking[SHORT_SUB] = 1'b1;
+    mode[SHORT_SUB]     = MODE_NONE;
+    row_s      = tracker_input(17, 9000);
+    clock_edge = cycle + 4;
+    add_notices(SHORT_SUB, clock_edge, row_s, 6, 2);
+    add_notices(SHORT_SUB, clock_edge, row_s, 4, 3);
+
+    wait_notices_sent(EPOCH_SUB);
+    wait_notices_sent(SHORT_SUB);
+    wait_cycles(20);
     finish_test();
   endtask
 
@@ -985,8 +1146,63 @@
       host_mask = '1;
     end
 
+    host_rate = 0;
+    fwd_rate  = 0;
+    phy_reset_under_rewrites(2);
+
     wait_cycles(200);
     finish_test();
+  endtask
+
+  // Eight lines are picked and then superseded, and the PHY reset voids
+  // their notices. A rewrite of a queued line at every edge keeps the
+  // pool pair busy, so none of the eight is sent, and keeps line_free_
+  // busy while the superseded entries complete after the flush. All of
+  // their pool lines must still be freed.
+  task automatic phy_reset_under_rewrites(int s);
+    localparam int LINES  = 8;
+    localparam int STREAM = 90;
+    host_addr_t picked[$];
+    host_addr_t waiting[$];
+    longint     base;
+    longint     stalls_start;
+
+    wait_host_idle();
+    use_up_credits(s);
+    for (int index = 0; index < LINES; index++) begin
+      picked.push_back(make_addr(s, 4 + index, 900 + index, index));
+      host_directed.push_back({picked[index][45:6], 6'($urandom)});
+    end
+    for (int index = 0; index < 4; index++) begin
+      waiting.push_back(make_addr(s, 20 + index, 950 + index, index));
+      host_directed.push_back({waiting[index][45:6], 6'($urandom)});
+    end
+    wait_host_idle();
+    wait_cycles(10);
+
+    // Credits for the older eight alone, taken while the stream runs
+    base = cycle + 4;
+    for (int index = 0; index < LINES; index++) begin
+      credit_timed[s].push_back(base + 1 + index);
+    end
+    for (int index = 0; index < STREAM; index++) begin
+      if (index < 13) begin
+        add_timed_write(base + index, waiting[index % 4]);
+      end else if (index < 13 + LINES) begin
+        add_timed_write(base + index, picked[index - 13]);
+      end else if ((index - 13) % 12 < 4) begin
+        add_timed_write(base + index, waiting[(index - 13) % 12]);
+      end else begin
+        add_timed_write(base + index, picked[(index - 13) % 12 - 4]);
+      end
+    end
+    stalls_start = host_stalls;
+    wait_until_cycle(base + 23);
+    pulse_phy_reset(s / 2, 0.3, 0.6, 6);
+    if (host_stalls != stalls_start || last_accept_cycle != base + STREAM - 1) begin
+      fail("bench: the rewrite stream was not taken at every edge");
+    end
+    credit_mode[s] = 1;
   endtask
 
   // ===================================================================
@@ -1064,6 +1280,11 @@
     wait_cycles(12);
   endtask
 
+  localparam int LONG_SUB      = 4;
+  localparam int LONG_INTERVAL = 9000;
+  longint        long_notice;
+  line_key_t     long_line;
+
   task automatic test_ring_key();
     localparam int S = 3;
     logic [63:0] key_one;
@@ -1123,6 +1344,18 @@
       reg_write(s, REG_EPOCH_LENGTH, length);
       reg_write(s, REG_KEY, {$urandom, $urandom} & ~64'h1, 1'b1);
       reg_expect(s, REG_CONTROL, 64'h1);
+
+      // A minimum interval longer than 8,192 cycles still ends
+      if (s == LONG_SUB) begin
+        reg_write(s, REG_MIN_INTERVAL, LONG_INTERVAL);
+        reg_write(s, REG_THRESHOLD, 1);
+        scoreboard.holds[s].min_interval = LONG_INTERVAL;
+        long_notice = cycle + 4;
+        add_notice(s, long_notice, 5, 4321, 1, ACTION_MADE);
+        wait_cycles(12);
+        long_line = key_of(make_addr(s, 5, 4321, 3));
+        host_directed.push_back(make_addr(s, 5, 4321, 3, $urandom));
+      end
     end
 
     // Rows that share both entries under the first key but not the second
@@ -1165,6 +1398,12 @@
     send_key_notice(S, key_one, row_one, 1);
     reg_expect(S, REG_STATUS, 64'h1 << STATUS_KEY_REFUSED);
     reg_expect(S, REG_KEY, 64'h0);
+
+    wait_until_cycle(long_notice + NOTICE_TO_STATE + LONG_INTERVAL + 100);
+    if (first_notice(LONG_SUB, long_line) < 0) begin
+      fail($sformatf("write to %s still held 100 cycles after an interval of %0d cycles ended",
+                     key_text(long_line), LONG_INTERVAL));
+    end
 
     finish_test();
   endtask
