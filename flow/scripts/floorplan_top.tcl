@@ -34,11 +34,17 @@ proc place_fixed {inst x y orient} {
 # ---------------------------------------------------------------------
 # Eight partitions in one row along the south edge, with channels of
 # 8.64 um on both sides of each. A 4.32 um strip under the row holds the
-# drain_ port buffers, and one over it the sch_ pins and repeaters. The
-# tower takes the eastern 165 um above that strip, 273.6 um tall: four
-# rows of pool SRAMs with a gap under each (239.0 um) and 34.6 um over
-# them for ingest and forward. All sizes are multiples of the site and
-# track grids (0.432 um by 2.16 um).
+# drain_ port buffers. A 12.96 um strip over it holds the sch_ pins and
+# repeaters, and carries the partitions' north-edge buses west of the
+# tower on M2, M4 and M6; at 4.32 um they overflowed at the notch's
+# corner. The tower is 290.88 um tall: four rows of pool SRAMs with a
+# gap of 17.28 um under each (256.3 um) and 34.6 um over them for ingest
+# and forward. It is 181.44 um wide, four SRAM columns and two logic
+# channels of 24.2 um, since channels of 16 um overflowed the global
+# route on every layer beside the SRAM pins. The notch takes the western
+# 70% of the width, which sets the die's width and leaves a margin of
+# 62 um east of the row. All sizes are multiples of the site and track
+# grids (0.432 um by 2.16 um).
 set partitions [instances_of wdb_subchannel]
 if {[llength $partitions] != 8} {
   error "expected eight partitions, found [llength $partitions]"
@@ -50,10 +56,14 @@ set partition_height [ord::dbu_to_microns [$partition_master getHeight]]
 set channel     8.64
 set row_bottom  4.32
 set row_top     [expr {$row_bottom + $partition_height}]
-set notch_y     [expr {$row_top + 4.32}]
-set die_width   [expr {8 * $partition_width + 9 * $channel}]
-set die_height  [expr {$notch_y + 273.6}]
-set tower_x     [expr {$die_width - 165.024}]
+set notch_y     [expr {$row_top + 12.96}]
+set tower_width 181.44
+set die_width   [expr {0.432 * round($tower_width / 0.3 / 0.432)}]
+set die_height  [expr {$notch_y + 290.88}]
+set tower_x     [expr {$die_width - $tower_width}]
+if {8 * $partition_width + 9 * $channel > $die_width} {
+  error "the partition row does not fit in $die_width um"
+}
 
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
   -core_area [list 0 0 $die_width $die_height] -site asap7sc7p5t
@@ -125,13 +135,14 @@ if {[llength $srams] != 16} {
 set sram_master  [[lindex $srams 0] getMaster]
 set sram_width   [ord::dbu_to_microns [$sram_master getWidth]]
 set sram_height  [ord::dbu_to_microns [$sram_master getHeight]]
-set logic_width  [expr {(165.024 - 4 * $sram_width) / 2}]
+set logic_width  [expr {($tower_width - 4 * $sram_width) / 2}]
 # Over an SRAM only M6 runs horizontally, so the gaps under the rows
 # carry the tower's crossing traffic on M2, M4 and M6: the forward data
 # between the two channels and the buses fanning out to the drop. With
 # gaps of 4.32 um the horizontal overflow over the SRAMs was the largest
-# part of the top's global route overflow.
-set sram_row_gap 12.96
+# part of the top's global route overflow, and at 12.96 um the rows'
+# pin edges still overflowed.
+set sram_row_gap 17.28
 set sram_bottom  [expr {$notch_y + $sram_row_gap}]
 
 set column_x [list $tower_x \

@@ -42,9 +42,11 @@ proc before_repair {} {
   set lowest        12.0
   set highest       276.0
   set drop_height   60.0
-  set foot_left     388.0
-  set foot_right    549.0
-  set foot_bottom   292.2
+  set block         [ord::get_db_block]
+  set notch         [[lindex [$block getObstructions] 0] getBBox]
+  set foot_left     [expr {[ord::dbu_to_microns [$notch xMax]] + 1.8}]
+  set foot_right    [expr {[ord::dbu_to_microns [[$block getDieArea] xMax]] - 2.2}]
+  set foot_bottom   [expr {[ord::dbu_to_microns [$notch yMin]] + 0.6}]
   set foot_rows     8
   set buffer_cell   BUFx4_ASAP7_75t_R
 
