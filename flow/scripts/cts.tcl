@@ -58,6 +58,9 @@ foreach entry [read_skew_schedule $level] {
 # Every domain root is a wdb_clock_mux output, so one tree serves its
 # functional clock and scan_clk. Non-default rules on the root nets stop
 # the repair after the tree with ODB-0445, so the tree has none.
+if {[info procs before_tree] ne ""} {
+  before_tree
+}
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $tree_buffers -root_buf $tree_root \
   -sink_clustering_enable -repair_clock_nets -apply_ndr none
@@ -66,6 +69,9 @@ set_propagated_clock [all_clocks]
 set_placement_padding -global -left 0 -right 0
 detailed_placement
 estimate_parasitics -placement
+if {[info procs after_tree] ne ""} {
+  after_tree
+}
 report_cts -out_file $build/reports/4_cts_tree.rpt
 write_db $build/4_1_tree.odb
 

@@ -1,0 +1,444 @@
+# =====================================================================
+# svendborg_wdb.cts.tcl
+# Top clock trunks and tower balance
+# =====================================================================
+
+set tree_buffers    {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set tree_root       BUFx12_ASAP7_75t_L
+set schedule_buffer BUFx4_ASAP7_75t_L
+set hold_margin     10
+set scan_delay_cells {HB1xp67_ASAP7_75t_L 10 HB2xp67_ASAP7_75t_L 17 HB4xp67_ASAP7_75t_L 30}
+
+# The port buffer drives a trunk across the whole row, not one mux.
+set port_buffer     BUFx12_ASAP7_75t_L
+
+# ---------------------------------------------------------------------
+# Trunk settings
+# ---------------------------------------------------------------------
+set trunk_buffer    BUFx12_ASAP7_75t_L
+set delay_buffer    BUFx4_ASAP7_75t_L
+set trunk_span      150.0
+set strip_offset    2.0
+set channel_offset  4.0
+set leaf_stage      27.0
+
+# The partition's own insertion, pin to flops, is read from its slow
+# view, so the stage reruns when the partition's tree changes. The
+# tower is built to the middle of the partition's spread.
+set partition_view  $build/../wdb_subchannel/abstract/wdb_subchannel_slow.lib
+
+proc partition_insertion {pin} {
+  global partition_view
+  set stream [open $partition_view]
+  set text [read $stream]
+  close $stream
+  set start [string first "pin(\"$pin\")" $text]
+  if {$start < 0} {
+    error "$partition_view: no pin $pin"
+  }
+  set end [string first "pin(" $text [expr {$start + 1}]]
+  set body [string range $text $start [expr {$end < 0 ? "end" : $end - 1}]]
+  set values {}
+  foreach type {min_clock_tree_path max_clock_tree_path} {
+    set pattern [string map [list TYPE $type] \
+      {timing_type : TYPE;\s*cell_rise\(scalar\) \{\s*values\("([0-9.eE+-]+)"\)}]
+    if {![regexp $pattern $body -> value]} {
+      error "$partition_view: pin $pin has no $type rise value"
+    }
+    lappend values $value
+  }
+  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+}
+
+# ---------------------------------------------------------------------
+# Trunk cells
+# ---------------------------------------------------------------------
+# Trunk cells are marked as timing cells, so the tree builder leaves
+# their nets alone (CTS-0105) as it does the port buffers.
+proc trunk_cell {name master x y input} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+  $inst setSourceType TIMING
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  return $net
+}
+
+proc iterm_center {iterm} {
+  set box [$iterm getBBox]
+  return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc net_driver_center {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [iterm_center $iterm]
+    }
+  }
+  error "net [$net getName] has no driving cell"
+}
+
+# Repeaters from one point to another, at most trunk_span apart
+proc trunk_run {prefix from to input} {
+  global trunk_buffer trunk_span
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set count [expr {int(floor($length / $trunk_span))}]
+  set net $input
+  for {set index 1} {$index <= $count} {incr index} {
+    set x [expr {$x0 + ($x1 - $x0) * $index / double($count + 1)}]
+    set y [expr {$y0 + ($y1 - $y0) * $index / double($count + 1)}]
+    set net [trunk_cell ${prefix}_$index $trunk_buffer $x $y $net]
+  }
+  return $net
+}
+
+# ---------------------------------------------------------------------
+# Partition trunks
+# ---------------------------------------------------------------------
+# The clock pins of the eight partitions are reached by a binary tree
+# of equal branches along a strip of rows beside the row, each leaf
+# dropping to its pin down the channel next to it. Pins on a west edge
+# drop down the channel west of the partition; pins on the south edge
+# are reached from the strip under the row.
+proc trunk_leaves {pin_name port_net} {
+  global strip_offset channel_offset
+  set leaves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "wdb_subchannel"} {
+      continue
+    }
+    set iterm [$inst findITerm $pin_name]
+    if {[$iterm getNet] ne $port_net} {
+      continue
+    }
+    lassign [iterm_center $iterm] x y
+    set box [$inst getBBox]
+    if {abs($y - [ord::dbu_to_microns [$box yMin]]) < 1.0} {
+      set leaf_x $x
+      set strip_y [expr {[ord::dbu_to_microns [$box yMin]] - $strip_offset}]
+    } else {
+      set leaf_x [expr {$x - $channel_offset}]
+      set strip_y [expr {[ord::dbu_to_microns [$box yMax]] + $strip_offset}]
+    }
+    lappend leaves [list $leaf_x $strip_y $iterm]
+  }
+  return [lsort -real -index 0 $leaves]
+}
+
+proc trunk_branch {prefix leaves input} {
+  global trunk_buffer
+  set sum 0.0
+  foreach leaf $leaves {
+    set sum [expr {$sum + [lindex $leaf 0]}]
+  }
+  set x [expr {$sum / [llength $leaves]}]
+  set y [lindex $leaves 0 1]
+  set net [trunk_cell $prefix $trunk_buffer $x $y $input]
+  if {[llength $leaves] == 1} {
+    set iterm [lindex $leaves 0 2]
+    $iterm disconnect
+    $iterm connect $net
+    return
+  }
+  set half [expr {[llength $leaves] / 2}]
+  trunk_branch ${prefix}0 [lrange $leaves 0 [expr {$half - 1}]] $net
+  trunk_branch ${prefix}1 [lrange $leaves $half end] $net
+}
+
+# One trunk from the port buffer's net to every partition pin of a
+# domain, whose other loads (the top's mux) stay on the port net
+proc build_trunk {prefix pin_name port_net} {
+  global trunk_buffer
+  set leaves [trunk_leaves $pin_name $port_net]
+  set sum 0.0
+  foreach leaf $leaves {
+    set sum [expr {$sum + [lindex $leaf 0]}]
+  }
+  set root [list [expr {$sum / [llength $leaves]}] [lindex $leaves 0 1]]
+  set start [net_driver_center $port_net]
+  set others {}
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal] && $iterm ni [lmap leaf $leaves {lindex $leaf 2}]} {
+      lappend others $iterm
+    }
+  }
+  set net [trunk_run ${prefix}_feed $start $root $port_net]
+  trunk_branch $prefix $leaves $net
+
+  # The top's own loads get a branch of their own, which starts beside
+  # the port buffer, so that the port net stays short.
+  foreach iterm $others {
+    set name ${prefix}_[regsub -all {\W+} [[$iterm getInst] getName] _]
+    set net [trunk_cell $name $trunk_buffer {*}$start $port_net]
+    $iterm disconnect
+    $iterm connect [trunk_run $name $start [iterm_center $iterm] $net]
+  }
+  puts [format "trunk %s: %d partition pins, %d other loads" $prefix [llength $leaves] [llength $others]]
+}
+
+proc port_net {port} {
+  set bterm [[ord::get_db_block] findBTerm $port]
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[[$iterm getInst] getSourceType] eq "TIMING" && [$iterm isInputSignal]} {
+      return [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
+  error "port $port has no input buffer"
+}
+
+proc before_tree {} {
+  global build
+  file mkdir $build/reports
+
+  # The top's clock wires cross the partitions on M6 and M7 only, since
+  # the partitions take M1 to M5.
+  set_wire_rc -clock -layer M6
+
+  build_trunk core_trunk core_clk [port_net core_clk]
+  build_trunk ring_trunk ring_clk [port_net ring_clk]
+  build_trunk scan_trunk scan_clk [port_net scan_clk]
+  for {set channel 0} {$channel < 4} {incr channel} {
+    build_trunk phy${channel}_trunk phy_clk [port_net phy_clk\[$channel\]]
+  }
+}
+
+# ---------------------------------------------------------------------
+# Tower balance
+# ---------------------------------------------------------------------
+proc late_arrival {pin clock} {
+  sta::find_timing_cmd 0
+  set times [::clock_arrival::edges [lindex [$pin vertices] 0] rise max]
+  return [sta::time_sta_ui [dict get $times [list $clock slow rise]]]
+}
+
+proc clocked_pins {pins clock} {
+  set found {}
+  foreach pin $pins {
+    if {$clock in [lmap each [get_property $pin clocks] {get_name $each}]} {
+      lappend found $pin
+    }
+  }
+  return $found
+}
+
+# Balance is judged on late arrivals at the slow corner. With both
+# corners loaded, a generated clock's early latency at the slow corner
+# takes the fast corner's delays up to its source pin, so a midway
+# arrival mixes the corners.
+proc mean_arrival {pins clock} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [late_arrival $pin $clock]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+proc late_range {pins clock} {
+  set values [lsort -real [lmap pin $pins {late_arrival $pin $clock}]]
+  return [list [lindex $values 0] [lindex $values end]]
+}
+
+# The clock gate or mux above a register, through the tree's buffers
+proc clock_gate_of {iterm} {
+  set net [$iterm getNet]
+  while {1} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+# The top's own registers of a clock, by the gate or mux above them
+proc tower_groups {clock} {
+  set groups [dict create]
+  foreach pin [sta::all_registers -clock_pins] {
+    set cell [[$pin instance] cell]
+    if {[regexp {^(wdb_subchannel|fakeram|ICG)} [$cell name]]} {
+      continue
+    }
+    if {![llength [clocked_pins [list $pin] $clock]]} {
+      continue
+    }
+    set gate [clock_gate_of [sta::sta_to_db_pin $pin]]
+    if {$gate ne ""} {
+      dict lappend groups [$gate getName] $pin
+    }
+  }
+  return $groups
+}
+
+# Buffers in front of one input pin, or behind one output pin, beside it
+set delay_index 0
+proc delay_chain {iterm count} {
+  global delay_buffer delay_index
+  lassign [iterm_center $iterm] x y
+  set net [$iterm getNet]
+  $iterm disconnect
+  if {[$iterm isOutputSignal]} {
+    set start [odb::dbNet_create [ord::get_db_block] clock_delay_${delay_index}_source]
+    $start setSigType CLOCK
+    $iterm connect $start
+    set loads $net
+    set net $start
+  }
+  for {set index 1} {$index <= $count} {incr index} {
+    set net [trunk_cell clock_delay_$delay_index $delay_buffer $x $y $net]
+    incr delay_index
+  }
+  if {[info exists loads]} {
+    set last [[ord::get_db_block] findInst clock_delay_[expr {$delay_index - 1}]]
+    set output [$last findITerm Y]
+    $output disconnect
+    odb::dbNet_destroy $net
+    $output connect $loads
+  } else {
+    $iterm connect $net
+  }
+}
+
+# Buffers between a net and some of its loads, placed at their middle
+proc delay_loads {iterms count} {
+  global delay_buffer delay_index
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lassign [iterm_center $iterm] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set x [expr {$sum_x / [llength $iterms]}]
+  set y [expr {$sum_y / [llength $iterms]}]
+  set net [[lindex $iterms 0] getNet]
+  for {set index 1} {$index <= $count} {incr index} {
+    set net [trunk_cell clock_delay_$delay_index $delay_buffer $x $y $net]
+    incr delay_index
+  }
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+# The tree builder balances the gated branches against the ungated ones
+# coarsely, and routes some leaves around the SRAMs, so the top's
+# registers spread over more than 150 ps. The registers on each leaf
+# net that are early against the latest leaf get delay buffers of their
+# own, which leave the rest of that net alone.
+proc balance_leaves {clock} {
+  global leaf_stage
+  set leaves [dict create]
+  dict for {gate pins} [tower_groups $clock] {
+    foreach pin $pins {
+      dict lappend leaves [[sta::sta_to_db_pin $pin] getNet] $pin
+    }
+  }
+  set means [dict create]
+  dict for {net pins} $leaves {
+    dict set means $net [mean_arrival $pins $clock]
+  }
+  set sorted [lsort -real [dict values $means]]
+  set latest [lindex $sorted end]
+  set before [late_range [concat {*}[dict values $leaves]] $clock]
+
+  set buffers 0
+  dict for {net mean} $means {
+    set count [expr {int(round(($latest - $mean) / $leaf_stage))}]
+    if {$count < 1} {
+      continue
+    }
+    delay_loads [lmap pin [dict get $leaves $net] {sta::sta_to_db_pin $pin}] $count
+    incr buffers $count
+  }
+  estimate_parasitics -placement
+  set after [late_range [concat {*}[dict values $leaves]] $clock]
+  puts [format "balance %s: %d leaf nets, means %.1f to %.1f ps (median %.1f), %d buffers" \
+    $clock [dict size $leaves] [lindex $sorted 0] $latest [lindex $sorted [expr {[llength $sorted] / 2}]] $buffers]
+  puts [format "balance %s: late %.1f to %.1f ps before, %.1f to %.1f ps after" $clock {*}$before {*}$after]
+}
+
+proc tower_mean {clock} {
+  set registers {}
+  dict for {gate pins} [tower_groups $clock] {
+    lappend registers {*}$pins
+  }
+  return [mean_arrival $registers $clock]
+}
+
+# The top's tree is delayed behind its mux until the mean of the top's
+# registers lies the partition's own insertion after the mean partition
+# pin. The delay sits below the generated clock's source pin, where
+# each corner's latency is its own.
+proc balance_tower {clock pin_clock pin_name mux_pin} {
+  set pins [clocked_pins [get_pins g_subchannel*/$pin_name] $pin_clock]
+  set target [expr {[mean_arrival $pins $pin_clock] + [partition_insertion $pin_name]}]
+  set iterm [sta::sta_to_db_pin [get_pins $mux_pin]]
+  set stage 27.0
+  for {set round 0} {$round < 4} {incr round} {
+    set short [expr {$target - [tower_mean $clock]}]
+    set count [expr {int(floor($short / $stage + 0.25))}]
+    if {$count < 1} {
+      break
+    }
+    delay_chain $iterm $count
+    estimate_parasitics -placement
+    set after [expr {$target - [tower_mean $clock]}]
+    puts [format "tower %s: %.1f ps short of %.1f, %d buffers, %.1f ps after" \
+      $clock $short $target $count $after]
+    set stage [expr {max(5.0, ($short - $after) / $count)}]
+  }
+  return $target
+}
+
+proc report_trunk {out clock pin_clock pin_name target} {
+  set pins [clocked_pins [get_pins g_subchannel*/$pin_name] $pin_clock]
+  lassign [late_range $pins $pin_clock] low high
+  puts $out [format "%-10s %-22s %8.1f %8.1f %8.1f" $clock "partition pins" $low $high \
+    [mean_arrival $pins $pin_clock]]
+  if {$target eq ""} {
+    return
+  }
+  set registers {}
+  dict for {gate pins} [tower_groups $clock] {
+    lappend registers {*}$pins
+  }
+  lassign [late_range $registers $clock] low high
+  puts $out [format "%-10s %-22s %8.1f %8.1f %8.1f %8.1f" $clock "top registers" $low $high \
+    [mean_arrival $registers $clock] $target]
+}
+
+proc after_tree {} {
+  global build
+  balance_leaves core_clk
+  balance_leaves ring_clk
+  set core_target [balance_tower core_clk core_clk_pin core_clk u_core_clock_mux.u_mux/Y]
+  set ring_target [balance_tower ring_clk ring_clk_pin ring_clk u_ring_clock_mux.u_mux/Y]
+  detailed_placement
+  estimate_parasitics -placement
+
+  set out [open $build/reports/4_cts_trunks.rpt w]
+  puts $out [format "%-10s %-22s %8s %8s %8s %8s" Clock Sinks "Late min" "Late max" "Mean" Target]
+  report_trunk $out core_clk core_clk_pin core_clk $core_target
+  report_trunk $out ring_clk ring_clk_pin ring_clk $ring_target
+  for {set channel 0} {$channel < 4} {incr channel} {
+    report_trunk $out phy_clk$channel phy_clk$channel phy_clk ""
+  }
+  close $out
+}
