@@ -127,13 +127,13 @@ proc trunk_leaves {pin_name port_net} {
       set leaf_x [expr {$x - $channel_offset}]
       set strip_y [expr {[ord::dbu_to_microns [$box yMax]] + $strip_offset}]
     }
-    lappend leaves [list $leaf_x $strip_y $iterm]
+    lappend leaves [list $leaf_x $strip_y $iterm $y]
   }
   return [lsort -real -index 0 $leaves]
 }
 
 proc trunk_branch {prefix leaves input} {
-  global trunk_buffer
+  global trunk_buffer trunk_span
   set sum 0.0
   foreach leaf $leaves {
     set sum [expr {$sum + [lindex $leaf 0]}]
@@ -142,7 +142,12 @@ proc trunk_branch {prefix leaves input} {
   set y [lindex $leaves 0 1]
   set net [trunk_cell $prefix $trunk_buffer $x $y $input]
   if {[llength $leaves] == 1} {
-    set iterm [lindex $leaves 0 2]
+    lassign [lindex $leaves 0] leaf_x strip_y iterm pin_y
+    # A long drop ends in a buffer beside the pin, which is faster than
+    # one wire into the partition's clock pin.
+    if {abs($pin_y - $strip_y) > $trunk_span / 3} {
+      set net [trunk_cell ${prefix}_pin $trunk_buffer $leaf_x $pin_y $net]
+    }
     $iterm disconnect
     $iterm connect $net
     return
@@ -337,40 +342,83 @@ proc delay_loads {iterms count} {
   }
 }
 
-# The tree builder balances the gated branches against the ungated ones
-# coarsely, and routes some leaves around the SRAMs, so the top's
-# registers spread over more than 150 ps. The registers on each leaf
-# net that are early against the latest leaf get delay buffers of their
-# own, which leave the rest of that net alone.
-proc balance_leaves {clock} {
-  global leaf_stage
+# The top's registers of a clock by the net on their clock pins
+proc leaf_nets {clock} {
   set leaves [dict create]
   dict for {gate pins} [tower_groups $clock] {
     foreach pin $pins {
       dict lappend leaves [[sta::sta_to_db_pin $pin] getNet] $pin
     }
   }
-  set means [dict create]
-  dict for {net pins} $leaves {
-    dict set means $net [mean_arrival $pins $clock]
-  }
-  set sorted [lsort -real [dict values $means]]
-  set latest [lindex $sorted end]
-  set before [late_range [concat {*}[dict values $leaves]] $clock]
+  return $leaves
+}
 
-  set buffers 0
-  dict for {net mean} $means {
-    set count [expr {int(round(($latest - $mean) / $leaf_stage))}]
-    if {$count < 1} {
-      continue
+# The last delay buffer in front of some registers is taken out.
+proc remove_delay {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set buffer [$iterm getInst]
     }
-    delay_loads [lmap pin [dict get $leaves $net] {sta::sta_to_db_pin $pin}] $count
-    incr buffers $count
   }
-  estimate_parasitics -placement
+  set input [[$buffer findITerm A] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+}
+
+proc delay_driven {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [string match clock_delay_* [[$iterm getInst] getName]]
+    }
+  }
+  return 0
+}
+
+# The tree builder balances the gated branches against the ungated ones
+# coarsely, and routes some leaves around the SRAMs, so the top's
+# registers spread over more than 150 ps. The registers on each leaf
+# net that are early against the latest leaf get delay buffers of their
+# own, which leave the rest of that net alone. A second pass against
+# the median adds or takes out single buffers where the first missed.
+proc balance_leaves {clock} {
+  global leaf_stage
+  set leaves [leaf_nets $clock]
+  set before [late_range [concat {*}[dict values $leaves]] $clock]
+  foreach pass {first second} {
+    set means [dict create]
+    dict for {net pins} $leaves {
+      dict set means $net [mean_arrival $pins $clock]
+    }
+    set sorted [lsort -real [dict values $means]]
+    set target [lindex $sorted [expr {$pass eq "first" ? "end" : [llength $sorted] / 2}]]
+    set added 0
+    set removed 0
+    dict for {net mean} $means {
+      set count [expr {int(round(($target - $mean) / $leaf_stage))}]
+      if {$count >= 1} {
+        delay_loads [lmap pin [dict get $leaves $net] {sta::sta_to_db_pin $pin}] $count
+        incr added $count
+      }
+      set pins [dict get $leaves $net]
+      while {$count <= -1 && [delay_driven $net]} {
+        remove_delay $net
+        set net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
+        incr removed
+        incr count
+      }
+    }
+    estimate_parasitics -placement
+    set leaves [leaf_nets $clock]
+    puts [format "balance %s, %s pass: %d leaf nets, means %.1f to %.1f ps, target %.1f, %d buffers added, %d removed" \
+      $clock $pass [dict size $means] [lindex $sorted 0] [lindex $sorted end] $target $added $removed]
+  }
   set after [late_range [concat {*}[dict values $leaves]] $clock]
-  puts [format "balance %s: %d leaf nets, means %.1f to %.1f ps (median %.1f), %d buffers" \
-    $clock [dict size $leaves] [lindex $sorted 0] $latest [lindex $sorted [expr {[llength $sorted] / 2}]] $buffers]
   puts [format "balance %s: late %.1f to %.1f ps before, %.1f to %.1f ps after" $clock {*}$before {*}$after]
 }
 
@@ -407,6 +455,62 @@ proc balance_tower {clock pin_clock pin_name mux_pin} {
   return $target
 }
 
+# In shift mode every domain runs on scan_clk. Each top mux's scan
+# input should keep, against the partition's scan_clk pins, the offset
+# that its functional input has against the domain's own pins. The scan
+# branch to the muxes is longer than the core branch, so the scan trunk
+# to the partitions is delayed first where a mux would need its scan
+# input earlier, and each scan input is then delayed to its offset.
+# scan_clk is held at 0 in this mode, so it gets a clock of its own
+# while it is measured.
+proc scan_targets {domains} {
+  set scan_mean [mean_arrival [clocked_pins [get_pins g_subchannel*/scan_clk] scan_probe] scan_probe]
+  set targets {}
+  foreach {pin_name pin_clock mux} $domains {
+    set pins [clocked_pins [get_pins g_subchannel*/$pin_name] $pin_clock]
+    set functional [late_arrival [get_pins $mux/A1] $pin_clock]
+    lappend targets $mux [expr {$functional + $scan_mean - [mean_arrival $pins $pin_clock]}]
+  }
+  return $targets
+}
+
+proc balance_scan {domains trunk_root} {
+  global leaf_stage
+  unset_case_analysis [get_ports scan_clk]
+  create_clock -name scan_probe -period 10000 [get_ports scan_clk]
+  set_propagated_clock [get_clocks scan_probe]
+
+  set lateness 0.0
+  foreach {mux target} [scan_targets $domains] {
+    set lateness [expr {max($lateness, [late_arrival [get_pins $mux/B1] scan_probe] - $target)}]
+  }
+  set count [expr {int(round($lateness / $leaf_stage))}]
+  if {$count >= 1} {
+    delay_chain [[[ord::get_db_block] findInst $trunk_root] findITerm A] $count
+    estimate_parasitics -placement
+  }
+  puts [format "scan trunk: %d buffers for %.1f ps" $count $lateness]
+
+  set scan_pins [clocked_pins [get_pins g_subchannel*/scan_clk] scan_probe]
+  lassign [late_range $scan_pins scan_probe] low high
+  set lines [list [format "%-10s %-22s %8.1f %8.1f %8.1f" scan_clk "partition pins" $low $high \
+    [mean_arrival $scan_pins scan_probe]]]
+  foreach {mux target} [scan_targets $domains] {
+    set scan [late_arrival [get_pins $mux/B1] scan_probe]
+    set count [expr {int(round(($target - $scan) / $leaf_stage))}]
+    if {$count >= 1} {
+      delay_chain [sta::sta_to_db_pin [get_pins $mux/B1]] $count
+      estimate_parasitics -placement
+    }
+    set after [late_arrival [get_pins $mux/B1] scan_probe]
+    puts [format "scan %s: %.1f ps against %.1f, %d buffers, %.1f ps after" $mux $scan $target $count $after]
+    lappend lines [format "%-10s %-22s %8.1f %8.1f %8s %8.1f" scan_clk "$mux/B1" $after $after "" $target]
+  }
+  delete_clock [get_clocks scan_probe]
+  set_case_analysis 0 [get_ports scan_clk]
+  return $lines
+}
+
 proc report_trunk {out clock pin_clock pin_name target} {
   set pins [clocked_pins [get_pins g_subchannel*/$pin_name] $pin_clock]
   lassign [late_range $pins $pin_clock] low high
@@ -430,6 +534,8 @@ proc after_tree {} {
   balance_leaves ring_clk
   set core_target [balance_tower core_clk core_clk_pin core_clk u_core_clock_mux.u_mux/Y]
   set ring_target [balance_tower ring_clk ring_clk_pin ring_clk u_ring_clock_mux.u_mux/Y]
+  set scan_lines [balance_scan {core_clk core_clk_pin u_core_clock_mux.u_mux ring_clk ring_clk_pin u_ring_clock_mux.u_mux} \
+    scan_trunk]
   detailed_placement
   estimate_parasitics -placement
 
@@ -440,5 +546,6 @@ proc after_tree {} {
   for {set channel 0} {$channel < 4} {incr channel} {
     report_trunk $out phy_clk$channel phy_clk$channel phy_clk ""
   }
+  puts $out [join $scan_lines \n]
   close $out
 }
