@@ -160,7 +160,7 @@ proc trunk_branch {prefix leaves input} {
 # One trunk from the port buffer's net to every partition pin of a
 # domain, whose other loads (the top's mux) stay on the port net
 proc build_trunk {prefix pin_name port_net} {
-  global trunk_buffer
+  global trunk_buffer trunk_span
   set leaves [trunk_leaves $pin_name $port_net]
   set sum 0.0
   foreach leaf $leaves {
@@ -180,6 +180,10 @@ proc build_trunk {prefix pin_name port_net} {
   # The top's own loads get a branch of their own, which starts beside
   # the port buffer, so that the port net stays short.
   foreach iterm $others {
+    lassign [iterm_center $iterm] x y
+    if {abs($x - [lindex $start 0]) + abs($y - [lindex $start 1]) < $trunk_span / 3} {
+      continue
+    }
     set name ${prefix}_[regsub -all {\W+} [[$iterm getInst] getName] _]
     set net [trunk_cell $name $trunk_buffer {*}$start $port_net]
     $iterm disconnect
@@ -198,6 +202,26 @@ proc port_net {port} {
   error "port $port has no input buffer"
 }
 
+# A domain mux is moved beside its port buffer. Its output is the source
+# pin of the domain's generated clock, and with both corners loaded the
+# latency up to that pin mixes them (slow against fast), so the path up
+# to it is kept as short as it can be.
+# The tree builder moves a clock cell that is not fixed to the middle of
+# its loads, so the mux stays firm until the tree is built.
+proc move_mux {mux port} {
+  set inst [[ord::get_db_block] findInst $mux]
+  lassign [net_driver_center [port_net $port]] x y
+  set core [[ord::get_db_block] getCoreArea]
+  set x [expr {min(max($x, 1.0), [ord::dbu_to_microns [$core xMax]] - 2.0)}]
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu [expr {$y - 1.5}]]
+}
+
+proc hold_muxes {status} {
+  foreach mux {u_core_clock_mux.u_mux u_ring_clock_mux.u_mux} {
+    [[ord::get_db_block] findInst $mux] setPlacementStatus $status
+  }
+}
+
 proc before_tree {} {
   global build
   file mkdir $build/reports
@@ -206,12 +230,17 @@ proc before_tree {} {
   # the partitions take M1 to M5.
   set_wire_rc -clock -layer M6
 
+  move_mux u_core_clock_mux.u_mux core_clk
+  move_mux u_ring_clock_mux.u_mux ring_clk
+  detailed_placement
+  hold_muxes FIRM
   build_trunk core_trunk core_clk [port_net core_clk]
   build_trunk ring_trunk ring_clk [port_net ring_clk]
   build_trunk scan_trunk scan_clk [port_net scan_clk]
-  for {set channel 0} {$channel < 4} {incr channel} {
-    build_trunk phy${channel}_trunk phy_clk [port_net phy_clk\[$channel\]]
-  }
+
+  # Each phy_clk port buffer drives its two partition pins straight. The
+  # drain outputs are timed from the clock edge at the port, since phy_clk
+  # reaches no register of the top, so every buffer on the way costs them.
 }
 
 # ---------------------------------------------------------------------
@@ -385,7 +414,8 @@ proc delay_driven {net} {
 # registers spread over more than 150 ps. The registers on each leaf
 # net that are early against the latest leaf get delay buffers of their
 # own, which leave the rest of that net alone. A second pass against
-# the median adds or takes out single buffers where the first missed.
+# the median adds or takes out single buffers where the first missed,
+# once legalization has spread the new buffers.
 proc balance_leaves {clock} {
   global leaf_stage
   set leaves [leaf_nets $clock]
@@ -413,6 +443,7 @@ proc balance_leaves {clock} {
         incr count
       }
     }
+    detailed_placement
     estimate_parasitics -placement
     set leaves [leaf_nets $clock]
     puts [format "balance %s, %s pass: %d leaf nets, means %.1f to %.1f ps, target %.1f, %d buffers added, %d removed" \
@@ -497,13 +528,21 @@ proc balance_scan {domains trunk_root} {
     [mean_arrival $scan_pins scan_probe]]]
   foreach {mux target} [scan_targets $domains] {
     set scan [late_arrival [get_pins $mux/B1] scan_probe]
-    set count [expr {int(round(($target - $scan) / $leaf_stage))}]
-    if {$count >= 1} {
+    set stage $leaf_stage
+    set total 0
+    for {set round 0} {$round < 3} {incr round} {
+      set now [late_arrival [get_pins $mux/B1] scan_probe]
+      set count [expr {int(floor(($target - $now) / $stage + 0.25))}]
+      if {$count < 1} {
+        break
+      }
       delay_chain [sta::sta_to_db_pin [get_pins $mux/B1]] $count
       estimate_parasitics -placement
+      set stage [expr {max(5.0, ([late_arrival [get_pins $mux/B1] scan_probe] - $now) / $count)}]
+      incr total $count
     }
     set after [late_arrival [get_pins $mux/B1] scan_probe]
-    puts [format "scan %s: %.1f ps against %.1f, %d buffers, %.1f ps after" $mux $scan $target $count $after]
+    puts [format "scan %s: %.1f ps against %.1f, %d buffers, %.1f ps after" $mux $scan $target $total $after]
     lappend lines [format "%-10s %-22s %8.1f %8.1f %8s %8.1f" scan_clk "$mux/B1" $after $after "" $target]
   }
   delete_clock [get_clocks scan_probe]
@@ -530,6 +569,7 @@ proc report_trunk {out clock pin_clock pin_name target} {
 
 proc after_tree {} {
   global build
+  hold_muxes PLACED
   balance_leaves core_clk
   balance_leaves ring_clk
   set core_target [balance_tower core_clk core_clk_pin core_clk u_core_clock_mux.u_mux/Y]
