@@ -472,7 +472,7 @@ proc balance_tower {clock pin_clock pin_name mux_pin} {
   set stage 27.0
   for {set round 0} {$round < 4} {incr round} {
     set short [expr {$target - [tower_mean $clock]}]
-    set count [expr {int(floor($short / $stage + 0.25))}]
+    set count [expr {int(floor($short / $stage + ($round ? 0.5 : 0.25)))}]
     if {$count < 1} {
       break
     }
