@@ -173,6 +173,9 @@ foreach entry $scheduled {
   puts [format "skew schedule: %s on %s, %.1f ps from its offset" \
     [get_full_name $pin] [$best_net getName] $best_miss]
 }
+if {[info procs after_schedule] ne ""} {
+  after_schedule
+}
 
 # ---------------------------------------------------------------------
 # Constraints with the tree

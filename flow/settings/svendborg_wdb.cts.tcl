@@ -416,11 +416,11 @@ proc delay_driven {net} {
 # own, which leave the rest of that net alone. A second pass against
 # the median adds or takes out single buffers where the first missed,
 # once legalization has spread the new buffers.
-proc balance_leaves {clock} {
+proc balance_leaves {clock passes} {
   global leaf_stage
   set leaves [leaf_nets $clock]
   set before [late_range [concat {*}[dict values $leaves]] $clock]
-  foreach pass {first second} {
+  foreach pass $passes {
     set means [dict create]
     dict for {net pins} $leaves {
       dict set means $net [mean_arrival $pins $clock]
@@ -570,8 +570,8 @@ proc report_trunk {out clock pin_clock pin_name target} {
 proc after_tree {} {
   global build
   hold_muxes PLACED
-  balance_leaves core_clk
-  balance_leaves ring_clk
+  balance_leaves core_clk {first second}
+  balance_leaves ring_clk {first second}
   set core_target [balance_tower core_clk core_clk_pin core_clk u_core_clock_mux.u_mux/Y]
   set ring_target [balance_tower ring_clk ring_clk_pin ring_clk u_ring_clock_mux.u_mux/Y]
   set scan_lines [balance_scan {core_clk core_clk_pin u_core_clock_mux.u_mux ring_clk ring_clk_pin u_ring_clock_mux.u_mux} \
@@ -588,4 +588,22 @@ proc after_tree {} {
   }
   puts $out [join $scan_lines \n]
   close $out
+}
+
+# The SRAM taps of the skew schedule load nets high in the tree, which
+# makes the registers below them later, so the leaves get one more pass.
+# The clock cells are then fixed, so that the repair buffers that follow
+# are legalized around them and the balance holds.
+proc after_schedule {} {
+  balance_leaves core_clk {second}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+        [$iterm getInst] setPlacementStatus FIRM
+      }
+    }
+  }
 }
