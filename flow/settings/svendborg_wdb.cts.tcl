@@ -206,8 +206,6 @@ proc port_net {port} {
 # pin of the domain's generated clock, and with both corners loaded the
 # latency up to that pin mixes them (slow against fast), so the path up
 # to it is kept as short as it can be.
-# The tree builder moves a clock cell that is not fixed to the middle of
-# its loads, so the mux stays firm until the tree is built.
 proc move_mux {mux port} {
   set inst [[ord::get_db_block] findInst $mux]
   lassign [net_driver_center [port_net $port]] x y
@@ -216,6 +214,8 @@ proc move_mux {mux port} {
   $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu [expr {$y - 1.5}]]
 }
 
+# The tree builder moves a clock cell that is not fixed to the middle of
+# its loads, so the muxes stay firm until the tree is built.
 proc hold_muxes {status} {
   foreach mux {u_core_clock_mux.u_mux u_ring_clock_mux.u_mux} {
     [[ord::get_db_block] findInst $mux] setPlacementStatus $status
