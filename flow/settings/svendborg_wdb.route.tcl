@@ -58,9 +58,10 @@ foreach {left right} $edges {
 
 # A region adjustment takes a fixed number of tracks off the routing
 # cells along its edges, and wraps an edge that has no capacity, such as
-# one under an M6 strap pair, to 65,535 tracks (GRT-0113). Each area is
-# therefore cut into bands between the straps, one routing cell clear of
-# them. The cells beside the straps keep the doubled capacity, about a
+# one under an M6 strap pair or past the die's last routing cell, to
+# 65,535 tracks (GRT-0113). Each area is therefore cut into bands
+# between the straps, one routing cell clear of them, and stops two
+# cells short of the die's east edge. The cells beside the straps keep the doubled capacity, about a
 # tenth of the cells, which the band's larger cut makes up for.
 set strap_spans {}
 foreach net [$block getNets] {
@@ -80,7 +81,7 @@ set strap_spans [lsort -integer -index 0 -unique $strap_spans]
 foreach area $outside {
   lassign $area x_min y_min x_max y_max
   set x_min [expr {$x_min + $gcell}]
-  set x_max [expr {$x_max - $gcell}]
+  set x_max [expr {$x_max - 2 * $gcell}]
   set y_min [expr {max($y_min, [$die yMin] + $gcell)}]
   set y_max [expr {min($y_max, [$die yMax] - $gcell)}]
   set band_bottom $y_min
