@@ -21,7 +21,7 @@ date,run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-20,partition-route-1,wdb_subchannel,global route,9.1,0.0,8.5,0,,9255
 2026-12-20,partition-route-1,wdb_subchannel,final,-16.7,-145.5,-16.1,,1,9255
 2026-12-20,partition-route-1,wdb_subchannel,route (signoff run),-16.7,-145.5,-13.9,0,1,9255
-2026-12-20,top-place-13,svendborg_wdb,place,18.3,0.0,-53.5,12119,,
+2026-12-20,top-place-13,svendborg_wdb,place,18.3,0.0,-53.5,12119,,167150
 2026-12-20,top-place-14,svendborg_wdb,place,16.4,0.0,-55.5,46744,,167489
 2026-12-20,top-place-15,svendborg_wdb,place,21.2,0.0,-52.4,7855,,167242
 2026-12-20,top-place-16,svendborg_wdb,place,14.7,0.0,-51.2,1610,,167629
