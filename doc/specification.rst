@@ -560,32 +560,37 @@ Item                                         Extent                      Size
 West margin (channel for partition 0)        x 0 to 8.64                 8.64
 Partition s, s = 0 to 7                      x 8.64 + 67.824 s           59.184
 Channel between partitions                                               8.64
-East margin                                  x 542.592 to 551.232        8.64
-Die width                                                                551.232
+East margin                                  x 542.592 to 604.800        62.208
+Die width                                                                604.800
 South strip                                  y 0 to 4.32                 4.32
 Partition row                                y 4.32 to 287.28            282.96
-Strip over the row                           y 287.28 to 291.60          4.32
-Tower and notch                              y 291.60 to 565.20          273.60
-Die height                                                               565.20
-Notch                                        x 0 to 386.208              386.208
-Tower                                        x 386.208 to 551.232        165.024
+Strip over the row                           y 287.28 to 300.24          12.96
+Tower and notch                              y 300.24 to 591.12          290.88
+Die height                                                               591.12
+Notch                                        x 0 to 423.36               423.36
+Tower                                        x 423.36 to 604.8           181.44
 ===========================================  ==========================  ========
 
-The die is 551.232 x 565.2 um (311,556 um²). Partition 0 needs the west margin
-because its ``sch_`` pins are on its west edge and are reached from the channel
-beside it. The south strip holds the ``drain_`` port buffers, and the strip
-over the row the ``sch_`` pins' repeaters.
+The die is 604.8 x 591.12 um (357,509 um²). The tower's width is set by its two
+logic channels (section "Tower"), and the notch takes 70% of the die's width,
+so the die is wider than the row and leaves a margin east of partition 7.
+Partition 0 needs the west margin because its ``sch_`` pins are on its west
+edge and are reached from the channel beside it. The south strip holds the
+``drain_`` port buffers. The strip over the row holds the ``sch_`` pins'
+repeaters and carries the partitions' north-edge buses westward from the
+tower's foot on M2, M4 and M6. At 4.32 um high it overflowed the global route
+at the notch's corner (run ``top-place-15``).
 
 Row height from M6
 ==================
 
 The pool buses for subchannels 0 to 5 run west over the row on M6, which is the
 top's only horizontal signal layer there. The worst cut is at the tower's west
-edge (x = 386.208), where the wires below cross it, counted from the port lists
+edge (x = 423.36), where the wires below cross it, counted from the port lists
 in ``rtl/svendborg_wdb.sv`` and ``rtl/wdb_subchannel.sv``.
 
 ======  ==============================================================================
-Wires   Group crossing x = 386.208 on M6
+Wires   Group crossing x = 423.36 on M6
 ======  ==============================================================================
 1,548   Pool buses of subchannels 0 to 5 (``pool_beat_valid``, ``pool_beat_last``,
         ``pool_beat_data``)
@@ -680,7 +685,7 @@ its own partition on M7, where the partition has no wires.
 Tower
 =====
 
-The tower is 165.024 x 273.6 um. It holds the 16 pool SRAMs of 33.25 x 46.8 um
+The tower is 181.44 x 290.88 um. It holds the 16 pool SRAMs of 33.25 x 46.8 um
 in four columns and four rows. The two SRAMs of a subchannel (A and B) sit side
 by side with their pin edges facing across a logic channel. The SRAM west of a
 logic channel is mirrored (MY) so that its pins face east, and the SRAM east of
@@ -690,16 +695,25 @@ it is in R0 with its pins facing west. The width is built as below.
 Item                                 Width (um)
 ===================================  ==========
 Four SRAM columns, 4 x 33.25         133.000
-Two logic channels, 2 x 16.012       32.024
-Tower width                          165.024
+Two logic channels, 2 x 24.22        48.440
+Tower width                          181.440
 ===================================  ==========
 
-The SRAM rows start 12.96 um above the tower's foot and are 12.96 um apart, so
+About 530 pins of each of the eight SRAMs beside a logic channel face it, and
+the read data, write data and beat buses run along it. With channels of
+16.012 um the global route overflowed on every layer at the SRAMs' pin edges
+(runs ``top-place-13`` and ``-14``), and with 24.22 um it did so at a fifth of
+that (run ``top-place-15``).
+
+The SRAM rows start 17.28 um above the tower's foot and are 17.28 um apart, so
 the tower has M2, M4 and M6 across its width at four heights, which the SRAMs
-block elsewhere up to M4. The pairs of subchannels 0 to 3, whose partitions lie
-farthest west, take the two lower rows of both logic channels, so their beat
-registers sit at the foot where the buses leave. Pairs 5 and 6 take the upper
-rows of the west channel and pairs 4 and 7 those of the east channel.
+block elsewhere up to M4. At 12.96 um the pin edges of rows 0 and 1 still
+overflowed. The pairs of subchannels 0 to 3, whose partitions lie farthest
+west, take the two lower rows of both logic channels, so their beat registers
+sit at the foot where the buses leave. Pairs 5 and 6 take the upper rows of the
+west channel and pairs 4 and 7 those of the east channel. The forward read
+gathers the read data of each logic channel on its own (``rtl/wdb_forward.sv``),
+so that only the two halves cross between the channels.
 
 The top's own cells are fenced into the tower for global placement, with bands
 of 6.48 um along its north and east edges left for the port buffers. Without
@@ -718,13 +732,13 @@ Edge                             Ports                                          
 ===============================  =========================================================  =====  =====
 Tower north                      ``host_`` (560)                                            560    M7
 Tower east                       ``fwd_`` (562), one track apart                            562    M6
-Notch south edge (y = 291.6)     ``sch_`` of subchannels 0 to 5, above the channel west of  612    M7
+Notch south edge (y = 300.24)    ``sch_`` of subchannels 0 to 5, above the channel west of  612    M7
                                  each partition (102 each)
-Notch east edge (x = 386.208)    ``sch_`` of subchannels 6 and 7 (204), ``core_clk`` and    206    M6, M7
+Notch east edge (x = 423.36)     ``sch_`` of subchannels 6 and 7 (204), ``core_clk`` and    206    M6, M7
                                  ``rst_core_n`` at the notch corner
 South                            ``drain_`` under each partition (8 x 257), ``phy_clk[c]``  2,064  M7
                                  and ``rst_phy_n[c]`` between partitions 2c and 2c+1
-West (y 2 to 289.6)              ``scan_in``, ``scan_out`` (208), ``test_mode``,            231    M6
+West (y 2 to 298.24)             ``scan_in``, ``scan_out`` (208), ``test_mode``,            231    M6
                                  ``scan_en``, ``scan_clk``, ``ring_clk``, ``rst_ring_n``,
                                  ``ring_in_`` (9), ``ring_out_`` (9)
 ===============================  =========================================================  =====  =====
@@ -738,16 +752,17 @@ Bus drop and channels
 
 The westward bundle must drop out of the tower inside its footprint, because
 the notch carries no wires. It drops on M7 over the eastern part of the row and
-on M3 and M5 in the two channels under the tower and the east margin. The
-channels under the tower also carry the signals of partitions 6 and 7 that
-enter from their west edges. The budget is below.
+on M3 and M5 in the channel between partitions 6 and 7 and in the east margin.
+The channel under the tower also carries the signals of partition 7 that enter
+from its west edge. The budget is below.
 
 =========================================================  ========  =====================
 Resource                                                   Tracks    Usable at 60%
 =========================================================  ========  =====================
-M7 over the tower foot (165.024 um)                        2,578     1,547
-M3 and M5 in channel 5-6, channel 6-7 and the east margin  3 x 420   3 x 252 = 756
-Total                                                                2,303
+M7 over the tower foot (181.44 um)                         2,835     1,701
+M3 and M5 in channel 6-7                                   420       252
+M3 and M5 in the east margin (62.208 um)                   3,024     1,814
+Total                                                                3,767
 =========================================================  ========  =====================
 
 The demand on these resources is listed below.
@@ -764,7 +779,7 @@ Wires   Demand
 2,101   Total
 ======  ==============================================================================
 
-The drop uses 91% of the usable tracks. Each channel is 8.64 um wide and gives
+The drop uses 56% of the usable tracks. Each channel is 8.64 um wide and gives
 240 M3 and 180 M5 tracks. The channels carry the top-level repeaters of the
 bundle, the ``sch_`` drops, the ring chain, the ``phy_clk`` buffers and tap
 cells placed by script, because rows under 14 um get none from the flow. The
@@ -774,10 +789,10 @@ Placement gives each of the 1,548 bus wires to partitions 0 to 5 its own
 height over the row, interleaved between buses, a first repeater in its bus's
 sixth of the tower's foot and a repeater in every channel that it crosses
 (``before_repair`` in ``flow/settings/svendborg_wdb.place.tcl``). Five rounds
-of global routing of that placement still overflow 23,287 times (run
-``top-place-12``), in the tower over the SRAMs, where the forward read's
-AND-OR gathers the data of both logic channels, and on M6 over partitions 4 to
-7. The top is not routable in this state (review finding F17).
+of global routing of that placement overflow 1,610 times (run
+``top-place-16``), nearly all at the SRAMs' pin edges in the tower (review
+finding F17). The routing stage runs 50 rounds and stops if any overflow is
+left.
 
 =====
 Power
