@@ -142,10 +142,20 @@ set_output_delay {*}$ring_outside -min 0    [get_ports ring_out_*]
 # against that flop's own clock, so that no chain end looks like a
 # crossing, with 100 ps outside: nothing samples it in this mode, and
 # the chains are timed in shift mode.
+#
+# A partition's chain end is launched by the port clock that enters the
+# partition ahead of the top's mux, and the top has no register on a
+# port clock, so its mean arrival would be the ideal edge and drop the
+# tree's insertion. The top's domain clock stands in, because the
+# tower's registers are built to the partitions' insertion.
 proc launch_clock {port} {
   foreach start [get_fanin -to $port -flat -startpoints_only] {
     foreach clock [get_property $start clocks] {
-      return [get_full_name $clock]
+      set name [get_full_name $clock]
+      if {[regsub {_pin$} $name {} domain] && [llength [get_clocks -quiet $domain]] > 0} {
+        return $domain
+      }
+      return $name
     }
   }
   return core_clk
