@@ -42,7 +42,7 @@ REPORT_SCRIPTS := flow/scripts/stage_reports.tcl flow/scripts/skew_schedule.tcl 
 wdb_subchannel_STREAMS :=
 svendborg_wdb_STREAMS  := $(BUILD)/wdb_subchannel/6_final.gds
 
-.PHONY: all synth floorplan place cts route final abstract signoff clean
+.PHONY: all synth floorplan place cts route eco final abstract signoff clean
 all: place
 
 synth:     $(addprefix synth-,$(LEVELS))
@@ -50,6 +50,7 @@ floorplan: $(addprefix floorplan-,$(LEVELS))
 place:     $(addprefix place-,$(LEVELS))
 cts:       $(addprefix cts-,$(LEVELS))
 route:     $(addprefix route-,$(LEVELS))
+eco:       $(addprefix eco-,$(LEVELS))
 final:     $(addprefix final-,$(LEVELS))
 abstract:  abstract-wdb_subchannel
 
@@ -60,7 +61,7 @@ abstract:  abstract-wdb_subchannel
 # leaves one database or netlist behind.
 define level_stages
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) final-$(1) signoff-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) eco-$(1) final-$(1) signoff-$(1)
 
 synth-$(1):
 	@mkdir -p $(BUILD)/$(1)
@@ -93,10 +94,19 @@ route-$(1): cts-$(1)
 	    $$(wildcard flow/settings/$(1).route.tcl) flow/constraints/$(1).func.sdc $$($(1)_VIEWS) -- \
 	  $(MAKE) --no-print-directory run-$(1)-route.tcl LOG=5_route
 
-final-$(1): route-$(1) $(if $(1:wdb_subchannel=),final-wdb_subchannel)
+# The ECO reads the route stage's DRC report for the markers it left.
+eco-$(1): route-$(1)
+	$(STAGE) --stamp $(BUILD)/$(1)/eco.sha256 --outputs $(BUILD)/$(1)/5_eco.odb \
+	  --inputs $(BUILD)/$(1)/5_route.odb $(BUILD)/$(1)/reports/5_route_drc.rpt $(COMMON_SCRIPTS) \
+	    $(REPORT_SCRIPTS) flow/scripts/eco.tcl flow/scripts/extract.tcl flow/scripts/mode_slack.tcl \
+	    $$(wildcard flow/settings/$(1).route.tcl flow/settings/$(1).eco.tcl) \
+	    flow/constraints/$(1).func.sdc flow/constraints/$(1).shift.sdc $$($(1)_VIEWS) -- \
+	  $(MAKE) --no-print-directory run-$(1)-eco.tcl LOG=5_eco
+
+final-$(1): eco-$(1) $(if $(1:wdb_subchannel=),final-wdb_subchannel)
 	$(STAGE) --stamp $(BUILD)/$(1)/final.sha256 \
 	  --outputs $(foreach view,odb def v spef gds,$(BUILD)/$(1)/6_final.$(view)) \
-	  --inputs $(BUILD)/$(1)/5_route.odb $(COMMON_SCRIPTS) $(REPORT_SCRIPTS) flow/scripts/final.tcl \
+	  --inputs $(BUILD)/$(1)/5_eco.odb $(COMMON_SCRIPTS) $(REPORT_SCRIPTS) flow/scripts/final.tcl \
 	    flow/constraints/$(1).func.sdc $$($(1)_VIEWS) $$($(1)_STREAMS) -- \
 	  $(MAKE) --no-print-directory run-$(1)-final.tcl LOG=6_final
 

@@ -7,7 +7,7 @@ source $::env(PROJECT_ROOT)/flow/scripts/setup.tcl
 source $root/flow/scripts/stage_reports.tcl
 
 set ::clock_tree_built 1
-open_stage 5_route.odb
+open_stage 5_eco.odb
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 

@@ -1,0 +1,456 @@
+# =====================================================================
+# eco.tcl
+# Timing, electrical and DRC repair on the routed database
+# =====================================================================
+
+source $::env(PROJECT_ROOT)/flow/scripts/setup.tcl
+source $root/flow/scripts/stage_reports.tcl
+
+set reports $build/reports
+file mkdir $reports
+set started [clock seconds]
+
+# ---------------------------------------------------------------------
+# Helpers
+# ---------------------------------------------------------------------
+# Extraction runs in a session of its own, because it drops the
+# router's patches from the database that it works on.
+proc extract {odb spef} {
+  global root level build corners
+  exec env LEVEL=$level BUILD_DIR=$build PROJECT_ROOT=$root FLOW_HOME=$::env(FLOW_HOME) \
+    CORNERS=[lindex $corners 0] ODB=$odb SPEF=$spef openroad -exit -no_init -threads [ord::thread_count] \
+    -log $build/logs/[file rootname [file tail $spef]]_extract.log $root/flow/scripts/extract.tcl
+  foreach corner $corners {
+    read_spef -corner $corner $spef
+  }
+}
+
+# Slack of one mode in a session of its own at each corner. An SDC
+# whose delays hang on a reference pin can't be replaced in a session,
+# and with two corners loaded a generated clock's latency mixes them.
+proc mode_slack {mode odb spef report args} {
+  global root level build corners
+  set out [open $report w]
+  foreach corner $corners {
+    set part [file rootname $report]_$corner.rpt
+    set env [list LEVEL=$level BUILD_DIR=$build PROJECT_ROOT=$root FLOW_HOME=$::env(FLOW_HOME) \
+      CORNERS=$corner MODE=$mode ODB=$odb SPEF=$spef REPORT=$part]
+    foreach {name value} $args {
+      lappend env $name=[string map [list CORNER $corner] $value]
+    }
+    exec env {*}$env openroad -exit -no_init -threads [ord::thread_count] \
+      -log $build/logs/[file rootname [file tail $part]].log $root/flow/scripts/mode_slack.tcl
+    set in [open $part]
+    puts -nonewline $out [read $in]
+    close $in
+  }
+  close $out
+}
+
+proc elapsed {} {
+  global started
+  return [format "%.1f min" [expr {([clock seconds] - $started) / 60.0}]]
+}
+
+proc masters {} {
+  set found [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set found [$inst getName] [[$inst getMaster] getName]
+  }
+  return $found
+}
+
+proc net_pins {} {
+  set found [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    dict set found [$net getName] [lsort $pins]
+  }
+  return $found
+}
+
+proc hold_name {} {
+  set block [ord::get_db_block]
+  set index 0
+  while {[$block findInst hold$index] ne "NULL"} {
+    incr index
+  }
+  return hold$index
+}
+
+# DRC markers of a detailed route report: the nets that it names and
+# the nets with a pin within the halo of its box, for a new route
+proc marker_nets {report halo} {
+  set block [ord::get_db_block]
+  set nets {}
+  if {![file exists $report]} {
+    return $nets
+  }
+  set in [open $report]
+  set text [read $in]
+  close $in
+  foreach {match sources x0 y0 x1 y1} [regexp -all -inline \
+      {srcs:([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $text] {
+    # Net names keep their escapes, as in the database.
+    foreach source [split [string trim $sources] " "] {
+      if {[string match net:* $source]} {
+        set net [$block findNet [string range $source 4 end]]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          lappend nets $net
+        }
+      }
+    }
+    set box [list [ord::microns_to_dbu [expr {$x0 - $halo}]] [ord::microns_to_dbu [expr {$y0 - $halo}]] \
+      [ord::microns_to_dbu [expr {$x1 + $halo}]] [ord::microns_to_dbu [expr {$y1 + $halo}]]]
+    foreach inst [$block getInsts] {
+      set bounds [$inst getBBox]
+      if {[$bounds xMax] < [lindex $box 0] || [$bounds xMin] > [lindex $box 2]
+          || [$bounds yMax] < [lindex $box 1] || [$bounds yMin] > [lindex $box 3]} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} {
+          continue
+        }
+        set pin [$iterm getBBox]
+        if {[$pin xMax] >= [lindex $box 0] && [$pin xMin] <= [lindex $box 2]
+            && [$pin yMax] >= [lindex $box 1] && [$pin yMin] <= [lindex $box 3]} {
+          lappend nets $net
+        }
+      }
+    }
+  }
+  return [lsort -unique $nets]
+}
+
+# ---------------------------------------------------------------------
+# Routed database and its parasitics
+# ---------------------------------------------------------------------
+# Modified nets are estimated from placement; every other net keeps its
+# extracted parasitics.
+set ::clock_tree_built 1
+open_stage 5_route.odb
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# Layers as in the route stage, then the ECO's own values
+set top_layer [dict get {wdb_subchannel M5 svendborg_wdb M7} $level]
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment M2-$top_layer 0.25
+set route_settings $root/flow/settings/$level.route.tcl
+if {[file exists $route_settings]} {
+  source $route_settings
+}
+
+set repair_rounds     3
+set slew_margin       20
+set cap_margin        20
+set setup_margin      10
+set repair_tns        100
+set hold_margin       10
+set shift_hold_margin 10
+set max_utilization   80
+set hold_cells        [get_lib_cells */HB*xp67_ASAP7_75t_L]
+set port_buffer       BUFx2_ASAP7_75t_R
+set delay_cell        HB4xp67_ASAP7_75t_L
+set delay_cell_ps     {slow 66 fast 35}
+set drc_rounds        2
+set drc_halo          1.0
+set legal_displacement {}
+set fill_cells        {}
+foreach vt $thresholds {
+  lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+set settings $root/flow/settings/$level.eco.tcl
+if {[file exists $settings]} {
+  source $settings
+}
+
+est::set_parasitics_src placement
+extract $build/5_route.odb $build/5_eco_before.spef
+puts "eco: extracted ([elapsed])"
+
+
+# ---------------------------------------------------------------------
+# Slack before, by mode
+# ---------------------------------------------------------------------
+mode_slack func $build/5_route.odb $build/5_eco_before.spef $reports/5_eco_before_func.rpt
+mode_slack shift $build/5_route.odb $build/5_eco_before.spef $reports/5_eco_before_shift.rpt \
+  HOLD_PINS $reports/5_eco_shift_hold_CORNER.txt HOLD_MARGIN $shift_hold_margin
+puts "eco: slack before ([elapsed])"
+
+remove_fillers
+set before_cells [masters]
+set before_pins [net_pins]
+
+# ---------------------------------------------------------------------
+# Port buffers
+# ---------------------------------------------------------------------
+# Every signal port gets a buffer of its own beside its pin, where the
+# route stage left it on a flop or on several loads.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isSpecial] || [$bterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1} {
+    set master [[[lindex $iterms 0] getInst] getMaster]
+    if {[string match BUF* [$master getName]]} {
+      continue
+    }
+  }
+  set pin_box [$bterm getBBox]
+  set location [list [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]]
+  set name [regsub -all {\W+} [$bterm getName] _]
+  if {[$bterm getIoType] eq "INPUT"} {
+    insert_buffer -net [$net getName] -buffer_cell $port_buffer -location $location \
+      -buffer_name ${name}_input -net_name ${name}_input
+  } else {
+    insert_buffer -load_pins [get_ports [$bterm getName]] -buffer_cell $port_buffer \
+      -location $location -buffer_name ${name}_output -net_name ${name}_output
+  }
+  puts "eco: port buffer on [$bterm getName]"
+  incr port_buffers
+}
+puts "eco: $port_buffers port buffers"
+
+# ---------------------------------------------------------------------
+# Shift mode hold
+# ---------------------------------------------------------------------
+# This session times the functional mode only, in which paths between
+# domains have no hold check. Each pin that misses hold in shift mode
+# gets a chain of delay cells long enough at every corner. Pins that
+# only fall within the margin are left to the functional repair.
+set shift_slack [dict create]
+foreach corner $corners {
+  set in [open $reports/5_eco_shift_hold_$corner.txt]
+  foreach line [split [string trim [read $in]] \n] {
+    if {$line ne ""} {
+      dict set shift_slack [lindex $line 0] $corner [lindex $line 1]
+    }
+  }
+  close $in
+}
+
+set shift_cells 0
+dict for {pin by_corner} $shift_slack {
+  if {[tcl::mathfunc::min {*}[dict values $by_corner]] >= 0} {
+    continue
+  }
+  set length 0
+  dict for {corner slack} $by_corner {
+    set needed [expr {int(ceil(($shift_hold_margin - $slack) / [dict get $delay_cell_ps $corner]))}]
+    set length [expr {max($length, $needed)}]
+  }
+  if {[string first / $pin] >= 0} {
+    set load [get_pins $pin]
+    lassign [[[sta::sta_to_db_pin $load] getInst] getLocation] x y
+  } else {
+    set load [get_ports $pin]
+    set pin_box [[sta::sta_to_db_port $load] getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  }
+  set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  for {set index 0} {$index < $length} {incr index} {
+    set name [hold_name]
+    insert_buffer -load_pins $load -buffer_cell $delay_cell -location $location \
+      -buffer_name $name -net_name ${name}_out
+  }
+  incr shift_cells $length
+  puts "eco: $pin, $length delay cells for shift hold"
+}
+
+# ---------------------------------------------------------------------
+# Repair rounds
+# ---------------------------------------------------------------------
+# test_mode is held by case analysis in both modes, so repair_design
+# would pass over its nets; it is freed for that step alone.
+for {set round 1} {$round <= $repair_rounds} {incr round} {
+  unset_case_analysis [get_ports test_mode]
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_utilization $max_utilization
+  set_case_analysis 0 [get_ports test_mode]
+  repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns \
+    -max_utilization $max_utilization
+  unset_dont_use $hold_cells
+  repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+  set_dont_use $hold_cells
+
+  set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set slews [sta::max_slew_violation_count]
+  set caps [sta::max_capacitance_violation_count]
+  puts [format "eco: round %d, setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses (%s)" \
+    $round $setup_slack $hold_slack $slews $caps [elapsed]]
+  if {$setup_slack >= 0 && $hold_slack >= 0 && $slews == 0 && $caps == 0} {
+    break
+  }
+}
+
+# ---------------------------------------------------------------------
+# Changed cells and nets
+# ---------------------------------------------------------------------
+set after_cells [masters]
+set added {}
+set resized {}
+dict for {name master} $after_cells {
+  if {![dict exists $before_cells $name]} {
+    lappend added $name
+  } elseif {[dict get $before_cells $name] ne $master} {
+    lappend resized $name
+  }
+}
+set removed 0
+foreach name [dict keys $before_cells] {
+  if {![dict exists $after_cells $name]} {
+    incr removed
+  }
+}
+
+set changed_nets [dict create]
+dict for {name pins} [net_pins] {
+  if {![dict exists $before_pins $name] || [dict get $before_pins $name] ne $pins} {
+    dict set changed_nets $name 1
+  }
+}
+foreach name [concat $added $resized] {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed_nets [$net getName] 1
+    }
+  }
+}
+puts "eco: [llength $added] cells added, [llength $resized] resized, $removed removed,\
+  [dict size $changed_nets] nets changed"
+
+# ---------------------------------------------------------------------
+# Legalization of new and resized cells
+# ---------------------------------------------------------------------
+# Every other cell is locked, so that only the ECO's own cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before_cells [$inst getName]]
+      && [dict get $before_cells [$inst getName]] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+
+# The global router follows changes from here on. Nets changed before
+# this point are reconnected on one pin, which marks them for a new
+# global route.
+global_route -start_incremental
+detailed_placement {*}$legal_displacement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+foreach name [dict keys $changed_nets] {
+  set net [$block findNet $name]
+  set iterm [lindex [$net getITerms] 0]
+  if {$iterm ne ""} {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+# ---------------------------------------------------------------------
+# Global route of changed nets
+# ---------------------------------------------------------------------
+# The nets at the route stage's DRC markers are routed again as well.
+set reroute [dict keys $changed_nets]
+foreach net [marker_nets $reports/5_route_drc.rpt $drc_halo] {
+  lappend reroute [$net getName]
+}
+set reroute [lsort -unique $reroute]
+foreach name $reroute {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [llength $reroute] nets to route again"
+global_route -end_incremental -congestion_report_file $reports/5_eco_congestion.rpt
+
+# ---------------------------------------------------------------------
+# Detailed route and DRC cleanup
+# ---------------------------------------------------------------------
+# Each further round routes again the nets at the markers that remain.
+for {set round 1} {$round <= $drc_rounds} {incr round} {
+  set drc_report $reports/5_eco_drc_$round.rpt
+  detailed_route -output_drc $drc_report -verbose 1
+  set violations [drt::detailed_route_num_drvs]
+  puts "eco: detailed route $round, $violations violations ([elapsed])"
+  if {$violations == 0 || $round == $drc_rounds} {
+    break
+  }
+  foreach net [marker_nets $drc_report $drc_halo] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+set antennas [check_antennas -report_file $reports/5_eco_antennas.rpt]
+
+# ---------------------------------------------------------------------
+# Fill
+# ---------------------------------------------------------------------
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+
+write_db $build/5_eco.odb
+
+# ---------------------------------------------------------------------
+# Slack after, by mode
+# ---------------------------------------------------------------------
+extract $build/5_eco.odb $build/5_eco.spef
+stage_reports 5_eco
+mode_slack func $build/5_eco.odb $build/5_eco.spef $reports/5_eco_after_func.rpt
+mode_slack shift $build/5_eco.odb $build/5_eco.spef $reports/5_eco_after_shift.rpt
+
+# ---------------------------------------------------------------------
+# Report
+# ---------------------------------------------------------------------
+set added_by_master [dict create]
+foreach name $added {
+  dict incr added_by_master [dict get $after_cells $name]
+}
+set out [open $reports/5_eco.rpt w]
+puts $out "ECO on 5_route.odb, [elapsed]\n"
+foreach stage {before after} {
+  puts $out "Slack $stage (ps)"
+  foreach mode {func shift} {
+    set in [open $reports/5_eco_${stage}_$mode.rpt]
+    puts -nonewline $out [read $in]
+    close $in
+  }
+  puts $out ""
+}
+puts $out [format "%-28s %6d" "cells added" [llength $added]]
+puts $out [format "%-28s %6d" "port buffers" $port_buffers]
+puts $out [format "%-28s %6d" "shift hold delay cells" $shift_cells]
+puts $out [format "%-28s %6d" "cells resized" [llength $resized]]
+puts $out [format "%-28s %6d" "cells removed" $removed]
+puts $out [format "%-28s %6d" "nets routed again" [llength $reroute]]
+puts $out [format "%-28s %6d" "DRC violations" $violations]
+puts $out [format "%-28s %6d" "antenna violations" $antennas]
+puts $out "\nCells added by master"
+foreach master [lsort [dict keys $added_by_master]] {
+  puts $out [format "  %-26s %6d" $master [dict get $added_by_master $master]]
+}
+close $out
+puts "eco: done ([elapsed])"
