@@ -86,6 +86,13 @@ proc hold_name {} {
 
 # DRC markers of a detailed route report: the nets that it names and
 # the nets with a pin within the halo of its box, for a new route
+proc marker_boxes {report} {
+  set in [open $report]
+  set boxes [regexp -all -inline {bbox = \([^\n]*} [read $in]]
+  close $in
+  return [lsort -unique $boxes]
+}
+
 proc marker_nets {report halo} {
   set block [ord::get_db_block]
   set nets {}
@@ -133,8 +140,6 @@ proc marker_nets {report halo} {
 # ---------------------------------------------------------------------
 # Routed database and its parasitics
 # ---------------------------------------------------------------------
-# Modified nets are estimated from placement; every other net keeps its
-# extracted parasitics.
 set ::clock_tree_built 1
 open_stage 5_route.odb
 set_propagated_clock [all_clocks]
@@ -173,17 +178,22 @@ if {[file exists $settings]} {
   source $settings
 }
 
+# Nets that the repairs change are estimated from placement; every
+# other net keeps its extracted parasitics.
 est::set_parasitics_src placement
 extract $build/5_route.odb $build/5_eco_before.spef
 puts "eco: extracted ([elapsed])"
-
 
 # ---------------------------------------------------------------------
 # Slack before, by mode
 # ---------------------------------------------------------------------
 mode_slack func $build/5_route.odb $build/5_eco_before.spef $reports/5_eco_before_func.rpt
+# In shift mode every clock gate's SE is held at 1, and OpenSTA then
+# passes no edge through the gate and leaves its registers untimed, as
+# it does the scan flops' D inputs. Sign-off times both, so scan_en is
+# left free here.
 mode_slack shift $build/5_route.odb $build/5_eco_before.spef $reports/5_eco_before_shift.rpt \
-  HOLD_PINS $reports/5_eco_shift_hold_CORNER.txt HOLD_MARGIN $shift_hold_margin
+  FREE_PORTS scan_en HOLD_PINS $reports/5_eco_shift_hold_CORNER.txt HOLD_MARGIN $shift_hold_margin
 puts "eco: slack before ([elapsed])"
 
 remove_fillers
@@ -229,8 +239,9 @@ puts "eco: $port_buffers port buffers"
 # ---------------------------------------------------------------------
 # This session times the functional mode only, in which paths between
 # domains have no hold check. Each pin that misses hold in shift mode
-# gets a chain of delay cells long enough at every corner. Pins that
-# only fall within the margin are left to the functional repair.
+# gets a chain of delay cells long enough at every corner, which the
+# functional repair must not remove. Pins that only fall within the
+# margin are left to the functional repair.
 set shift_slack [dict create]
 foreach corner $corners {
   set in [open $reports/5_eco_shift_hold_$corner.txt]
@@ -264,8 +275,8 @@ dict for {pin by_corner} $shift_slack {
   set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
   for {set index 0} {$index < $length} {incr index} {
     set name [hold_name]
-    insert_buffer -load_pins $load -buffer_cell $delay_cell -location $location \
-      -buffer_name $name -net_name ${name}_out
+    set_dont_touch [insert_buffer -load_pins $load -buffer_cell $delay_cell -location $location \
+      -buffer_name $name -net_name ${name}_out]
   }
   incr shift_cells $length
   puts "eco: $pin, $length delay cells for shift hold"
@@ -275,13 +286,15 @@ dict for {pin by_corner} $shift_slack {
 # Repair rounds
 # ---------------------------------------------------------------------
 # test_mode is held by case analysis in both modes, so repair_design
-# would pass over its nets; it is freed for that step alone.
+# would pass over its nets; it is freed for that step alone. Setup
+# repair removes no buffers, so that every net it changes keeps a cell
+# of its own that the global router sees move.
 for {set round 1} {$round <= $repair_rounds} {incr round} {
   unset_case_analysis [get_ports test_mode]
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_utilization $max_utilization
   set_case_analysis 0 [get_ports test_mode]
   repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns \
-    -max_utilization $max_utilization
+    -max_utilization $max_utilization -skip_buffer_removal
   unset_dont_use $hold_cells
   repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
   set_dont_use $hold_cells
@@ -347,29 +360,30 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The global router follows changes from here on. Nets changed before
-# this point are reconnected on one pin, which marks them for a new
-# global route.
+# The repairs ran without the global router, which then reroutes only
+# nets that it sees change. Each new or resized cell is therefore moved
+# one site, and legalization puts it back in a legal place.
 global_route -start_incremental
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+foreach name [concat $added $resized] {
+  set inst [$block findInst $name]
+  lassign [$inst getLocation] x y
+  $inst setLocation [expr {$x + $site_width}] $y
+}
 detailed_placement {*}$legal_displacement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
 
-foreach name [dict keys $changed_nets] {
-  set net [$block findNet $name]
-  set iterm [lindex [$net getITerms] 0]
-  if {$iterm ne ""} {
-    $iterm disconnect
-    $iterm connect $net
-  }
-}
-
 # ---------------------------------------------------------------------
 # Global route of changed nets
 # ---------------------------------------------------------------------
 # The nets at the route stage's DRC markers are routed again as well.
+set tried {}
+if {[file exists $reports/5_route_drc.rpt]} {
+  set tried [marker_boxes $reports/5_route_drc.rpt]
+}
 set reroute [dict keys $changed_nets]
 foreach net [marker_nets $reports/5_route_drc.rpt $drc_halo] {
   lappend reroute [$net getName]
@@ -384,10 +398,26 @@ foreach name $reroute {
 puts "eco: [llength $reroute] nets to route again"
 global_route -end_incremental -congestion_report_file $reports/5_eco_congestion.rpt
 
+# A changed net that the incremental route left without guides would
+# stay open, so every net is then routed globally once more.
+set unguided 0
+foreach name $reroute {
+  set net [$block findNet $name]
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
+    incr unguided
+  }
+}
+if {$unguided > 0} {
+  puts "eco: $unguided changed nets without guides, global route of every net"
+  global_route -congestion_iterations 50 -congestion_report_file $reports/5_eco_congestion.rpt
+}
+
 # ---------------------------------------------------------------------
 # Detailed route and DRC cleanup
 # ---------------------------------------------------------------------
 # Each further round routes again the nets at the markers that remain.
+# A marker that a new route of its nets has already left in place is
+# not tried again, since each round costs a whole detailed route.
 for {set round 1} {$round <= $drc_rounds} {incr round} {
   set drc_report $reports/5_eco_drc_$round.rpt
   detailed_route -output_drc $drc_report -verbose 1
@@ -396,6 +426,18 @@ for {set round 1} {$round <= $drc_rounds} {incr round} {
   if {$violations == 0 || $round == $drc_rounds} {
     break
   }
+  set boxes [marker_boxes $drc_report]
+  set untried 0
+  foreach box $boxes {
+    if {$box ni $tried} {
+      incr untried
+    }
+  }
+  if {$untried == 0} {
+    puts "eco: every remaining marker was routed again before, no further round"
+    break
+  }
+  set tried [lsort -unique [concat $tried $boxes]]
   foreach net [marker_nets $drc_report $drc_halo] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -414,13 +456,21 @@ global_connect
 
 write_db $build/5_eco.odb
 
+set unrouted {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
+      && [$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
+  }
+}
+
 # ---------------------------------------------------------------------
 # Slack after, by mode
 # ---------------------------------------------------------------------
 extract $build/5_eco.odb $build/5_eco.spef
 stage_reports 5_eco
 mode_slack func $build/5_eco.odb $build/5_eco.spef $reports/5_eco_after_func.rpt
-mode_slack shift $build/5_eco.odb $build/5_eco.spef $reports/5_eco_after_shift.rpt
+mode_slack shift $build/5_eco.odb $build/5_eco.spef $reports/5_eco_after_shift.rpt FREE_PORTS scan_en
 
 # ---------------------------------------------------------------------
 # Report
@@ -446,6 +496,7 @@ puts $out [format "%-28s %6d" "shift hold delay cells" $shift_cells]
 puts $out [format "%-28s %6d" "cells resized" [llength $resized]]
 puts $out [format "%-28s %6d" "cells removed" $removed]
 puts $out [format "%-28s %6d" "nets routed again" [llength $reroute]]
+puts $out [format "%-28s %6d" "nets without wires" [llength $unrouted]]
 puts $out [format "%-28s %6d" "DRC violations" $violations]
 puts $out [format "%-28s %6d" "antenna violations" $antennas]
 puts $out "\nCells added by master"
@@ -454,3 +505,7 @@ foreach master [lsort [dict keys $added_by_master]] {
 }
 close $out
 puts "eco: done ([elapsed])"
+
+if {[llength $unrouted]} {
+  error "[llength $unrouted] nets have no wires, such as [lrange $unrouted 0 4]"
+}

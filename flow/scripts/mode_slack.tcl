@@ -14,6 +14,9 @@ set report $::env(REPORT)
 set ::clock_tree_built 1
 read_db $::env(ODB)
 read_sdc $root/flow/constraints/$level.$mode.sdc
+foreach port [expr {[info exists ::env(FREE_PORTS)] ? $::env(FREE_PORTS) : ""}] {
+  unset_case_analysis [get_ports $port]
+}
 set_propagated_clock [all_clocks]
 read_spef -corner $corner $::env(SPEF)
 

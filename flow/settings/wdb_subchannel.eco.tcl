@@ -9,12 +9,17 @@
 set repair_rounds   3
 set slew_margin     20
 set cap_margin      20
-set setup_margin    10
 set repair_tns      100
 set max_utilization 80
 
-# Hold keeps the clock tree stage's 10 ps, which covers the 4 to 6 ps
-# that flat timing of the top reads worse than the partition alone.
+# The new route of the changed nets took 10 ps of the setup slack that
+# repair had left on estimated parasitics (11.2 to 1.3 ps at SS), so
+# setup is repaired 20 ps past zero.
+set setup_margin 20
+
+# Hold is repaired 10 ps past zero, as at the clock tree stage. A wider
+# margin takes in thousands of scan inputs, whose repair_timing -hold
+# runs a full timing update for each buffer.
 set hold_margin       10
 set shift_hold_margin 10
 
