@@ -165,7 +165,7 @@ set max_utilization   80
 set hold_cells        [get_lib_cells */HB*xp67_ASAP7_75t_L]
 set port_buffer       BUFx2_ASAP7_75t_R
 set delay_cell        HB4xp67_ASAP7_75t_L
-set delay_cell_ps     {slow 66 fast 35}
+set delay_cell_ps     {slow 60 fast 30}
 set drc_rounds        2
 set drc_halo          1.0
 set legal_displacement {}
@@ -287,8 +287,8 @@ dict for {pin by_corner} $shift_slack {
 # ---------------------------------------------------------------------
 # test_mode is held by case analysis in both modes, so repair_design
 # would pass over its nets; it is freed for that step alone. Setup
-# repair removes no buffers, so that every net it changes keeps a cell
-# of its own that the global router sees move.
+# repair removes no buffers, so that the ECO only adds and resizes
+# cells.
 for {set round 1} {$round <= $repair_rounds} {incr round} {
   unset_case_analysis [get_ports test_mode]
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_utilization $max_utilization
@@ -360,16 +360,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The repairs ran without the global router, which then reroutes only
-# nets that it sees change. Each new or resized cell is therefore moved
-# one site, and legalization puts it back in a legal place.
-global_route -start_incremental
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-foreach name [concat $added $resized] {
-  set inst [$block findInst $name]
-  lassign [$inst getLocation] x y
-  $inst setLocation [expr {$x + $site_width}] $y
-}
 detailed_placement {*}$legal_displacement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -377,9 +367,10 @@ foreach inst $locked {
 check_placement -verbose
 
 # ---------------------------------------------------------------------
-# Global route of changed nets
+# Global route
 # ---------------------------------------------------------------------
-# The nets at the route stage's DRC markers are routed again as well.
+# The changed nets lose their wires, and so do the nets at the route
+# stage's DRC markers.
 set tried {}
 if {[file exists $reports/5_route_drc.rpt]} {
   set tried [marker_boxes $reports/5_route_drc.rpt]
@@ -396,21 +387,12 @@ foreach name $reroute {
   }
 }
 puts "eco: [llength $reroute] nets to route again"
-global_route -end_incremental -congestion_report_file $reports/5_eco_congestion.rpt
 
-# A changed net that the incremental route left without guides would
-# stay open, so every net is then routed globally once more.
-set unguided 0
-foreach name $reroute {
-  set net [$block findNet $name]
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
-    incr unguided
-  }
-}
-if {$unguided > 0} {
-  puts "eco: $unguided changed nets without guides, global route of every net"
-  global_route -congestion_iterations 50 -congestion_report_file $reports/5_eco_congestion.rpt
-}
+# The repairs run without the global router, whose incremental mode
+# then saw only some of the changed nets and left the others without
+# guides. Every net is therefore routed globally again, and detailed
+# routing keeps the wires that are left in place.
+global_route -congestion_iterations 50 -congestion_report_file $reports/5_eco_congestion.rpt
 
 # ---------------------------------------------------------------------
 # Detailed route and DRC cleanup

@@ -1,6 +1,6 @@
 # =====================================================================
 # extract.tcl
-# Parasitics of a routed database, as in the final stage
+# Parasitics of a routed database
 # =====================================================================
 
 source $::env(PROJECT_ROOT)/flow/scripts/setup.tcl

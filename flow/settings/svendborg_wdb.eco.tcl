@@ -20,7 +20,7 @@ set shift_hold_margin 10
 
 set port_buffer   BUFx4_ASAP7_75t_R
 set delay_cell    HB4xp67_ASAP7_75t_L
-set delay_cell_ps {slow 66 fast 35}
+set delay_cell_ps {slow 60 fast 30}
 
 # ---------------------------------------------------------------------
 # Routing

@@ -27,10 +27,11 @@ set shift_hold_margin 10
 # buffer of the SDC's driving strength.
 set port_buffer BUFx2_ASAP7_75t_R
 
-# Delay of one cell (ps) into a delay cell of its own kind, from the
-# Liberty tables at SS and FF
+# Delay of one cell of a chain (ps) at SS and FF, below the Liberty
+# tables' 67 and 36 ps: at 35 ps for FF a chain of two left one shift
+# mode pin 0.5 ps short after routing.
 set delay_cell    HB4xp67_ASAP7_75t_L
-set delay_cell_ps {slow 66 fast 35}
+set delay_cell_ps {slow 60 fast 30}
 
 # ---------------------------------------------------------------------
 # Routing
