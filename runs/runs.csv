@@ -21,3 +21,7 @@ date,run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-20,partition-route-1,wdb_subchannel,global route,9.1,0.0,8.5,0,,9255
 2026-12-20,partition-route-1,wdb_subchannel,final,-16.7,-145.5,-16.1,,1,9255
 2026-12-20,partition-route-1,wdb_subchannel,route (signoff run),-16.7,-145.5,-13.9,0,1,9255
+2026-12-20,partition-eco-2,wdb_subchannel,eco (signoff run),1.3,0.0,-106.7,,1,9282
+2026-12-20,partition-eco-3,wdb_subchannel,eco,17.2,0.0,-0.5,,1,9321
+2026-12-21,partition-eco-4,wdb_subchannel,eco,12.7,0.0,6.2,,1,9325
+2026-12-21,partition-eco-4,wdb_subchannel,eco (signoff run),12.7,0.0,-1.5,,1,9325

@@ -18,7 +18,10 @@ ideal clocks). The partition is routed to GDS, and its first full sign-off
 run passes DRC, LVS, equivalence, crossings, clocks and (after a testbench
 fix, review F19) the gate-level simulation, but misses setup by 16.7 ps, hold
 by 13.9 ps (140 ps in shift mode), one routing rule and its VSS grid
-(runs/2026-12-20-partition-route.rst, signoff/pending). The top's global
+(runs/2026-12-20-partition-route.rst, signoff/pending). The ECO stage on that
+database meets setup and functional hold, and leaves one shift-mode hold miss
+of 1.5 ps and the routing marker (runs/2026-12-20-partition-eco.rst; sign-off
+ran only slack, electrical and routing on it). The top's global
 route still overflows, in the tower over the SRAMs and over partitions 4 to 7
 (runs/2026-12-20-top-floorplan.rst), so the top has not been routed.
 
@@ -40,14 +43,14 @@ in it; a dash means that the stage that measures the target has not run yet.
 | Top setup slack at placement, SS, ideal clocks | no worse than -55 ps | +13.5 ps | runs/2026-12-20-top-floorplan.rst, run 12 |
 | Top global route | no overflow | 23,287 after five rounds | runs/2026-12-20-top-floorplan.rst, run 12 |
 | Partition setup and hold after the tree and global route, SS and FF, estimated | met | +9.1 ps, +8.5 ps | runs/2026-12-20-partition-route.rst |
-| Partition routing violations, DRC, LVS | none, pass, pass | 1 M4 spacing; DRC and LVS pass | `signoff run` on the partition |
+| Partition routing violations, DRC, LVS | none, pass, pass | 1 M4 spacing at the abutting SRAMs, before and after the ECO; DRC and LVS pass before the ECO, not run after it | `signoff run` on the partition |
 | Partition utilization | 54% routed | 55.3% (band 52 to 56%) | scripts/check_utilization.tcl on the partition's 6_final.odb |
 | Scan chains | at most 1,000 flops | partition: 12 chains, longest 946; top: 8 own chains | scripts/scan_shift.py: shift simulation passes on the routed partition (6_final); the four-state reset simulation passes on the routed partition's netlist |
 | Channels between partitions | at most 10 um | 8.64 um | scripts/check_channels.tcl |
 | SLVT share | at most 25% of cells | 0% (routed partition, placed top) | scripts/check_slvt.tcl |
-| Setup and hold in both modes, SS and FF, routed | met | partition: setup -16.7 ps, hold -13.9 ps (func), -140 ps (shift); top not routed | `signoff run` on the partition (signoff/pending) |
+| Setup and hold in both modes, SS and FF, routed | met | partition after the ECO: setup +12.7 ps, hold +5.7 ps (func), -1.5 ps at FF on one scan input (shift); top not routed | `signoff run --only slack` on the partition after the ECO (runs/2026-12-20-partition-eco.rst, signoff/pending) |
 | Skew, insertion delay, skew schedule | 80/100 ps, 600 ps, 15 ps | routed partition: core_clk skew 90.3 ps (miss), 494 ps from its own port; SRAM offsets -53.8 and -57.5 ps (pass) | scripts/check_clocks.tcl on the partition; top not routed |
-| Hold buffers | under 8% (partition), 10% (top) | partition 5.99% of cell area | scripts/check_hold_buffers.tcl on the partition's 6_final.odb; top not routed |
+| Hold buffers | under 8% (partition), 10% (top) | partition 5.99% of cell area before the ECO, 6.72% after it | scripts/check_hold_buffers.tcl on the partition's 6_final.odb before the ECO; the ECO stage's report after it; top not routed |
 | Static IR drop | 1% partition, 2% top, 3% summed | - | scripts/check_ir_sum.py, needs sign-off runs |
 
 ## What is closed and what is open
@@ -65,7 +68,7 @@ check-faults`, `make scan-faults`, `make xcheck-fault`).
 
 Open: the top's routability (review finding F17); the partition's clock
 insertion and skew, which exceed their plan (F18); the partition's sign-off
-misses in signoff/pending, and an ECO stage for them; the top's tree,
+misses in signoff/pending, and the ECO stage's full sign-off run; the top's tree,
 routing, GDS and sign-off run; flat timing, the summed IR drop and the top's
 scan shift simulation on routed levels; `make signoff` from a clean checkout;
 RTL freeze and the outline goal. The drain rate holds at 2.000 PHY cycles a
