@@ -25,3 +25,7 @@ date,run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-20,top-place-14,svendborg_wdb,place,16.4,0.0,-55.5,46744,,167489
 2026-12-20,top-place-15,svendborg_wdb,place,21.2,0.0,-52.4,7855,,167242
 2026-12-20,top-place-16,svendborg_wdb,place,14.7,0.0,-51.2,1610,,167629
+2026-12-20,partition-eco-2,wdb_subchannel,eco (signoff run),1.3,0.0,-106.7,,1,9282
+2026-12-20,partition-eco-3,wdb_subchannel,eco,17.2,0.0,-0.5,,1,9321
+2026-12-21,partition-eco-4,wdb_subchannel,eco,12.7,0.0,6.2,,1,9325
+2026-12-21,partition-eco-4,wdb_subchannel,eco (signoff run),12.7,0.0,-1.5,,1,9325
