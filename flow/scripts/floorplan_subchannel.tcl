@@ -37,8 +37,13 @@ set height [expr {ceil($routed_area / 0.54 / $width / 2.16) * 2.16}]
 puts [format "outline: %.0f um2 of cells, %.0f um2 of SRAM, %.3f x %.3f um" \
   $cell_area $table_area $width $height]
 
+# The core stops one row short of the north and south edges. A rail on
+# the die edge is cut in half, so pdngen gives it no via to the straps,
+# and every tap and filler in those rows lost its ground.
+set row_height 0.270
+set core_top   [expr {$height - $row_height}]
 initialize_floorplan -die_area [list 0 0 $width $height] \
-  -core_area [list 0 0 $width $height] -site asap7sc7p5t
+  -core_area [list 0 $row_height $width $core_top] -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
 
 # ---------------------------------------------------------------------
@@ -58,7 +63,9 @@ source $root/flow/scripts/scan_swap.tcl
 # Both tables are stacked against the east edge at the north, with their
 # pins (all on the west side, M4) facing the permutation and the logic.
 # Their y positions are multiples of the M4 pitch, so every pin lies on
-# a track.
+# a track. The lowest pin of the upper table is 0.048 um above its edge,
+# and where the tables abutted its M4 access broke the spacing rule to
+# the lower table's obstruction, so ten M4 tracks are left between them.
 set tables {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
@@ -74,16 +81,17 @@ set table_master [[lindex $tables 0] getMaster]
 set table_width  [ord::dbu_to_microns [$table_master getWidth]]
 set table_height [ord::dbu_to_microns [$table_master getHeight]]
 set table_x      [expr {floor(($width - $table_width) / 0.054) * 0.054}]
-set table_top    $height
+set table_gap    0.480
+set table_top    $core_top
 
 foreach table $tables {
   set y [expr {floor(($table_top - $table_height) / 0.048) * 0.048}]
   $table setOrient R0
   $table setLocation [ord::microns_to_dbu $table_x] [ord::microns_to_dbu $y]
   $table setPlacementStatus FIRM
-  set table_top $y
+  set table_top [expr {$y - $table_gap}]
 }
-set tables_bottom $table_top
+set tables_bottom [expr {$table_top + $table_gap}]
 
 # ---------------------------------------------------------------------
 # Taps

@@ -236,3 +236,28 @@ foreach chain $chains output $chain_outputs {
   set flops [llength [lsearch -all -not $chain lockup]]
   puts [format "  %-14s %5d flops, from %s" [$output getName] $flops [[lindex $chain 0] getName]]
 }
+
+# ---------------------------------------------------------------------
+# Port buffers
+# ---------------------------------------------------------------------
+# buffer_ports runs before stitching, while scan_in has no loads and
+# scan_out is tied, so it passes over the scan ports. Where the level
+# names a buffer, each stitched port gets one beside its pin.
+if {[info exists scan_port_buffer]} {
+  foreach port [concat $chain_inputs $chain_outputs] {
+    set pin_box [$port getBBox]
+    set location [list [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]] \
+      [ord::dbu_to_microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]]
+    set name [string trim [regsub -all {\W+} [$port getName] _] _]
+    set sta_port [get_ports [$port getName]]
+    if {[$port getIoType] eq "INPUT"} {
+      insert_buffer -net [[$port getNet] getName] -buffer_cell $scan_port_buffer -location $location \
+        -buffer_name ${name}_input -net_name ${name}_input
+    } else {
+      insert_buffer -net [[$port getNet] getName] -load_pins [list $sta_port] \
+        -buffer_cell $scan_port_buffer -location $location \
+        -buffer_name ${name}_output -net_name ${name}_output
+    }
+  }
+  puts "scan stitch: [expr {[llength $chain_inputs] + [llength $chain_outputs]}] port buffers"
+}

@@ -9,3 +9,6 @@ set legal_displacement {}
 
 proc before_repair {} {}
 proc before_legalization {} {}
+
+# Buffer on each stitched scan port
+set scan_port_buffer BUFx4_ASAP7_75t_R
