@@ -13,6 +13,13 @@ set schedule_buffer BUFx4_ASAP7_75t_L
 set hold_margin     10
 set hold_cells      [get_lib_cells */HB*xp67_ASAP7_75t_L]
 set scan_delay_cells {HB1xp67_ASAP7_75t_L 10 HB2xp67_ASAP7_75t_L 17 HB4xp67_ASAP7_75t_L 30}
+set clock_mux_cell     ""
+set clock_gate_cell    ""
+set root_driver        ""
+set tree_clustering    {}
+set trim_delay_buffers 0
+set scan_clock_balance 0
+set crossing_hold_cells {}
 set settings $root/flow/settings/$level.cts.tcl
 if {[file exists $settings]} {
   source $settings
@@ -34,6 +41,65 @@ foreach port [get_ports -quiet {core_clk phy_clk* ring_clk scan_clk}] {
   set name [regsub -all {\W+} [$bterm getName] _]
   insert_buffer -net [[$bterm getNet] getName] -buffer_cell $port_buffer -location [list $x $y] \
     -buffer_name ${name}_input -net_name ${name}_input
+}
+
+# ---------------------------------------------------------------------
+# Domain roots
+# ---------------------------------------------------------------------
+# The domain muxes of the RTL wrappers, each with the port it selects
+proc domain_muxes {} {
+  set muxes {}
+  foreach port [get_ports -quiet {core_clk phy_clk* ring_clk}] {
+    foreach mux [get_cells -hierarchical *u_mux] {
+      set select [get_pins [get_full_name $mux]/A1]
+      foreach start [get_fanin -to $select -flat -startpoints_only -trace_arcs all] {
+        if {[get_full_name $start] eq [get_full_name $port]} {
+          lappend muxes [list [get_full_name $port] [sta::sta_to_db_inst $mux]]
+        }
+      }
+    }
+  }
+  return $muxes
+}
+
+# The placer leaves each mux where its few data pins pull it, up to
+# 90 um from its port, and its two-input cell then drove the wire to the
+# tree (140 ps of the core tree's insertion at SS). Each mux is moved
+# beside its port buffer and drives one strong buffer there, which
+# takes the wire.
+if {$clock_mux_cell ne "" || $root_driver ne ""} {
+  foreach entry [domain_muxes] {
+    lassign $entry port mux
+    if {$clock_mux_cell ne ""} {
+      $mux swapMaster [[ord::get_db] findMaster $clock_mux_cell]
+    }
+    if {$root_driver eq ""} {
+      continue
+    }
+    set pin_box [[sta::sta_to_db_port [get_ports $port]] getBBox]
+    set x [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+    set y [ord::dbu_to_microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+    $mux setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $mux setPlacementStatus PLACED
+    estimate_parasitics -placement
+    set name [regsub -all {\W+} $port _]
+    insert_buffer -net [[[$mux findITerm Y] getNet] getName] -buffer_cell $root_driver \
+      -location [list $x $y] -buffer_name ${name}_root -net_name ${name}_root
+  }
+}
+
+# ICGx1 drives a gated tree of up to 512 flops, and a stronger gate of
+# the same function shortens every gated branch.
+if {$clock_gate_cell ne ""} {
+  set gate_master [[ord::get_db] findMaster $clock_gate_cell]
+  set gates 0
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      $inst swapMaster $gate_master
+      incr gates
+    }
+  }
+  puts "clock gates: $gates to $clock_gate_cell"
 }
 
 # ---------------------------------------------------------------------
@@ -60,13 +126,209 @@ foreach entry [read_skew_schedule $level] {
 # the repair after the tree with ODB-0445, so the tree has none.
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $tree_buffers -root_buf $tree_root \
-  -sink_clustering_enable -repair_clock_nets -apply_ndr none
+  -sink_clustering_enable {*}$tree_clustering -repair_clock_nets -apply_ndr none
 set_propagated_clock [all_clocks]
 
 set_placement_padding -global -left 0 -right 0
 detailed_placement
 estimate_parasitics -placement
 report_cts -out_file $build/reports/4_cts_tree.rpt
+
+# ---------------------------------------------------------------------
+# Delay buffer trim
+# ---------------------------------------------------------------------
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Register clock pins below a tree net, through buffers and gates
+proc sinks_below {net} {
+  set sinks {}
+  set nets [list $net]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|ICG|HB)} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        lappend sinks [$iterm getName]
+      }
+    }
+  }
+  return $sinks
+}
+
+# A buffer's loads go back onto its input net.
+proc remove_tree_buffer {buffer} {
+  set upstream [[$buffer findITerm A] getNet]
+  set downstream [[$buffer findITerm Y] getNet]
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm Y] disconnect
+  foreach load [$downstream getITerms] {
+    $load disconnect
+    $load connect $upstream
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $downstream
+  estimate_parasitics -placement
+}
+
+proc late_arrival {name} {
+  return [get_property [sta::find_pin $name] arrival_max_rise]
+}
+
+# The tree builder pads short branches with whole delay buffers of 30 to
+# 40 ps each, and overshoots. The delay buffers above the latest sink
+# are taken out, nearest first, while that narrows the domain's spread.
+proc trim_delay_buffers {clock} {
+  set removed 0
+  for {set round 0} {$round < 400} {incr round} {
+    set arrivals [dict create]
+    set latest ""
+    foreach pin [all_registers -clock_pins -clock $clock] {
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival ne ""} {
+        set iterm [sta::sta_to_db_pin $pin]
+        dict set arrivals [$iterm getName] $arrival
+        if {$latest eq "" || $arrival > [dict get $arrivals [$latest getName]]} {
+          set latest $iterm
+        }
+      }
+    }
+    set values [dict values $arrivals]
+    set spread [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+
+    # Delay buffers above the latest sink, nearest first
+    set buffers {}
+    set iterm $latest
+    while {1} {
+      set driver [driver_of [$iterm getNet]]
+      if {$driver eq ""} {
+        break
+      }
+      set inst [$driver getInst]
+      if {[string match delaybuf_* [$inst getName]]} {
+        lappend buffers $inst
+      }
+      set iterm [$inst findITerm A]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        set iterm [$inst findITerm CLK]
+      }
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        break
+      }
+    }
+
+    set chosen ""
+    foreach buffer $buffers {
+      set input [$buffer findITerm A]
+      set output [$buffer findITerm Y]
+      set delay [expr {[late_arrival [$output getName]] - [late_arrival [$input getName]]}]
+      set below [dict create]
+      foreach name [sinks_below [$output getNet]] {
+        dict set below $name 1
+      }
+      set low Inf
+      set high -Inf
+      dict for {name arrival} $arrivals {
+        if {[dict exists $below $name]} {
+          set arrival [expr {$arrival - $delay}]
+        }
+        set low [expr {min($low, $arrival)}]
+        set high [expr {max($high, $arrival)}]
+      }
+      if {$high - $low < $spread - 1.0} {
+        set chosen $buffer
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      break
+    }
+
+    remove_tree_buffer $chosen
+    incr removed
+  }
+  puts [format "delay buffers: %d removed on %s" $removed $clock]
+}
+
+proc clock_spread {clock} {
+  set values {}
+  set earliest ""
+  foreach pin [all_registers -clock_pins -clock $clock] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne ""} {
+      if {![llength $values] || $arrival < [tcl::mathfunc::min {*}$values]} {
+        set earliest $pin
+      }
+      lappend values $arrival
+    }
+  }
+  return [list [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}] $earliest]
+}
+
+# A gated branch that the builder left early gets one buffer ahead of
+# its clock gate, kept only where it narrows the domain's spread.
+proc pad_early_gates {clock cell} {
+  set padded 0
+  for {set round 0} {$round < 20} {incr round} {
+    lassign [clock_spread $clock] spread earliest
+    set iterm [sta::sta_to_db_pin $earliest]
+    set gate ""
+    while {$gate eq ""} {
+      set driver [driver_of [$iterm getNet]]
+      if {$driver eq ""} {
+        break
+      }
+      set inst [$driver getInst]
+      if {[string match ICG* [[$inst getMaster] getName]]} {
+        set gate $inst
+        break
+      }
+      set iterm [$inst findITerm A]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        break
+      }
+    }
+    if {$gate eq ""} {
+      break
+    }
+    set input [sta::find_pin [[$gate findITerm CLK] getName]]
+    set location [lmap value [$gate getLocation] {ord::dbu_to_microns $value}]
+    set buffer [sta::sta_to_db_inst [insert_buffer -net [get_full_name [get_nets -of_objects $input]] \
+      -load_pins [list $input] -buffer_cell $cell -location $location \
+      -buffer_name gate_pad_$round -net_name gate_pad_$round]]
+    estimate_parasitics -placement
+    if {[lindex [clock_spread $clock] 0] > $spread - 1.0} {
+      remove_tree_buffer $buffer
+      break
+    }
+    incr padded
+  }
+  puts [format "gate pads: %d on %s" $padded $clock]
+}
+
+if {$trim_delay_buffers} {
+  foreach clock [lsort -unique [lmap entry [domain_muxes] {lindex $entry 0}]] {
+    trim_delay_buffers $clock
+    pad_early_gates $clock $tree_root
+    trim_delay_buffers $clock
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
 write_db $build/4_1_tree.odb
 
 # ---------------------------------------------------------------------
@@ -166,6 +428,152 @@ foreach entry $scheduled {
   move_input $buffer $best_net
   puts [format "skew schedule: %s on %s, %.1f ps from its offset" \
     [get_full_name $pin] [$best_net getName] $best_miss]
+}
+
+# ---------------------------------------------------------------------
+# Scan clock balance
+# ---------------------------------------------------------------------
+# In shift mode every domain tree runs from scan_clk behind its mux, and
+# a shorter tree launches into a longer one's registers ahead of their
+# clock (the ring and PHY trees were 120 to 165 ps ahead of the core
+# tree). Delay cells on the scan_clk input of each earlier mux bring its
+# mean register arrival to the latest domain's, which leaves the
+# functional clocks as they are. Arrivals are taken at the slow corner
+# through a probe clock on scan_clk, which this mode otherwise holds.
+proc mean_register_arrival {clock} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins -clock $clock] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne ""} {
+      set total [expr {$total + $arrival}]
+      incr count
+    }
+  }
+  return [expr {$total / $count}]
+}
+
+proc pin_arrival {pin} {
+  return [get_property [get_pins $pin] arrival_max_rise]
+}
+
+if {$scan_clock_balance} {
+  set scan_delay_list {HB4xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_L}
+  set balance_tolerance 8.0
+
+  # Tree and mux delay of each domain, from its functional clock
+  estimate_parasitics -placement
+  set behind_mux [dict create]
+  foreach entry [domain_muxes] {
+    lassign $entry clock mux
+    set mux_name [$mux getName]
+    set mux_delay [expr {[pin_arrival $mux_name/Y] - [pin_arrival $mux_name/A1]}]
+    set tree [expr {[mean_register_arrival $clock] - [pin_arrival $mux_name/Y]}]
+    dict set behind_mux $mux_name [expr {$mux_delay + $tree}]
+  }
+
+  unset_case_analysis [get_ports scan_clk]
+  create_clock -name scan_probe -period 10000 [get_ports scan_clk]
+  set_propagated_clock [get_clocks scan_probe]
+  proc shift_arrival {mux_name} {
+    global behind_mux
+    return [expr {[pin_arrival $mux_name/B1] + [dict get $behind_mux $mux_name]}]
+  }
+  set latest -Inf
+  dict for {mux_name delay} $behind_mux {
+    set latest [expr {max($latest, [shift_arrival $mux_name])}]
+  }
+
+  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
+  set count 0
+  dict for {mux_name delay} $behind_mux {
+    set before [shift_arrival $mux_name]
+    while {$latest - [shift_arrival $mux_name] > $balance_tolerance && $count < 40} {
+      set input [get_pins $mux_name/B1]
+      set cell_index 0
+      set name scan_balance_$count
+      set location [lmap value [[[ord::get_db_block] findInst $mux_name] getLocation] {ord::dbu_to_microns $value}]
+      set cell [sta::sta_to_db_inst [insert_buffer -net [get_full_name [get_nets -of_objects $input]] \
+        -load_pins [list $input] -buffer_cell [lindex $scan_delay_list 0] -location $location \
+        -buffer_name $name -net_name $name]]
+      incr count
+      estimate_parasitics -placement
+      # Step down to smaller delay cells where the last one overshoots.
+      while {[shift_arrival $mux_name] - $latest > $balance_tolerance &&
+             $cell_index < [llength $scan_delay_list] - 1} {
+        incr cell_index
+        $cell swapMaster [[ord::get_db] findMaster [lindex $scan_delay_list $cell_index]]
+        estimate_parasitics -placement
+      }
+      # Even the smallest cell overshoots: keep it only if that is nearer.
+      set over [expr {[shift_arrival $mux_name] - $latest}]
+      if {$over > $balance_tolerance} {
+        set delay [expr {[pin_arrival [$cell getName]/Y] - [pin_arrival [$cell getName]/A]}]
+        if {$delay - $over < $over} {
+          remove_tree_buffer $cell
+          incr count -1
+        }
+        break
+      }
+    }
+    puts [format "scan clock balance: %s %.1f ps -> %.1f ps (latest %.1f ps)" \
+      $mux_name $before [shift_arrival $mux_name] $latest]
+  }
+  set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
+  puts "scan clock balance: $count delay cells"
+
+  delete_clock [get_clocks scan_probe]
+  set_case_analysis 0 [get_ports scan_clk]
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# ---------------------------------------------------------------------
+# Synchronizer inputs
+# ---------------------------------------------------------------------
+# With the trees balanced, the first stages of the core side's
+# synchronizers still missed shift-mode hold by up to 36 ps at SS and
+# 30 ps at FF, since they sit late in the core tree and their launch
+# flops early in the PHY and ring trees. The functional mode bounds
+# these paths by set_max_delay alone, so delay cells on every first
+# stage fed from another domain cost nothing there.
+proc crossing_inputs {} {
+  set inputs {}
+  foreach pin [get_pins -quiet *stage1_q*/D] {
+    set capture [get_property [get_pins [regsub {/D$} [get_full_name $pin] /CLK]] clocks]
+    set capture_names [lmap clock $capture {get_name $clock}]
+    foreach start [get_fanin -to $pin -flat -startpoints_only] {
+      foreach clock [get_property $start clocks] {
+        if {[get_name $clock] ni $capture_names} {
+          lappend inputs $pin
+          break
+        }
+      }
+      if {[lindex $inputs end] eq $pin} {
+        break
+      }
+    }
+  }
+  return $inputs
+}
+
+if {[llength $crossing_hold_cells]} {
+  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
+  set count 0
+  foreach pin [crossing_inputs] {
+    set location [lmap value [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] \
+      {ord::dbu_to_microns $value}]
+    foreach cell $crossing_hold_cells {
+      insert_buffer -net [get_full_name [get_nets -of_objects $pin]] -load_pins [list $pin] \
+        -buffer_cell $cell -location $location -buffer_name crossing_hold_$count \
+        -net_name crossing_hold_$count
+      incr count
+    }
+  }
+  set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
+  puts "synchronizer inputs: $count delay cells"
+  detailed_placement
+  estimate_parasitics -placement
 }
 
 # ---------------------------------------------------------------------

@@ -3,12 +3,35 @@
 # Partition clock tree settings
 # =====================================================================
 
+# ---------------------------------------------------------------------
+# Tree
+# ---------------------------------------------------------------------
 # LVT tree cells, the flops' own threshold
 set tree_buffers    {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set tree_root       BUFx12_ASAP7_75t_L
 set port_buffer     BUFx4_ASAP7_75t_L
 set schedule_buffer BUFx4_ASAP7_75t_L
 
+# Leaf clusters of up to 30 flops within 80 um, each on a BUFx12. The
+# builder's defaults gave more levels under each clock gate, 2.4 times
+# the clock buffers and 60 ps more insertion.
+set tree_clustering {-sink_clustering_size 30 -sink_clustering_max_diameter 80
+  -sink_clustering_buffer BUFx12_ASAP7_75t_L}
+
+# Domain roots and gates in LVT, with one BUFx16f after each mux
+set clock_mux_cell  AO22x2_ASAP7_75t_L
+set clock_gate_cell ICGx4_ASAP7_75t_L
+set root_driver     BUFx16f_ASAP7_75t_L
+
+set trim_delay_buffers 1
+set scan_clock_balance 1
+
+# Two delay cells, about 47 ps at FF, on each synchronizer input
+set crossing_hold_cells {HB4xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L}
+
+# ---------------------------------------------------------------------
+# Hold
+# ---------------------------------------------------------------------
 # Hold is repaired 10 ps past zero, which covers the 4 to 6 ps that
 # flat timing of the top reads worse than the partition alone. At 20 ps
 # the scan paths gave 8,800 endpoints to repair, twice as many as at 10.
