@@ -20,6 +20,8 @@ set tree_clustering    {}
 set trim_delay_buffers 0
 set scan_clock_balance 0
 set crossing_hold_cells {}
+set scan_balance_cells  {BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+set scan_input_cells    {}
 set settings $root/flow/settings/$level.cts.tcl
 if {[file exists $settings]} {
   source $settings
@@ -436,10 +438,12 @@ foreach entry $scheduled {
 # In shift mode every domain tree runs from scan_clk behind its mux, and
 # a shorter tree launches into a longer one's registers ahead of their
 # clock (the ring and PHY trees were 120 to 165 ps ahead of the core
-# tree). Delay cells on the scan_clk input of each earlier mux bring its
+# tree). Buffers on the scan_clk input of each earlier mux bring its
 # mean register arrival to the latest domain's, which leaves the
 # functional clocks as they are. Arrivals are taken at the slow corner
 # through a probe clock on scan_clk, which this mode otherwise holds.
+# Delay cells served at SS but gave a third of their delay at FF, where
+# the trees keep about 60%, so the balance is built from tree buffers.
 proc mean_register_arrival {clock} {
   set total 0.0
   set count 0
@@ -458,7 +462,6 @@ proc pin_arrival {pin} {
 }
 
 if {$scan_clock_balance} {
-  set scan_delay_list {HB4xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_L}
   set balance_tolerance 8.0
 
   # Tree and mux delay of each domain, from its functional clock
@@ -484,7 +487,6 @@ if {$scan_clock_balance} {
     set latest [expr {max($latest, [shift_arrival $mux_name])}]
   }
 
-  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
   set count 0
   dict for {mux_name delay} $behind_mux {
     set before [shift_arrival $mux_name]
@@ -494,15 +496,15 @@ if {$scan_clock_balance} {
       set name scan_balance_$count
       set location [lmap value [[[ord::get_db_block] findInst $mux_name] getLocation] {ord::dbu_to_microns $value}]
       set cell [sta::sta_to_db_inst [insert_buffer -net [get_full_name [get_nets -of_objects $input]] \
-        -load_pins [list $input] -buffer_cell [lindex $scan_delay_list 0] -location $location \
+        -load_pins [list $input] -buffer_cell [lindex $scan_balance_cells 0] -location $location \
         -buffer_name $name -net_name $name]]
       incr count
       estimate_parasitics -placement
       # Step down to smaller delay cells where the last one overshoots.
       while {[shift_arrival $mux_name] - $latest > $balance_tolerance &&
-             $cell_index < [llength $scan_delay_list] - 1} {
+             $cell_index < [llength $scan_balance_cells] - 1} {
         incr cell_index
-        $cell swapMaster [[ord::get_db] findMaster [lindex $scan_delay_list $cell_index]]
+        $cell swapMaster [[ord::get_db] findMaster [lindex $scan_balance_cells $cell_index]]
         estimate_parasitics -placement
       }
       # Even the smallest cell overshoots: keep it only if that is nearer.
@@ -519,8 +521,7 @@ if {$scan_clock_balance} {
     puts [format "scan clock balance: %s %.1f ps -> %.1f ps (latest %.1f ps)" \
       $mux_name $before [shift_arrival $mux_name] $latest]
   }
-  set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
-  puts "scan clock balance: $count delay cells"
+  puts "scan clock balance: $count buffers"
 
   delete_clock [get_clocks scan_probe]
   set_case_analysis 0 [get_ports scan_clk]
@@ -572,6 +573,40 @@ if {[llength $crossing_hold_cells]} {
   }
   set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
   puts "synchronizer inputs: $count delay cells"
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# ---------------------------------------------------------------------
+# Scan inputs
+# ---------------------------------------------------------------------
+# Shift mode times scan_in against the mean register arrival, and a
+# chain's first flop late in the core tree missed hold by 28 ps at SS.
+# The functional mode leaves these paths unconstrained, so the flow's
+# hold repair never sees them.
+if {[llength $scan_input_cells]} {
+  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
+  set count 0
+  foreach port [get_ports -quiet scan_in*] {
+    set first {}
+    foreach pin [get_fanout -from $port -flat -endpoints_only] {
+      if {[get_property $pin lib_pin_name] eq "SI"} {
+        lappend first $pin
+      }
+    }
+    foreach pin $first {
+      set location [lmap value [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] \
+        {ord::dbu_to_microns $value}]
+      foreach cell $scan_input_cells {
+        insert_buffer -net [get_full_name [get_nets -of_objects $pin]] -load_pins [list $pin] \
+          -buffer_cell $cell -location $location -buffer_name scan_input_hold_$count \
+          -net_name scan_input_hold_$count
+        incr count
+      }
+    }
+  }
+  set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
+  puts "scan inputs: $count delay cells"
   detailed_placement
   estimate_parasitics -placement
 }

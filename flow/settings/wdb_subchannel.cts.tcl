@@ -12,10 +12,11 @@ set tree_root       BUFx12_ASAP7_75t_L
 set port_buffer     BUFx4_ASAP7_75t_L
 set schedule_buffer BUFx4_ASAP7_75t_L
 
-# Leaf clusters of up to 30 flops within 80 um, each on a BUFx12. The
-# builder's defaults gave more levels under each clock gate, 2.4 times
-# the clock buffers and 60 ps more insertion.
-set tree_clustering {-sink_clustering_size 30 -sink_clustering_max_diameter 80
+# Leaf clusters of up to 20 flops within 50 um, each on a BUFx12, which
+# gave half the clock buffers of the builder's BUFx8 leaves. Clusters of
+# 30 within 80 um gave 5 ps less insertion, but leaf nets up to 100 um
+# long and 89 ps of clock pin slew at TT.
+set tree_clustering {-sink_clustering_size 20 -sink_clustering_max_diameter 50
   -sink_clustering_buffer BUFx12_ASAP7_75t_L}
 
 # Domain roots and gates in LVT, with one BUFx16f after each mux
@@ -26,8 +27,10 @@ set root_driver     BUFx16f_ASAP7_75t_L
 set trim_delay_buffers 1
 set scan_clock_balance 1
 
-# Two delay cells, about 47 ps at FF, on each synchronizer input
+# Two delay cells, about 47 ps at FF, on each synchronizer input, and
+# one on each scan input's first flop
 set crossing_hold_cells {HB4xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L}
+set scan_input_cells    {HB2xp67_ASAP7_75t_L}
 
 # ---------------------------------------------------------------------
 # Hold
