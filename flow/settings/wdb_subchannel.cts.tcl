@@ -12,11 +12,12 @@ set tree_root       BUFx12_ASAP7_75t_L
 set port_buffer     BUFx4_ASAP7_75t_L
 set schedule_buffer BUFx4_ASAP7_75t_L
 
-# Leaf clusters of up to 20 flops within 50 um, each on a BUFx12, which
-# gave half the clock buffers of the builder's BUFx8 leaves. Clusters of
-# 30 within 80 um gave 5 ps less insertion, but leaf nets up to 100 um
-# long and 89 ps of clock pin slew at TT.
-set tree_clustering {-sink_clustering_size 20 -sink_clustering_max_diameter 50
+# Leaf clusters of up to 30 flops within 80 um, each on a BUFx12. The
+# builder's defaults gave 2.4 times the clock buffers and 60 ps more
+# insertion. Some leaf nets are then 100 um long, with up to 89 ps of
+# clock pin slew at TT. Clusters of 20 within 50 um did not shorten them
+# and left hold 40 ps worse at global route.
+set tree_clustering {-sink_clustering_size 30 -sink_clustering_max_diameter 80
   -sink_clustering_buffer BUFx12_ASAP7_75t_L}
 
 # Domain roots and gates in LVT, with one BUFx16f after each mux
