@@ -21,3 +21,13 @@ date,run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-20,partition-route-1,wdb_subchannel,global route,9.1,0.0,8.5,0,,9255
 2026-12-20,partition-route-1,wdb_subchannel,final,-16.7,-145.5,-16.1,,1,9255
 2026-12-20,partition-route-1,wdb_subchannel,route (signoff run),-16.7,-145.5,-13.9,0,1,9255
+2026-12-20,partition-route-2,wdb_subchannel,cts,13.5,0.0,5.8,,,8976
+2026-12-20,partition-route-2,wdb_subchannel,global route,5.4,0.0,-6.2,0,,9113
+2026-12-20,partition-route-2,wdb_subchannel,final,-18.1,-70.7,-10.6,,0,9113
+2026-12-20,partition-route-2,wdb_subchannel,route (signoff run),-18.1,-70.7,-28.0,0,0,9113
+2026-12-20,partition-route-3,wdb_subchannel,cts (stopped),,,,,,
+2026-12-20,partition-route-4,wdb_subchannel,global route (stopped before repair),-61.3,-3443.7,-67.3,0,,
+2026-12-20,partition-route-5,wdb_subchannel,cts,13.5,0.0,5.8,,,8976
+2026-12-20,partition-route-5,wdb_subchannel,global route,-3.2,-4.6,-19.7,0,,9076
+2026-12-20,partition-route-5,wdb_subchannel,final,-17.1,-208.9,-17.1,,0,9079
+2026-12-20,partition-route-5,wdb_subchannel,route (signoff run),-17.1,-208.9,-17.1,0,1,9079
