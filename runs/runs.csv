@@ -29,3 +29,13 @@ date,run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-20,partition-eco-3,wdb_subchannel,eco,17.2,0.0,-0.5,,1,9321
 2026-12-21,partition-eco-4,wdb_subchannel,eco,12.7,0.0,6.2,,1,9325
 2026-12-21,partition-eco-4,wdb_subchannel,eco (signoff run),12.7,0.0,-1.5,,1,9325
+2026-12-20,partition-route-2,wdb_subchannel,cts,13.5,0.0,5.8,,,8976
+2026-12-20,partition-route-2,wdb_subchannel,global route,5.4,0.0,-6.2,0,,9113
+2026-12-20,partition-route-2,wdb_subchannel,final,-18.1,-70.7,-10.6,,0,9113
+2026-12-20,partition-route-2,wdb_subchannel,route (signoff run),-18.1,-70.7,-28.0,0,0,9113
+2026-12-20,partition-route-3,wdb_subchannel,cts (stopped),,,,,,
+2026-12-20,partition-route-4,wdb_subchannel,global route (stopped before repair),-61.3,-3443.7,-67.3,0,,
+2026-12-20,partition-route-5,wdb_subchannel,cts,13.5,0.0,5.8,,,8976
+2026-12-20,partition-route-5,wdb_subchannel,global route,-3.2,-4.6,-19.7,0,,9076
+2026-12-20,partition-route-5,wdb_subchannel,final,-17.1,-208.9,-17.1,,0,9079
+2026-12-20,partition-route-5,wdb_subchannel,route (signoff run),-17.1,-208.9,-17.1,0,1,9079
