@@ -309,22 +309,23 @@ has no fix yet.
 |     | from the tower to a partition's beat input |          |                                          |               |                            |
 |     | pin without a repeater, at a 2.9 ns slew.  |          |                                          |               |                            |
 +-----+--------------------------------------------+----------+------------------------------------------+---------------+----------------------------+
-| F17 | The westward pool buses and their          | Medium   | Open. The floorplan spreads the buses    | Open          | Runs top-place-6 to top-   |
-|     | repeaters meet at the tower's foot, over   |          | over the row and widens the SRAM row     |               | place-8                    |
-|     | partitions 5 and 6 and in the channel      |          | gaps; the foot and the tower's           |               | (runs/2026-12-20-top-      |
-|     | between them, and the forward read crosses |          | horizontal capacity are not solved yet.  |               | floorplan.rst)             |
-|     | between the tower's two SRAM channels      |          |                                          |               |                            |
-|     | 1,339 times. Five rounds of global routing |          |                                          |               |                            |
-|     | overflow 128,242 times.                    |          |                                          |               |                            |
+| F17 | The westward pool buses and their          | Medium   | The buses are spread over the row, the   | Fixed in the  | Runs top-place-6 to top-   |
+|     | repeaters meet at the tower's foot, over   |          | global router is given M6's full track   | floorplan     | place-16                   |
+|     | partitions 5 and 6 and in the channel      |          | count over the partitions, the forward   | and RTL       | (runs/2026-12-20-top-      |
+|     | between them, and the forward read crosses |          | read gathers each logic channel on its   |               | floorplan.rst,             |
+|     | between the tower's two SRAM channels      |          | own, and the tower is 181.44 um wide     |               | runs/2026-12-20-top-       |
+|     | 1,339 times. Five rounds of global routing |          | with 17.28 um row gaps and a 12.96 um    |               | tower.rst), and the top's  |
+|     | overflow 128,242 times.                    |          | strip over the row. Five rounds then     |               | routing stage              |
+|     |                                            |          | overflow 1,610 times.                    |               |                            |
 +-----+--------------------------------------------+----------+------------------------------------------+---------------+----------------------------+
-| F18 | The partition's core_clk tree, behind its  | Medium   | Open. The tree's depth behind the clock  | Open          | scripts/check_clocks.tcl   |
-|     | port buffer, clock mux and clock gates,    |          | gates and its buffer sizes are to be     |               | on the routed partition,   |
-|     | reaches its sinks 494 ps after the         |          | reworked before the partition's views    |               | run partition-route        |
-|     | partition's clock port at SS once routed,  |          | are frozen.                              |               |                            |
-|     | with 90.3 ps of skew among unscheduled     |          |                                          |               |                            |
-|     | sinks, against 300 ps and 80 ps planned.   |          |                                          |               |                            |
-|     | With the top's trunk the 600 ps insertion  |          |                                          |               |                            |
-|     | budget cannot be met.                      |          |                                          |               |                            |
+| F18 | The partition's core_clk tree, behind its  | Medium   | Open. The muxes stand beside their ports | Open          | scripts/check_clocks.tcl   |
+|     | port buffer, clock mux and clock gates,    |          | with a BUFx16f root driver, the gates    |               | on the routed partition,   |
+|     | reaches its sinks 494 ps after the         |          | are ICGx4 and delay buffers are trimmed  |               | runs partition-route-1 and |
+|     | partition's clock port at SS once routed,  |          | (448.1 ps, 95.8 ps of skew, run          |               | -5 (runs/2026-12-20-       |
+|     | with 90.3 ps of skew among unscheduled     |          | partition-route-5). The ungated          |               | partition-second-pass.rst) |
+|     | sinks, against 300 ps and 80 ps planned.   |          | registers hang on leaf nets up to 100 um |               |                            |
+|     | With the top's trunk the 600 ps insertion  |          | long behind padding; a built trunk or    |               |                            |
+|     | budget cannot be met.                      |          | grouped registers are not tried yet.     |               |                            |
 +-----+--------------------------------------------+----------+------------------------------------------+---------------+----------------------------+
 | F19 | Gate-level runs of the partition inside    | Medium   | The testbench turns the design's         | Fixed in the  | Sign-off gatesim check of  |
 |     | the top's testbench start from random or   |          | assertions on only once every reset pin  | testbench     | the partition, seeds 1 and |
@@ -338,4 +339,19 @@ has no fix yet.
 |     | reset. The RTL fails the same way from the |          |                                          |               |                            |
 |     | same start values; it passed only from an  |          |                                          |               |                            |
 |     | all-zero start.                            |          |                                          |               |                            |
++-----+--------------------------------------------+----------+------------------------------------------+---------------+----------------------------+
+| F20 | core_clk enters the top at the notch's     | Medium   | Open. The port, or the partitions'       | Open          | The top's tree stage       |
+|     | corner, 575 um from partition 0's clock    |          | clock pins, must move, or the limit be   |               | (flow/settings/            |
+|     | pin. The top's trunk to the partition pins |          | revisited with the chip's clock plan.    |               | svendborg_wdb.cts.tcl),    |
+|     | takes 429 ps at SS, so with the            |          | The tower's tree is built to the same    |               | run top-route-1            |
+|     | partition's own tree the flops are about   |          | total, so the levels stay balanced.      |               |                            |
+|     | 887 ps from the port, against 600 ps.      |          |                                          |               |                            |
++-----+--------------------------------------------+----------+------------------------------------------+---------------+----------------------------+
+| F21 | The top has no register on phy_clk, and    | Low      | Open. The drain outputs miss their       | Open          | The top's tree stage,      |
+|     | its partitions' chain ends start on the    |          | 560 ps budget by about 16.5 ps at SS     |               | run top-route-1            |
+|     | port clocks, so sign-off's mean arrival at |          | after the tree. The SDC times the scan   |               |                            |
+|     | the registers falls back to the ideal edge |          | chain ends against the top's domain      |               |                            |
+|     | for the drain and scan_out budgets, and    |          | clock instead, whose registers are built |               |                            |
+|     | the partitions' insertion counts against   |          | to the partitions' insertion.            |               |                            |
+|     | the port budget.                           |          |                                          |               |                            |
 +-----+--------------------------------------------+----------+------------------------------------------+---------------+----------------------------+

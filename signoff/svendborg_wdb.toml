@@ -117,3 +117,12 @@ reason = "ring root register transfer handshake, and each side's reset state see
 scheme = "qualified"
 from   = ["u_ring_root.u_node.frame_q*", "u_ring_root.u_node.response_*"]
 reason = "ring frame and core response, held from before the request until after the acknowledge"
+
+# ------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------
+# The die of the RTL-freeze outline, 604.8 x 591.12 um (specification,
+# section "Outline")
+[[goal]]
+figure = "die_area_um2"
+max    = 357510
