@@ -10,20 +10,22 @@ subchannel partition `wdb_subchannel` is hardened once and placed eight times
 in a row along the south edge; the top `svendborg_wdb` holds the 16 pool SRAMs,
 ingest, forward return and the register ring root in a tower at the east end.
 
-![Placed top, run 12](runs/2026-12-20-top-place-12.png)
+![Placed top, run 16](runs/2026-12-21-top-place-16.png)
 
-The design is **not signed off**. Both levels are placed at full size within
-5% of the period: the partition at +17.5 ps and the top at +13.5 ps setup (SS,
-ideal clocks). The partition is routed to GDS, and its first full sign-off
-run passes DRC, LVS, equivalence, crossings, clocks and (after a testbench
-fix, review F19) the gate-level simulation, but misses setup by 16.7 ps, hold
-by 13.9 ps (140 ps in shift mode), one routing rule and its VSS grid
-(runs/2026-12-20-partition-route.rst, signoff/pending). The ECO stage on that
-database meets setup and functional hold, and leaves one shift-mode hold miss
-of 1.5 ps and the routing marker (runs/2026-12-20-partition-eco.rst; sign-off
-ran only slack, electrical and routing on it). The top's global
-route still overflows, in the tower over the SRAMs and over partitions 4 to 7
-(runs/2026-12-20-top-floorplan.rst), so the top has not been routed.
+The design is **not signed off**. The RTL is frozen at commit 999ea32
+(runs/2026-12-21-rtl-freeze.rst), with the outline of 604.8 x 591.12 um as a
+die-area goal in the top's sign-off configuration. The partition is routed to
+GDS in its second pass and has been through a full sign-off run: grid, IR
+drop (0.51%), DRC aside from one M3 corner, LVS, equivalence, crossings and
+the gate-level simulation pass, and it misses setup by 17.1 ps, hold by 17.1
+ps, the clock pin slew and its clock-tree targets (runs/2026-12-20-partition-second-pass.rst,
+signoff/pending). The ECO stage (`make eco`) repaired the first pass's
+routed partition to within 1.5 ps of every timing limit in sign-off
+(runs/2026-12-20-partition-eco.rst); it has not yet been run on the second
+pass. The top's global route was brought from 23,287 overflows to 1,610 after
+five rounds (runs/2026-12-20-top-tower.rst), and its tree is built
+(review F20: 887 ps of insertion against 600); its routing stage had not
+finished at this commit, so the top has no GDS and no sign-off run.
 
 ## Targets and results
 
