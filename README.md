@@ -42,18 +42,18 @@ in it; a dash means that the stage that measures the target has not run yet.
 | Partition cells | planned 48,000, synthesis at most 1.5 times | 37,832 (`WQ_DEPTH` 32) | runs/2026-12-20-partition-first-synthesis.rst |
 | Top cells, own and macros | planned 34,000 | 24,704 | runs/2026-12-20-top-placement.rst |
 | Partition setup slack at placement, SS, ideal clocks | no worse than -55 ps | +17.5 ps | runs/2026-12-20-partition-placement.rst, run 4 |
-| Top setup slack at placement, SS, ideal clocks | no worse than -55 ps | +13.5 ps | runs/2026-12-20-top-floorplan.rst, run 12 |
-| Top global route | no overflow | 23,287 after five rounds | runs/2026-12-20-top-floorplan.rst, run 12 |
-| Partition setup and hold after the tree and global route, SS and FF, estimated | met | +9.1 ps, +8.5 ps | runs/2026-12-20-partition-route.rst |
-| Partition routing violations, DRC, LVS | none, pass, pass | 1 M4 spacing at the abutting SRAMs, before and after the ECO; DRC and LVS pass before the ECO, not run after it | `signoff run` on the partition |
-| Partition utilization | 54% routed | 55.3% (band 52 to 56%) | scripts/check_utilization.tcl on the partition's 6_final.odb |
-| Scan chains | at most 1,000 flops | partition: 12 chains, longest 946; top: 8 own chains | scripts/scan_shift.py: shift simulation passes on the routed partition (6_final); the four-state reset simulation passes on the routed partition's netlist |
+| Top setup slack at placement, SS, ideal clocks | no worse than -55 ps | +14.7 ps | runs/2026-12-20-top-tower.rst, run 16 |
+| Top global route | no overflow | 1,610 after five rounds (23,287 in run 12); the routing stage's 50 rounds had not ended at this commit | runs/2026-12-20-top-tower.rst, run 16 |
+| Partition setup and hold after the tree and global route, SS and FF, estimated | met | tree +13.5 ps, +5.8 ps; global route -3.2 ps, -19.7 ps | runs/2026-12-20-partition-second-pass.rst, run 5 |
+| Partition routing violations, DRC, LVS | none, pass, pass | 1 M3 corner spacing (routing and DRC); LVS passes | `signoff run` on the partition, run 5 |
+| Partition utilization | 54% routed | 54.3% | scripts/check_utilization.tcl on the partition's 6_final.odb, run 5 |
+| Scan chains | at most 1,000 flops | partition: 12 chains, longest 946; top: 8 own chains | scripts/scan_shift.py: the shift simulation and the four-state reset simulation pass on the first-pass partition's routed netlist; not yet run on run 5 or the top |
 | Channels between partitions | at most 10 um | 8.64 um | scripts/check_channels.tcl |
 | SLVT share | at most 25% of cells | 0% (routed partition, placed top) | scripts/check_slvt.tcl |
-| Setup and hold in both modes, SS and FF, routed | met | partition after the ECO: setup +12.7 ps, hold +5.7 ps (func), -1.5 ps at FF on one scan input (shift); top not routed | `signoff run --only slack` on the partition after the ECO (runs/2026-12-20-partition-eco.rst, signoff/pending) |
-| Skew, insertion delay, skew schedule | 80/100 ps, 600 ps, 15 ps | routed partition: core_clk skew 90.3 ps (miss), 494 ps from its own port; SRAM offsets -53.8 and -57.5 ps (pass) | scripts/check_clocks.tcl on the partition; top not routed |
-| Hold buffers | under 8% (partition), 10% (top) | partition 5.99% of cell area before the ECO, 6.72% after it | scripts/check_hold_buffers.tcl on the partition's 6_final.odb before the ECO; the ECO stage's report after it; top not routed |
-| Static IR drop | 1% partition, 2% top, 3% summed | - | scripts/check_ir_sum.py, needs sign-off runs |
+| Setup and hold in both modes, SS and FF, routed | met | partition run 5: setup -17.1 ps, hold -17.1 ps at FF (func and shift), shift hold at SS met; first pass after the ECO stage: setup +12.7 ps, hold +5.7 ps, shift hold -1.5 ps (one endpoint); top not routed | `signoff run` on the partition (signoff/pending), runs/2026-12-20-partition-eco.rst |
+| Skew, insertion delay, skew schedule | 80/100 ps, 600 ps, 15 ps | partition run 5: core_clk skew 95.8 ps, 448.1 ps from its own port, SRAM offsets -75.3 and -77.5 ps (all miss); top tree estimate: about 887 ps from the top's port (F20), 81 ps across the hierarchy | scripts/check_clocks.tcl on the partition; the top's tree stage log |
+| Hold buffers | under 8% (partition), 10% (top) | partition 7.31% (run 5); top 5.90% after its tree (estimate) | scripts/check_hold_buffers.tcl on the partition's 6_final.odb; the top's tree stage |
+| Static IR drop | 1% partition, 2% top, 3% summed | partition 0.51%; top not run | `signoff run` on the partition, run 5; scripts/check_ir_sum.py needs the top |
 
 ## What is closed and what is open
 
