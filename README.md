@@ -59,28 +59,32 @@ in it; a dash means that the stage that measures the target has not run yet.
 
 Closed: the specification and interface (doc/), the review table with its
 covering runs, the two Murphi models (`make model`, no error), the reference
-model and its tracker case, the full-size RTL of both levels, constraints by
-mode, synthesis and the project's floorplan, grid, scan and placement stages,
-placed timing within 5% of the period at both levels, `signoff run --early` on
-the placed partition and the top's netlist, the testbench (all eleven runs pass),
-the mutant bars and coverage (in CI), the scan shift simulation and the
-four-state reset simulation (scripts/scan_shift.py, tb/*_xcheck_tb.sv), and
-the own target scripts, each seen failing on its bad input (`make
-check-faults`, `make scan-faults`, `make xcheck-fault`).
+model and its tracker case, the full-size RTL of both levels, frozen at commit
+999ea32, constraints by mode, synthesis and the project's floorplan, grid,
+scan, placement, tree, routing, ECO and final stages, placed timing within 5%
+of the period at both levels, `signoff run --early` on the placed partition
+and the top's netlist, the testbench (all runs pass), the mutant bars and
+coverage (in CI), the scan shift simulation and the four-state reset
+simulation (scripts/scan_shift.py, tb/*_xcheck_tb.sv), the own target
+scripts, each seen failing on its bad input (`make check-faults`, `make
+scan-faults`, `make xcheck-fault`), the partition's grid, IR drop, LVS and
+crossings in sign-off, and the outline with its die-area goal.
 
-Open: the top's routability (review finding F17); the partition's clock
-insertion and skew, which exceed their plan (F18); the partition's sign-off
-misses in signoff/pending, and the ECO stage's full sign-off run; the top's tree,
-routing, GDS and sign-off run; flat timing, the summed IR drop and the top's
-scan shift simulation on routed levels; `make signoff` from a clean checkout;
-RTL freeze and the outline goal. The drain rate holds at 2.000 PHY cycles a
-line on the workload's default seed but measures 2.01 to 2.03 on three other
-seeds (review finding F6). CI (`.ci/run` on a fresh clone of commit cca9815, empty
-HOME) passed in 16 min 5 s, with its parts run side by side and the mutant
-check (about 14.5 minutes) the longest.
-doc/design_review.rst lists the open weaknesses (F12 to F18).
-Sign-off's RTL bench runs start from all-zero register values, so only its
-gate-level runs exercise random start values (F19).
+Open: the partition's sign-off misses in signoff/pending (setup and hold by
+17.1 ps, clock pin slew, one M3 corner, its clock tree's insertion, skew and
+SRAM offsets, review F18), with the ECO stage still to be run on its second
+pass; the top's routing stage, GDS and sign-off run, whose global route had
+1,610 overflows left after five rounds; the top's insertion of about 887 ps
+against 600 ps (F20) and its port budgets without a top register (F21); flat
+timing, the summed IR drop and the top's scan shift simulation on routed
+levels; `make signoff` from a clean checkout. The drain rate holds at 2.000
+PHY cycles a line on the workload's default seed but measures 2.01 to 2.03 on
+three other seeds (review finding F6). CI (`.ci/run` on a fresh clone of
+commit cca9815, empty HOME) passed in 16 min 5 s; the tests added since make
+the top's mutant check longer (37 minutes on two cores in one run), and CI
+has not been run again. doc/design_review.rst lists the open weaknesses (F12
+to F21). Sign-off's RTL bench runs start from all-zero register values, so
+only its gate-level runs exercise random start values (F19).
 
 ## Use
 
