@@ -400,9 +400,43 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/5_eco_co
 # Each further round routes again the nets at the markers that remain.
 # A marker that a new route of its nets has already left in place is
 # not tried again, since each round costs a whole detailed route.
+# The detailed router can stop on a pin without an access point (DRT-1231)
+# on a cell that the ECO did not touch. The wires of that cell's nets are
+# destroyed and the route is run again, at most three times.
+proc detailed_route_with_access {drc_report} {
+  global block build
+  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    if {![catch {detailed_route -output_drc $drc_report -verbose 1} message]} {
+      return
+    }
+    if {$attempt == 4 || ![string match *DRT-1231* $message]} {
+      error $message
+    }
+    set log [open $build/logs/5_eco.log]
+    set text [read $log]
+    close $log
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+    if {[llength $pins] == 0} {
+      error "DRT-1231 without a pin name in the log: $message"
+    }
+    set pin [string map {\\ {}} [lindex $pins end]]
+    set inst [$block findInst [file dirname $pin]]
+    if {$inst eq "NULL"} {
+      error "DRT-1231 on $pin, whose cell is not found"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "eco: DRT-1231 on $pin, its cell's nets routed again"
+  }
+}
+
 for {set round 1} {$round <= $drc_rounds} {incr round} {
   set drc_report $reports/5_eco_drc_$round.rpt
-  detailed_route -output_drc $drc_report -verbose 1
+  detailed_route_with_access $drc_report
   set violations [drt::detailed_route_num_drvs]
   puts "eco: detailed route $round, $violations violations ([elapsed])"
   if {$violations == 0 || $round == $drc_rounds} {
