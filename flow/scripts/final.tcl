@@ -16,6 +16,14 @@ set block [ord::get_db_block]
 # ---------------------------------------------------------------------
 # Written before extraction, which drops the router's patches.
 global_connect
+
+# Verilog keeps cell and net names in one scope, so a net that bears a
+# cell's name is renamed; the top's first tree named its trunk nets so.
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_out"
+  }
+}
 write_db $build/6_final.odb
 write_def $build/6_final.def
 

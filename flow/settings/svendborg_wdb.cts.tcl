@@ -61,7 +61,8 @@ proc trunk_cell {name master x y input} {
   $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
   $inst setPlacementStatus PLACED
   $inst setSourceType TIMING
-  set net [odb::dbNet_create $block $name]
+  # Verilog keeps cell and net names in one scope.
+  set net [odb::dbNet_create $block ${name}_out]
   $net setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $net
