@@ -80,9 +80,8 @@ timing, the summed IR drop and the top's scan shift simulation on routed
 levels; `make signoff` from a clean checkout. The drain rate holds at 2.000
 PHY cycles a line on the workload's default seed but measures 2.01 to 2.03 on
 three other seeds (review finding F6). CI (`.ci/run` on a fresh clone of
-commit cca9815, empty HOME) passed in 16 min 5 s; the tests added since make
-the top's mutant check longer (37 minutes on two cores in one run), and CI
-has not been run again. doc/design_review.rst lists the open weaknesses (F12
+commit f398679, empty HOME) passed in 13 min 30 s, the top's mutant check
+(12 minutes) the longest part. doc/design_review.rst lists the open weaknesses (F12
 to F21). Sign-off's RTL bench runs start from all-zero register values, so
 only its gate-level runs exercise random start values (F19).
 
