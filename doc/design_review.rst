@@ -355,3 +355,9 @@ has no fix yet.
 |     | the partitions' insertion counts against   |          | to the partitions' insertion.            |               |                            |
 |     | the port budget.                           |          |                                          |               |                            |
 +-----+--------------------------------------------+----------+------------------------------------------+---------------+----------------------------+
+| F22 | The top's bottom row has its VSS rail half | Medium   | Open. The top's core must stop one row   | Open          | signoff grid check on the  |
+|     | outside the die, and the rail at the       |          | inside the die's south edge and below    |               | top's tree stage, run      |
+|     | notch's south edge is cut into pieces, so  |          | the notch, as the partition's does since |               | top-route-1                |
+|     | neither gets vias and 383 VSS pins and     |          | its second pass.                         |               |                            |
+|     | shapes are cut off from the grid.          |          |                                          |               |                            |
++-----+--------------------------------------------+----------+------------------------------------------+---------------+----------------------------+

@@ -75,14 +75,15 @@ Open: the partition's sign-off misses in signoff/pending (setup and hold by
 SRAM offsets, review F18), with the ECO stage still to be run on its second
 pass; the top's routing stage, GDS and sign-off run, whose global route had
 1,610 overflows left after five rounds; the top's insertion of about 887 ps
-against 600 ps (F20) and its port budgets without a top register (F21); flat
+against 600 ps (F20), its port budgets without a top register (F21) and
+the VSS rails cut off at its south edge and under the notch (F22); flat
 timing, the summed IR drop and the top's scan shift simulation on routed
 levels; `make signoff` from a clean checkout. The drain rate holds at 2.000
 PHY cycles a line on the workload's default seed but measures 2.01 to 2.03 on
 three other seeds (review finding F6). CI (`.ci/run` on a fresh clone of
 commit f398679, empty HOME) passed in 13 min 30 s, the top's mutant check
 (12 minutes) the longest part. doc/design_review.rst lists the open weaknesses (F12
-to F21). Sign-off's RTL bench runs start from all-zero register values, so
+to F22). Sign-off's RTL bench runs start from all-zero register values, so
 only its gate-level runs exercise random start values (F19).
 
 ## Use
