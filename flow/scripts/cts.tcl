@@ -567,23 +567,29 @@ proc crossing_inputs {} {
   return $inputs
 }
 
-if {[llength $crossing_hold_cells]} {
+# Each pin gets its own chain of the given delay cells, beside its cell.
+proc delay_pins {pins cells prefix} {
   unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
   set count 0
-  foreach pin [crossing_inputs] {
+  foreach pin $pins {
     set location [lmap value [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] \
       {ord::dbu_to_microns $value}]
-    foreach cell $crossing_hold_cells {
+    foreach cell $cells {
       insert_buffer -net [get_full_name [get_nets -of_objects $pin]] -load_pins [list $pin] \
-        -buffer_cell $cell -location $location -buffer_name crossing_hold_$count \
-        -net_name crossing_hold_$count
+        -buffer_cell $cell -location $location -buffer_name ${prefix}_$count \
+        -net_name ${prefix}_$count
       incr count
     }
   }
   set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
-  puts "synchronizer inputs: $count delay cells"
   detailed_placement
   estimate_parasitics -placement
+  return $count
+}
+
+if {[llength $crossing_hold_cells]} {
+  set count [delay_pins [crossing_inputs] $crossing_hold_cells crossing_hold]
+  puts "synchronizer inputs: $count delay cells"
 }
 
 # ---------------------------------------------------------------------
@@ -594,30 +600,16 @@ if {[llength $crossing_hold_cells]} {
 # The functional mode leaves these paths unconstrained, so the flow's
 # hold repair never sees them.
 if {[llength $scan_input_cells]} {
-  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
-  set count 0
+  set first {}
   foreach port [get_ports -quiet scan_in*] {
-    set first {}
     foreach pin [get_fanout -from $port -flat -endpoints_only] {
       if {[get_property $pin lib_pin_name] eq "SI"} {
         lappend first $pin
       }
     }
-    foreach pin $first {
-      set location [lmap value [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] \
-        {ord::dbu_to_microns $value}]
-      foreach cell $scan_input_cells {
-        insert_buffer -net [get_full_name [get_nets -of_objects $pin]] -load_pins [list $pin] \
-          -buffer_cell $cell -location $location -buffer_name scan_input_hold_$count \
-          -net_name scan_input_hold_$count
-        incr count
-      }
-    }
   }
-  set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
+  set count [delay_pins $first $scan_input_cells scan_input_hold]
   puts "scan inputs: $count delay cells"
-  detailed_placement
-  estimate_parasitics -placement
 }
 
 # ---------------------------------------------------------------------
