@@ -404,20 +404,21 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/5_eco_co
 # on a cell that the ECO did not touch. The wires of that cell's nets are
 # destroyed and the route is run again, at most three times.
 proc detailed_route_with_access {drc_report} {
-  global block build
+  global block
   for {set attempt 1} {$attempt <= 4} {incr attempt} {
-    if {![catch {detailed_route -output_drc $drc_report -verbose 1} message]} {
+    # The router's messages are kept, since the error itself names no pin.
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} {
       return
     }
     if {$attempt == 4 || ![string match *DRT-1231* $message]} {
       error $message
     }
-    set log [open $build/logs/5_eco.log]
-    set text [read $log]
-    close $log
     set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
     if {[llength $pins] == 0} {
-      error "DRT-1231 without a pin name in the log: $message"
+      error "DRT-1231 without a pin name in the router's messages: $message"
     }
     set pin [string map {\\ {}} [lindex $pins end]]
     set inst [$block findInst [file dirname $pin]]
