@@ -420,7 +420,8 @@ proc detailed_route_with_access {drc_report} {
     if {[llength $pins] == 0} {
       error "DRT-1231 without a pin name in the router's messages: $message"
     }
-    set pin [string map {\\ {}} [lindex $pins end]]
+    # The database keeps the escapes of the router's names.
+    set pin [lindex $pins end]
     set inst [$block findInst [file dirname $pin]]
     if {$inst eq "NULL"} {
       error "DRT-1231 on $pin, whose cell is not found"
