@@ -160,3 +160,24 @@ LVS, antennas, crossings (the delay chains sit in front of the first
 synchronizer stages), equivalence, gate-level simulation, clocks and
 placement, the scan shift simulation and the own target scripts have
 not been run on it.
+
+Second pass
+-----------
+
+On the second pass's routed partition (run ``partition-route-5``, in a
+build of its own) the stage's repair round ended at setup +22.1 ps and
+hold +10.0 ps with no slew or capacitance miss, adding 452 cells and
+resizing 34. Its detailed route then stopped on a pin without an access
+point, on a cell that the ECO had not touched:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_write_queue.g_address\[12\].entry_address_q\[4\]$_DFF_P_/SI does not have access point
+
+The stage now destroys the wires of that cell's nets and routes again,
+at most three more times. The first two runs of that retry stopped on
+the same pin, first because the log file had not been written when it
+was read for the pin's name (the router's messages are now kept with
+``utl::teeStringBegin``), then because the name was looked up without
+its escapes. The third run was still routing when this record was
+written, so the second pass has no ECO result yet.
