@@ -100,8 +100,8 @@ Routing
 -------
 
 The routing stage's global route runs 50 rounds and stops on any
-overflow left. At about three minutes a round it had reached round 22
-of 50 at 02:01 UTC, and it had not ended when this record was written.
+overflow left. At about three minutes a round it had reached round 23
+of 50 at 02:02 UTC, and it had not ended when this record was written.
 The router prints no overflow between rounds, so how far the 1,610
 overflows of run 16 have come down is not known.
 No detailed route, GDS or full sign-off run of the top exists yet.
