@@ -179,5 +179,22 @@ at most three more times. The first two runs of that retry stopped on
 the same pin, first because the log file had not been written when it
 was read for the pin's name (the router's messages are now kept with
 ``utl::teeStringBegin``), then because the name was looked up without
-its escapes. The third run was still routing when this record was
-written, so the second pass has no ECO result yet.
+its escapes. The third run got past the stop and ended after 48
+minutes, but its result is worse than the route it started from, and
+it is not used:
+
+.. code-block:: text
+
+   Slack after (ps), the stage's own sessions
+   func   slow  setup wns    -38.8 ps  tns    -667.2 ps  endpoints    55
+   func   fast  hold  wns      2.3 ps
+   shift  fast  hold  wns      0.0 ps
+   eco: detailed route 1, 160 violations (29.9 min)
+   eco: detailed route 2, 160 violations (44.0 min)
+
+Setup fell from -17.1 to -38.8 ps, and the detailed route left 160
+violations (75 shorts, 48 end-of-line keep-outs, 18 spacing, 15
+end-of-line spacing, 3 cut spacing and 1 cut short), which its second
+round did not reduce. Hold and slew were met. The cause was not found
+in this session: neither the shorts' nets nor the setup paths were read.
+No sign-off run was made on this database.

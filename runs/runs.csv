@@ -40,3 +40,4 @@ date,run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-20,partition-route-5,wdb_subchannel,final,-17.1,-208.9,-17.1,,0,9079
 2026-12-20,partition-route-5,wdb_subchannel,route (signoff run),-17.1,-208.9,-17.1,0,1,9079
 2026-12-21,top-route-1,svendborg_wdb,cts,-581.6,-24933.1,8.7,,,168863
+2026-12-21,partition-eco-5,wdb_subchannel,eco,-38.8,-667.2,2.3,,160,

@@ -23,7 +23,8 @@ signoff/pending). The ECO stage (`make eco`) repaired the first pass's
 routed partition to within 1.5 ps of every timing limit in sign-off
 (runs/2026-12-20-partition-eco.rst). On the second pass it stopped twice on
 a pin without an access point (DRT-1231), and its third run, with the retry
-fixed, was still routing at this commit. The top's global route was brought from 23,287 overflows to 1,610 after
+fixed, met hold and slew but left setup at -38.8 ps and 160 routing
+violations, so its result is not used. The top's global route was brought from 23,287 overflows to 1,610 after
 five rounds (runs/2026-12-20-top-tower.rst), and its tree is built
 (review F20: 887 ps of insertion against 600); its routing stage had not
 finished at this commit, so the top has no GDS and no sign-off run.
@@ -73,8 +74,8 @@ crossings in sign-off, and the outline with its die-area goal.
 
 Open: the partition's sign-off misses in signoff/pending (setup and hold by
 17.1 ps, clock pin slew, one M3 corner, its clock tree's insertion, skew and
-SRAM offsets, review F18), with the ECO stage's run on its second pass not
-finished; the top's routing stage, GDS and sign-off run, whose global route had
+SRAM offsets, review F18), where the ECO stage's run on its second pass
+made setup and routing worse; the top's routing stage, GDS and sign-off run, whose global route had
 1,610 overflows left after five rounds; the top's insertion of about 887 ps
 against 600 ps (F20), its port budgets without a top register (F21) and
 the VSS rails cut off at its south edge and under the notch (F22); flat
