@@ -151,6 +151,16 @@ abstract-wdb_subchannel: $(word 2,$(subst _, ,$(ABSTRACT_SOURCE)))-wdb_subchanne
 	    CORNERS=$(corner) LOG=abstract_$(corner) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) && ) true'
 
 # ---------------------------------------------------------------------
+# Bump feed points
+# ---------------------------------------------------------------------
+# Sign-off's IR analysis feeds the top's grid at these points. The file
+# is committed, so it is written again whenever the top's grid changes.
+.PHONY: bump-sources
+bump-sources: floorplan-svendborg_wdb
+	ODB=$(BUILD)/svendborg_wdb/2_floorplan.odb OUT=signoff/svendborg_wdb.power.toml \
+	  openroad -exit -no_init -threads 1 flow/scripts/bump_sources.tcl
+
+# ---------------------------------------------------------------------
 # Layout pictures
 # ---------------------------------------------------------------------
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7

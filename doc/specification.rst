@@ -834,8 +834,8 @@ both directions, starting at (27, 27) um, over the row and the tower and not
 over the notch, and alternate between VDD and VSS along each grid line. Each
 point is placed on the nearest M9 strap of its net by
 ``flow/scripts/bump_sources.tcl``, which writes them into
-``signoff/svendborg_wdb.power.toml``. On the built outline that gives 33 VDD
-and 32 VSS points.
+``signoff/svendborg_wdb.power.toml`` (``make bump-sources``). On the outline of
+the RTL freeze that gives 41 VDD and 40 VSS points.
 
 ==============
 Timing budgets

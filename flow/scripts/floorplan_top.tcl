@@ -65,8 +65,12 @@ if {8 * $partition_width + 9 * $channel > $die_width} {
   error "the partition row does not fit in $die_width um"
 }
 
+# The core starts one row above the die's south edge and ends one row
+# below its north edge, so that no supply rail runs half outside the die
+# (review F22).
+set row_height 0.27
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list 0 0 $die_width $die_height] -site asap7sc7p5t
+  -core_area [list 0 $row_height $die_width [expr {$die_height - $row_height}]] -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
 
 # ---------------------------------------------------------------------
@@ -90,9 +94,12 @@ foreach layer [$tech getLayers] {
   }
 }
 
+# Rows under the notch start at the tower. So does the last row below
+# it, whose upper rail would run along the notch's edge, half inside its
+# obstruction (review F22).
 foreach row [$block getRows] {
   lassign [$row getOrigin] x y
-  if {$y + [ord::microns_to_dbu 0.27] > [lindex $notch_dbu 1] && $x < [lindex $notch_dbu 2]} {
+  if {$y + 2 * [ord::microns_to_dbu $row_height] > [lindex $notch_dbu 1] && $x < [lindex $notch_dbu 2]} {
     set site [$row getSite]
     set name [$row getName]
     set orient [$row getOrient]
