@@ -247,7 +247,7 @@ proc before_tree {} {
 # ---------------------------------------------------------------------
 # Tower balance
 # ---------------------------------------------------------------------
-proc late_arrival {pin clock} {
+proc clock_late_arrival {pin clock} {
   sta::find_timing_cmd 0
   set times [::clock_arrival::edges [lindex [$pin vertices] 0] rise max]
   return [sta::time_sta_ui [dict get $times [list $clock slow rise]]]
@@ -270,13 +270,13 @@ proc clocked_pins {pins clock} {
 proc mean_arrival {pins clock} {
   set sum 0.0
   foreach pin $pins {
-    set sum [expr {$sum + [late_arrival $pin $clock]}]
+    set sum [expr {$sum + [clock_late_arrival $pin $clock]}]
   }
   return [expr {$sum / [llength $pins]}]
 }
 
 proc late_range {pins clock} {
-  set values [lsort -real [lmap pin $pins {late_arrival $pin $clock}]]
+  set values [lsort -real [lmap pin $pins {clock_late_arrival $pin $clock}]]
   return [list [lindex $values 0] [lindex $values end]]
 }
 
@@ -500,7 +500,7 @@ proc scan_targets {domains} {
   set targets {}
   foreach {pin_name pin_clock mux} $domains {
     set pins [clocked_pins [get_pins g_subchannel*/$pin_name] $pin_clock]
-    set functional [late_arrival [get_pins $mux/A1] $pin_clock]
+    set functional [clock_late_arrival [get_pins $mux/A1] $pin_clock]
     lappend targets $mux [expr {$functional + $scan_mean - [mean_arrival $pins $pin_clock]}]
   }
   return $targets
@@ -514,7 +514,7 @@ proc balance_scan {domains trunk_root} {
 
   set lateness 0.0
   foreach {mux target} [scan_targets $domains] {
-    set lateness [expr {max($lateness, [late_arrival [get_pins $mux/B1] scan_probe] - $target)}]
+    set lateness [expr {max($lateness, [clock_late_arrival [get_pins $mux/B1] scan_probe] - $target)}]
   }
   set count [expr {int(round($lateness / $leaf_stage))}]
   if {$count >= 1} {
@@ -528,21 +528,21 @@ proc balance_scan {domains trunk_root} {
   set lines [list [format "%-10s %-22s %8.1f %8.1f %8.1f" scan_clk "partition pins" $low $high \
     [mean_arrival $scan_pins scan_probe]]]
   foreach {mux target} [scan_targets $domains] {
-    set scan [late_arrival [get_pins $mux/B1] scan_probe]
+    set scan [clock_late_arrival [get_pins $mux/B1] scan_probe]
     set stage $leaf_stage
     set total 0
     for {set round 0} {$round < 3} {incr round} {
-      set now [late_arrival [get_pins $mux/B1] scan_probe]
+      set now [clock_late_arrival [get_pins $mux/B1] scan_probe]
       set count [expr {int(floor(($target - $now) / $stage + 0.25))}]
       if {$count < 1} {
         break
       }
       delay_chain [sta::sta_to_db_pin [get_pins $mux/B1]] $count
       estimate_parasitics -placement
-      set stage [expr {max(5.0, ([late_arrival [get_pins $mux/B1] scan_probe] - $now) / $count)}]
+      set stage [expr {max(5.0, ([clock_late_arrival [get_pins $mux/B1] scan_probe] - $now) / $count)}]
       incr total $count
     }
-    set after [late_arrival [get_pins $mux/B1] scan_probe]
+    set after [clock_late_arrival [get_pins $mux/B1] scan_probe]
     puts [format "scan %s: %.1f ps against %.1f, %d buffers, %.1f ps after" $mux $scan $target $total $after]
     lappend lines [format "%-10s %-22s %8.1f %8.1f %8s %8.1f" scan_clk "$mux/B1" $after $after "" $target]
   }
