@@ -15,6 +15,8 @@ set top_layer [dict get {wdb_subchannel M5 svendborg_wdb M7} $level]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2-$top_layer 0.25
 set route_setup_floor -20
+set grt_rounds        50
+set grt_overflow_cap  0
 set hold_margin       10
 set hold_cells        [get_lib_cells */HB*xp67_ASAP7_75t_L]
 set fill_cells        {}
@@ -32,9 +34,26 @@ file mkdir $reports
 # ---------------------------------------------------------------------
 # Global route
 # ---------------------------------------------------------------------
-# Any overflow left after the congestion rounds stops the stage here.
-global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_grt_congestion.rpt \
-  -verbose
+# Any overflow left after the congestion rounds stops the stage here,
+# unless the level's settings allow a cap on it.
+set grt_congestion {}
+if {$grt_overflow_cap > 0} {
+  set grt_congestion -allow_congestion
+}
+utl::teeStringBegin
+global_route -congestion_iterations $grt_rounds {*}$grt_congestion \
+  -congestion_report_file $reports/5_1_grt_congestion.rpt -verbose
+set grt_log [utl::teeStringEnd]
+set totals [regexp -all -inline -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $grt_log]
+if {[llength $totals] == 0} {
+  error "global route: no overflow total in its final congestion report"
+}
+set grt_overflow [lindex $totals end]
+puts "global route: $grt_overflow overflows after at most $grt_rounds rounds (cap $grt_overflow_cap)"
+if {$grt_overflow > $grt_overflow_cap} {
+  error "global route: $grt_overflow overflows, above the cap of $grt_overflow_cap"
+}
+write_db $build/5_0_grt.odb
 estimate_parasitics -global_routing
 stage_reports 5_1_grt_before_repair
 
@@ -49,7 +68,8 @@ repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports test_mode]
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_design.rpt
+global_route -end_incremental {*}$grt_congestion \
+  -congestion_report_file $reports/5_1_grt_congestion_design.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 80
@@ -58,7 +78,8 @@ repair_timing -hold -hold_margin $hold_margin -max_utilization 80
 set_dont_use $hold_cells
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_timing.rpt
+global_route -end_incremental {*}$grt_congestion \
+  -congestion_report_file $reports/5_1_grt_congestion_timing.rpt
 
 # ---------------------------------------------------------------------
 # Antennas

@@ -104,6 +104,18 @@ foreach area $outside {
 }
 
 # ---------------------------------------------------------------------
+# Congestion rounds
+# ---------------------------------------------------------------------
+# Over the tower's SRAM rows M6 is the only horizontal layer, and the
+# forward read's halves cross the middle SRAM column there. The router
+# spends 3 to 4 minutes a round on them past the tenth round and had not
+# cleared them after 16 rounds (46 minutes on run 17's placement), so
+# the detailed router takes over after ten rounds with up to 2,000
+# overflows left.
+set grt_rounds       10
+set grt_overflow_cap 2000
+
+# ---------------------------------------------------------------------
 # Detailed route gate
 # ---------------------------------------------------------------------
 # After the tree the top's worst paths are ports: host_valid into the
