@@ -595,8 +595,44 @@ proc after_tree {} {
 # makes the registers below them later, so the leaves get one more pass.
 # The clock cells are then fixed, so that the repair buffers that follow
 # are legalized around them and the balance holds.
+# Pool SRAM delay
+# The schedule taps each pool SRAM on a tree net of the macro tree, and
+# the leaf balance after it delays the registers by about 200 ps more,
+# so the taps come out early and the SRAM address paths missed setup by
+# 165 ps (run 17). Each tap's buffer is then delayed to the domain's
+# mean arrival plus the scheduled offset, measured as the schedule
+# report measures it.
+proc delay_pool_clocks {clock} {
+  foreach entry [read_skew_schedule svendborg_wdb] {
+    lassign $entry pattern entry_clock offset
+    if {$entry_clock ne $clock} {
+      continue
+    }
+    foreach pin [schedule_pins $pattern] {
+      set stage 27.0
+      for {set round 0} {$round < 2} {incr round} {
+        set short [expr {[mean_clock_arrival $clock slow] + $offset - [clock_arrival $pin $clock slow]}]
+        set count [expr {int(floor($short / $stage + 0.5))}]
+        if {$count < 1} {
+          break
+        }
+        set tap [[net_driver [[sta::sta_to_db_pin $pin] getNet]] getInst]
+        delay_chain [$tap findITerm A] $count
+        estimate_parasitics -placement
+        set after [expr {[mean_clock_arrival $clock slow] + $offset - [clock_arrival $pin $clock slow]}]
+        puts [format "pool clock %s: %.1f ps early, %d buffers, %.1f ps after" \
+          [get_full_name $pin] $short $count $after]
+        set stage [expr {max(5.0, ($short - $after) / $count)}]
+      }
+    }
+  }
+}
+
 proc after_schedule {} {
   balance_leaves core_clk {second}
+  delay_pool_clocks core_clk
+  detailed_placement
+  estimate_parasitics -placement
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "CLOCK"} {
       continue
