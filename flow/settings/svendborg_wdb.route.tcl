@@ -109,11 +109,12 @@ foreach area $outside {
 # Over the tower's SRAM rows M6 is the only horizontal layer, and the
 # forward read's halves cross the middle SRAM column there. The router
 # spends 3 to 4 minutes a round on them past the tenth round and had not
-# cleared them after 16 rounds (46 minutes on run 17's placement), so
-# the detailed router takes over after ten rounds with up to 2,000
-# overflows left.
+# cleared them after 28 rounds (two hours on run 17's placement, 1,701
+# overflows after five), so the detailed router takes over after ten
+# rounds with up to 3,000 overflows left. The tree's leaf delay buffers
+# add to the placement's count.
 set grt_rounds       10
-set grt_overflow_cap 2000
+set grt_overflow_cap 3000
 
 # ---------------------------------------------------------------------
 # Detailed route gate
