@@ -10,6 +10,7 @@ set tree_buffers    {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set tree_root       BUFx12_ASAP7_75t_L
 set port_buffer     BUFx4_ASAP7_75t_L
 set schedule_buffer BUFx4_ASAP7_75t_L
+set schedule_buffers {}
 set hold_margin     10
 set hold_cells      [get_lib_cells */HB*xp67_ASAP7_75t_L]
 set scan_delay_cells {HB1xp67_ASAP7_75t_L 10 HB2xp67_ASAP7_75t_L 17 HB4xp67_ASAP7_75t_L 30}
@@ -386,10 +387,14 @@ proc move_input {buffer net} {
 # Each pin gets a buffer of its own beside it, first fed from the root
 # net. The delay from the root's first loads to the pin stands for the
 # wire and buffer delay of any tap. The tree nets whose arrival plus that
-# delay comes nearest the target are then tried, and the one with the
-# smallest measured miss is kept. A tap's wire also sets the buffer's
-# input slew, so the prediction only ranks the nets. Offsets are set and
-# measured at the slow corner.
+# delay comes nearest the target are then tried, each with every size in
+# schedule_buffers, and the net and size with the smallest measured miss
+# are kept. A tap's wire also sets the buffer's input slew, so the
+# prediction only ranks the nets. Offsets are set and measured at the
+# slow corner.
+if {![llength $schedule_buffers]} {
+  set schedule_buffers [list $schedule_buffer]
+}
 set count 0
 foreach entry $scheduled {
   lassign $entry iterm root_net clock offset
@@ -427,15 +432,21 @@ foreach entry $scheduled {
   foreach candidate [lrange [lsort -real -index 0 $candidates] 0 4] {
     set net [lindex $candidate 1]
     move_input $buffer $net
-    set miss [expr {abs([clock_arrival $pin $clock slow] - $target)}]
-    if {$miss < $best_miss} {
-      set best_miss $miss
-      set best_net $net
+    foreach cell $schedule_buffers {
+      $buffer swapMaster [[ord::get_db] findMaster $cell]
+      estimate_parasitics -placement
+      set miss [expr {abs([clock_arrival $pin $clock slow] - $target)}]
+      if {$miss < $best_miss} {
+        set best_miss $miss
+        set best_net $net
+        set best_cell $cell
+      }
     }
   }
+  $buffer swapMaster [[ord::get_db] findMaster $best_cell]
   move_input $buffer $best_net
-  puts [format "skew schedule: %s on %s, %.1f ps from its offset" \
-    [get_full_name $pin] [$best_net getName] $best_miss]
+  puts [format "skew schedule: %s on %s through %s, %.1f ps from its offset" \
+    [get_full_name $pin] [$best_net getName] $best_cell $best_miss]
 }
 if {[info procs after_schedule] ne ""} {
   after_schedule

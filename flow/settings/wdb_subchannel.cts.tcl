@@ -12,12 +12,19 @@ set tree_root       BUFx12_ASAP7_75t_L
 set port_buffer     BUFx4_ASAP7_75t_L
 set schedule_buffer BUFx4_ASAP7_75t_L
 
-# Leaf clusters of up to 30 flops within 80 um, each on a BUFx12. The
-# builder's defaults gave 2.4 times the clock buffers and 60 ps more
-# insertion. Some leaf nets are then 100 um long, with up to 89 ps of
-# clock pin slew at TT. Clusters of 20 within 50 um did not shorten them
-# and left hold 40 ps worse at global route.
-set tree_clustering {-sink_clustering_size 30 -sink_clustering_max_diameter 80
+# Sizes tried for each SRAM tap. Tree nets alone are 25 to 35 ps apart,
+# and run 5's taps were placed 4.9 and 12.9 ps from their offsets.
+set schedule_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+  BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+
+# Leaf clusters of up to 20 flops within 40 um, each on a BUFx12. With
+# 30 flops within 80 um (run 5) the worst leaf carried 44.6 fF and its
+# far flops saw 80.7 ps of clock slew at TT, against 60. The tree stage's
+# estimate at TT read 79.8 ps there, 86.6 ps with 30 flops within 40 um
+# and 53.3 ps with 20 within 40, so the leaf's load sets the slew more
+# than its span. The builder's defaults gave 2.4 times the clock buffers
+# and 60 ps more insertion.
+set tree_clustering {-sink_clustering_size 20 -sink_clustering_max_diameter 40
   -sink_clustering_buffer BUFx12_ASAP7_75t_L}
 
 # Domain roots and gates in LVT, with one BUFx16f after each mux
