@@ -99,7 +99,8 @@ route-$(1): cts-$(1)
 eco-$(1): route-$(1)
 	$(STAGE) --stamp $(BUILD)/$(1)/eco.sha256 --outputs $(BUILD)/$(1)/5_eco.odb \
 	  --inputs $(BUILD)/$(1)/5_route.odb $$(wildcard $(BUILD)/$(1)/reports/5_route_drc.rpt) $(COMMON_SCRIPTS) \
-	    $(REPORT_SCRIPTS) flow/scripts/eco.tcl flow/scripts/extract.tcl flow/scripts/mode_slack.tcl \
+	    $(REPORT_SCRIPTS) flow/scripts/eco.tcl flow/scripts/clock_balance.tcl flow/scripts/extract.tcl \
+	    flow/scripts/mode_slack.tcl \
 	    $$(wildcard flow/settings/$(1).route.tcl flow/settings/$(1).eco.tcl) \
 	    flow/constraints/$(1).func.sdc flow/constraints/$(1).shift.sdc $$($(1)_VIEWS) -- \
 	  $(MAKE) --no-print-directory run-$(1)-eco.tcl LOG=5_eco

@@ -166,6 +166,12 @@ set hold_cells        [get_lib_cells */HB*xp67_ASAP7_75t_L]
 set port_buffer       BUFx2_ASAP7_75t_R
 set delay_cell        HB4xp67_ASAP7_75t_L
 set delay_cell_ps     {slow 60 fast 30}
+set balance_clocks    {}
+set pad_gates         1
+set balance_spread    60
+set balance_guard     5
+set pad_cells         {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set tap_cells         {BUFx4_ASAP7_75t_L}
 set drc_rounds        2
 set drc_halo          1.0
 set legal_displacement {}
@@ -199,6 +205,45 @@ puts "eco: slack before ([elapsed])"
 remove_fillers
 set before_cells [masters]
 set before_pins [net_pins]
+
+# ---------------------------------------------------------------------
+# Clock balance
+# ---------------------------------------------------------------------
+# The tree stage balances on estimated wires, which put the routed
+# arrivals of whole gated branches 15 to 30 ps off, either way. Early
+# gates can be padded here on the extracted tree, and the SRAM taps are
+# set again against the registers' mean. Shift mode hold is then
+# measured again where pads moved the capture clocks.
+set gate_pads 0
+if {[llength $balance_clocks]} {
+  source $root/flow/scripts/clock_balance.tcl
+  foreach clock $balance_clocks {
+    set taps [schedule_state $level $clock]
+    set arrivals [clock_sink_arrivals $level $clock]
+    set added [dict create]
+    if {$pad_gates} {
+      set added [pad_clock_gates $level $clock $pad_cells $balance_spread $balance_guard]
+    }
+    set pad_shift [expr {[tcl::mathop::+ 0.0 {*}[dict values $added]] / ([dict size $arrivals] + [llength $taps])}]
+    lassign [clock_range $arrivals] low high
+    lassign [clock_range [padded_arrivals $arrivals $added]] new_low new_high
+    puts [format "eco: %s sinks %.1f to %.1f ps, spread %.1f ps; with the pads %.1f to %.1f ps, spread %.1f ps" \
+      $clock $low $high [expr {$high - $low}] $new_low $new_high [expr {$new_high - $new_low}]]
+    retap_schedule $taps $tap_cells $pad_shift
+  }
+  foreach inst [$block getInsts] {
+    if {[string match clock_pad_* [$inst getName]]} {
+      incr gate_pads
+    }
+  }
+
+  if {$gate_pads} {
+    write_db $build/5_eco_clock.odb
+    mode_slack shift $build/5_eco_clock.odb $build/5_eco_before.spef $reports/5_eco_clock_shift.rpt \
+      FREE_PORTS scan_en HOLD_PINS $reports/5_eco_shift_hold_CORNER.txt HOLD_MARGIN $shift_hold_margin
+  }
+  puts "eco: clock balance, $gate_pads gate pads ([elapsed])"
+}
 
 # ---------------------------------------------------------------------
 # Port buffers
@@ -253,7 +298,7 @@ foreach corner $corners {
   close $in
 }
 
-set shift_cells 0
+set shift_cells {}
 dict for {pin by_corner} $shift_slack {
   if {[tcl::mathfunc::min {*}[dict values $by_corner]] >= 0} {
     continue
@@ -275,10 +320,11 @@ dict for {pin by_corner} $shift_slack {
   set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
   for {set index 0} {$index < $length} {incr index} {
     set name [hold_name]
-    set_dont_touch [insert_buffer -load_pins $load -buffer_cell $delay_cell -location $location \
+    set cell [insert_buffer -load_pins $load -buffer_cell $delay_cell -location $location \
       -buffer_name $name -net_name ${name}_out]
+    set_dont_touch $cell
+    lappend shift_cells $cell
   }
-  incr shift_cells $length
   puts "eco: $pin, $length delay cells for shift hold"
 }
 
@@ -308,6 +354,12 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
   if {$setup_slack >= 0 && $hold_slack >= 0 && $slews == 0 && $caps == 0} {
     break
   }
+}
+
+# global_connect passes over dont_touch cells, which left the chains'
+# supply pins unconnected.
+foreach cell $shift_cells {
+  unset_dont_touch $cell
 }
 
 # ---------------------------------------------------------------------
@@ -369,8 +421,9 @@ check_placement -verbose
 # ---------------------------------------------------------------------
 # Global route
 # ---------------------------------------------------------------------
-# The changed nets lose their wires, and so do the nets at the route
-# stage's DRC markers.
+# The changed nets and the nets at the route stage's DRC markers lose
+# their wires, and the global router routes those alone. Every other
+# net keeps the route stage's guides.
 set tried {}
 if {[file exists $reports/5_route_drc.rpt]} {
   set tried [marker_boxes $reports/5_route_drc.rpt]
@@ -386,13 +439,36 @@ foreach name $reroute {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: [llength $reroute] nets to route again"
+# Those nets are 2% of the design, and the route stage's 25% track
+# reserve made them overflow among themselves. The overflow rounds then
+# sent them on detours (_15801_, 23 um long, got 93 guides in place of
+# 9, and 12,954 um in all against 11,537 without the reserve).
+set_global_routing_layer_adjustment M2-$top_layer 0
+global_route -congestion_iterations 50 -congestion_report_file $reports/5_eco_congestion.rpt -verbose
 
-# The repairs run without the global router, whose incremental mode
-# then saw only some of the changed nets and left the others without
-# guides. Every net is therefore routed globally again, and detailed
-# routing keeps the wires that are left in place.
-global_route -congestion_iterations 50 -congestion_report_file $reports/5_eco_congestion.rpt
+# The global router counts no kept wire, so the changed nets' guides
+# ran through tracks that the other nets' wires held. With those wires
+# kept, the detailed router left 160 markers between the two and
+# stopped on DRT-1231. Every signal wire is therefore destroyed, and the
+# detailed router routes all nets along their guides. A new global
+# route of every net instead changed 1,163 nets by over 1 fF and left
+# setup at -73.6 ps.
+set unguided 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && ![llength [$net getGuides]]} {
+    incr unguided
+  }
+}
+if {$unguided} {
+  error "$unguided nets have no guides after the global route"
+}
+puts "eco: [llength $reroute] nets routed globally again, every net routed in detail ([elapsed])"
 
 # ---------------------------------------------------------------------
 # Detailed route and DRC cleanup
@@ -509,11 +585,13 @@ foreach stage {before after} {
   puts $out ""
 }
 puts $out [format "%-28s %6d" "cells added" [llength $added]]
+puts $out [format "%-28s %6d" "clock gate pads" $gate_pads]
 puts $out [format "%-28s %6d" "port buffers" $port_buffers]
-puts $out [format "%-28s %6d" "shift hold delay cells" $shift_cells]
+puts $out [format "%-28s %6d" "shift hold delay cells" [llength $shift_cells]]
 puts $out [format "%-28s %6d" "cells resized" [llength $resized]]
 puts $out [format "%-28s %6d" "cells removed" $removed]
-puts $out [format "%-28s %6d" "nets routed again" [llength $reroute]]
+puts $out [format "%-28s %6d" "nets changed" [dict size $changed_nets]]
+puts $out [format "%-28s %6d" "nets routed globally again" [llength $reroute]]
 puts $out [format "%-28s %6d" "nets without wires" [llength $unrouted]]
 puts $out [format "%-28s %6d" "DRC violations" $violations]
 puts $out [format "%-28s %6d" "antenna violations" $antennas]

@@ -34,6 +34,25 @@ set delay_cell    HB4xp67_ASAP7_75t_L
 set delay_cell_ps {slow 60 fast 30}
 
 # ---------------------------------------------------------------------
+# Clock balance
+# ---------------------------------------------------------------------
+# Run 5's routed core_clk sinks spread over 95.8 ps, where the tree
+# stage's estimate read 70.8 ps: its FIFO places, beat register and age
+# tables ended 12 to 24 ps earlier than estimated and the write queue
+# entries 26 ps later. Pads on the early gates, to a 65 ps spread (39
+# gates), took 1,086 hold endpoints and 194 shift-mode chains into the
+# ECO's repair on run 5, whose hold repair then stopped with RSZ-3009,
+# so the gates are not padded. The SRAM taps are set against the
+# registers' mean. Taps stay at BUFx4 or above, since a BUFx2 tap gave
+# its SRAM 78.8 ps of clock slew at TT.
+set balance_clocks {core_clk}
+set pad_gates      0
+set balance_spread 65
+set balance_guard  5
+set pad_cells {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set tap_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+
+# ---------------------------------------------------------------------
 # Routing
 # ---------------------------------------------------------------------
 # Nets with a pin within this distance (um) of a DRC marker are routed
