@@ -41,3 +41,13 @@ date,run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-20,partition-route-5,wdb_subchannel,route (signoff run),-17.1,-208.9,-17.1,0,1,9079
 2026-12-21,top-route-1,svendborg_wdb,cts,-581.6,-24933.1,8.7,,,168863
 2026-12-21,partition-eco-5,wdb_subchannel,eco,-38.8,-667.2,2.3,,160,
+2026-12-21,partition-eco-6,wdb_subchannel,eco,-73.6,-2046.5,-17.6,,0,9119
+2026-12-21,partition-eco-7,wdb_subchannel,eco (hold repair stopped with RSZ-3009),,,,,,
+2026-12-21,partition-eco-8,wdb_subchannel,eco (hold repair stopped with RSZ-3009),,,,,,
+2026-12-21,partition-route-6,wdb_subchannel,cts,9.6,0.0,8.4,,,9004
+2026-12-21,partition-route-6,wdb_subchannel,global route,-19.0,-33.5,1.2,0,,9138
+2026-12-21,partition-route-6,wdb_subchannel,route,-15.9,-325.3,-5.7,,0,9138
+2026-12-21,partition-eco-9,wdb_subchannel,eco,-25.5,-283.4,-13.8,,0,9183
+2026-12-21,partition-eco-10,wdb_subchannel,eco,17.7,0.0,2.2,,0,9120
+2026-12-21,partition-eco-11,wdb_subchannel,eco,10.4,0.0,1.5,,0,9203
+2026-12-21,partition-eco-11,wdb_subchannel,final (signoff run),-18.2,-18.2,-6.4,,0,9203
