@@ -8,8 +8,8 @@ stage's third run on it (``partition-eco-5``) met hold and slew, but
 left setup at -38.8 ps and 160 routing violations after 48 minutes.
 This pass finds the cause of that regression, changes how the ECO
 stage routes, rebuilds the tree with smaller leaf clusters (run
-``partition-route-6``) and runs the ECO on both routed databases. Every
-run used at most 8 threads, pinned, beside a run of the top.
+``partition-route-6``) and runs the ECO on both routed databases. All
+runs were pinned to 8 cores, beside a run of the top.
 
 ECO regression on run 5
 -----------------------
@@ -41,7 +41,7 @@ between a new and a kept net, 9 on M3 against the grid and 14 others.
 
 The two hours went to four runs. Three stopped on DRT-1231 about 12
 minutes into the detailed route (the first had no retry, the second
-and third did not find the pin's cell). In the fourth (48.0 min),
+did not find the pin's name and the third its cell). In the fourth (48.0 min),
 extraction, slack sessions and repair took 8.5 minutes and the first
 detailed route 21.4: it stopped on DRT-1231 in iteration 2, started
 again from pin access, and from iteration 4 ran 60 idle iterations at
