@@ -142,9 +142,10 @@ Results
 .. image:: 2026-12-21-partition-third-pass.png
 
 The table gives run 5 before (sign-off of ``partition-route-5``), run 5
-after ``partition-eco-10`` (the stage's own sessions, not signed off)
-and run 6 after ``partition-eco-11`` (sign-off, and
-``scripts/check_clocks.tcl`` on sign-off's slow extraction). Times are
+after ``partition-eco-10`` (the stage's own sessions, and its clocks
+timed on the stage's extraction; not signed off) and run 6 after
+``partition-eco-11`` (sign-off, and ``scripts/check_clocks.tcl`` on
+sign-off's slow extraction). Times are
 at 8 threads for the route stage, and at 3 and 5 threads for the two
 ECO runs, which ran side by side.
 
@@ -155,12 +156,11 @@ Setup WNS at SS (ps, endpoints)        -17.1 (28)         +17.7              -18
 Func hold at FF (ps)                   -17.1 (7)          +2.2               met (+1.5 stage)
 Shift hold at FF (ps, endpoints)       -17.1 (21)         -1.0 (2)           -6.4 (81)
 Slew misses at SS                      11                 0                  0 (electrical met)
-Clock pin slew at TT (ps, limit 60)    80.7               not measured       met
+Clock pin slew at TT (ps, limit 60)    80.7               81.3               met
 Routing violations                     1 (M3)             0                  0 (routing met)
-core_clk spread (ps, limit 80)         95.8               not measured       107.5
-core_clk insertion from port (ps)      448.1              not measured       444.7
-SRAM offsets (ps, -60 within 15)       -75.3, -77.5       -51.6, -53.7       -53.4, -57.3
-                                                          (stage estimate)
+core_clk spread (ps, limit 80)         95.8               93.5               107.5
+core_clk insertion from port (ps)      448.1              446.7              444.7
+SRAM offsets (ps, -60 within 15)       -75.3, -77.5       -51.0, -55.2       -53.4, -57.3
 Hold buffers (% of cell area, max 8)   7.31               7.65               8.39
 ECO run time (min)                     48.0 (eco-5)       59.6               39.9
 =====================================  =================  =================  =================
@@ -212,13 +212,12 @@ and straps are unchanged.
 Not done
 --------
 
-Run 5's ECO (``partition-eco-10``) was not signed off and its clock
-figures were not measured: sign-off reads only the build's own
-``6_final``, which holds run 6. By the stage's own sessions it leads run
-6 on setup (+17.7 ps), shift-mode hold (-1.0 ps on 2 endpoints) and
-hold buffer area (7.65%), and it keeps run 5's leaves, so its clock
-pin slew stays near 80 ps. The SRAM offsets given for it are the
-stage's prediction.
+Run 5's ECO (``partition-eco-10``) was not signed off, since sign-off
+reads only the build's own ``6_final``, which holds run 6, and its
+clock figures come from the stage's extraction rather than sign-off's.
+By those it leads run 6 on setup (+17.7 ps), shift-mode hold (-1.0 ps
+on 2 endpoints), hold buffer area (7.65%) and spread (93.5 ps), and it
+misses clock pin slew (81.3 ps at TT) with run 5's leaves.
 
 The shift-mode delay chains go only on pins that miss, and pins within
 the margin are left to a functional repair that does not time paths
