@@ -355,9 +355,9 @@ has no fix yet.
 |     | the partitions' insertion counts against   |          | to the partitions' insertion.            |               |                            |
 |     | the port budget.                           |          |                                          |               |                            |
 +-----+--------------------------------------------+----------+------------------------------------------+---------------+----------------------------+
-| F22 | The top's bottom row has its VSS rail half | Medium   | Open. The top's core must stop one row   | Open          | signoff grid check on the  |
-|     | outside the die, and the rail at the       |          | inside the die's south edge and below    |               | top's tree stage, run      |
-|     | notch's south edge is cut into pieces, so  |          | the notch, as the partition's does since |               | top-route-1                |
-|     | neither gets vias and 383 VSS pins and     |          | its second pass.                         |               |                            |
-|     | shapes are cut off from the grid.          |          |                                          |               |                            |
+| F22 | The top's bottom row has its VSS rail half | Medium   | Fixed in the floorplan at commit         | Open          | signoff grid check on the  |
+|     | outside the die, and the rail at the       |          | f899153: the core stops one row inside   |               | top's tree stage, run      |
+|     | notch's south edge is cut into pieces, so  |          | the die's south and north edges, and the |               | top-route-1; the fix is    |
+|     | neither gets vias and 383 VSS pins and     |          | last row under the notch starts at the   |               | not yet checked in         |
+|     | shapes are cut off from the grid.          |          | tower.                                   |               | sign-off (run 17)          |
 +-----+--------------------------------------------+----------+------------------------------------------+---------------+----------------------------+

@@ -51,3 +51,6 @@ date,run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-21,partition-eco-10,wdb_subchannel,eco,17.7,0.0,2.2,,0,9120
 2026-12-21,partition-eco-11,wdb_subchannel,eco,10.4,0.0,1.5,,0,9203
 2026-12-21,partition-eco-11,wdb_subchannel,final (signoff run),-18.2,-18.2,-6.4,,0,9203
+2026-12-21,top-place-17,svendborg_wdb,place,9.3,0.0,-37.2,1701,,167730
+2026-12-21,top-route-2,svendborg_wdb,cts,-64.1,-7017.4,8.1,,,168800
+2026-12-21,top-route-2,svendborg_wdb,global route (before repair),-298.7,,-127.7,1573,,168800

@@ -10,24 +10,21 @@ subchannel partition `wdb_subchannel` is hardened once and placed eight times
 in a row along the south edge; the top `svendborg_wdb` holds the 16 pool SRAMs,
 ingest, forward return and the register ring root in a tower at the east end.
 
-![Placed top, run 16](runs/2026-12-21-top-place-16.png)
+![Partition, third pass (run 6 after its ECO)](runs/2026-12-21-partition-third-pass.png)
 
 The design is **not signed off**. The RTL is frozen at commit 999ea32
 (runs/2026-12-21-rtl-freeze.rst), with the outline of 604.8 x 591.12 um as a
 die-area goal in the top's sign-off configuration. The partition is routed to
-GDS in its second pass and has been through a full sign-off run: grid, IR
-drop (0.51%), DRC aside from one M3 corner, LVS, equivalence, crossings and
-the gate-level simulation pass, and it misses setup by 17.1 ps, hold by 17.1
-ps, the clock pin slew and its clock-tree targets (runs/2026-12-20-partition-second-pass.rst,
-signoff/pending). The ECO stage (`make eco`) repaired the first pass's
-routed partition to within 1.5 ps of every timing limit in sign-off
-(runs/2026-12-20-partition-eco.rst). On the second pass it stopped twice on
-a pin without an access point (DRT-1231), and its third run, with the retry
-fixed, met hold and slew but left setup at -38.8 ps and 160 routing
-violations, so its result is not used. The top's global route was brought from 23,287 overflows to 1,610 after
-five rounds (runs/2026-12-20-top-tower.rst), and its tree is built
-(review F20: 887 ps of insertion against 600); its routing stage had not
-finished at this commit, so the top has no GDS and no sign-off run.
+GDS in its third pass (run 6 after the ECO stage, partition-eco-11) and has
+been through a full sign-off run: routing, DRC, LVS, electrical, clocks,
+grid, IR drop, equivalence, crossings and the gate-level simulation pass, and
+it misses setup by 18.2 ps on one port path and shift-mode hold by 6.4 ps at
+FF, with its clock skew, insertion and hold-buffer area over their targets
+(runs/2026-12-21-partition-third-pass.rst, signoff/pending). The top's run 17
+(review F22 fixed in its floorplan) has its tree (setup -64.1 ps, hold met,
+after the stage's repair) and went into its routing stage with 1,573
+global-route overflows after ten rounds (runs/2026-12-21-top-route.rst); it
+has no detailed route, GDS or sign-off run at this commit.
 
 ## Targets and results
 
@@ -44,18 +41,18 @@ in it; a dash means that the stage that measures the target has not run yet.
 | Partition cells | planned 48,000, synthesis at most 1.5 times | 37,832 (`WQ_DEPTH` 32) | runs/2026-12-20-partition-first-synthesis.rst |
 | Top cells, own and macros | planned 34,000 | 24,704 | runs/2026-12-20-top-placement.rst |
 | Partition setup slack at placement, SS, ideal clocks | no worse than -55 ps | +17.5 ps | runs/2026-12-20-partition-placement.rst, run 4 |
-| Top setup slack at placement, SS, ideal clocks | no worse than -55 ps | +14.7 ps | runs/2026-12-20-top-tower.rst, run 16 |
-| Top global route | no overflow | 1,610 after five rounds (23,287 in run 12); the routing stage's 50 rounds had not ended at this commit | runs/2026-12-20-top-tower.rst, run 16 |
-| Partition setup and hold after the tree and global route, SS and FF, estimated | met | tree +13.5 ps, +5.8 ps; global route -3.2 ps, -19.7 ps | runs/2026-12-20-partition-second-pass.rst, run 5 |
-| Partition routing violations, DRC, LVS | none, pass, pass | 1 M3 corner spacing (routing and DRC); LVS passes | `signoff run` on the partition, run 5 |
-| Partition utilization | 54% routed | 54.3% | scripts/check_utilization.tcl on the partition's 6_final.odb, run 5 |
-| Scan chains | at most 1,000 flops | partition: 12 chains, longest 946; top: 8 own chains | scripts/scan_shift.py: the shift simulation and the four-state reset simulation pass on the first-pass partition's routed netlist; not yet run on run 5 or the top |
+| Top setup slack at placement, SS, ideal clocks | no worse than -55 ps | +9.3 ps | runs/2026-12-21-top-route.rst, run 17 |
+| Top global route | no overflow | 1,573 after the routing stage's ten rounds (1,701 after five on the placement; 23,287 in run 12); 28 rounds on the placement did not clear it | runs/2026-12-21-top-route.rst, run 17 |
+| Partition setup and hold after the tree and global route, SS and FF, estimated | met | tree +9.6 ps, +8.4 ps; global route -19.0 ps, +1.2 ps | runs/2026-12-21-partition-third-pass.rst, run 6 |
+| Partition routing violations, DRC, LVS | none, pass, pass | none, pass, pass | `signoff run` on the partition, run 6 after partition-eco-11 |
+| Partition utilization | 54% routed | 54.3% | scripts/check_utilization.tcl on the partition's 6_final.odb, run 5 (not run on run 6) |
+| Scan chains | at most 1,000 flops | partition: 12 chains, longest 946; top: 8 own chains, 104 in all | scripts/scan_shift.py: shift and four-state reset simulations pass on the partition's run-6 final netlist; the top's shift simulation passes on the run-17 and partition placement netlists (84,476 flops); not run on the routed top |
 | Channels between partitions | at most 10 um | 8.64 um | scripts/check_channels.tcl |
-| SLVT share | at most 25% of cells | 0% (routed partition, placed top) | scripts/check_slvt.tcl |
-| Setup and hold in both modes, SS and FF, routed | met | partition run 5: setup -17.1 ps, hold -17.1 ps at FF (func and shift), shift hold at SS met; first pass after the ECO stage: setup +12.7 ps, hold +5.7 ps, shift hold -1.5 ps (one endpoint); top not routed | `signoff run` on the partition (signoff/pending), runs/2026-12-20-partition-eco.rst |
-| Skew, insertion delay, skew schedule | 80/100 ps, 600 ps, 15 ps | partition run 5: core_clk skew 95.8 ps, 448.1 ps from its own port, SRAM offsets -75.3 and -77.5 ps (all miss); top tree estimate: about 887 ps from the top's port (F20), 81 ps across the hierarchy | scripts/check_clocks.tcl on the partition; the top's tree stage log |
-| Hold buffers | under 8% (partition), 10% (top) | partition 7.31% (run 5); top 5.90% after its tree (estimate) | scripts/check_hold_buffers.tcl on the partition's 6_final.odb; the top's tree stage |
-| Static IR drop | 1% partition, 2% top, 3% summed | partition 0.51%; top not run | `signoff run` on the partition, run 5; scripts/check_ir_sum.py needs the top |
+| SLVT share | at most 25% of cells | 0% (partition run 5, top run 16 tree) | scripts/check_slvt.tcl |
+| Setup and hold in both modes, SS and FF, routed | met | partition run 6 after its ECO: setup -18.2 ps (one port path), func hold met, shift hold -6.4 ps at FF (81 endpoints); top not routed (its tree: -64.1 ps setup, hold met) | `signoff run` on the partition (signoff/pending), runs/2026-12-21-partition-third-pass.rst |
+| Skew, insertion delay, skew schedule | 80/100 ps, 600 ps, 15 ps | partition run 6: core_clk skew 107.5 ps, 444.7 ps from its own port (both miss), SRAM offsets -53.4 and -57.3 ps (pass); top: about 887 ps from the top's port in run 16's tree (F20), not measured on a routed top | scripts/check_clocks.tcl on the partition; the top's tree stage log |
+| Hold buffers | under 8% (partition), 10% (top) | partition 8.39% (run 6, miss); top 6.83% after its tree (run 17, estimate) | scripts/check_hold_buffers.tcl on the partition's 6_final.odb; the top's tree stage |
+| Static IR drop | 1% partition, 2% top, 3% summed | partition 0.62% (run 6); top not run | `signoff run` on the partition; scripts/check_ir_sum.py needs the top |
 
 ## What is closed and what is open
 
@@ -70,23 +67,29 @@ coverage (in CI), the scan shift simulation and the four-state reset
 simulation (scripts/scan_shift.py, tb/*_xcheck_tb.sv), the own target
 scripts, each seen failing on its bad input (`make check-faults`, `make
 scan-faults`, `make xcheck-fault`), the partition's grid, IR drop, LVS and
-crossings in sign-off, and the outline with its die-area goal.
+crossings in sign-off, and the outline with its die-area goal. Since the
+partition's third pass its routing, DRC, electrical and clock-pin checks
+pass in sign-off as well, and its SRAM offsets meet the skew schedule. The
+top's rails at its south edge and under the notch are fixed in its
+floorplan (F22); sign-off's grid check has not yet run on it.
 
-Open: the partition's sign-off misses in signoff/pending (setup and hold by
-17.1 ps, clock pin slew, one M3 corner, its clock tree's insertion, skew and
-SRAM offsets, review F18), where the ECO stage's run on its second pass
-made setup and routing worse; the top's routing stage, GDS and sign-off run, whose global route had
-1,610 overflows left after five rounds; the top's insertion of about 887 ps
-against 600 ps (F20), its port budgets without a top register (F21) and
-the VSS rails cut off at its south edge and under the notch (F22); flat
-timing, the summed IR drop and the top's scan shift simulation on routed
-levels; `make signoff` from a clean checkout. The drain rate holds at 2.000
-PHY cycles a line on the workload's default seed but measures 2.01 to 2.03 on
-three other seeds (review finding F6). CI (`.ci/run` on a fresh clone of
-commit f398679, empty HOME) passed in 13 min 30 s, the top's mutant check
-(12 minutes) the longest part. doc/design_review.rst lists the open weaknesses (F12
-to F22). Sign-off's RTL bench runs start from all-zero register values, so
-only its gate-level runs exercise random start values (F19).
+Open: the partition's sign-off misses in signoff/pending (setup by 18.2 ps
+on one port path, shift-mode hold by 6.4 ps at FF, its clock skew of 107.5 ps
+and insertion of 444.7 ps, review F18, and its hold buffers at 8.39%); the
+top's detailed route, ECO, GDS and sign-off runs, whose global route had
+1,573 overflows left after ten rounds and was handed to the detailed router
+with them, against the rule of no overflow; the top's setup after its tree
+(-64.1 ps), its insertion of about 887 ps against 600 ps (F20) and its port
+budgets without a top register (F21); flat timing, the summed IR drop, the
+own target scripts and the scan shift and four-state simulations on the
+routed top; `make signoff` from a clean checkout. The drain rate holds at
+2.000 PHY cycles a line on the workload's default seed but measures 2.01 to
+2.03 on three other seeds (review finding F6). CI (`.ci/run` on a fresh
+clone of commit f398679, empty HOME) passed in 13 min 30 s, the top's mutant
+check (12 minutes) the longest part; it has not been run on this commit.
+doc/design_review.rst lists the open weaknesses (F12 to F22). Sign-off's RTL
+bench runs start from all-zero register values, so only its gate-level runs
+exercise random start values (F19).
 
 ## Use
 
