@@ -45,10 +45,10 @@ in it; a dash means that the stage that measures the target has not run yet.
 | Top global route | no overflow | 1,573 after the routing stage's ten rounds (1,701 after five on the placement; 23,287 in run 12); 28 rounds on the placement did not clear it | runs/2026-12-21-top-route.rst, run 17 |
 | Partition setup and hold after the tree and global route, SS and FF, estimated | met | tree +9.6 ps, +8.4 ps; global route -19.0 ps, +1.2 ps | runs/2026-12-21-partition-third-pass.rst, run 6 |
 | Partition routing violations, DRC, LVS | none, pass, pass | none, pass, pass | `signoff run` on the partition, run 6 after partition-eco-11 |
-| Partition utilization | 54% routed | 54.3% | scripts/check_utilization.tcl on the partition's 6_final.odb, run 5 (not run on run 6) |
+| Partition utilization | 54% routed | 55.1% (52 to 56% accepted) | scripts/check_utilization.tcl on the partition's 6_final.odb, run 6 |
 | Scan chains | at most 1,000 flops | partition: 12 chains, longest 946; top: 8 own chains, 104 in all | scripts/scan_shift.py: shift and four-state reset simulations pass on the partition's run-6 final netlist; the top's shift simulation passes on the run-17 and partition placement netlists (84,476 flops); not run on the routed top |
 | Channels between partitions | at most 10 um | 8.64 um | scripts/check_channels.tcl |
-| SLVT share | at most 25% of cells | 0% (partition run 5, top run 16 tree) | scripts/check_slvt.tcl |
+| SLVT share | at most 25% of cells | 0% (partition run 6, top run 16 tree) | scripts/check_slvt.tcl |
 | Setup and hold in both modes, SS and FF, routed | met | partition run 6 after its ECO: setup -18.2 ps (one port path), func hold met, shift hold -6.4 ps at FF (81 endpoints); top not routed (its tree: -64.1 ps setup, hold met) | `signoff run` on the partition (signoff/pending), runs/2026-12-21-partition-third-pass.rst |
 | Skew, insertion delay, skew schedule | 80/100 ps, 600 ps, 15 ps | partition run 6: core_clk skew 107.5 ps, 444.7 ps from its own port (both miss), SRAM offsets -53.4 and -57.3 ps (pass); top: about 887 ps from the top's port in run 16's tree (F20), not measured on a routed top | scripts/check_clocks.tcl on the partition; the top's tree stage log |
 | Hold buffers | under 8% (partition), 10% (top) | partition 8.39% (run 6, miss); top 6.83% after its tree (run 17, estimate) | scripts/check_hold_buffers.tcl on the partition's 6_final.odb; the top's tree stage |
