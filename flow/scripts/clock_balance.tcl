@@ -54,31 +54,6 @@ proc clock_range {arrivals} {
   return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
 
-# Register clock pins below a net, through buffers and gates, by the
-# timer's names
-proc clock_sinks_below {net} {
-  set sinks {}
-  set nets [list $net]
-  for {set index 0} {$index < [llength $nets]} {incr index} {
-    foreach iterm [[lindex $nets $index] getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[regexp {^(BUF|ICG|HB)} [[$inst getMaster] getName]]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend nets [$output getNet]
-          }
-        }
-      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
-        lappend sinks [get_full_name [sta::find_pin [$iterm getName]]]
-      }
-    }
-  }
-  return $sinks
-}
-
 # ---------------------------------------------------------------------
 # Gate pads
 # ---------------------------------------------------------------------
@@ -109,7 +84,8 @@ proc pad_clock_gates {level clock cells spread guard} {
       continue
     }
     set sinks {}
-    foreach name [clock_sinks_below [[$inst findITerm GCLK] getNet]] {
+    set below [sinks_below [[$inst findITerm GCLK] getNet]]
+    foreach name [lmap sink $below {get_full_name [sta::find_pin $sink]}] {
       if {[dict exists $arrivals $name]} {
         lappend sinks $name
       }

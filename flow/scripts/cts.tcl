@@ -155,30 +155,6 @@ proc driver_of {net} {
   return ""
 }
 
-# Register clock pins below a tree net, through buffers and gates
-proc sinks_below {net} {
-  set sinks {}
-  set nets [list $net]
-  for {set index 0} {$index < [llength $nets]} {incr index} {
-    foreach iterm [[lindex $nets $index] getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[regexp {^(BUF|ICG|HB)} [[$inst getMaster] getName]]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend nets [$output getNet]
-          }
-        }
-      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
-        lappend sinks [$iterm getName]
-      }
-    }
-  }
-  return $sinks
-}
-
 # A buffer's loads go back onto its input net.
 proc remove_tree_buffer {buffer} {
   set upstream [[$buffer findITerm A] getNet]

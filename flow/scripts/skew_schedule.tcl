@@ -71,3 +71,28 @@ proc report_skew_schedule {level corners file} {
   }
   close $out
 }
+
+# Register clock pins below a tree net, through buffers and gates, by
+# the database's names
+proc sinks_below {net} {
+  set sinks {}
+  set nets [list $net]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|ICG|HB)} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        lappend sinks [$iterm getName]
+      }
+    }
+  }
+  return $sinks
+}
