@@ -85,8 +85,8 @@ own target scripts and the scan shift and four-state simulations on the
 routed top; `make signoff` from a clean checkout. The drain rate holds at
 2.000 PHY cycles a line on the workload's default seed but measures 2.01 to
 2.03 on three other seeds (review finding F6). CI (`.ci/run` on a fresh
-clone of commit f398679, empty HOME) passed in 13 min 30 s, the top's mutant
-check (12 minutes) the longest part; it has not been run on this commit.
+clone of commit 65de002, empty HOME) passed in 14 min 40 s, the top's mutant
+check the longest part.
 doc/design_review.rst lists the open weaknesses (F12 to F22). Sign-off's RTL
 bench runs start from all-zero register values, so only its gate-level runs
 exercise random start values (F19).
