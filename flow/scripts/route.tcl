@@ -17,6 +17,7 @@ set_global_routing_layer_adjustment M2-$top_layer 0.25
 set route_setup_floor -20
 set grt_rounds        50
 set grt_overflow_cap  0
+set repair_parasitics global_routing
 set hold_margin       10
 set hold_cells        [get_lib_cells */HB*xp67_ASAP7_75t_L]
 set fill_cells        {}
@@ -63,6 +64,7 @@ stage_reports 5_1_grt_before_repair
 # test_mode is held by case analysis in both modes, so repair_design
 # would pass over its nets, whose slew is still checked. It is freed for
 # this step alone.
+estimate_parasitics -$repair_parasitics
 unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports test_mode]
@@ -71,7 +73,7 @@ detailed_placement
 global_route -end_incremental {*}$grt_congestion \
   -congestion_report_file $reports/5_1_grt_congestion_design.rpt
 
-estimate_parasitics -global_routing
+estimate_parasitics -$repair_parasitics
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 80
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -max_utilization 80

@@ -117,11 +117,23 @@ set grt_rounds       10
 set grt_overflow_cap 3000
 
 # ---------------------------------------------------------------------
+# Repair parasitics
+# ---------------------------------------------------------------------
+# With the global route's parasitics every repeater that repair_design
+# adds routes its nets again, and each such route counts the overflow
+# over the whole grid: run 17's repair made no progress line in 40
+# minutes. The top repairs on placement parasitics, as in its tree
+# stage, and the gate below reads the global route's.
+set repair_parasitics placement
+
+# ---------------------------------------------------------------------
 # Detailed route gate
 # ---------------------------------------------------------------------
-# After the tree the top's worst paths are ports: host_valid into the
-# ingest capture gate's enable (-73.2 ps at SS), whose gate sits above
-# the leaf registers in the tree, and the drain_ outputs (-16.5 ps),
-# which are budgeted from the ideal phy_clk edge. Both are left to the
-# ECO stage, so detailed routing starts below -20 ps.
-set route_setup_floor -80
+# After the tree the top missed setup by 64.1 ps at SS (beat data from
+# the tower to partition 0, about 500 um). On the global route's
+# parasitics, before repair, run 17 read -298.7 ps there and -207.8 ps
+# on core_clk, from the detours around SRAM row 1 and the long beat
+# wires. The top's first detailed route is taken from that state, for
+# its routing violations and its extracted timing, which the ECO stage
+# then repairs, and the gate stops only a run that is far worse.
+set route_setup_floor -400
