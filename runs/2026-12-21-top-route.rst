@@ -109,6 +109,29 @@ after the tree on placement estimates. The detours around row 1 and the
 long beat-data wires to the partitions account for much of the step;
 the paths were not read one by one.
 
+The stage's repair_design then printed no progress line in 40 minutes.
+A stack of the running process showed why: each repeater asks for its
+wire parasitics, which routes the changed nets again, and every such
+route counts the overflow over the whole grid.
+
+.. code-block:: text
+
+   grt::FastRouteCore::getOverflow2D(int*)
+   grt::FastRouteCore::run()
+   grt::GlobalRouter::updateDirtyRoutes(bool)
+   est::EstimateParasitics::ensureWireParasitic(sta::Pin const*, sta::Net const*)
+   rsz::Resizer::resizeToTargetSlew(sta::Pin const*)
+   rsz::RepairDesign::makeRepeater(...)
+
+The run was stopped at 07:48 UTC. The top now repairs on placement
+parasitics in its routing stage, as in its tree stage, so the repair
+adds little to the tree stage's, and the gate before detailed routing
+reads the global route's parasitics. The gate is set at -400 ps for
+this first detailed route, far below the partition's -20 ps, so that
+the top's routing violations and extracted timing are known; its timing
+is left to the ECO stage on extracted wires. The stage was started
+again at 07:49 UTC.
+
 Scan
 ----
 
@@ -123,6 +146,15 @@ Not done
 
 The routing stage was still running at this record's commit, so the
 top's detailed route, ECO, GDS and sign-off runs are not in it. The
-detailed route starts with 1,573 global-route overflows, against the
-project's rule of none. No congestion picture was made (no GUI in the
+detailed route starts with the global route's overflows (1,573 in the
+first run), against the project's rule of none, and far below the
+timing that the rule asks for.
+
+Placement of the forward read, read from run 17's 3_place.odb: its
+cells sit mostly at x 540 to 580 um and y 360 to 420 um, in the east
+channel at SRAM row 1, and about 130 of them in the west channel at y
+300 to 340 um, where the west halves are made; the 512 fwd_rsp_data
+pins lie at y 360 to 480 um on the east edge. The west halves thus
+cross the middle column at rows 0 and 1, where the overflow is. No
+placement change was tried on it. No congestion picture was made (no GUI in the
 session).
