@@ -107,6 +107,7 @@ only, `rumur` (Debian package). OpenROAD-flow-scripts is taken from
 | `make signoff` | Every level through `make final`, then `signoff run` on each |
 | `make check-targets`, `make check-faults` | The own target scripts (utilization, channels, SLVT share, hold buffers, summed IR drop, clocks, flat timing), and each on its bad input |
 | `make scan-shift`, `make xcheck`, `make scan-faults`, `make xcheck-fault` | Scan shift simulation through every chain, the four-state reset simulation, and each on its bad input |
+| `make bump-sources` | Writes the top's bump feed points for sign-off's IR analysis (signoff/svendborg_wdb.power.toml) from its floorplan's grid |
 | `make model` | The Murphi models (outside CI, about 2.5 minutes) |
 | `signoff run signoff/LEVEL.toml` | The whole sign-off of one level; with `--record` it writes runs/signoff.csv, whose figures later runs are held to |
 
