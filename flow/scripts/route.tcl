@@ -59,26 +59,40 @@ estimate_parasitics -global_routing
 stage_reports 5_1_grt_before_repair
 
 # ---------------------------------------------------------------------
-# Repair on global route parasitics
+# Repair
 # ---------------------------------------------------------------------
+# On global route parasitics the router learns of each new net as the
+# repair asks for its wire. On placement parasitics it does not, and
+# legalization then stops in its net callback (signal 11 in
+# GlobalRouter::addDirtyNet), so the incremental route is opened before
+# that repair.
+proc open_incremental_route {when} {
+  global repair_parasitics
+  if {($repair_parasitics eq "placement") == ($when eq "before")} {
+    global_route -start_incremental
+  }
+}
+
 # test_mode is held by case analysis in both modes, so repair_design
 # would pass over its nets, whose slew is still checked. It is freed for
 # this step alone.
+open_incremental_route before
 estimate_parasitics -$repair_parasitics
 unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports test_mode]
-global_route -start_incremental
+open_incremental_route after
 detailed_placement
 global_route -end_incremental {*}$grt_congestion \
   -congestion_report_file $reports/5_1_grt_congestion_design.rpt
 
+open_incremental_route before
 estimate_parasitics -$repair_parasitics
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 80
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -max_utilization 80
 set_dont_use $hold_cells
-global_route -start_incremental
+open_incremental_route after
 detailed_placement
 global_route -end_incremental {*}$grt_congestion \
   -congestion_report_file $reports/5_1_grt_congestion_timing.rpt
