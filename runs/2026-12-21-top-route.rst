@@ -130,7 +130,18 @@ reads the global route's parasitics. The gate is set at -400 ps for
 this first detailed route, far below the partition's -20 ps, so that
 the top's routing violations and extracted timing are known; its timing
 is left to the ECO stage on extracted wires. The stage was started
-again at 07:49 UTC.
+again at 07:49 UTC, now against the partition's third-pass views (run 6
+after partition-eco-11, the same LEF).
+
+The second start's global route left 1,556 overflows after ten rounds.
+repair_design on placement parasitics then found 493 slew violations
+and inserted 855 buffers in a few minutes, and the legalization after
+it stopped with signal 11 in the global router's net callback
+(``grt::GlobalRouter::addDirtyNet`` from ``dbInst::setOrient``): the
+router had not seen the repair's new nets, which on global-route
+parasitics it learns of as the repair asks for their wires. On
+placement parasitics the stage now opens the incremental route before
+the repair. The third start began at 08:22 UTC.
 
 Scan
 ----

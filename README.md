@@ -22,9 +22,12 @@ it misses setup by 18.2 ps on one port path and shift-mode hold by 6.4 ps at
 FF, with its clock skew, insertion and hold-buffer area over their targets
 (runs/2026-12-21-partition-third-pass.rst, signoff/pending). The top's run 17
 (review F22 fixed in its floorplan) has its tree (setup -64.1 ps, hold met,
-after the stage's repair) and went into its routing stage with 1,573
-global-route overflows after ten rounds (runs/2026-12-21-top-route.rst); it
-has no detailed route, GDS or sign-off run at this commit.
+after the stage's repair) and went into its routing stage with about 1,560
+global-route overflows after ten rounds (runs/2026-12-21-top-route.rst). Two
+starts of that stage stopped (a repair that reran the congested router for
+each repeater, then a crash in legalization, both fixed in the stage), and
+the third was running at this commit, so the top has no detailed route, GDS
+or sign-off run yet.
 
 ## Targets and results
 
