@@ -65,12 +65,18 @@ stage_reports 5_1_grt_before_repair
 # repair asks for its wire. On placement parasitics it does not, and
 # legalization then stops in its net callback (signal 11 in
 # GlobalRouter::addDirtyNet), so the incremental route is opened before
-# that repair.
+# that repair. With it open, a buffer that the setup repair removes
+# stops the router in GlobalRouter::removeNet (signal 11), so that
+# repair then keeps its buffers.
 proc open_incremental_route {when} {
   global repair_parasitics
   if {($repair_parasitics eq "placement") == ($when eq "before")} {
     global_route -start_incremental
   }
+}
+set setup_repair_options {}
+if {$repair_parasitics eq "placement"} {
+  set setup_repair_options -skip_buffer_removal
 }
 
 # test_mode is held by case analysis in both modes, so repair_design
@@ -88,7 +94,7 @@ global_route -end_incremental {*}$grt_congestion \
 
 open_incremental_route before
 estimate_parasitics -$repair_parasitics
-repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 80
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 80 {*}$setup_repair_options
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -max_utilization 80
 set_dont_use $hold_cells
