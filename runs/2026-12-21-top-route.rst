@@ -141,7 +141,15 @@ it stopped with signal 11 in the global router's net callback
 router had not seen the repair's new nets, which on global-route
 parasitics it learns of as the repair asks for their wires. On
 placement parasitics the stage now opens the incremental route before
-the repair. The third start began at 08:22 UTC.
+the repair. The third start began at 08:22 UTC. Its global route left
+1,556 overflows again and its repair_design passed, and the setup repair
+(from -76.6 ps at SS on placement parasitics, 603 endpoints) stopped
+with signal 11 in ``grt::GlobalRouter::removeNet``, called when the
+repair took a buffer out (``rsz::UnbufferMove::removeBuffer``). With the
+incremental route open, the setup repair now keeps its buffers
+(``-skip_buffer_removal``, as in the ECO stage). A fourth start began at
+09:04 UTC; it cannot reach the end of detailed routing within this
+session.
 
 Scan
 ----
