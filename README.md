@@ -23,11 +23,11 @@ FF, with its clock skew, insertion and hold-buffer area over their targets
 (runs/2026-12-21-partition-third-pass.rst, signoff/pending). The top's run 17
 (review F22 fixed in its floorplan) has its tree (setup -64.1 ps, hold met,
 after the stage's repair) and went into its routing stage with about 1,560
-global-route overflows after ten rounds (runs/2026-12-21-top-route.rst). Two
+global-route overflows after ten rounds (runs/2026-12-21-top-route.rst). Three
 starts of that stage stopped (a repair that reran the congested router for
-each repeater, then a crash in legalization, both fixed in the stage), and
-the third was running at this commit, so the top has no detailed route, GDS
-or sign-off run yet.
+each repeater, then crashes in legalization and in the setup repair's buffer
+removal, each fixed in the stage), and the fourth was running at this
+commit, so the top has no detailed route, GDS or sign-off run yet.
 
 ## Targets and results
 
