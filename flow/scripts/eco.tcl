@@ -141,8 +141,7 @@ proc marker_nets {report halo} {
 # Routed database and its parasitics
 # ---------------------------------------------------------------------
 set ::clock_tree_built 1
-open_stage 5_route.odb
-set_propagated_clock [all_clocks]
+read_db $build/5_route.odb
 set block [ord::get_db_block]
 
 # Layers as in the route stage, then the ECO's own values
@@ -186,9 +185,25 @@ if {[file exists $settings]} {
 
 # Nets that the repairs change are estimated from placement; every
 # other net keeps its extracted parasitics.
+apply_dont_use
+set_estimates
 est::set_parasitics_src placement
 extract $build/5_route.odb $build/5_eco_before.spef
 puts "eco: extracted ([elapsed])"
+
+# The SDC is read after the parasitics, because at_mean_arrival picks
+# the port budgets' reference register from the clock arrivals that the
+# session holds when the SDC is read. Read on pins alone, as the other
+# stages do, it picked a register 28 ps earlier than the extracted
+# mean, and the repair passed pool_beat_valid at +10.4 ps where sign-off
+# read -18.2 ps. The parasitics are read again after the SDC's set_load.
+read_sdc $root/flow/constraints/$level.func.sdc
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports scan_in*]
+set_propagated_clock [all_clocks]
+foreach corner $corners {
+  read_spef -corner $corner $build/5_eco_before.spef
+}
 
 # ---------------------------------------------------------------------
 # Slack before, by mode
@@ -285,23 +300,41 @@ puts "eco: $port_buffers port buffers"
 # This session times the functional mode only, in which paths between
 # domains have no hold check. Each pin that misses hold in shift mode
 # gets a chain of delay cells long enough at every corner, which the
-# functional repair must not remove. Pins that only fall within the
-# margin are left to the functional repair.
+# functional repair must not remove. A pin within the margin whose
+# worst path runs between two scan clocks gets a chain too, since the
+# functional repair never sees that path and the new detailed route
+# took up to 6.5 ps from such pins (u_phy_crossing.drain_data).
 set shift_slack [dict create]
+set shift_crossing [dict create]
 foreach corner $corners {
   set in [open $reports/5_eco_shift_hold_$corner.txt]
   foreach line [split [string trim [read $in]] \n] {
-    if {$line ne ""} {
-      dict set shift_slack [lindex $line 0] $corner [lindex $line 1]
+    if {$line eq ""} {
+      continue
+    }
+    lassign $line pin slack launch capture
+    if {$capture eq ""} {
+      error "shift hold pin without its clocks: $line"
+    }
+    dict set shift_slack $pin $corner $slack
+    if {$launch ne $capture} {
+      dict set shift_crossing $pin 1
     }
   }
   close $in
 }
 
 set shift_cells {}
+set shift_pins 0
+set shift_margin_pins 0
 dict for {pin by_corner} $shift_slack {
-  if {[tcl::mathfunc::min {*}[dict values $by_corner]] >= 0} {
+  set worst [tcl::mathfunc::min {*}[dict values $by_corner]]
+  if {$worst >= 0 && ![dict exists $shift_crossing $pin]} {
     continue
+  }
+  incr shift_pins
+  if {$worst >= 0} {
+    incr shift_margin_pins
   }
   set length 0
   dict for {corner slack} $by_corner {
@@ -327,6 +360,7 @@ dict for {pin by_corner} $shift_slack {
   }
   puts "eco: $pin, $length delay cells for shift hold"
 }
+puts "eco: $shift_pins shift hold pins with chains, $shift_margin_pins of them between scan clocks within the margin"
 
 # ---------------------------------------------------------------------
 # Repair rounds
