@@ -228,3 +228,114 @@ from its settings. The gate pads stay in ``clock_balance.tcl``, off.
 Flat timing with the top, the summed IR drop, utilization, SLVT and the
 top's own runs were not run on this database, and the top has not been
 placed against the new timing views.
+
+ECO 12 on run 6
+---------------
+
+Run 6 after ``partition-eco-11`` missed sign-off on slack alone:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.018224 ns (at least 0), pool_beat_valid to u_beat_gate.u_icg/ENA; 1 of 19963 endpoints miss
+   fail hold/shift/FF: -0.006381 ns (at least 0), u_phy_crossing.g_place[9].beat_q[207]$_DFF_P_/QN to
+     u_phy_crossing.drain_data[207]$_DFF_P_/D; 81 of 19970 endpoints miss
+
+The stage's own slow session read the port path at +10.4 ps. Both
+sides give it the same required time (1229.8 ps), but sign-off's
+arrival is 28.6 ps later, all of it in the input delay. The SDC hangs
+port budgets on the register whose clock arrives nearest the mean
+(``at_mean_arrival``), and that register is picked from the arrivals
+that the session holds when the SDC is read. Sign-off reads the SPEF
+first. The ECO stage read the SDC on pins alone, with no wire delay in
+the tree, and read the SPEF afterwards. On the same database and SPEF
+the two orders give:
+
+.. code-block:: text
+
+   SDC, then SPEF   core_clk reference u_tracker.u_table_a.aged_q[100]   u_beat_gate.u_icg/ENA  1229.84 1219.49   10.35 (MET)
+   SPEF, then SDC   core_clk reference u_phy_crossing.g_place[15].beat_q[53]
+                                                                          u_beat_gate.u_icg/ENA  1229.84 1248.06  -18.22 (VIOLATED)
+
+The ECO session and its slack sessions now read the extracted
+parasitics before the SDC, and again after it for the SDC's loads, as
+sign-off does. The early reference had also shown hold misses at FF on
+input registers such as ``enq_addr_q[26]`` (-5.8 ps), and the repair
+buffered their ports. With the right reference they meet hold, and the
+ECO added 535 BUFx2 cells in place of 645.
+
+The shift-mode hold list now carries each path's launch and capture
+clock. A pin within the 10 ps margin whose path runs between two scan
+clocks gets a chain as a failing pin does, because the functional
+repair has no hold check on that path. On run 6 that added 199 pins
+(160 of them ``u_phy_crossing.drain_data``, the rest settings registers
+loaded from the ring), for 300 chains in all.
+
+.. code-block:: text
+
+   eco: 300 shift hold pins with chains, 199 of them between scan clocks within the margin
+   eco: round 1, setup 20.0 ps, hold 10.0 ps, 0 slew and 0 capacitance misses (10.6 min)
+   eco: detailed route 1, 0 violations (33.0 min)
+   func slow setup wns 16.2 ps;  func fast hold wns 1.5 ps;  shift fast hold wns 1.0 ps
+
+The ECO took 38.8 minutes, the final stage 4.5, both at 8 threads
+beside the top's route.
+
+``signoff run signoff/wdb_subchannel.toml`` on the new ``6_final``
+took 21 minutes. Every one of the 36 slack items passes, and slack
+fails only on its pending row, which is now removed:
+
+.. code-block:: text
+
+   FAIL  slack        36 of 37 items passed, 746 s
+           fail pending/*: nothing fails under the pending row wdb_subchannel:slack: remove the row
+   FAIL  clocks       20 of 22 items passed, 1273 s
+           fail slew/func/TT: 61.284 ps (at most 60), u_drain_pick.bank_held_q[9]$_DFF_P_/CLK; 5 of 9862 pins over
+   FAIL  record       16 of 17 items passed, 0 s
+           fail setup_slack_ns: 0.016165, recorded as -0.018224 (within 0.0222)
+   SIGNOFF FAIL wdb_subchannel (not signed off): 25 passed; failed: slack, clocks, record
+
+Clock pin slew at TT, met at 58.0 ps after ECO 11, now misses on five
+pins, the worst at ``u_drain_pick.bank_held_q[9]`` as in run 5. The stage routes every net again,
+the clock leaves too, so a leaf's wiring changes from one ECO to the
+next. It stands in the pending list. The record check fails because
+setup moved by more than its tolerance from the figure recorded for
+ECO 11, and ``runs/signoff.csv`` was not written again.
+
+The table compares sign-off on ``partition-eco-11`` and on
+``partition-eco-12``, both on run 6.
+
+=====================================  =================  =================
+Figure                                 ECO 11             ECO 12
+=====================================  =================  =================
+Setup WNS at SS (ps)                   -18.2 (1)          +16.2
+Func hold at FF (ps)                   +1.5               +1.5
+Shift hold at FF (ps, endpoints)       -6.4 (81)          +1.0
+Clock pin slew at TT (ps, limit 60)    58.0               61.3 (5 pins)
+core_clk spread (ps, limit 80)         107.5              108.5
+core_clk insertion from port (ps)      444.7              446.6
+SRAM offsets (ps, -60 within 15)       -53.4, -57.3       -54.2, -57.1
+Routing and DRC                        met                met
+Cell area (um2)                        7711.4             7723.7
+Hold buffers (% of cell area, max 8)   8.39               8.54
+Power (mW)                             14.5               14.5
+ECO run time (min)                     39.9               38.8
+=====================================  =================  =================
+
+The scan shift simulation (12 chains, 1956 shift cycles) and the
+four-state simulation pass on the new ``6_final`` netlist, and the
+clock figures come from ``scripts/check_clocks.tcl`` on sign-off's slow
+extraction. The abstract's LEF is the same as ECO 11's, line for
+line.
+
+Not done
+~~~~~~~~
+
+Sign-off was not run again after the slack row was removed, so no run
+has yet shown the slack check passing without it, and
+``signoff run --record`` was not run. The clock pin slew miss was not
+repaired. Flat timing with the top and the summed IR drop were not run
+on this database. The specification's partition port budgets for the
+top's buses (826 ps in and out) and for ``sch_`` (570 ps) are tighter
+than the 700 ps and 550 ps of the SDC and the sign-off limits, and the
+two have not been reconciled. The final stage's own reports still read the SDC
+before the parasitics, so their port paths keep the early reference.
