@@ -15,11 +15,11 @@ ingest, forward return and the register ring root in a tower at the east end.
 The design is **not signed off**. The RTL is frozen at commit 999ea32
 (runs/2026-12-21-rtl-freeze.rst), with the outline of 604.8 x 591.12 um as a
 die-area goal in the top's sign-off configuration. The partition is routed to
-GDS in its third pass (run 6 after the ECO stage, partition-eco-11) and has
-been through a full sign-off run: routing, DRC, LVS, electrical, clocks,
-grid, IR drop, equivalence, crossings and the gate-level simulation pass, and
-it misses setup by 18.2 ps on one port path and shift-mode hold by 6.4 ps at
-FF, with its clock skew, insertion and hold-buffer area over their targets
+GDS in its third pass (run 6 after the ECO stage, partition-eco-12), and its
+full sign-off run (`signoff run --record`, 887 s) ends SIGNOFF OPEN: 26 checks
+pass, slack among them (setup +16.2 ps, hold +1.5 ps, shift hold +1.0 ps), and
+clocks stays open on clock pin slew at TT, 61.3 ps against 60 ps on five pins.
+Its clock skew, insertion and hold-buffer area are over their targets
 (runs/2026-12-21-partition-third-pass.rst, signoff/pending). The top's run 17
 (review F22 fixed in its floorplan) has its tree (setup -64.1 ps, hold met,
 after the stage's repair) and went into its routing stage with about 1,560
@@ -47,15 +47,15 @@ in it; a dash means that the stage that measures the target has not run yet.
 | Top setup slack at placement, SS, ideal clocks | no worse than -55 ps | +9.3 ps | runs/2026-12-21-top-route.rst, run 17 |
 | Top global route | no overflow | 1,573 after the routing stage's ten rounds (1,701 after five on the placement; 23,287 in run 12); 28 rounds on the placement did not clear it | runs/2026-12-21-top-route.rst, run 17 |
 | Partition setup and hold after the tree and global route, SS and FF, estimated | met | tree +9.6 ps, +8.4 ps; global route -19.0 ps, +1.2 ps | runs/2026-12-21-partition-third-pass.rst, run 6 |
-| Partition routing violations, DRC, LVS | none, pass, pass | none, pass, pass | `signoff run` on the partition, run 6 after partition-eco-11 |
-| Partition utilization | 54% routed | 55.1% (52 to 56% accepted) | scripts/check_utilization.tcl on the partition's 6_final.odb, run 6 |
+| Partition routing violations, DRC, LVS | none, pass, pass | none, pass, pass | `signoff run` on the partition, run 6 after partition-eco-12 |
+| Partition utilization | 54% routed | 55.1% (52 to 56% accepted) | scripts/check_utilization.tcl on the partition's 6_final.odb, run 6 after partition-eco-11 |
 | Scan chains | at most 1,000 flops | partition: 12 chains, longest 946; top: 8 own chains, 104 in all | scripts/scan_shift.py: shift and four-state reset simulations pass on the partition's run-6 final netlist; the top's shift simulation passes on the run-17 and partition placement netlists (84,476 flops); not run on the routed top |
 | Channels between partitions | at most 10 um | 8.64 um | scripts/check_channels.tcl |
 | SLVT share | at most 25% of cells | 0% (partition run 6, top run 16 tree) | scripts/check_slvt.tcl |
-| Setup and hold in both modes, SS and FF, routed | met | partition run 6 after its ECO: setup -18.2 ps (one port path), func hold met, shift hold -6.4 ps at FF (81 endpoints); top not routed (its tree: -64.1 ps setup, hold met) | `signoff run` on the partition (signoff/pending), runs/2026-12-21-partition-third-pass.rst |
-| Skew, insertion delay, skew schedule | 80/100 ps, 600 ps, 15 ps | partition run 6: core_clk skew 107.5 ps, 444.7 ps from its own port (both miss), SRAM offsets -53.4 and -57.3 ps (pass); top: about 887 ps from the top's port in run 16's tree (F20), not measured on a routed top | scripts/check_clocks.tcl on the partition; the top's tree stage log |
-| Hold buffers | under 8% (partition), 10% (top) | partition 8.39% (run 6, miss); top 6.83% after its tree (run 17, estimate) | scripts/check_hold_buffers.tcl on the partition's 6_final.odb; the top's tree stage |
-| Static IR drop | 1% partition, 2% top, 3% summed | partition 0.62% (run 6); top not run | `signoff run` on the partition; scripts/check_ir_sum.py needs the top |
+| Setup and hold in both modes, SS and FF, routed | met | partition run 6 after partition-eco-12: setup +16.2 ps, hold +1.5 ps, shift hold +1.0 ps at FF (met); top not routed (its tree: -64.1 ps setup, hold met) | `signoff run` on the partition, runs/2026-12-21-partition-third-pass.rst |
+| Skew, insertion delay, skew schedule | 80/100 ps, 600 ps, 15 ps | partition run 6 after partition-eco-12: core_clk skew 108.5 ps, 446.6 ps from its own port (both miss), SRAM offsets pass; top: about 887 ps from the top's port in run 16's tree (F20), not measured on a routed top | scripts/check_clocks.tcl on the partition; the top's tree stage log |
+| Hold buffers | under 8% (partition), 10% (top) | partition 8.54% (run 6 after partition-eco-12, miss); top 6.83% after its tree (run 17, estimate) | scripts/check_hold_buffers.tcl on the partition's 6_final.odb; the top's tree stage |
+| Static IR drop | 1% partition, 2% top, 3% summed | partition 0.62% on VSS, 0.45% on VDD (run 6 after partition-eco-12); top not run | `signoff run` on the partition; scripts/check_ir_sum.py needs the top |
 
 ## What is closed and what is open
 
@@ -76,9 +76,14 @@ pass in sign-off as well, and its SRAM offsets meet the skew schedule. The
 top's rails at its south edge and under the notch are fixed in its
 floorplan (F22); sign-off's grid check has not yet run on it.
 
-Open: the partition's sign-off misses in signoff/pending (setup by 18.2 ps
-on one port path, shift-mode hold by 6.4 ps at FF, its clock skew of 107.5 ps
-and insertion of 444.7 ps, review F18, and its hold buffers at 8.39%); the
+Open: the partition's clock pin slew at TT (61.3 ps against 60, the one open
+check in its sign-off), its clock skew of 108.5 ps and insertion of 446.6 ps
+(review F18) and its hold buffers at 8.54% (signoff/pending); the
+partition's port budgets in doc/specification.rst (826 ps on the top's
+buses, 570 ps on `sch_`) differ from those in its SDC (700 and 550 ps), and
+the two have not been reconciled; the stages other than the ECO stage read
+the SDC before any parasitics, so their port budgets hang on another
+reference register than sign-off's; the
 top's detailed route, ECO, GDS and sign-off runs, whose global route had
 1,573 overflows left after ten rounds and was handed to the detailed router
 with them, against the rule of no overflow; the top's setup after its tree
