@@ -361,3 +361,11 @@ has no fix yet.
 |     | neither gets vias and 383 VSS pins and     |          | last row under the notch starts at the   |               | not yet checked in         |
 |     | shapes are cut off from the grid.          |          | tower.                                   |               | sign-off (run 17)          |
 +-----+--------------------------------------------+----------+------------------------------------------+---------------+----------------------------+
+| F23 | The partition's port budgets in the        | Medium   | Open. The two must be brought to one set | Open          | partition sign-off, run 6  |
+|     | specification (826 ps outside on the top's |          | of figures, derived again from the top's |               | after partition-eco-12     |
+|     | buses, 570 ps on the scheduler pins)       |          | routed paths.                            |               |                            |
+|     | differ from its SDC and sign-off           |          |                                          |               |                            |
+|     | configuration (700 and 550 ps), so the     |          |                                          |               |                            |
+|     | partition is timed against looser budgets  |          |                                          |               |                            |
+|     | than the plan gives it.                    |          |                                          |               |                            |
++-----+--------------------------------------------+----------+------------------------------------------+---------------+----------------------------+
