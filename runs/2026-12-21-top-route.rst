@@ -148,8 +148,21 @@ with signal 11 in ``grt::GlobalRouter::removeNet``, called when the
 repair took a buffer out (``rsz::UnbufferMove::removeBuffer``). With the
 incremental route open, the setup repair now keeps its buffers
 (``-skip_buffer_removal``, as in the ECO stage). A fourth start began at
-09:04 UTC; it cannot reach the end of detailed routing within this
-session.
+09:04 UTC and passed the repair. On placement parasitics the setup
+repair went from -76.6 ps to -7.3 ps (one endpoint, the ingest capture
+gate's enable), and the hold repair from -91.6 ps to +10.0 ps with 5,406
+buffers, most on the pool SRAMs' write data. On the global route's
+parasitics the gate then read:
+
+.. code-block:: text
+
+   slow, setup (ps)   core_clk -160.6   core_clk_pin -222.1   phy_clk0..3 +30.5
+   slow, hold (ps)    core_clk  -73.3
+   cells 68753, 9821.3 um2; hold buffers 13897, 1020.7 um2 (10.39%)
+
+The hold-buffer share is over the top's 10% target on this estimate.
+Detailed routing began at 09:51 UTC and could not end within this
+session, so no detailed route of the top exists.
 
 Scan
 ----

@@ -56,3 +56,4 @@ date,run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-21,top-route-2,svendborg_wdb,global route (before repair),-298.7,,-127.7,1573,,168800
 2026-12-21,partition-eco-12,wdb_subchannel,eco,16.2,0.0,1.0,,0,9215
 2026-12-21,partition-eco-12,wdb_subchannel,final (signoff run),16.2,0.0,1.0,,0,9215
+2026-12-21,top-route-2,svendborg_wdb,global route (after repair),-222.1,-11619.5,-73.3,1556,,
