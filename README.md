@@ -95,7 +95,7 @@ own target scripts and the scan shift and four-state simulations on the
 routed top; `make signoff` from a clean checkout. The drain rate holds at
 2.000 PHY cycles a line on the workload's default seed but measures 2.01 to
 2.03 on three other seeds (review finding F6). CI (`.ci/run` on a fresh
-clone of commit 65de002, empty HOME) passed in 14 min 40 s, the top's mutant
+clone of commit 84da290, empty HOME) passed in 15 min 11 s, the top's mutant
 check the longest part.
 doc/design_review.rst lists the open weaknesses (F12 to F23). Sign-off's RTL
 bench runs start from all-zero register values, so only its gate-level runs
