@@ -161,8 +161,20 @@ parasitics the gate then read:
    cells 68753, 9821.3 um2; hold buffers 13897, 1020.7 um2 (10.39%)
 
 The hold-buffer share is over the top's 10% target on this estimate.
-Detailed routing began at 09:51 UTC and could not end within this
-session, so no detailed route of the top exists.
+Detailed routing began at 09:51 UTC. Its first iteration counted 4,153
+violations at 10%, 9,941 at 20% and 34,957 at 30% (12 minutes), and the
+router then stopped on two scheduler pins on the notch's south edge:
+
+.. code-block:: text
+
+   [ERROR DRT-0255] Maze Route cannot find path of net sch_act_bank[10] in worker of
+     routeBox ( 135660 299250 ) ( 139650 303240 ).
+   [ERROR DRT-0255] Maze Route cannot find path of net sch_drain_bank[11] in worker of
+     routeBox ( 143640 299250 ) ( 147630 303240 ).
+
+Both pins are on M7 at y 299.84 to 300.24 um, against the notch's
+obstruction, and the router found access points on them but no way
+out. The cause was not read. No detailed route of the top exists.
 
 Scan
 ----

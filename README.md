@@ -27,9 +27,10 @@ global-route overflows after ten rounds (runs/2026-12-21-top-route.rst). Three
 starts of that stage stopped (a repair that reran the congested router for
 each repeater, then crashes in legalization and in the setup repair's buffer
 removal, each fixed in the stage). The fourth passed its repair and
-the gate (-222.1 ps setup and -73.3 ps hold on global-route parasitics) and
-was in detailed routing at this commit, so the top has no detailed route,
-GDS or sign-off run yet.
+the gate (-222.1 ps setup and -73.3 ps hold on global-route parasitics), and
+its detailed route stopped in the first iteration (34,957 violations at 30%)
+on two scheduler pins on the notch's south edge that it could not leave
+(DRT-0255), so the top has no detailed route, GDS or sign-off run yet.
 
 ## Targets and results
 
