@@ -289,17 +289,18 @@ if {$level eq "svendborg_wdb"} {
 # ---------------------------------------------------------------------
 # Pin sides
 # ---------------------------------------------------------------------
+# A pin is on an edge when its shape reaches that edge. The notch's pins
+# reach 1.08 um into the die from its edge.
 proc pin_side {bterm} {
   global die_x0 die_y0 die_x1 die_y1 notch_x1 notch_y0
   set box [$bterm getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set tolerance [ord::microns_to_dbu 0.5]
-  if {abs($x - $die_x0) <= $tolerance} { return left }
-  if {abs($x - $die_x1) <= $tolerance} { return right }
-  if {abs($y - $die_y0) <= $tolerance} { return bottom }
-  if {abs($y - $die_y1) <= $tolerance} { return top }
-  if {[info exists notch_x1] && (abs($x - $notch_x1) <= $tolerance || abs($y - $notch_y0) <= $tolerance)} {
+  set tolerance [ord::microns_to_dbu 0.01]
+  if {[$box xMin] - $die_x0 <= $tolerance} { return left }
+  if {$die_x1 - [$box xMax] <= $tolerance} { return right }
+  if {[$box yMin] - $die_y0 <= $tolerance} { return bottom }
+  if {$die_y1 - [$box yMax] <= $tolerance} { return top }
+  if {[info exists notch_x1] && ((abs([$box xMax] - $notch_x1) <= $tolerance && [$box yMin] >= $notch_y0)
+                               || (abs([$box yMax] - $notch_y0) <= $tolerance && [$box xMax] <= $notch_x1))} {
     return notch
   }
   return inside

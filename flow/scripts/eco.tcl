@@ -102,6 +102,19 @@ proc marker_nets {report halo} {
   set in [open $report]
   set text [read $in]
   close $in
+
+  # Cells by 10 um bin, so that each marker looks at its own bins only
+  set bin [ord::microns_to_dbu 10]
+  set bins [dict create]
+  foreach inst [$block getInsts] {
+    set bounds [$inst getBBox]
+    for {set x [expr {[$bounds xMin] / $bin}]} {$x <= [$bounds xMax] / $bin} {incr x} {
+      for {set y [expr {[$bounds yMin] / $bin}]} {$y <= [$bounds yMax] / $bin} {incr y} {
+        dict lappend bins $x,$y $inst
+      }
+    }
+  }
+
   foreach {match sources x0 y0 x1 y1} [regexp -all -inline \
       {srcs:([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $text] {
     # Net names keep their escapes, as in the database.
@@ -115,7 +128,15 @@ proc marker_nets {report halo} {
     }
     set box [list [ord::microns_to_dbu [expr {$x0 - $halo}]] [ord::microns_to_dbu [expr {$y0 - $halo}]] \
       [ord::microns_to_dbu [expr {$x1 + $halo}]] [ord::microns_to_dbu [expr {$y1 + $halo}]]]
-    foreach inst [$block getInsts] {
+    set near {}
+    for {set x [expr {max(0, [lindex $box 0]) / $bin}]} {$x <= [lindex $box 2] / $bin} {incr x} {
+      for {set y [expr {max(0, [lindex $box 1]) / $bin}]} {$y <= [lindex $box 3] / $bin} {incr y} {
+        if {[dict exists $bins $x,$y]} {
+          lappend near {*}[dict get $bins $x,$y]
+        }
+      }
+    }
+    foreach inst [lsort -unique $near] {
       set bounds [$inst getBBox]
       if {[$bounds xMax] < [lindex $box 0] || [$bounds xMin] > [lindex $box 2]
           || [$bounds yMax] < [lindex $box 1] || [$bounds yMin] > [lindex $box 3]} {
@@ -173,6 +194,8 @@ set pad_cells         {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUF
 set tap_cells         {BUFx4_ASAP7_75t_L}
 set drc_rounds        2
 set drc_halo          1.0
+set reroute_all       1
+set drt_end_iteration {}
 set legal_displacement {}
 set fill_cells        {}
 foreach vt $thresholds {
@@ -486,23 +509,29 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/5_eco_co
 # stopped on DRT-1231. Every signal wire is therefore destroyed, and the
 # detailed router routes all nets along their guides. A new global
 # route of every net instead changed 1,163 nets by over 1 fF and left
-# setup at -73.6 ps.
+# setup at -73.6 ps. A level whose settings clear reroute_all keeps
+# the other nets' wires, since there a full detailed route takes hours.
 set unguided 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
   }
-  if {[$net getWire] ne "NULL"} {
+  if {$reroute_all && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && ![llength [$net getGuides]]} {
+  if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
+      && ![llength [$net getGuides]]} {
     incr unguided
   }
 }
 if {$unguided} {
   error "$unguided nets have no guides after the global route"
 }
-puts "eco: [llength $reroute] nets routed globally again, every net routed in detail ([elapsed])"
+if {$reroute_all} {
+  puts "eco: [llength $reroute] nets routed globally again, every net routed in detail ([elapsed])"
+} else {
+  puts "eco: [llength $reroute] nets routed globally and in detail again ([elapsed])"
+}
 
 # ---------------------------------------------------------------------
 # Detailed route and DRC cleanup
@@ -514,11 +543,15 @@ puts "eco: [llength $reroute] nets routed globally again, every net routed in de
 # on a cell that the ECO did not touch. The wires of that cell's nets are
 # destroyed and the route is run again, at most three times.
 proc detailed_route_with_access {drc_report} {
-  global block
+  global block drt_end_iteration
+  set drt_options {}
+  if {$drt_end_iteration ne ""} {
+    set drt_options [list -droute_end_iter $drt_end_iteration]
+  }
   for {set attempt 1} {$attempt <= 4} {incr attempt} {
     # The router's messages are kept, since the error itself names no pin.
     utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
+    set failed [catch {detailed_route -output_drc $drc_report -verbose 1 {*}$drt_options} message]
     set text [utl::teeStringEnd]
     if {!$failed} {
       return

@@ -249,7 +249,10 @@ source $root/flow/scripts/pdn_top.tcl
 # The scheduler sideband of partition s leaves on the notch's south edge
 # above the channel west of that partition, on M7; for partitions 6 and
 # 7, under the tower, on the notch's east edge, on M6. core_clk and
-# rst_core_n enter at the notch corner.
+# rst_core_n enter at the notch corner. Each pin reaches 1.08 um into the
+# die from the notch's edge. At 0.4 um every access point lay within
+# spacing of the notch's obstruction, and the detailed router found no
+# path out of two of them (DRT-0255, run 17).
 proc subchannel_pins {subchannel} {
   set names {}
   foreach bus {sch_act_valid sch_act_bank sch_act_row sch_rfm_req sch_rfm_done_valid
@@ -264,27 +267,31 @@ proc subchannel_pins {subchannel} {
   return $names
 }
 
-set pitch 0.128
+set pitch      0.128
+set pin_length 1.08
+set pin_inset  [expr {$pin_length / 2}]
 for {set subchannel 0} {$subchannel < 8} {incr subchannel} {
   set names [subchannel_pins $subchannel]
   if {$subchannel < 6} {
     set x [expr {$partition_x($subchannel) - $channel + 0.4}]
     foreach name $names {
-      place_pin -pin_name $name -layer M7 -location [list $x [expr {$notch_y - 0.2}]] \
-        -pin_size {0.064 0.4}
+      place_pin -pin_name $name -layer M7 -location [list $x [expr {$notch_y - $pin_inset}]] \
+        -pin_size [list 0.064 $pin_length]
       set x [expr {$x + $pitch}]
     }
   } else {
     set y [expr {$notch_y + 4 + ($subchannel - 6) * 16}]
     foreach name $names {
-      place_pin -pin_name $name -layer M6 -location [list [expr {$tower_x - 0.2}] $y] \
-        -pin_size {0.4 0.064}
+      place_pin -pin_name $name -layer M6 -location [list [expr {$tower_x - $pin_inset}] $y] \
+        -pin_size [list $pin_length 0.064]
       set y [expr {$y + $pitch}]
     }
   }
 }
-place_pin -pin_name core_clk   -layer M7 -location [list [expr {$tower_x - 2}] [expr {$notch_y - 0.2}]] -pin_size {0.064 0.4}
-place_pin -pin_name rst_core_n -layer M7 -location [list [expr {$tower_x - 4}] [expr {$notch_y - 0.2}]] -pin_size {0.064 0.4}
+place_pin -pin_name core_clk   -layer M7 -location [list [expr {$tower_x - 2}] [expr {$notch_y - $pin_inset}]] \
+  -pin_size [list 0.064 $pin_length]
+place_pin -pin_name rst_core_n -layer M7 -location [list [expr {$tower_x - 4}] [expr {$notch_y - $pin_inset}]] \
+  -pin_size [list 0.064 $pin_length]
 
 # ---------------------------------------------------------------------
 # Pins on the die edge

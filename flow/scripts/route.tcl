@@ -19,6 +19,7 @@ set grt_rounds        50
 set grt_overflow_cap  0
 set repair_parasitics global_routing
 set hold_margin       10
+set drt_end_iteration {}
 set hold_cells        [get_lib_cells */HB*xp67_ASAP7_75t_L]
 set fill_cells        {}
 foreach vt $thresholds {
@@ -125,7 +126,12 @@ if {$setup_slack < $route_setup_floor} {
 # ---------------------------------------------------------------------
 # Detailed route
 # ---------------------------------------------------------------------
-detailed_route -output_drc $reports/5_route_drc.rpt -verbose 1
+set drt_options {}
+if {$drt_end_iteration ne ""} {
+  set drt_options [list -droute_end_iter $drt_end_iteration]
+}
+detailed_route -output_drc $reports/5_route_drc.rpt -verbose 1 {*}$drt_options
+puts "detailed route: [drt::detailed_route_num_drvs] violations"
 write_db $build/5_2_route.odb
 
 check_antennas -report_file $reports/5_route_antennas.rpt

@@ -25,8 +25,14 @@ set delay_cell_ps {slow 60 fast 30}
 # ---------------------------------------------------------------------
 # Routing
 # ---------------------------------------------------------------------
-set drc_rounds 2
-set drc_halo   1.0
+# A detailed route of every net takes hours at the top, against half an
+# hour in a partition, so only the changed nets and those at the route
+# stage's markers are routed again. The other nets keep their wires, and
+# the router's rounds are capped as in the route stage.
+set drc_rounds        1
+set drc_halo          1.0
+set reroute_all       0
+set drt_end_iteration 8
 
 # Repair buffers can land over partitions, SRAMs or the notch, far from
 # a row, as in placement.
