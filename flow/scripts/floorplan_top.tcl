@@ -267,20 +267,31 @@ proc subchannel_pins {subchannel} {
   return $names
 }
 
+# Pin centres lie on their layer's tracks. Half a pitch off, as from
+# the channel's edge, the router found no path out of some (DRT-0255).
+proc on_track {layer_name axis value} {
+  global block tech
+  set grid [$block findTrackGrid [$tech findLayer $layer_name]]
+  lassign [expr {$axis eq "x" ? [$grid getGridPatternX 0] : [$grid getGridPatternY 0]}] origin count step
+  set origin [ord::dbu_to_microns $origin]
+  set step [ord::dbu_to_microns $step]
+  return [ord::dbu_to_microns [ord::microns_to_dbu [expr {$origin + $step * ceil(($value - $origin) / $step - 1e-6)}]]]
+}
+
 set pitch      0.128
 set pin_length 1.08
 set pin_inset  [expr {$pin_length / 2}]
 for {set subchannel 0} {$subchannel < 8} {incr subchannel} {
   set names [subchannel_pins $subchannel]
   if {$subchannel < 6} {
-    set x [expr {$partition_x($subchannel) - $channel + 0.4}]
+    set x [on_track M7 x [expr {$partition_x($subchannel) - $channel + 0.4}]]
     foreach name $names {
       place_pin -pin_name $name -layer M7 -location [list $x [expr {$notch_y - $pin_inset}]] \
         -pin_size [list 0.064 $pin_length]
       set x [expr {$x + $pitch}]
     }
   } else {
-    set y [expr {$notch_y + 4 + ($subchannel - 6) * 16}]
+    set y [on_track M6 y [expr {$notch_y + 4 + ($subchannel - 6) * 16}]]
     foreach name $names {
       place_pin -pin_name $name -layer M6 -location [list [expr {$tower_x - $pin_inset}] $y] \
         -pin_size [list $pin_length 0.064]
@@ -288,9 +299,9 @@ for {set subchannel 0} {$subchannel < 8} {incr subchannel} {
     }
   }
 }
-place_pin -pin_name core_clk   -layer M7 -location [list [expr {$tower_x - 2}] [expr {$notch_y - $pin_inset}]] \
+place_pin -pin_name core_clk   -layer M7 -location [list [on_track M7 x [expr {$tower_x - 2}]] [expr {$notch_y - $pin_inset}]] \
   -pin_size [list 0.064 $pin_length]
-place_pin -pin_name rst_core_n -layer M7 -location [list [expr {$tower_x - 4}] [expr {$notch_y - $pin_inset}]] \
+place_pin -pin_name rst_core_n -layer M7 -location [list [on_track M7 x [expr {$tower_x - 4}]] [expr {$notch_y - $pin_inset}]] \
   -pin_size [list 0.064 $pin_length]
 
 # ---------------------------------------------------------------------
