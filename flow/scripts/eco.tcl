@@ -169,6 +169,8 @@ set block [ord::get_db_block]
 set top_layer [dict get {wdb_subchannel M5 svendborg_wdb M7} $level]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2-$top_layer 0.25
+set grt_rounds       50
+set grt_overflow_cap 0
 set route_settings $root/flow/settings/$level.route.tcl
 if {[file exists $route_settings]} {
   source $route_settings
@@ -501,7 +503,13 @@ foreach name $reroute {
 # sent them on detours (_15801_, 23 um long, got 93 guides in place of
 # 9, and 12,954 um in all against 11,537 without the reserve).
 set_global_routing_layer_adjustment M2-$top_layer 0
-global_route -congestion_iterations 50 -congestion_report_file $reports/5_eco_congestion.rpt -verbose
+# A level whose route stage allows overflow allows it here too.
+set grt_congestion {}
+if {$grt_overflow_cap > 0} {
+  set grt_congestion -allow_congestion
+}
+global_route -congestion_iterations $grt_rounds {*}$grt_congestion \
+  -congestion_report_file $reports/5_eco_congestion.rpt -verbose
 
 # The global router counts no kept wire, so the changed nets' guides
 # ran through tracks that the other nets' wires held. With those wires
