@@ -137,3 +137,13 @@ set repair_parasitics placement
 # its routing violations and its extracted timing, which the ECO stage
 # then repairs, and the gate stops only a run that is far worse.
 set route_setup_floor -400
+
+# ---------------------------------------------------------------------
+# Detailed route rounds
+# ---------------------------------------------------------------------
+# On run 17's placement with the scheduler pins on their tracks, the
+# router's first round left 80,081 violations in 36 minutes on 8
+# threads, and each further round takes about as long while the count
+# is that high. The stage stops after six rounds and leaves the rest to
+# the ECO stage's own capped route.
+set drt_end_iteration 6
