@@ -198,6 +198,8 @@ set drc_rounds        2
 set drc_halo          1.0
 set reroute_all       1
 set drt_end_iteration {}
+set leaf_reach        {}
+set leaf_far_sinks    2
 set legal_displacement {}
 set fill_cells        {}
 foreach vt $thresholds {
@@ -245,6 +247,81 @@ puts "eco: slack before ([elapsed])"
 remove_fillers
 set before_cells [masters]
 set before_pins [net_pins]
+
+# ---------------------------------------------------------------------
+# Long clock leaves
+# ---------------------------------------------------------------------
+# A leaf whose sinks lie far from its buffer has a slow edge at the far
+# end, and the ECO's new route of every net moves that edge by a few ps
+# from run to run. Where at least leaf_far_sinks sinks lie more than
+# leaf_reach um from the buffer, a copy of the buffer on the same input
+# net is placed among them and drives them.
+set leaf_copies 0
+if {$leaf_reach ne ""} {
+  set reach [ord::microns_to_dbu $leaf_reach]
+  foreach net [$block getNets] {
+    if {![string match clknet_leaf_* [$net getName]]} {
+      continue
+    }
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq {}} {
+      continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set far {}
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
+        lappend far $iterm
+        incr sum_x $x
+        incr sum_y $y
+      }
+    }
+    if {[llength $far] < $leaf_far_sinks} {
+      continue
+    }
+    set buffer [$driver getInst]
+    set input {}
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input [$iterm getNet]
+      }
+    }
+    set copy [odb::dbInst_create $block [$buffer getMaster] [$buffer getName]_far]
+    set copy_net [odb::dbNet_create $block [$net getName]_far]
+    $copy_net setSigType CLOCK
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $copy_net setNonDefaultRule [$net getNonDefaultRule]
+    }
+    foreach iterm [$copy getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm connect $input
+      } elseif {[$iterm isOutputSignal]} {
+        $iterm connect $copy_net
+      }
+    }
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+    $copy setPlacementStatus PLACED
+    puts [format "eco: %s, %d of its sinks beyond %.0f um driven by %s" \
+      [$net getName] [llength $far] $leaf_reach [$copy getName]]
+    incr leaf_copies
+  }
+}
+puts "eco: $leaf_copies clock leaf buffer copies"
 
 # ---------------------------------------------------------------------
 # Clock balance
@@ -660,6 +737,7 @@ foreach stage {before after} {
   puts $out ""
 }
 puts $out [format "%-28s %6d" "cells added" [llength $added]]
+puts $out [format "%-28s %6d" "clock leaf buffer copies" $leaf_copies]
 puts $out [format "%-28s %6d" "clock gate pads" $gate_pads]
 puts $out [format "%-28s %6d" "port buffers" $port_buffers]
 puts $out [format "%-28s %6d" "shift hold delay cells" [llength $shift_cells]]

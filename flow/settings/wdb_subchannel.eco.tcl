@@ -60,3 +60,14 @@ set tap_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASA
 set drc_rounds 2
 set drc_halo   1.0
 set legal_displacement {}
+
+# ---------------------------------------------------------------------
+# Long clock leaves
+# ---------------------------------------------------------------------
+# clknet_leaf_4_core_root_regs reaches 52 um from its BUFx12, and its
+# five farthest pins read 60.5 to 61.3 ps at TT in sign-off after
+# partition-eco-12, against a limit of 60 (58.0 ps after partition-eco-11);
+# the next pins read 53 ps. Three leaves have two or more sinks beyond
+# 35 um.
+set leaf_reach     35
+set leaf_far_sinks 2
