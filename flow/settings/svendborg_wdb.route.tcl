@@ -142,8 +142,8 @@ set route_setup_floor -400
 # Detailed route rounds
 # ---------------------------------------------------------------------
 # On run 17's placement with the scheduler pins on their tracks, the
-# router's first round left 80,081 violations in 36 minutes on 8
-# threads, and each further round takes about as long while the count
-# is that high. The stage stops after six rounds and leaves the rest to
-# the ECO stage's own capped route.
-set drt_end_iteration 6
+# router's first round left 80,081 violations (36 minutes on 8 threads),
+# its second 40,175 (37 minutes), and its third still read 39,827 at
+# 70%. The router does not converge on this floorplan, so the stage
+# stops after two rounds and hands the rest to the ECO stage.
+set drt_end_iteration 2
