@@ -32,7 +32,7 @@ set delay_cell_ps {slow 60 fast 30}
 set drc_rounds        1
 set drc_halo          1.0
 set reroute_all       0
-set drt_end_iteration 2
+set drt_end_iteration 1
 
 # Repair buffers can land over partitions, SRAMs or the notch, far from
 # a row, as in placement.

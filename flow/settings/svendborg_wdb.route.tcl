@@ -145,5 +145,6 @@ set route_setup_floor -400
 # router's first round left 80,081 violations (36 minutes on 8 threads),
 # its second 40,175 (37 minutes), and its third still read 39,827 at
 # 70%. The router does not converge on this floorplan, so the stage
-# stops after two rounds and hands the rest to the ECO stage.
-set drt_end_iteration 2
+# stops after two rounds (the router counts from round 0, so the last
+# is round 1) and hands the rest to the ECO stage.
+set drt_end_iteration 1
