@@ -158,6 +158,81 @@ proc marker_nets {report halo} {
   return [lsort -unique $nets]
 }
 
+# A chain of delay cells ahead of a pin, long enough for the shift hold
+# margin at every corner of its slacks (ps), kept from the repairs
+proc delay_chain {pin by_corner} {
+  global shift_hold_margin delay_cell delay_cell_ps
+  set length 0
+  dict for {corner slack} $by_corner {
+    set needed [expr {int(ceil(($shift_hold_margin - $slack) / [dict get $delay_cell_ps $corner]))}]
+    set length [expr {max($length, $needed)}]
+  }
+  if {[string first / $pin] >= 0} {
+    set load [get_pins $pin]
+    lassign [[[sta::sta_to_db_pin $load] getInst] getLocation] x y
+  } else {
+    set load [get_ports $pin]
+    set pin_box [[sta::sta_to_db_port $load] getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  }
+  set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  set cells {}
+  for {set index 0} {$index < $length} {incr index} {
+    set name [hold_name]
+    set cell [insert_buffer -load_pins $load -buffer_cell $delay_cell -location $location \
+      -buffer_name $name -net_name ${name}_out]
+    set_dont_touch $cell
+    lappend cells $cell
+  }
+  puts "eco: $pin, $length delay cells for shift hold"
+  return $cells
+}
+
+# Legalization of the cells that are new or resized since a snapshot of
+# masters; every other cell is locked, so that only those move.
+proc legalize_changed {before_cells} {
+  global legal_displacement
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before_cells [$inst getName]]
+        && [dict get $before_cells [$inst getName]] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement {*}$legal_displacement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# Shift hold slacks of the pins in one file a corner, by pin and corner
+proc read_hold_pins {pattern} {
+  global corners
+  set slacks [dict create]
+  set crossing [dict create]
+  foreach corner $corners {
+    set in [open [string map [list CORNER $corner] $pattern]]
+    foreach line [split [string trim [read $in]] \n] {
+      if {$line eq ""} {
+        continue
+      }
+      lassign $line pin slack launch capture
+      if {$capture eq ""} {
+        error "shift hold pin without its clocks: $line"
+      }
+      dict set slacks $pin $corner $slack
+      if {$launch ne $capture} {
+        dict set crossing $pin 1
+      }
+    }
+    close $in
+  }
+  return [list $slacks $crossing]
+}
+
 # ---------------------------------------------------------------------
 # Routed database and its parasitics
 # ---------------------------------------------------------------------
@@ -200,6 +275,7 @@ set reroute_all       1
 set drt_end_iteration {}
 set leaf_reach        {}
 set leaf_far_sinks    2
+set late_shift_hold   1
 set legal_displacement {}
 set fill_cells        {}
 foreach vt $thresholds {
@@ -406,25 +482,7 @@ puts "eco: $port_buffers port buffers"
 # worst path runs between two scan clocks gets a chain too, since the
 # functional repair never sees that path and the new detailed route
 # took up to 6.5 ps from such pins (u_phy_crossing.drain_data).
-set shift_slack [dict create]
-set shift_crossing [dict create]
-foreach corner $corners {
-  set in [open $reports/5_eco_shift_hold_$corner.txt]
-  foreach line [split [string trim [read $in]] \n] {
-    if {$line eq ""} {
-      continue
-    }
-    lassign $line pin slack launch capture
-    if {$capture eq ""} {
-      error "shift hold pin without its clocks: $line"
-    }
-    dict set shift_slack $pin $corner $slack
-    if {$launch ne $capture} {
-      dict set shift_crossing $pin 1
-    }
-  }
-  close $in
-}
+lassign [read_hold_pins $reports/5_eco_shift_hold_CORNER.txt] shift_slack shift_crossing
 
 set shift_cells {}
 set shift_pins 0
@@ -438,29 +496,7 @@ dict for {pin by_corner} $shift_slack {
   if {$worst >= 0} {
     incr shift_margin_pins
   }
-  set length 0
-  dict for {corner slack} $by_corner {
-    set needed [expr {int(ceil(($shift_hold_margin - $slack) / [dict get $delay_cell_ps $corner]))}]
-    set length [expr {max($length, $needed)}]
-  }
-  if {[string first / $pin] >= 0} {
-    set load [get_pins $pin]
-    lassign [[[sta::sta_to_db_pin $load] getInst] getLocation] x y
-  } else {
-    set load [get_ports $pin]
-    set pin_box [[sta::sta_to_db_port $load] getBBox]
-    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  }
-  set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-  for {set index 0} {$index < $length} {incr index} {
-    set name [hold_name]
-    set cell [insert_buffer -load_pins $load -buffer_cell $delay_cell -location $location \
-      -buffer_name $name -net_name ${name}_out]
-    set_dont_touch $cell
-    lappend shift_cells $cell
-  }
-  puts "eco: $pin, $length delay cells for shift hold"
+  lappend shift_cells {*}[delay_chain $pin $by_corner]
 }
 puts "eco: $shift_pins shift hold pins with chains, $shift_margin_pins of them between scan clocks within the margin"
 
@@ -539,20 +575,7 @@ puts "eco: [llength $added] cells added, [llength $resized] resized, $removed re
 # Legalization of new and resized cells
 # ---------------------------------------------------------------------
 # Every other cell is locked, so that only the ECO's own cells move.
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before_cells [$inst getName]]
-      && [dict get $before_cells [$inst getName]] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-
-detailed_placement {*}$legal_displacement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+legalize_changed $before_cells
 
 # ---------------------------------------------------------------------
 # Global route
@@ -711,6 +734,52 @@ foreach net [$block getNets] {
 }
 
 # ---------------------------------------------------------------------
+# Shift mode hold after the route
+# ---------------------------------------------------------------------
+# The new route of every net moved shift hold on some pins by over
+# 11 ps (partition-eco-13: u_phy_crossing.drain_data[249] from over
+# 10 ps before to -1.2 ps at FF after, in sign-off too). Each pin that
+# misses after the route gets its chain, and only the chains' nets are
+# routed again, over the other wires.
+set late_cells {}
+if {$late_shift_hold} {
+  extract $build/5_eco.odb $build/5_eco_late.spef
+  mode_slack shift $build/5_eco.odb $build/5_eco_late.spef $reports/5_eco_late_shift.rpt \
+    FREE_PORTS scan_en HOLD_PINS $reports/5_eco_late_hold_CORNER.txt HOLD_MARGIN 0
+  lassign [read_hold_pins $reports/5_eco_late_hold_CORNER.txt] late_slack late_crossing
+  if {[dict size $late_slack]} {
+    remove_fillers
+    set late_before_cells [masters]
+    set late_before_pins [net_pins]
+    dict for {pin by_corner} $late_slack {
+      lappend late_cells {*}[delay_chain $pin $by_corner]
+    }
+    legalize_changed $late_before_cells
+    foreach cell $late_cells {
+      unset_dont_touch $cell
+    }
+    dict for {name pins} [net_pins] {
+      if {![dict exists $late_before_pins $name] || [dict get $late_before_pins $name] ne $pins} {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+        }
+      }
+    }
+    global_route -congestion_iterations $grt_rounds {*}$grt_congestion \
+      -congestion_report_file $reports/5_eco_late_congestion.rpt
+    detailed_route_with_access $reports/5_eco_drc_late.rpt
+    set violations [drt::detailed_route_num_drvs]
+    filler_placement $fill_cells
+    check_placement -verbose
+    global_connect
+    write_db $build/5_eco.odb
+  }
+  puts "eco: [dict size $late_slack] shift hold pins missed after the route, [llength $late_cells] delay cells added\
+    ([elapsed])"
+}
+
+# ---------------------------------------------------------------------
 # Slack after, by mode
 # ---------------------------------------------------------------------
 extract $build/5_eco.odb $build/5_eco.spef
@@ -741,6 +810,7 @@ puts $out [format "%-28s %6d" "clock leaf buffer copies" $leaf_copies]
 puts $out [format "%-28s %6d" "clock gate pads" $gate_pads]
 puts $out [format "%-28s %6d" "port buffers" $port_buffers]
 puts $out [format "%-28s %6d" "shift hold delay cells" [llength $shift_cells]]
+puts $out [format "%-28s %6d" "late shift hold cells" [llength $late_cells]]
 puts $out [format "%-28s %6d" "cells resized" [llength $resized]]
 puts $out [format "%-28s %6d" "cells removed" $removed]
 puts $out [format "%-28s %6d" "nets changed" [dict size $changed_nets]]
