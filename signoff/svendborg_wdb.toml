@@ -91,6 +91,18 @@ stage  = "layout"
 reason = "flops are swapped for scan flops at the floorplan and the top's own chains are stitched after global placement"
 
 # ------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------
+# The pool and the forward read work on whole 64-byte lines, so the
+# byte offset of both addresses is not read.
+[[allow]]
+what   = "unread_input"
+names  = ["host_addr[0]", "host_addr[1]", "host_addr[2]", "host_addr[3]", "host_addr[4]", "host_addr[5]",
+          "fwd_req_addr[0]", "fwd_req_addr[1]", "fwd_req_addr[2]", "fwd_req_addr[3]", "fwd_req_addr[4]",
+          "fwd_req_addr[5]"]
+reason = "byte offset within a 64-byte line; writes and forward reads move whole lines"
+
+# ------------------------------------------------------------------
 # Crossings
 # ------------------------------------------------------------------
 [[crossing]]
