@@ -748,7 +748,10 @@ if {$late_shift_hold} {
     FREE_PORTS scan_en HOLD_PINS $reports/5_eco_late_hold_CORNER.txt HOLD_MARGIN 0
   lassign [read_hold_pins $reports/5_eco_late_hold_CORNER.txt] late_slack late_crossing
   if {[dict size $late_slack]} {
+    # The route and the fill left nets with stale estimates, and the
+    # first buffer insertion then stops on EST-0104.
     remove_fillers
+    estimate_parasitics -placement
     set late_before_cells [masters]
     set late_before_pins [net_pins]
     dict for {pin by_corner} $late_slack {
