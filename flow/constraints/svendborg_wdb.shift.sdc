@@ -23,7 +23,11 @@ set_case_analysis 0 [get_ports {core_clk phy_clk* ring_clk}]
 # partitions' muxes are fed from the same ports.
 proc domain_root {port} {
   foreach root [get_pins *u_mux/Y] {
-    set select [get_pins [regsub {/Y$} [get_full_name $root] /A1]]
+    # The tree's scan trunk buffers match the pattern too, and have no A1.
+    set select [get_pins -quiet [regsub {/Y$} [get_full_name $root] /A1]]
+    if {[llength $select] == 0} {
+      continue
+    }
     foreach start [get_fanin -to $select -flat -startpoints_only -trace_arcs all] {
       if {[get_full_name $start] eq $port} {
         return $root
