@@ -57,3 +57,8 @@ date,run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-21,partition-eco-12,wdb_subchannel,eco,16.2,0.0,1.0,,0,9215
 2026-12-21,partition-eco-12,wdb_subchannel,final (signoff run),16.2,0.0,1.0,,0,9215
 2026-12-21,top-route-2,svendborg_wdb,global route (after repair),-222.1,-11619.5,-73.3,1556,,
+2026-12-21,top-route-17b,svendborg_wdb,global route (trial: pins lengthened),,,,1675,,
+2026-12-21,top-route-17b,svendborg_wdb,detailed route (two rounds),,,,,40175,
+2026-12-21,top-route-17b,svendborg_wdb,final (signoff run; no ECO),-276.7,-58248.7,-167.5,,40175,169443
+2026-12-21,partition-eco-13,wdb_subchannel,final (signoff run),6.4,0.0,-1.2,,0,9216
+2026-12-21,partition-eco-14,wdb_subchannel,final (signoff run: SIGNOFF PASS),6.4,0.0,1.0,,0,9216

@@ -10,27 +10,26 @@ subchannel partition `wdb_subchannel` is hardened once and placed eight times
 in a row along the south edge; the top `svendborg_wdb` holds the 16 pool SRAMs,
 ingest, forward return and the register ring root in a tower at the east end.
 
-![Partition, third pass (run 6 after its ECO)](runs/2026-12-21-partition-third-pass.png)
+![Top with its eight partitions, trial route top-route-17b (router violations remain)](runs/2026-12-21-top-route-17b.png)
 
 The design is **not signed off**. The RTL is frozen at commit 999ea32
 (runs/2026-12-21-rtl-freeze.rst), with the outline of 604.8 x 591.12 um as a
 die-area goal in the top's sign-off configuration. The partition is routed to
-GDS in its third pass (run 6 after the ECO stage, partition-eco-12), and its
-full sign-off run (`signoff run --record`, 887 s) ends SIGNOFF OPEN: 26 checks
-pass, slack among them (setup +16.2 ps, hold +1.5 ps, shift hold +1.0 ps), and
-clocks stays open on clock pin slew at TT, 61.3 ps against 60 ps on five pins.
-Its clock skew, insertion and hold-buffer area are over their targets
-(runs/2026-12-21-partition-third-pass.rst, signoff/pending). The top's run 17
-(review F22 fixed in its floorplan) has its tree (setup -64.1 ps, hold met,
-after the stage's repair) and went into its routing stage with about 1,560
-global-route overflows after ten rounds (runs/2026-12-21-top-route.rst). Three
-starts of that stage stopped (a repair that reran the congested router for
-each repeater, then crashes in legalization and in the setup repair's buffer
-removal, each fixed in the stage). The fourth passed its repair and
-the gate (-222.1 ps setup and -73.3 ps hold on global-route parasitics), and
-its detailed route stopped in the first iteration (34,957 violations at 30%)
-on two scheduler pins on the notch's south edge that it could not leave
-(DRT-0255), so the top has no detailed route, GDS or sign-off run yet.
+GDS in its fourth ECO pass (run 6 after partition-eco-14), with copies of its
+three longest clock leaf buffers and a shift-hold round after the ECO's new
+route; its full sign-off run (`signoff run --record`, about 1,560 s) ends
+SIGNOFF PASS: 27 checks pass, slack (setup +6.4 ps, hold +1.0 ps) and clocks
+among them. Its clock skew, insertion and hold-buffer area, which the
+project's own scripts measure, stay over their targets (signoff/pending). The
+top is routed for the first time (runs/2026-12-21-top-detailed-route.rst): run
+17's tree and repair, with the scheduler pins moved onto their tracks, routed
+in two detailed-route rounds to 40,175 violations, nearly all in the tower's
+logic channels beside SRAM row 1, and taken to GDS by the final stage's script
+without the ECO stage. Its sign-off run in both modes fails: routing shorts in
+LVS, slack (setup -276.7 ps, hold -167.5 ps), slews and clock port skew
+(signoff/pending). The scan shift and four-state simulations pass on its final
+netlists. The router does not converge on this floorplan, whose channel logic
+crowds beside SRAM row 1; that is the next work.
 
 ## Targets and results
 
@@ -48,17 +47,17 @@ in it; a dash means that the stage that measures the target has not run yet.
 | Top cells, own and macros | planned 34,000 | 24,704 | runs/2026-12-20-top-placement.rst |
 | Partition setup slack at placement, SS, ideal clocks | no worse than -55 ps | +17.5 ps | runs/2026-12-20-partition-placement.rst, run 4 |
 | Top setup slack at placement, SS, ideal clocks | no worse than -55 ps | +9.3 ps | runs/2026-12-21-top-route.rst, run 17 |
-| Top global route | no overflow | 1,573 after the routing stage's ten rounds (1,701 after five on the placement; 23,287 in run 12); 28 rounds on the placement did not clear it | runs/2026-12-21-top-route.rst, run 17 |
+| Top global route | no overflow | 1,675 after ten rounds in the trial top-route-17b (1,573 in the routing stage's run 17; 1,701 after five rounds on the placement); 28 rounds on the placement did not clear it | runs/2026-12-21-top-detailed-route.rst |
 | Partition setup and hold after the tree and global route, SS and FF, estimated | met | tree +9.6 ps, +8.4 ps; global route -19.0 ps, +1.2 ps | runs/2026-12-21-partition-third-pass.rst, run 6 |
-| Partition routing violations, DRC, LVS | none, pass, pass | none, pass, pass | `signoff run` on the partition, run 6 after partition-eco-12 |
-| Partition utilization | 54% routed | 55.1% (52 to 56% accepted) | scripts/check_utilization.tcl on the partition's 6_final.odb, run 6 after partition-eco-11 |
-| Scan chains | at most 1,000 flops | partition: 12 chains, longest 946; top: 8 own chains, 104 in all | scripts/scan_shift.py: shift and four-state reset simulations pass on the partition's run-6 final netlist; the top's shift simulation passes on the run-17 and partition placement netlists (84,476 flops); not run on the routed top |
+| Routing violations, DRC, LVS | none, pass, pass | partition: none, pass, pass (run 6 after partition-eco-14); top: 40,175 router violations after two rounds, LVS 1,074 shorts (top-route-17b) | `signoff run` on each level |
+| Partition utilization | 54% routed | 55.1% (52 to 56% accepted) | scripts/check_utilization.tcl on the partition's 6_final.odb, run 6 after partition-eco-14 |
+| Scan chains | at most 1,000 flops | partition: 12 chains, longest 946; top: 8 own chains, 104 in all | scripts/scan_shift.py: shift and four-state reset simulations pass on the partition's run-6 final netlist and on the top's final netlist of top-route-17b (84,476 flops, 738 s) |
 | Channels between partitions | at most 10 um | 8.64 um | scripts/check_channels.tcl |
-| SLVT share | at most 25% of cells | 0% (partition run 6, top run 16 tree) | scripts/check_slvt.tcl |
-| Setup and hold in both modes, SS and FF, routed | met | partition run 6 after partition-eco-12: setup +16.2 ps, hold +1.5 ps, shift hold +1.0 ps at FF (met); top not routed (its tree: -64.1 ps setup, hold met) | `signoff run` on the partition, runs/2026-12-21-partition-third-pass.rst |
-| Skew, insertion delay, skew schedule | 80/100 ps, 600 ps, 15 ps | partition run 6 after partition-eco-12: core_clk skew 108.5 ps, 446.6 ps from its own port (both miss), SRAM offsets pass; top: about 887 ps from the top's port in run 16's tree (F20), not measured on a routed top | scripts/check_clocks.tcl on the partition; the top's tree stage log |
-| Hold buffers | under 8% (partition), 10% (top) | partition 8.54% (run 6 after partition-eco-12, miss); top 6.83% after its tree (run 17, estimate) | scripts/check_hold_buffers.tcl on the partition's 6_final.odb; the top's tree stage |
-| Static IR drop | 1% partition, 2% top, 3% summed | partition 0.62% on VSS, 0.45% on VDD (run 6 after partition-eco-12); top not run | `signoff run` on the partition; scripts/check_ir_sum.py needs the top |
+| SLVT share | at most 25% of cells | 0% (partition run 6 after partition-eco-14, top run 16 tree) | scripts/check_slvt.tcl |
+| Setup and hold in both modes, SS and FF, routed | met | partition run 6 after partition-eco-14: setup +6.4 ps at SS, hold +2.1 ps at FF, shift hold +1.0 ps at FF (met); top-route-17b without ECO: setup -276.7 ps, hold -167.5 ps at FF, shift hold -206.6 ps; flat at SS: -276.7 ps, -79.7 ps, across a partition edge -270.9 ps and -77.5 ps | `signoff run` on each level, scripts/flat_timing.tcl, runs/2026-12-21-top-detailed-route.rst |
+| Skew, insertion delay, skew schedule | 80/100 ps, 600 ps, 15 ps | partition run 6 after partition-eco-14: core_clk skew 107.6 ps, 444.4 ps from its own port (both miss), SRAM offsets -53.8 and -57.6 ps (pass); top: port skew 69.9 ps in sign-off on top-route-17b, insertion about 887 ps from the top's port in run 16's tree (F20) | scripts/check_clocks.tcl on the partition; `signoff run` on the top |
+| Hold buffers | under 8% (partition), 10% (top) | partition 8.54% (run 6 after partition-eco-14, miss); top 10.39% (top-route-17b, miss) | scripts/check_hold_buffers.tcl on the partition's 6_final.odb; the top's final stage report |
+| Static IR drop | 1% partition, 2% top, 3% summed | partition 0.62% on VSS, 0.45% on VDD (run 6 after partition-eco-14); top not finished at this commit | `signoff run` on each level; scripts/check_ir_sum.py not run |
 
 ## What is closed and what is open
 
@@ -72,32 +71,37 @@ and the top's netlist, the testbench (all runs pass), the mutant bars and
 coverage (in CI), the scan shift simulation and the four-state reset
 simulation (scripts/scan_shift.py, tb/*_xcheck_tb.sv), the own target
 scripts, each seen failing on its bad input (`make check-faults`, `make
-scan-faults`, `make xcheck-fault`), the partition's grid, IR drop, LVS and
-crossings in sign-off, and the outline with its die-area goal. Since the
-partition's third pass its routing, DRC, electrical and clock-pin checks
-pass in sign-off as well, and its SRAM offsets meet the skew schedule. The
-top's rails at its south edge and under the notch are fixed in its
-floorplan (F22); sign-off's grid check has not yet run on it.
+scan-faults`, `make xcheck-fault`), and the outline with its die-area goal.
+The partition's sign-off (run 6 after partition-eco-14) passes every check
+that the command makes, its slack and clock pin slew included, and its SRAM
+offsets meet the skew schedule. The top has been routed (with violations)
+and streamed to GDS once; on that trial its grid check passes (the rails
+of review F22), and the scan shift and four-state simulations pass on its
+final netlist.
 
-Open: the partition's clock pin slew at TT (61.3 ps against 60, the one open
-check in its sign-off), its clock skew of 108.5 ps and insertion of 446.6 ps
-(review F18) and its hold buffers at 8.54% (signoff/pending); the
+Open: the top's routing, which the detailed router does not converge on
+(40,175 violations after two rounds, crowded in the tower's channels beside
+SRAM row 1), so its LVS, slack, slews and clock checks fail in sign-off
+(signoff/pending); the global route handed over with 1,675 overflows,
+against the rule of no overflow, and the ECO stage was not run on the
+trial; the top's insertion of about 887 ps against 600 ps (F20) and its
+port budgets without a top register (F21); the partition's clock skew of
+107.6 ps and insertion of 444.4 ps (review F18) and its hold buffers at
+8.54%, and the top's hold buffers at 10.39% (signoff/pending); the
 partition's port budgets in doc/specification.rst (826 ps on the top's
 buses, 570 ps on `sch_`) differ from those in its SDC (700 and 550 ps), and
-the two have not been reconciled; the stages other than the ECO stage read
-the SDC before any parasitics, so their port budgets hang on another
-reference register than sign-off's; the
-top's detailed route, ECO, GDS and sign-off runs, whose global route had
-1,573 overflows left after ten rounds and was handed to the detailed router
-with them, against the rule of no overflow; the top's setup after its tree
-(-64.1 ps), its insertion of about 887 ps against 600 ps (F20) and its port
-budgets without a top register (F21); flat timing, the summed IR drop, the
-own target scripts and the scan shift and four-state simulations on the
-routed top; `make signoff` from a clean checkout. The drain rate holds at
-2.000 PHY cycles a line on the workload's default seed but measures 2.01 to
-2.03 on three other seeds (review finding F6). CI (`.ci/run` on a fresh
-clone of commit 84da290, empty HOME) passed in 15 min 11 s, the top's mutant
-check the longest part.
+flat timing on the trial misses across the partition edge by up to 271 ps
+(setup) and 78 ps (hold), so neither split is met yet (F23); the stages
+other than the ECO stage read the SDC before any parasitics, so their port
+budgets hang on another reference register than sign-off's; the top's
+sign-off ran against partition-eco-13, one delay cell older than the
+partition of record; the summed IR drop and the other own target scripts
+on the top, and `make signoff` from a clean checkout, which was not run
+(a top route alone takes hours). The drain rate holds at 2.000 PHY cycles
+a line on the workload's default seed but measures 2.01 to 2.03 on three
+other seeds (review finding F6). CI (`.ci/run` on a fresh clone of commit
+84da290, empty HOME) passed in 15 min 11 s, the top's mutant check the
+longest part.
 doc/design_review.rst lists the open weaknesses (F12 to F23). Sign-off's RTL
 bench runs start from all-zero register values, so only its gate-level runs
 exercise random start values (F19).
