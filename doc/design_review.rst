@@ -355,17 +355,26 @@ has no fix yet.
 |     | the partitions' insertion counts against   |          | to the partitions' insertion.            |               |                            |
 |     | the port budget.                           |          |                                          |               |                            |
 +-----+--------------------------------------------+----------+------------------------------------------+---------------+----------------------------+
-| F22 | The top's bottom row has its VSS rail half | Medium   | Fixed in the floorplan at commit         | Open          | signoff grid check on the  |
-|     | outside the die, and the rail at the       |          | f899153: the core stops one row inside   |               | top's tree stage, run      |
-|     | notch's south edge is cut into pieces, so  |          | the die's south and north edges, and the |               | top-route-1; the fix is    |
-|     | neither gets vias and 383 VSS pins and     |          | last row under the notch starts at the   |               | not yet checked in         |
-|     | shapes are cut off from the grid.          |          | tower.                                   |               | sign-off (run 17)          |
+| F22 | The top's bottom row has its VSS rail half | Medium   | Fixed in the floorplan at commit         | Closed        | sign-off grid check on the |
+|     | outside the die, and the rail at the       |          | f899153: the core stops one row inside   |               | top trial top-route-17b:   |
+|     | notch's south edge is cut into pieces, so  |          | the die's south and north edges, and the |               | 7 of 7 items pass          |
+|     | neither gets vias and 383 VSS pins and     |          | last row under the notch starts at the   |               |                            |
+|     | shapes are cut off from the grid.          |          | tower.                                   |               |                            |
 +-----+--------------------------------------------+----------+------------------------------------------+---------------+----------------------------+
 | F23 | The partition's port budgets in the        | Medium   | Open. The two must be brought to one set | Open          | partition sign-off, run 6  |
-|     | specification (826 ps outside on the top's |          | of figures, derived again from the top's |               | after partition-eco-12     |
-|     | buses, 570 ps on the scheduler pins)       |          | routed paths.                            |               |                            |
-|     | differ from its SDC and sign-off           |          |                                          |               |                            |
-|     | configuration (700 and 550 ps), so the     |          |                                          |               |                            |
-|     | partition is timed against looser budgets  |          |                                          |               |                            |
-|     | than the plan gives it.                    |          |                                          |               |                            |
+|     | specification (826 ps outside on the top's |          | of figures, derived again from the top's |               | after partition-eco-14;    |
+|     | buses, 570 ps on the scheduler pins)       |          | routed paths.                            |               | flat timing on the top     |
+|     | differ from its SDC and sign-off           |          |                                          |               | trial top-route-17b: the   |
+|     | configuration (700 and 550 ps), so the     |          |                                          |               | top misses across the      |
+|     | partition is timed against looser budgets  |          |                                          |               | edge by up to 271 ps       |
+|     | than the plan gives it.                    |          |                                          |               | (setup) and 78 ps (hold)   |
++-----+--------------------------------------------+----------+------------------------------------------+---------------+----------------------------+
+| F24 | The tower's channel logic crowds beside    | High     | Open. Spread the channel logic over the  | Open          | top trial top-route-17b    |
+|     | SRAM row 1: the forward read, the drain    |          | four rows, for example with partial      |               |                            |
+|     | feed of the nearest partitions and the     |          | placement blockages along the SRAM pin   |               |                            |
+|     | ingest's write data put 876 and 798 um2 of |          | edges of rows 0 and 1, or move the       |               |                            |
+|     | cells into the two channels there, four    |          | forward pins up the east edge.           |               |                            |
+|     | times as much as beside row 2, and the     |          |                                          |               |                            |
+|     | detailed router leaves about 40,000        |          |                                          |               |                            |
+|     | violations after two rounds.               |          |                                          |               |                            |
 +-----+--------------------------------------------+----------+------------------------------------------+---------------+----------------------------+

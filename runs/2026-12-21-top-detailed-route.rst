@@ -109,6 +109,10 @@ since the database is the trial's).
                          -167.5 ps at FF, shift hold -206.6 ps at SS
    clocks       fail     core_clk port skew 69.9 ps at SS (limit 55.6),
                          clock pin slew 70.5 ps at TT (limit 60, 32 pins)
+   ir           fail     23.9% on both rails at (549, 418) um, with VDD
+                         and VSS shorted together through signal wires in
+                         the layout (lvs); the grid's own drop is not
+                         separated from the shorts
    grid         pass     the rails at the south edge and under the notch
                          (review F22) pass sign-off's grid check
    bench, crossings, coverage, equiv, gatesim, mutants, placement, rtl,
@@ -213,9 +217,8 @@ were moved by script on the global-route database.
 Not done
 --------
 
-The ECO stage was not run on the top. Sign-off's drc, ir, routing and
-levels checks on the trial finished after this record was first
-written, see the run table. The summed IR drop, the top's own target
+The ECO stage was not run on the top. Sign-off's drc, routing and levels
+checks on the trial had not finished at this record's commit. The summed IR drop, the top's own target
 scripts other than flat timing, and ``make signoff`` from a clean
 checkout were not run. Flat timing in shift mode and at FF had not
 finished at this record's commit.

@@ -102,7 +102,7 @@ a line on the workload's default seed but measures 2.01 to 2.03 on three
 other seeds (review finding F6). CI (`.ci/run` on a fresh clone of commit
 84da290, empty HOME) passed in 15 min 11 s, the top's mutant check the
 longest part.
-doc/design_review.rst lists the open weaknesses (F12 to F23). Sign-off's RTL
+doc/design_review.rst lists the open weaknesses (F12 to F24). Sign-off's RTL
 bench runs start from all-zero register values, so only its gate-level runs
 exercise random start values (F19).
 
