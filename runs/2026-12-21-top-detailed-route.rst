@@ -139,20 +139,23 @@ on the trial's final netlist and partition-eco-13's:
    XCHECK 6499 samples, 0 errors, 285 control bits unknown at the start
    XCHECK PASS
 
-Flat timing
------------
+Flat timing and clocks
+----------------------
 
 ``make check-flat-timing`` first stopped with a segmentation fault in
 sta right after reading the top's SDC: its clock-mux search also
 matches the tree's scan trunk buffers (``*u_mux/Y``), which have no A1
 pin, and ``get_fanin`` on the empty pin list crashed. The search now
-skips them. At SS in functional mode, on the trial's and
-partition-eco-13's extraction:
+skips them. On the trial's and partition-eco-13's extraction:
 
 .. code-block:: text
 
    func  slow  setup WNS  -276.7 ps  TNS -58705.2 ps  FAIL
    func  slow  hold  WNS   -79.7 ps  TNS  -3638.9 ps  FAIL
+   func  fast  setup WNS  +189.1 ps                    pass
+   func  fast  hold  WNS  -167.5 ps  TNS -78801.3 ps  FAIL
+   shift slow  hold  WNS  -206.6 ps  TNS  -4692.6 ps  FAIL
+   shift fast  hold  WNS  -183.4 ps  TNS -14139.1 ps  FAIL
    setup  -270.9 ps  u_drain_feed.g_subchannel[3].beat_last_q -> g_subchannel[3].u_subchannel/beat_last_q
    hold    -77.5 ps  g_subchannel[5].u_subchannel/u_write_queue.lookup_pool_line[3] -> u_forward.answer_line_q[5][3]
 
@@ -161,6 +164,18 @@ and the lookup answer misses hold by up to 78 ps. Both are measures of
 the trial's route, not of the budgets alone, but they show that neither
 the specification's split of the period (review F23) nor the SDC's is
 met by the top's side today.
+
+scripts/check_clocks.tcl on the same views at SS:
+
+.. code-block:: text
+
+   FAIL  skew across the hierarchy core_clk: 290.3 ps (at most 100)
+   FAIL  skew across the hierarchy ring_clk: 113.8 ps (at most 100)
+   pass  skew across the hierarchy phy_clk0..3: 18.4 ps
+   FAIL  insertion core_clk: 1005.1 ps from the top's port (at most 600)
+   pass  insertion phy_clk0..3: 326.1 to 332.4 ps from the top's port
+   SRAM offsets: 19 of 32 within 15 ps of the schedule; the pool pairs
+   2, 4, 5, 6 and 7 miss (from -96.1 to +135.7 ps against -60)
 
 Partition clock leaves and shift hold
 -------------------------------------
@@ -217,8 +232,21 @@ were moved by script on the global-route database.
 Not done
 --------
 
-The ECO stage was not run on the top. Sign-off's drc, routing and levels
-checks on the trial had not finished at this record's commit. The summed IR drop, the top's own target
+The ECO stage was not run on the top. Sign-off's routing check fails
+on the trial (38 of 42 items, the router's violations); its drc and
+levels checks had not finished at this record's commit. The summed IR drop, the top's own target
 scripts other than flat timing, and ``make signoff`` from a clean
-checkout were not run. Flat timing in shift mode and at FF had not
-finished at this record's commit.
+checkout were not run.
+
+Channel density trial
+---------------------
+
+Partial placement blockages of 25% maximum density over the two
+channels beside SRAM rows 0 and 1 (x 456.6 to 480.8 and 547.3 to
+571.6 um, y 300.2 to 437.0 um) were tried on the committed floorplan.
+Global placement honoured them (HPWL 2.90e9 against 2.28e9 at the same
+iteration without them, placement repair to -7.4 ps), but legalization
+then stopped (DPL-0033, detailed placement checks failed), and the
+congestion was not measured. The trial is not in the flow; the
+blockages would have to be removed before legalization, as the tower
+fence is.
