@@ -25,11 +25,12 @@ top is routed for the first time (runs/2026-12-21-top-detailed-route.rst): run
 17's tree and repair, with the scheduler pins moved onto their tracks, routed
 in two detailed-route rounds to 40,175 violations, nearly all in the tower's
 logic channels beside SRAM row 1, and taken to GDS by the final stage's script
-without the ECO stage. Its sign-off run in both modes fails: routing shorts in
-LVS, slack (setup -276.7 ps, hold -167.5 ps), slews and clock port skew
-(signoff/pending). The scan shift and four-state simulations pass on its final
-netlists. The router does not converge on this floorplan, whose channel logic
-crowds beside SRAM row 1; that is the next work.
+without the ECO stage. Its sign-off run in both modes fails on routing, LVS
+(1,074 shorts), slack (setup -276.7 ps, hold -167.5 ps), slews, clock port
+skew and IR drop, all listed in signoff/pending; its grid check passes. The
+scan shift and four-state simulations pass on its final netlists. The router
+does not converge on this floorplan, whose channel logic crowds beside SRAM
+row 1; that is the next work.
 
 ## Targets and results
 
@@ -52,11 +53,11 @@ in it; a dash means that the stage that measures the target has not run yet.
 | Routing violations, DRC, LVS | none, pass, pass | partition: none, pass, pass (run 6 after partition-eco-14); top: 40,175 router violations after two rounds, LVS 1,074 shorts (top-route-17b) | `signoff run` on each level |
 | Partition utilization | 54% routed | 55.1% (52 to 56% accepted) | scripts/check_utilization.tcl on the partition's 6_final.odb, run 6 after partition-eco-14 |
 | Scan chains | at most 1,000 flops | partition: 12 chains, longest 946; top: 8 own chains, 104 in all | scripts/scan_shift.py: shift and four-state reset simulations pass on the partition's run-6 final netlist and on the top's final netlist of top-route-17b (84,476 flops, 738 s) |
-| Channels between partitions | at most 10 um | 8.64 um | scripts/check_channels.tcl |
-| SLVT share | at most 25% of cells | 0% (partition run 6 after partition-eco-14, top run 16 tree) | scripts/check_slvt.tcl |
+| Channels between partitions | at most 10 um | 8.64 um | scripts/check_channels.tcl on the top trial's 6_final.odb |
+| SLVT share | at most 25% of cells | 0% (partition run 6 after partition-eco-14, top trial top-route-17b) | scripts/check_slvt.tcl |
 | Setup and hold in both modes, SS and FF, routed | met | partition run 6 after partition-eco-14: setup +6.4 ps at SS, hold +2.1 ps at FF, shift hold +1.0 ps at FF (met); top-route-17b without ECO: setup -276.7 ps, hold -167.5 ps at FF, shift hold -206.6 ps; flat at SS: -276.7 ps, -79.7 ps, across a partition edge -270.9 ps and -77.5 ps | `signoff run` on each level, scripts/flat_timing.tcl, runs/2026-12-21-top-detailed-route.rst |
 | Skew, insertion delay, skew schedule | 80/100 ps, 600 ps, 15 ps | partition run 6 after partition-eco-14: core_clk skew 107.6 ps, 444.4 ps from its own port (both miss), SRAM offsets -53.8 and -57.6 ps (pass); top trial top-route-17b: core_clk skew across the hierarchy 290.3 ps, insertion 1,005.1 ps from the top's port (phy_clk 332.4 ps, pass), 13 of 32 SRAM offsets miss | scripts/check_clocks.tcl on sign-off's extraction of each level |
-| Hold buffers | under 8% (partition), 10% (top) | partition 8.54% (run 6 after partition-eco-14, miss); top 10.39% (top-route-17b, miss) | scripts/check_hold_buffers.tcl on the partition's 6_final.odb; the top's final stage report |
+| Hold buffers | under 8% (partition), 10% (top) | partition 8.54% (run 6 after partition-eco-14, miss); top 10.39% (top-route-17b, miss) | scripts/check_hold_buffers.tcl on each level's 6_final.odb |
 | Static IR drop | 1% partition, 2% top, 3% summed | partition 0.62% on VSS, 0.45% on VDD (run 6 after partition-eco-14); top trial 23.9% on both rails, with VDD and VSS shorted through signal wires in its route | `signoff run` on each level; scripts/check_ir_sum.py not run |
 
 ## What is closed and what is open
