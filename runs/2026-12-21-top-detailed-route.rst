@@ -113,8 +113,16 @@ since the database is the trial's).
                          and VSS shorted together through signal wires in
                          the layout (lvs); the grid's own drop is not
                          separated from the shorts
+   routing      fail     38 of 42 items, the router's violations
+   drc          fail     20 of 23 rule groups on 732 of 3,660 windows,
+                         for example 1,724 M4 and 1,046 M5 spacing markers
+                         beside SRAM row 1
+   levels       fail     partition-eco-13's sign-off says FAIL
+   record       error    runs/signoff.csv has no row for the top (the
+                         trial was run without --record)
    grid         pass     the rails at the south edge and under the notch
                          (review F22) pass sign-off's grid check
+   goals        pass     3 of 3, die area among them
    bench, crossings, coverage, equiv, gatesim, mutants, placement, rtl,
    corners, parasitics, sdc, constrained, macros, power, design, size
                 pass
@@ -232,9 +240,13 @@ were moved by script on the global-route database.
 Not done
 --------
 
-The ECO stage was not run on the top. Sign-off's routing check fails
-on the trial (38 of 42 items, the router's violations); its drc and
-levels checks had not finished at this record's commit. The summed IR drop, the top's own target
+The ECO stage was not run on the top. The sign-off run on the trial
+ended in 9,011 s:
+
+.. code-block:: text
+
+   SIGNOFF FAIL svendborg_wdb (not signed off): 20 passed; failed: structure,
+   routing, ir, drc, lvs, slack, clocks, electrical, levels, record The summed IR drop, the top's own target
 scripts other than flat timing, and ``make signoff`` from a clean
 checkout were not run.
 
