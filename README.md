@@ -101,8 +101,7 @@ on the top, and `make signoff` from a clean checkout, which was not run
 (a top route alone takes hours). The drain rate holds at 2.000 PHY cycles
 a line on the workload's default seed but measures 2.01 to 2.03 on three
 other seeds (review finding F6). CI (`.ci/run` on a fresh clone of commit
-84da290, empty HOME) passed in 15 min 11 s, the top's mutant check the
-longest part.
+22e2a4a, empty HOME) passed in 14 min 16 s.
 doc/design_review.rst lists the open weaknesses (F12 to F24). Sign-off's RTL
 bench runs start from all-zero register values, so only its gate-level runs
 exercise random start values (F19).
