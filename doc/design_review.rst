@@ -369,11 +369,11 @@ has no fix yet.
 |     | partition is timed against looser budgets  |          |                                          |               | edge by up to 271 ps       |
 |     | than the plan gives it.                    |          |                                          |               | (setup) and 78 ps (hold)   |
 +-----+--------------------------------------------+----------+------------------------------------------+---------------+----------------------------+
-| F24 | The tower's channel logic crowds beside    | High     | Open. Spread the channel logic over the  | Open          | top trial top-route-17b    |
-|     | SRAM row 1: the forward read, the drain    |          | four rows, for example with partial      |               |                            |
-|     | feed of the nearest partitions and the     |          | placement blockages along the SRAM pin   |               |                            |
-|     | ingest's write data put 876 and 798 um2 of |          | edges of rows 0 and 1, or move the       |               |                            |
-|     | cells into the two channels there, four    |          | forward pins up the east edge.           |               |                            |
+| F24 | The tower's channel logic crowds beside    | High     | Partial placement blockages of 25% over  | Open          | top trial top-route-17b;   |
+|     | SRAM row 1: the forward read, the drain    |          | the channels beside SRAM rows 0 and 1,   |               | top-place-20               |
+|     | feed of the nearest partitions and the     |          | dropped before legalization: the short   |               |                            |
+|     | ingest's write data put 876 and 798 um2 of |          | global route leaves 533 overflows in     |               |                            |
+|     | cells into the two channels there, four    |          | place of 1,701. Not yet routed.          |               |                            |
 |     | times as much as beside row 2, and the     |          |                                          |               |                            |
 |     | detailed router leaves about 40,000        |          |                                          |               |                            |
 |     | violations after two rounds.               |          |                                          |               |                            |

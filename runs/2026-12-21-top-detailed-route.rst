@@ -250,15 +250,37 @@ ended in 9,011 s:
 scripts other than flat timing, and ``make signoff`` from a clean
 checkout were not run.
 
-Channel density trial
----------------------
+Channel density
+---------------
 
 Partial placement blockages of 25% maximum density over the two
 channels beside SRAM rows 0 and 1 (x 456.6 to 480.8 and 547.3 to
-571.6 um, y 300.2 to 437.0 um) were tried on the committed floorplan.
-Global placement honoured them (HPWL 2.90e9 against 2.28e9 at the same
-iteration without them, placement repair to -7.4 ps), but legalization
-then stopped (DPL-0033, detailed placement checks failed), and the
-congestion was not measured. The trial is not in the flow; the
-blockages would have to be removed before legalization, as the tower
-fence is.
+571.6 um, y 300.2 to 437.0 um) were tried on the committed floorplan
+(pins on tracks). Global placement honoured them (HPWL 2.90e9 against
+2.28e9 at the same iteration without them). The first try then stopped
+in legalization (DPL-0033, detailed placement checks failed), because
+the detailed placer takes any placement blockage as hard; the
+blockages are now dropped before legalization with the tower fence.
+The second try, ``top-place-20``, placed and was measured with the
+short global route (``make congestion-svendborg_wdb``, five rounds):
+
+.. code-block:: text
+
+                           run 17     top-place-20
+   setup at placement      +9.3 ps    +13.3 ps
+   hold at placement       -37.2 ps   -34.8 ps
+   overflow, five rounds   1,701      533
+
+   Layer          M2   M3   M4    M5   M6   M7   Total
+   top-place-20   92   52   109   65   163  52   533
+
+   channel, band (64 um)   0      1      2      3      4
+   west                    188    336    366    179    51    um2
+   east                    225    359    476    396    77    um2
+
+These cell areas are read at placement, before the tree and the hold
+buffers, so they compare with each other and not with the routing
+database's figures above. The channel logic now sits mostly beside
+row 2. The blockages are in
+the flow's placement settings from this record's commit; no tree,
+route or sign-off has been run on such a placement yet.

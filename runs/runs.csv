@@ -62,3 +62,4 @@ date,run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-21,top-route-17b,svendborg_wdb,final (signoff run; no ECO),-276.7,-58248.7,-167.5,,40175,169443
 2026-12-21,partition-eco-13,wdb_subchannel,final (signoff run),6.4,0.0,-1.2,,0,9216
 2026-12-21,partition-eco-14,wdb_subchannel,final (signoff run: SIGNOFF PASS),6.4,0.0,1.0,,0,9216
+2026-12-21,top-place-20,svendborg_wdb,place (channel blockages),13.3,0.0,-34.8,533,,167905

@@ -6,6 +6,9 @@
 source $::env(PROJECT_ROOT)/flow/scripts/setup.tcl
 source $root/flow/settings/$level.place.tcl
 open_stage 2_floorplan.odb
+if {[info procs before_global_placement] ne ""} {
+  before_global_placement
+}
 
 # ---------------------------------------------------------------------
 # Routing layers

@@ -117,13 +117,54 @@ proc before_repair {} {
 # The detailed placer keeps every cell outside a group out of its
 # region, so the repair buffers in the tower would be pushed out of it.
 # Global placement has put the fenced cells in the tower by now, and the
-# fence is dropped.
+# fence is dropped, with the channel blockages below, which the detailed
+# placer takes as hard (DPL-0033 on the first try).
 proc before_legalization {} {
   set block [ord::get_db_block]
+  foreach blockage [$block getBlockages] {
+    if {[$blockage getMaxDensity] > 0} {
+      odb::dbBlockage_destroy $blockage
+    }
+  }
   foreach group [$block getGroups] {
     odb::dbGroup_destroy $group
   }
   foreach region [$block getRegions] {
     odb::dbRegion_destroy $region
+  }
+}
+
+# ---------------------------------------------------------------------
+# Channel density beside SRAM rows 0 and 1
+# ---------------------------------------------------------------------
+# The detailed router left 40,175 violations in the two channels beside
+# SRAM row 1 (review F24), which held four times the cell area of those
+# beside row 2. Partial blockages of 25% cap the channels' density from
+# the notch's edge to the middle of the gap over row 1, so that global
+# placement moves logic up the channels; they are dropped before
+# legalization with the fence. On the committed floorplan the short
+# global route then left 533 overflows after five rounds, against 1,701
+# in run 17.
+proc before_global_placement {} {
+  set block [ord::get_db_block]
+  set srams {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram7_64x256"} {
+      lappend srams [$inst getBBox]
+    }
+  }
+  set bottoms [lsort -integer -unique [lmap box $srams {$box yMin}]]
+  set tops    [lsort -integer -unique [lmap box $srams {$box yMax}]]
+  set lefts   [lsort -integer -unique [lmap box $srams {$box xMin}]]
+  set rights  [lsort -integer -unique [lmap box $srams {$box xMax}]]
+  set notch   [[lindex [$block getObstructions] 0] getBBox]
+  set band_top [expr {[lindex $tops 1] + ([lindex $bottoms 2] - [lindex $tops 1]) / 2}]
+
+  # The channels lie between the first and second, and the third and
+  # fourth, SRAM columns.
+  foreach {left right} [list [lindex $rights 0] [lindex $lefts 1] [lindex $rights 2] [lindex $lefts 3]] {
+    set region [lmap value [list $left [$notch yMin] $right $band_top] {ord::dbu_to_microns $value}]
+    create_blockage -region $region -max_density 25
+    puts "channel blockage: $region, 25%"
   }
 }

@@ -29,8 +29,11 @@ without the ECO stage. Its sign-off run in both modes fails on routing, LVS
 (1,074 shorts), slack (setup -276.7 ps, hold -167.5 ps), slews, clock port
 skew and IR drop, all listed in signoff/pending; its grid check passes. The
 scan shift and four-state simulations pass on its final netlists. The router
-does not converge on this floorplan, whose channel logic crowds beside SRAM
-row 1; that is the next work.
+does not converge on that placement, whose channel logic crowds beside SRAM
+row 1 (review F24). Partial placement blockages in those channels now cut the
+short global route's overflow from 1,701 to 533 (top-place-20); the tree,
+route and sign-off have not run on such a placement yet, and that is the next
+work.
 
 ## Targets and results
 
@@ -48,7 +51,7 @@ in it; a dash means that the stage that measures the target has not run yet.
 | Top cells, own and macros | planned 34,000 | 24,704 | runs/2026-12-20-top-placement.rst |
 | Partition setup slack at placement, SS, ideal clocks | no worse than -55 ps | +17.5 ps | runs/2026-12-20-partition-placement.rst, run 4 |
 | Top setup slack at placement, SS, ideal clocks | no worse than -55 ps | +9.3 ps | runs/2026-12-21-top-route.rst, run 17 |
-| Top global route | no overflow | 1,675 after ten rounds in the trial top-route-17b (1,573 in the routing stage's run 17; 1,701 after five rounds on the placement); 28 rounds on the placement did not clear it | runs/2026-12-21-top-detailed-route.rst |
+| Top global route | no overflow | 533 after five rounds on the placement of top-place-20, with the channel blockages (1,701 in run 17); 1,675 after ten rounds in the trial top-route-17b; 28 rounds on run 17's placement did not clear it | runs/2026-12-21-top-detailed-route.rst |
 | Partition setup and hold after the tree and global route, SS and FF, estimated | met | tree +9.6 ps, +8.4 ps; global route -19.0 ps, +1.2 ps | runs/2026-12-21-partition-third-pass.rst, run 6 |
 | Routing violations, DRC, LVS | none, pass, pass | partition: none, pass, pass (run 6 after partition-eco-14); top: 40,175 router violations after two rounds, LVS 1,074 shorts (top-route-17b) | `signoff run` on each level |
 | Partition utilization | 54% routed | 55.1% (52 to 56% accepted) | scripts/check_utilization.tcl on the partition's 6_final.odb, run 6 after partition-eco-14 |
