@@ -125,7 +125,7 @@ report placed [expr {$unplaced == 0}] "$unplaced instances unplaced"
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
-  set core_area [expr {$core_area - [um [$box dx]] * [um [$box dy]]}]
+  set core_area [expr {$core_area - [um [$box getDX]] * [um [$box getDY]]}]
 }
 set utilization [expr {($cell_area + $macro_area) / $core_area}]
 if {$level eq "wdb_subchannel"} {
@@ -229,7 +229,8 @@ if {$level eq "svendborg_wdb"} {
   report partition_count [expr {[llength $partitions] == 8}] "[llength $partitions] of 8 partitions"
   set row {}
   foreach part $partitions {
-    if {![regexp {g_subchannel\[(\d+)\]} [$part getName] -> index]} {
+    # Database names escape the brackets of a generate block.
+    if {![regexp {g_subchannel\\?\[(\d+)\\?\]} [$part getName] -> index]} {
       report "partition_name/[$part getName]" 0 "no subchannel index in the name"
       continue
     }
@@ -321,11 +322,15 @@ dict for {prefix side} $sides {
   report "pins/$prefix" [expr {$total > 0 && $wrong == 0}] "$wrong of $total pins off the $side edge"
 }
 
-# Every pin on a signal layer no higher than the top routing layer
+# Every signal pin on a layer no higher than the top routing layer; the
+# top's supply pins lie on its M9 straps, under the bumps.
 set tech [[ord::get_db] getTech]
 set top_level [[$tech findLayer $top_layer] getRoutingLevel]
 set high 0
 foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
       if {[[$box getTechLayer] getRoutingLevel] > $top_level} {
