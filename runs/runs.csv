@@ -63,3 +63,9 @@ date,run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-21,partition-eco-13,wdb_subchannel,final (signoff run),6.4,0.0,-1.2,,0,9216
 2026-12-21,partition-eco-14,wdb_subchannel,final (signoff run: SIGNOFF PASS),6.4,0.0,1.0,,0,9216
 2026-12-21,top-place-20,svendborg_wdb,place (channel blockages),13.3,0.0,-34.8,533,,167905
+2026-12-21,top-route-21,svendborg_wdb,cts,-101.3,-50031.2,6.6,,,168585
+2026-12-21,top-route-21,svendborg_wdb,global route (after repair),-196.4,-31408.3,-218.8,406,,168994
+2026-12-21,top-route-21,svendborg_wdb,detailed route (two rounds),,,,,22317,168994
+2026-12-21,top-route-21,svendborg_wdb,final (no ECO),-324.4,-66122.2,-178.4,,22317,168994
+2026-12-21,top-place-22,svendborg_wdb,place (blockages over the full channel height; pins at wire width; fwd_ pins shared over the gaps),0.6,0.0,-34.8,972,,167926
+2026-12-21,top-place-22b,svendborg_wdb,place (pins at wire width; fwd_ pins shared over the gaps),-26.5,-51.2,-34.8,45,,167920

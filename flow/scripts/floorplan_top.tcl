@@ -278,8 +278,16 @@ proc on_track {layer_name axis value} {
   return [ord::dbu_to_microns [ord::microns_to_dbu [expr {$origin + $step * ceil(($value - $origin) / $step - 1e-6)}]]]
 }
 
+# Pins are as wide as a wire of their layer. At 0.064 um, a width that
+# M6's and M7's width table does not allow, every wire that joined a pin
+# made a shape that is not a rectangle, against the layers' rectangle
+# rule: 1,542 of route top-route-21's violations, one at each pin.
 set pitch      0.128
 set pin_length 1.08
+set pin_width  [ord::dbu_to_microns [[$tech findLayer M7] getWidth]]
+if {$pin_width != [ord::dbu_to_microns [[$tech findLayer M6] getWidth]]} {
+  error "M6 and M7 wires differ in width"
+}
 set pin_inset  [expr {$pin_length / 2}]
 for {set subchannel 0} {$subchannel < 8} {incr subchannel} {
   set names [subchannel_pins $subchannel]
@@ -287,22 +295,22 @@ for {set subchannel 0} {$subchannel < 8} {incr subchannel} {
     set x [on_track M7 x [expr {$partition_x($subchannel) - $channel + 0.4}]]
     foreach name $names {
       place_pin -pin_name $name -layer M7 -location [list $x [expr {$notch_y - $pin_inset}]] \
-        -pin_size [list 0.064 $pin_length]
+        -pin_size [list $pin_width $pin_length]
       set x [expr {$x + $pitch}]
     }
   } else {
     set y [on_track M6 y [expr {$notch_y + 4 + ($subchannel - 6) * 16}]]
     foreach name $names {
       place_pin -pin_name $name -layer M6 -location [list [expr {$tower_x - $pin_inset}] $y] \
-        -pin_size [list $pin_length 0.064]
+        -pin_size [list $pin_length $pin_width]
       set y [expr {$y + $pitch}]
     }
   }
 }
 place_pin -pin_name core_clk   -layer M7 -location [list [on_track M7 x [expr {$tower_x - 2}]] [expr {$notch_y - $pin_inset}]] \
-  -pin_size [list 0.064 $pin_length]
+  -pin_size [list $pin_width $pin_length]
 place_pin -pin_name rst_core_n -layer M7 -location [list [on_track M7 x [expr {$tower_x - 4}]] [expr {$notch_y - $pin_inset}]] \
-  -pin_size [list 0.064 $pin_length]
+  -pin_size [list $pin_width $pin_length]
 
 # ---------------------------------------------------------------------
 # Pins on the die edge
@@ -319,12 +327,29 @@ proc port_names {patterns} {
 
 set tower_left  [format %.3f [expr {$tower_x + 2}]]
 set tower_right [format %.3f [expr {$die_width - 2}]]
-set tower_low   [format %.3f [expr {$notch_y + 2}]]
 set tower_high  [format %.3f [expr {$die_height - 2}]]
 set west_high   [format %.3f [expr {$notch_y - 2}]]
 
 set_io_pin_constraint -region top:$tower_left-$tower_right -pin_names [port_names host_*]
-set_io_pin_constraint -region right:$tower_low-$tower_high -pin_names [port_names fwd_*]
+# The fwd_ pins are shared out in order over the four gaps under the
+# SRAM rows and the band above them. Left to follow the rough placement,
+# they gathered in the three lowest gaps, 219 of them beside the gap
+# over row 1, where the east channel held 3,864 of route top-route-21's
+# 22,317 violations.
+set fwd_names   [port_names fwd_*]
+set fwd_regions {}
+for {set row 0} {$row < 4} {incr row} {
+  set low [expr {$notch_y + $row * ($sram_height + $sram_row_gap) + 0.5}]
+  lappend fwd_regions [list $low [expr {$low + $sram_row_gap - 1.0}]]
+}
+lappend fwd_regions [list [expr {$sram_bottom + 4 * $sram_height + 3 * $sram_row_gap + 0.5}] $tower_high]
+set fwd_share [expr {int(ceil([llength $fwd_names] / double([llength $fwd_regions])))}]
+foreach region $fwd_regions {
+  lassign $region low high
+  set_io_pin_constraint -region right:[format %.3f $low]-[format %.3f $high] \
+    -pin_names [lrange $fwd_names 0 [expr {$fwd_share - 1}]]
+  set fwd_names [lrange $fwd_names $fwd_share end]
+}
 set_io_pin_constraint -region left:2-$west_high \
   -pin_names [port_names {ring_* rst_ring_n test_mode scan_en scan_clk scan_in* scan_out*}]
 

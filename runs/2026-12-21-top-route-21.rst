@@ -1,0 +1,140 @@
+Top route on the committed flow (top-route-21)
+==============================================
+
+This record covers run ``top-route-21``: the top's tree, route and final
+stages at commit 698cbd0 on the placement of ``top-place-20`` (channel
+blockages of 25% beside SRAM rows 0 and 1, scheduler pins on their
+tracks), with the partition of record, ``partition-eco-14``. Unlike the
+trial ``top-route-17b``, no stage was edited or run by hand, except that
+the final stage read the route stage's database in place of the ECO
+stage's: the ECO stage was not run on the top. Threads: 6 for every top
+stage.
+
+Tree
+----
+
+.. code-block:: text
+
+   4_cts (placement parasitics)   slow setup core_clk -101.3 ps   hold core_clk +9.1 ps (SS), +6.6 ps (FF)
+   worst setup path   host_valid (port, 550 ps budget) -> AND2 -> u_ingest.u_capture_gate.u_icg/ENA
+
+The tree stage's skew schedule missed its offset by 83 to 90 ps on
+pool SRAM pairs 3 and 4 (``skew schedule:`` lines of the stage log); the
+stage only reports it.
+
+Global route
+------------
+
+Ten congestion rounds left 406 overflows (1,675 in the trial after ten
+rounds, 533 after five on this placement in the short route of the
+place stage), under the stage's cap of 3,000, so the stage went on to
+detailed routing against the rule of no overflow, as the trial did.
+
+.. code-block:: text
+
+   Layer   Resource   Demand    Usage   Max H / Max V / Total overflow
+   M2       2094639   497142   23.73%   4 / 0 / 100
+   M3       2651123  1135364   42.83%   0 / 5 /  46
+   M4       2042558   501815   24.57%   4 / 0 / 141
+   M5       2563657  1022282   39.88%   1 / 4 /  43
+   M6       5773905  1224313   21.20%   2 / 0 /  63
+   M7       5370222   694236   12.93%   0 / 2 /  13
+   Total   20496104  5075152   24.76%  11 / 11 / 406
+
+Of the 388 overflow markers in 5_1_grt_congestion.rpt, 265 lie where the
+tower's south-west corner meets the strip over the partition row (x 400
+to 440 um, y 280 to 320 um), where the scheduler's and the beat buses'
+wires turn west.
+
+Timing on the global route's parasitics, after the stage's repairs on
+placement parasitics (5_1_grt_summary.rpt): setup -196.4 ps (core_clk)
+and -175.8 ps (core_clk_pin) at SS, hold -154.7 ps at SS and -218.8 ps
+at FF. The worst hold path reaches pool SRAM pair 7 through a clock net behind a BUFx24
+(``max_length91299``, present in the tree stage's reports) with 124 fF
+and a 972 ps slew on the global route's wire.
+
+Detailed route
+--------------
+
+Two rounds, as the route settings allow:
+
+.. code-block:: text
+
+   round   violations   time (6 threads)
+   0       67,168       36 min
+   1       22,317       25 min        (trial top-route-17b: 80,081 and 40,175)
+
+   Viol/Layer     M1   M2   V2   M3   V3   M4   V4   M5   V5   M6   V6   M7
+   CutSpcTbl       0    0    0    0  586    0  916    0  233    0  121    0
+   EOL             0  818    0  526    0  580    0  212    0  100    0   27
+   Metal Spacing   7  436    0  625    0  370    0  212    0  200    0   28
+   Recheck         1  160    0  113    0   19    0    1    0    0    0    0
+   Rect Only       0    0    0    0    0    0    0    0    0  612    0  930
+   Short           0 1419  113  924   16  989   45  377   18  794   11   35
+   eolKeepOut      0 3373    0 1682    0 3043    0  977    0  582    0   84
+
+By 20 um bins of 5_route_drc.rpt, the most crowded are the east channel
+at the gap over SRAM row 1 (x 540 to 560 um, y 440 to 460 um: 3,864),
+the east channel beside row 0 (1,705), the west channel at the same gap
+(1,518) and the east channel beside row 1 (1,421). The channel blockages
+moved the crowding from beside row 1 to the gap over it.
+
+Two causes were found in the markers, and a third change follows
+from the hot spot's move:
+
+- Every ``Rect Only`` marker (612 on M6, 930 on M7) lies on a scheduler
+  pin, at its edge on the notch. The pins were 0.064 um wide, a width
+  that the M6 and M7 width tables (0.032, 0.16, ...) do not allow, and
+  each wire that joined one made a shape that is not a rectangle. The
+  floorplan now draws the pins at the layer's wire width.
+- The 562 ``fwd_`` pins, placed by ``place_pins`` after a rough
+  placement, lay in the three lowest gaps between SRAM rows, 219 of
+  them at the gap over row 1, where the hot spot is. The floorplan now
+  shares them out in order over the four gaps and the band above the
+  top row.
+- The blockages could cover the channels to the top of SRAM row 3.
+
+These were placed in two runs and judged by the place stage's short
+global route (five rounds), as ``top-place-20`` was:
+
+.. code-block:: text
+
+   run             change                                     setup (ideal)  overflow
+   top-place-20    blockages beside rows 0 and 1 (committed)  +13.3 ps        533
+   top-place-22    + pins at wire width, fwd_ shared out,     +0.6 ps         972
+                   blockages to the top of row 3
+   top-place-22b   + pins at wire width, fwd_ shared out      -26.5 ps         45
+                   (blockages beside rows 0 and 1 as before)
+
+With the blockages over the full height, the channels' logic moved
+into the gap over row 1, and the pool read data of pairs 4 and 7 ran
+west through that gap to it: 406 of the 972 overflows lay at x 540 to
+560 um, y 420 to 460 um, nearly all on read_data nets. Without that
+extension the overflow fell to 45, at most 7 in any 20 um bin. The
+floorplan change (pin width and fwd_ pins) is committed; the blockage
+extension is not. The setup figure is with ideal clocks; the two failing endpoints of
+top-place-22b are the ports scan_out[5] and scan_out[6] on the west
+edge, whose chains end on ingest registers in the tower (-26.5 and
+-24.7 ps), not the forward paths.
+
+Final database
+--------------
+
+The final stage on the route database (no ECO) reports, on its own
+extraction:
+
+.. code-block:: text
+
+   slow setup   core_clk -324.4   core_clk_pin -196.4   phy_clk0..3 +35.1 to +38.4
+   slow hold    core_clk -180.2   core_clk_pin +54.0
+   fast hold    core_clk -178.4   core_clk_pin -42.5
+   cells 60,562, 9,372.4 um2; hold buffers 8,059, 588.5 um2 (6.28%)
+   utilization 47.3% (cells, taps and macros over the core)
+
+The worst setup path runs from ``u_forward.release_subchannel[2]`` to
+``u_forward.fwd_rsp_data[364]``; an AO22x1 on it drives 28.9 fF at a
+462 ps slew, a wire that the route stage, which repairs on placement
+parasitics, did not see. The ECO stage's repair on the extracted wires
+would take it; it was not run. The worst hold paths are the ingest's
+write data into pool SRAM pair 7 and a drain feed beat register into
+the pool allocator, both -178 ps at FF.

@@ -10,7 +10,7 @@ subchannel partition `wdb_subchannel` is hardened once and placed eight times
 in a row along the south edge; the top `svendborg_wdb` holds the 16 pool SRAMs,
 ingest, forward return and the register ring root in a tower at the east end.
 
-![Top with its eight partitions, trial route top-route-17b (router violations remain)](runs/2026-12-21-top-route-17b.png)
+![Top with its eight partitions, route top-route-21 (router violations remain)](runs/2026-12-21-top-route-21.png)
 
 The design is **not signed off**. The RTL is frozen at commit 999ea32
 (runs/2026-12-21-rtl-freeze.rst), with the outline of 604.8 x 591.12 um as a
@@ -21,19 +21,20 @@ route; its full sign-off run (`signoff run --record`, about 1,560 s) ends
 SIGNOFF PASS: 27 checks pass, slack (setup +6.4 ps, hold +1.0 ps) and clocks
 among them. Its clock skew, insertion and hold-buffer area, which the
 project's own scripts measure, stay over their targets (signoff/pending). The
-top is routed for the first time (runs/2026-12-21-top-detailed-route.rst): run
-17's tree and repair, with the scheduler pins moved onto their tracks, routed
-in two detailed-route rounds to 40,175 violations, nearly all in the tower's
-logic channels beside SRAM row 1, and taken to GDS by the final stage's script
-without the ECO stage. Its sign-off run in both modes fails on routing, LVS
-(1,074 shorts), slack (setup -276.7 ps, hold -167.5 ps), slews, clock port
-skew and IR drop, all listed in signoff/pending; its grid check passes. The
-scan shift and four-state simulations pass on its final netlists. The router
-does not converge on that placement, whose channel logic crowds beside SRAM
-row 1 (review F24). Partial placement blockages in those channels now cut the
-short global route's overflow from 1,701 to 533 (top-place-20); the tree,
-route and sign-off have not run on such a placement yet, and that is the next
-work.
+top has been routed by the committed stages, from the placement of
+top-place-20 with the partition of record (top-route-21,
+runs/2026-12-21-top-route-21.rst): ten global-route rounds left 406
+overflows, and two detailed-route rounds left 22,317 violations (40,175 in
+the earlier trial top-route-17b), most in the tower's channels at the gap
+over SRAM row 1. It was taken to GDS by the final stage without the ECO
+stage; its setup is -324.4 ps and its hold -178.4 ps on the final stage's
+extraction. Two causes of those violations were found and fixed in the
+floorplan: the scheduler pins were drawn at a width that M6 and M7 do not
+allow (1,542 violations, one at each pin), and the 562 `fwd_` pins crowded
+three of the tower's gaps. With both fixed, the place stage's short global
+route left 45 overflows after five rounds (top-place-22b), against 533 for
+top-place-20; the tree, route and sign-off have not run on that placement
+yet.
 
 ## Targets and results
 
@@ -51,17 +52,17 @@ in it; a dash means that the stage that measures the target has not run yet.
 | Top cells, own and macros | planned 34,000 | 24,704 | runs/2026-12-20-top-placement.rst |
 | Partition setup slack at placement, SS, ideal clocks | no worse than -55 ps | +17.5 ps | runs/2026-12-20-partition-placement.rst, run 4 |
 | Top setup slack at placement, SS, ideal clocks | no worse than -55 ps | +9.3 ps | runs/2026-12-21-top-route.rst, run 17 |
-| Top global route | no overflow | 533 after five rounds on the placement of top-place-20, with the channel blockages (1,701 in run 17); 1,675 after ten rounds in the trial top-route-17b; 28 rounds on run 17's placement did not clear it | runs/2026-12-21-top-detailed-route.rst |
+| Top global route | no overflow | 45 after five rounds on the placement of top-place-22b (pins at wire width, `fwd_` pins shared over the gaps), 533 on top-place-20; 406 after ten rounds in the route stage of top-route-21 | runs/2026-12-21-top-route-21.rst |
 | Partition setup and hold after the tree and global route, SS and FF, estimated | met | tree +9.6 ps, +8.4 ps; global route -19.0 ps, +1.2 ps | runs/2026-12-21-partition-third-pass.rst, run 6 |
-| Routing violations, DRC, LVS | none, pass, pass | partition: none, pass, pass (run 6 after partition-eco-14); top: 40,175 router violations after two rounds, LVS 1,074 shorts (top-route-17b) | `signoff run` on each level |
+| Routing violations, DRC, LVS | none, pass, pass | partition: none, pass, pass (run 6 after partition-eco-14); top: 22,317 router violations after two rounds (top-route-21; 40,175 in the trial top-route-17b) | `signoff run` on each level, runs/2026-12-21-top-route-21.rst |
 | Partition utilization | 54% routed | 55.1% (52 to 56% accepted) | scripts/check_utilization.tcl on the partition's 6_final.odb, run 6 after partition-eco-14 |
 | Scan chains | at most 1,000 flops | partition: 12 chains, longest 946; top: 8 own chains, 104 in all | scripts/scan_shift.py: shift and four-state reset simulations pass on the partition's run-6 final netlist and on the top's final netlist of top-route-17b (84,476 flops, 738 s) |
-| Channels between partitions | at most 10 um | 8.64 um | scripts/check_channels.tcl on the top trial's 6_final.odb |
-| SLVT share | at most 25% of cells | 0% (partition run 6 after partition-eco-14, top trial top-route-17b) | scripts/check_slvt.tcl |
+| Channels between partitions | at most 10 um | 8.64 um | scripts/check_channels.tcl on the 6_final.odb of top-route-21 |
+| SLVT share | at most 25% of cells | 0% (partition run 6 after partition-eco-14, top top-route-21) | scripts/check_slvt.tcl |
 | Setup and hold in both modes, SS and FF, routed | met | partition run 6 after partition-eco-14: setup +6.4 ps at SS, hold +2.1 ps at FF, shift hold +1.0 ps at FF (met); top-route-17b without ECO: setup -276.7 ps, hold -167.5 ps at FF, shift hold -206.6 ps; flat at SS: -276.7 ps, -79.7 ps, across a partition edge -270.9 ps and -77.5 ps | `signoff run` on each level, scripts/flat_timing.tcl, runs/2026-12-21-top-detailed-route.rst |
-| Skew, insertion delay, skew schedule | 80/100 ps, 600 ps, 15 ps | partition run 6 after partition-eco-14: core_clk skew 107.6 ps, 444.4 ps from its own port (both miss), SRAM offsets -53.8 and -57.6 ps (pass); top trial top-route-17b: core_clk skew across the hierarchy 290.3 ps, insertion 1,005.1 ps from the top's port (phy_clk 332.4 ps, pass), 13 of 32 SRAM offsets miss | scripts/check_clocks.tcl on sign-off's extraction of each level |
-| Hold buffers | under 8% (partition), 10% (top) | partition 8.54% (run 6 after partition-eco-14, miss); top 10.39% (top-route-17b, miss) | scripts/check_hold_buffers.tcl on each level's 6_final.odb |
-| Static IR drop | 1% partition, 2% top, 3% summed | partition 0.62% on VSS, 0.45% on VDD (run 6 after partition-eco-14); top trial 23.9% on both rails, with VDD and VSS shorted through signal wires in its route | `signoff run` on each level; scripts/check_ir_sum.py not run |
+| Skew, insertion delay, skew schedule | 80/100 ps, 600 ps, 15 ps | partition run 6 after partition-eco-14: core_clk skew 107.6 ps, 444.4 ps from its own port (both miss), SRAM offsets -53.8 and -57.6 ps (pass); top top-route-21: core_clk skew across the hierarchy 276.1 ps, ring_clk 106.4 ps, insertion 1,092.7 ps from the top's port (phy_clk 327.1 to 328.8 ps, pass), 14 of 32 SRAM offsets miss, all pool SRAMs | scripts/check_clocks.tcl on sign-off's extraction of each level |
+| Hold buffers | under 8% (partition), 10% (top) | partition 8.54% (run 6 after partition-eco-14, miss); top 6.28% (top-route-21, pass, with hold unmet by 178 ps and no ECO repair; 10.39% on the trial top-route-17b) | scripts/check_hold_buffers.tcl on each level's 6_final.odb |
+| Static IR drop | 1% partition, 2% top, 3% summed | partition 0.62% on VSS, 0.45% on VDD (run 6 after partition-eco-14); top trial top-route-17b 23.9% on both rails, with VDD and VSS shorted through signal wires in its route; summed 24.6% (miss) | `signoff run` on each level; scripts/check_ir_sum.py on the trial's and partition-eco-13's sign-off reports |
 
 ## What is closed and what is open
 
@@ -79,32 +80,34 @@ scan-faults`, `make xcheck-fault`), and the outline with its die-area goal.
 The partition's sign-off (run 6 after partition-eco-14) passes every check
 that the command makes, its slack and clock pin slew included, and its SRAM
 offsets meet the skew schedule. The top has been routed (with violations)
-and streamed to GDS once; on that trial its grid check passes (the rails
-of review F22), and the scan shift and four-state simulations pass on its
-final netlist.
+and streamed to GDS twice (top-route-17b, top-route-21); its grid check passes (the rails
+of review F22), and the scan shift and four-state simulations pass on the
+trial's final netlist.
 
-Open: the top's routing, which the detailed router does not converge on
-(40,175 violations after two rounds, crowded in the tower's channels beside
-SRAM row 1), so its LVS, slack, slews and clock checks fail in sign-off
-(signoff/pending); the global route handed over with 1,675 overflows,
-against the rule of no overflow, and the ECO stage was not run on the
-trial; the top's insertion of about 887 ps against 600 ps (F20) and its
-port budgets without a top register (F21); the partition's clock skew of
-107.6 ps and insertion of 444.4 ps (review F18) and its hold buffers at
-8.54%, and the top's hold buffers at 10.39% (signoff/pending); the
+Open: the top's routing, which the detailed router has not converged on
+(22,317 violations after two rounds on top-route-21, crowded in the tower's
+channels at the gap over SRAM row 1), so its LVS, slack, slews and clock
+checks fail in sign-off (signoff/pending); the global route handed over with
+406 overflows, against the rule of no overflow, and the ECO stage has not run
+on the top; the floorplan fixes of top-place-22b have been placed and
+globally routed in the place stage's short run only; the top's insertion of
+1,092.7 ps against 600 ps (F20), its skew across the hierarchy (276.1 ps)
+and 14 of its 16 pool SRAM offsets, and its port budgets without a top
+register (F21); the partition's clock skew of 107.6 ps and insertion of
+444.4 ps (review F18) and its hold buffers at 8.54% (signoff/pending); the
 partition's port budgets in doc/specification.rst (826 ps on the top's
 buses, 570 ps on `sch_`) differ from those in its SDC (700 and 550 ps), and
 flat timing on the trial misses across the partition edge by up to 271 ps
 (setup) and 78 ps (hold), so neither split is met yet (F23); the stages
 other than the ECO stage read the SDC before any parasitics, so their port
-budgets hang on another reference register than sign-off's; the top's
-sign-off ran against partition-eco-13, one delay cell older than the
-partition of record; the summed IR drop and the other own target scripts
-on the top, and `make signoff` from a clean checkout, which was not run
-(a top route alone takes hours). The drain rate holds at 2.000 PHY cycles
-a line on the workload's default seed but measures 2.01 to 2.03 on three
-other seeds (review finding F6). CI (`.ci/run` on a fresh clone of commit
-22e2a4a, empty HOME) passed in 14 min 16 s.
+budgets hang on another reference register than sign-off's; the summed IR
+drop, which the trial's shorts taint (24.6%); and `make signoff` from a
+clean checkout, which was started once and stopped in the top's tree
+stage, after the partition's stages and the top's placement, since the top's stages and both sign-off
+runs take longer than a working session. The drain rate holds at 2.000 PHY
+cycles a line on the workload's default seed but measures 2.01 to 2.03 on
+three other seeds (review finding F6). CI (`.ci/run` on a fresh clone of
+commit 22e2a4a, empty HOME) passed in 14 min 16 s.
 doc/design_review.rst lists the open weaknesses (F12 to F24). Sign-off's RTL
 bench runs start from all-zero register values, so only its gate-level runs
 exercise random start values (F19).
