@@ -364,17 +364,27 @@ has no fix yet.
 | F23 | The partition's port budgets in the        | Medium   | Open. The two must be brought to one set | Open          | partition sign-off, run 6  |
 |     | specification (826 ps outside on the top's |          | of figures, derived again from the top's |               | after partition-eco-14;    |
 |     | buses, 570 ps on the scheduler pins)       |          | routed paths.                            |               | flat timing on the top     |
-|     | differ from its SDC and sign-off           |          |                                          |               | trial top-route-17b: the   |
-|     | configuration (700 and 550 ps), so the     |          |                                          |               | top misses across the      |
-|     | partition is timed against looser budgets  |          |                                          |               | edge by up to 271 ps       |
-|     | than the plan gives it.                    |          |                                          |               | (setup) and 78 ps (hold)   |
+|     | differ from its SDC and sign-off           |          |                                          |               | trial top-route-17b (up to |
+|     | configuration (700 and 550 ps), so the     |          |                                          |               | 271 ps setup and 78 ps     |
+|     | partition is timed against looser budgets  |          |                                          |               | hold across the edge) and  |
+|     | than the plan gives it.                    |          |                                          |               | on top-route-21 (213 ps    |
+|     |                                            |          |                                          |               | setup into partition 3, 38 |
+|     |                                            |          |                                          |               | ps hold from the ``sch_``  |
+|     |                                            |          |                                          |               | inputs of partition 2)     |
 +-----+--------------------------------------------+----------+------------------------------------------+---------------+----------------------------+
 | F24 | The tower's channel logic crowds beside    | High     | Partial placement blockages of 25% over  | Open          | top trial top-route-17b;   |
-|     | SRAM row 1: the forward read, the drain    |          | the channels beside SRAM rows 0 and 1,   |               | top-place-20               |
-|     | feed of the nearest partitions and the     |          | dropped before legalization: the short   |               |                            |
-|     | ingest's write data put 876 and 798 um2 of |          | global route leaves 533 overflows in     |               |                            |
-|     | cells into the two channels there, four    |          | place of 1,701. Not yet routed.          |               |                            |
-|     | times as much as beside row 2, and the     |          |                                          |               |                            |
-|     | detailed router leaves about 40,000        |          |                                          |               |                            |
-|     | violations after two rounds.               |          |                                          |               |                            |
+|     | SRAM row 1: the forward read, the drain    |          | the channels beside SRAM rows 0 and 1,   |               | top-place-20;              |
+|     | feed of the nearest partitions and the     |          | dropped before legalization: the short   |               | top-route-21; top-place-22 |
+|     | ingest's write data put 876 and 798 um2 of |          | global route leaves 533 overflows in     |               | and 22b                    |
+|     | cells into the two channels there, four    |          | place of 1,701, and the route stage      |               |                            |
+|     | times as much as beside row 2, and the     |          | 22,317 violations after two rounds, most |               |                            |
+|     | detailed router leaves about 40,000        |          | at the gap over row 1, where the         |               |                            |
+|     | violations after two rounds.               |          | ``fwd_`` pins had gathered. Those pins   |               |                            |
+|     |                                            |          | are now shared over the four gaps and    |               |                            |
+|     |                                            |          | the top band, and the scheduler pins     |               |                            |
+|     |                                            |          | drawn at the wire width: the short       |               |                            |
+|     |                                            |          | global route leaves 45 overflows. Not    |               |                            |
+|     |                                            |          | yet routed. Blockages over the full      |               |                            |
+|     |                                            |          | channel height moved the logic into the  |               |                            |
+|     |                                            |          | gap (972 overflows).                     |               |                            |
 +-----+--------------------------------------------+----------+------------------------------------------+---------------+----------------------------+

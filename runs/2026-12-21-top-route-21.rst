@@ -138,3 +138,59 @@ parasitics, did not see. The ECO stage's repair on the extracted wires
 would take it; it was not run. The worst hold paths are the ingest's
 write data into pool SRAM pair 7 and a drain feed beat register into
 the pool allocator, both -178 ps at FF.
+
+Sign-off
+--------
+
+``signoff run signoff/svendborg_wdb.toml --record`` ran on the final
+database of top-route-21, both modes, with the partition of record's
+sign-off run (run 6 after partition-eco-14) beside it; the longest check
+(drc) took 6,460 s on 6 cores.
+
+.. code-block:: text
+
+   SIGNOFF FAIL svendborg_wdb: 21 passed; failed: levels, record;
+     open: routing, ir, drc, lvs, slack, clocks, electrical
+
+   levels       the only failing item: the pending row svendborg_wdb:levels,
+                under which nothing fails any more (row removed)
+   record       the same for svendborg_wdb:record; 15 figures written to
+                runs/signoff.csv (row removed)
+   routing      39 of 43 items fail: the router's violations, the rectangle
+                rule at each scheduler pin among them
+   drc          17 of 20 rule groups fail (732 of 3,660 windows drawn),
+                1,096 M4.S.2 and 491 V4 spacing markers among them
+   lvs          1,044 shorts, VDD to VSS among them
+   slack        setup -324.4 ps at SS (881 endpoints); hold -180.2 ps at SS,
+                -178.4 ps at FF (ingest write data into pool SRAM pair 7);
+                shift hold -409.0 ps at SS (ring root into its crossing);
+                scan_out[8] output hold -26.4 ps at FF
+   clocks       core_clk port skew 103.6 ps at SS (limit 55.6); clock pin
+                slew 108.7 ps at TT (limit 60, 37 pins)
+   electrical   1,208 pins over 320 ps at SS, worst 851 ps at
+                clock_delay_1202/A; scan_out[0] without a port buffer
+   ir           22.7% on VDD, 22.8% on VSS at (479, 419) um, with the rails
+                shorted
+
+Own scripts on the same run (partition-eco-14 beside it):
+
+.. code-block:: text
+
+   scripts/check_clocks.tcl      hierarchy skew core_clk 276.1 ps, ring_clk
+                                 106.4 ps (limit 100); insertion core_clk
+                                 1,092.7 ps from the top's port (limit 600),
+                                 phy_clk 327.1 to 328.8 ps; 14 of 16 pool
+                                 SRAM offsets miss (-106.9 to +132.2 ps
+                                 against -60), both partition offsets pass
+   scripts/flat_timing.tcl       func SS setup -324.4 ps, hold -180.2 ps;
+                                 func FF hold -178.4 ps; shift SS hold
+                                 -409.0 ps, FF -311.6 ps; across the
+                                 partition edge -213.2 ps setup (SS, drain
+                                 feed into partition 3), -38.3 ps hold (FF,
+                                 sch_ inputs into partition 2)
+   scripts/check_ir_sum.py       23.1% on VDD, 23.4% on VSS (limit 3%)
+   scripts/check_hold_buffers    top 6.28% (limit 10%), partition 8.54%
+   scripts/check_slvt.tcl        0% at both levels
+   scripts/check_channels.tcl    8.64 um
+   scripts/scan_shift.py         104 of 104 chains, 84,476 flops: PASS
+   xcheck (Icarus, four-state)   6,499 samples, 0 errors: PASS

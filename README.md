@@ -27,14 +27,21 @@ runs/2026-12-21-top-route-21.rst): ten global-route rounds left 406
 overflows, and two detailed-route rounds left 22,317 violations (40,175 in
 the earlier trial top-route-17b), most in the tower's channels at the gap
 over SRAM row 1. It was taken to GDS by the final stage without the ECO
-stage; its setup is -324.4 ps and its hold -178.4 ps on the final stage's
-extraction. Two causes of those violations were found and fixed in the
+stage, and signed off in both modes (`signoff run --record`, about 6,500 s
+on 6 cores): SIGNOFF FAIL with 21 checks passing (grid, placement, power,
+crossings, equivalence, bench, mutants, coverage, goals among them) and its
+levels check finding the partition of record's passing run (it and the
+record check failed only on their stale pending rows, since removed); routing,
+DRC, LVS (1,044 shorts), slack (setup -324.4 ps, hold -180.2 ps, shift hold
+-409.0 ps), slews, clock port skew and IR drop stay open in
+signoff/pending. Two causes of those violations were found and fixed in the
 floorplan: the scheduler pins were drawn at a width that M6 and M7 do not
 allow (1,542 violations, one at each pin), and the 562 `fwd_` pins crowded
 three of the tower's gaps. With both fixed, the place stage's short global
 route left 45 overflows after five rounds (top-place-22b), against 533 for
-top-place-20; the tree, route and sign-off have not run on that placement
-yet.
+top-place-20; its tree stage (top-route-23) reads -102.9 ps setup and
++8.3 ps hold on placement parasitics, about as top-route-21's did, and its
+route and sign-off have not run yet.
 
 ## Targets and results
 
@@ -54,15 +61,15 @@ in it; a dash means that the stage that measures the target has not run yet.
 | Top setup slack at placement, SS, ideal clocks | no worse than -55 ps | +9.3 ps | runs/2026-12-21-top-route.rst, run 17 |
 | Top global route | no overflow | 45 after five rounds on the placement of top-place-22b (pins at wire width, `fwd_` pins shared over the gaps), 533 on top-place-20; 406 after ten rounds in the route stage of top-route-21 | runs/2026-12-21-top-route-21.rst |
 | Partition setup and hold after the tree and global route, SS and FF, estimated | met | tree +9.6 ps, +8.4 ps; global route -19.0 ps, +1.2 ps | runs/2026-12-21-partition-third-pass.rst, run 6 |
-| Routing violations, DRC, LVS | none, pass, pass | partition: none, pass, pass (run 6 after partition-eco-14); top: 22,317 router violations after two rounds (top-route-21; 40,175 in the trial top-route-17b) | `signoff run` on each level, runs/2026-12-21-top-route-21.rst |
+| Routing violations, DRC, LVS | none, pass, pass | partition: none, pass, pass (run 6 after partition-eco-14); top: 22,317 router violations after two rounds, 17 of 20 DRC rule groups fail, LVS 1,044 shorts (top-route-21; 40,175 violations in the trial top-route-17b) | `signoff run` on each level, runs/2026-12-21-top-route-21.rst |
 | Partition utilization | 54% routed | 55.1% (52 to 56% accepted) | scripts/check_utilization.tcl on the partition's 6_final.odb, run 6 after partition-eco-14 |
-| Scan chains | at most 1,000 flops | partition: 12 chains, longest 946; top: 8 own chains, 104 in all | scripts/scan_shift.py: shift and four-state reset simulations pass on the partition's run-6 final netlist and on the top's final netlist of top-route-17b (84,476 flops, 738 s) |
+| Scan chains | at most 1,000 flops | partition: 12 chains, longest 946; top: 8 own chains, 104 in all | scripts/scan_shift.py: shift and four-state reset simulations pass on the partition's run-6 final netlist and on the top's final netlist of top-route-21 (104 chains, 84,476 flops) |
 | Channels between partitions | at most 10 um | 8.64 um | scripts/check_channels.tcl on the 6_final.odb of top-route-21 |
 | SLVT share | at most 25% of cells | 0% (partition run 6 after partition-eco-14, top top-route-21) | scripts/check_slvt.tcl |
-| Setup and hold in both modes, SS and FF, routed | met | partition run 6 after partition-eco-14: setup +6.4 ps at SS, hold +2.1 ps at FF, shift hold +1.0 ps at FF (met); top-route-17b without ECO: setup -276.7 ps, hold -167.5 ps at FF, shift hold -206.6 ps; flat at SS: -276.7 ps, -79.7 ps, across a partition edge -270.9 ps and -77.5 ps | `signoff run` on each level, scripts/flat_timing.tcl, runs/2026-12-21-top-detailed-route.rst |
+| Setup and hold in both modes, SS and FF, routed | met | partition run 6 after partition-eco-14: setup +6.4 ps at SS, hold +2.1 ps at FF, shift hold +1.0 ps at FF (met); top-route-21 without ECO, flat with partition-eco-14: setup -324.4 ps at SS, hold -180.2 ps at SS and -178.4 ps at FF, shift hold -409.0 ps at SS; across a partition edge -213.2 ps setup and -38.3 ps hold in func | scripts/flat_timing.tcl on sign-off's extraction of each level, runs/2026-12-21-top-route-21.rst |
 | Skew, insertion delay, skew schedule | 80/100 ps, 600 ps, 15 ps | partition run 6 after partition-eco-14: core_clk skew 107.6 ps, 444.4 ps from its own port (both miss), SRAM offsets -53.8 and -57.6 ps (pass); top top-route-21: core_clk skew across the hierarchy 276.1 ps, ring_clk 106.4 ps, insertion 1,092.7 ps from the top's port (phy_clk 327.1 to 328.8 ps, pass), 14 of 32 SRAM offsets miss, all pool SRAMs | scripts/check_clocks.tcl on sign-off's extraction of each level |
 | Hold buffers | under 8% (partition), 10% (top) | partition 8.54% (run 6 after partition-eco-14, miss); top 6.28% (top-route-21, pass, with hold unmet by 178 ps and no ECO repair; 10.39% on the trial top-route-17b) | scripts/check_hold_buffers.tcl on each level's 6_final.odb |
-| Static IR drop | 1% partition, 2% top, 3% summed | partition 0.62% on VSS, 0.45% on VDD (run 6 after partition-eco-14); top trial top-route-17b 23.9% on both rails, with VDD and VSS shorted through signal wires in its route; summed 24.6% (miss) | `signoff run` on each level; scripts/check_ir_sum.py on the trial's and partition-eco-13's sign-off reports |
+| Static IR drop | 1% partition, 2% top, 3% summed | partition 0.62% on VSS, 0.45% on VDD (run 6 after partition-eco-14); top 22.8% on VSS and 22.7% on VDD (top-route-21), with VDD and VSS shorted through signal wires in its route; summed 23.4% (miss) | `signoff run` on each level; scripts/check_ir_sum.py on the two sign-off reports |
 
 ## What is closed and what is open
 
@@ -82,7 +89,7 @@ that the command makes, its slack and clock pin slew included, and its SRAM
 offsets meet the skew schedule. The top has been routed (with violations)
 and streamed to GDS twice (top-route-17b, top-route-21); its grid check passes (the rails
 of review F22), and the scan shift and four-state simulations pass on the
-trial's final netlist.
+final netlist of top-route-21.
 
 Open: the top's routing, which the detailed router has not converged on
 (22,317 violations after two rounds on top-route-21, crowded in the tower's
@@ -97,11 +104,11 @@ register (F21); the partition's clock skew of 107.6 ps and insertion of
 444.4 ps (review F18) and its hold buffers at 8.54% (signoff/pending); the
 partition's port budgets in doc/specification.rst (826 ps on the top's
 buses, 570 ps on `sch_`) differ from those in its SDC (700 and 550 ps), and
-flat timing on the trial misses across the partition edge by up to 271 ps
-(setup) and 78 ps (hold), so neither split is met yet (F23); the stages
+flat timing on top-route-21 misses across the partition edge by up to
+213 ps (setup) and 38 ps (hold), so neither split is met yet (F23); the stages
 other than the ECO stage read the SDC before any parasitics, so their port
 budgets hang on another reference register than sign-off's; the summed IR
-drop, which the trial's shorts taint (24.6%); and `make signoff` from a
+drop, which the route's shorts taint (23.4%); and `make signoff` from a
 clean checkout, which was started once and stopped in the top's tree
 stage, after the partition's stages and the top's placement, since the top's stages and both sign-off
 runs take longer than a working session. The drain rate holds at 2.000 PHY
