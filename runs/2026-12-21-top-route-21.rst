@@ -194,3 +194,22 @@ Own scripts on the same run (partition-eco-14 beside it):
    scripts/check_channels.tcl    8.64 um
    scripts/scan_shift.py         104 of 104 chains, 84,476 flops: PASS
    xcheck (Icarus, four-state)   6,499 samples, 0 errors: PASS
+
+Route of top-place-22b (top-route-23)
+-------------------------------------
+
+The committed floorplan change was taken through the tree stage and the
+route stage's global route (6 threads), from a placement made at the
+same inputs as this commit's:
+
+.. code-block:: text
+
+   4_cts (placement parasitics)   setup core_clk -102.9 ps (ingest write address
+                                  into pool SRAM pair 0), hold +8.7 ps SS, +8.3 ps FF
+                                  skew schedule taps up to 137.8 ps off their offset
+   global route, ten rounds       44 overflows (top-route-21: 406)
+     M2 3, M3 4, M4 18, M5 10, M6 8, M7 1
+   before repair, route parasitics   setup -191.7 ps, hold -73.9 ps SS, -111.8 ps FF
+
+The route stage went on to repair and detailed routing; its result was
+not read for this record.

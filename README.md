@@ -41,7 +41,8 @@ three of the tower's gaps. With both fixed, the place stage's short global
 route left 45 overflows after five rounds (top-place-22b), against 533 for
 top-place-20; its tree stage (top-route-23) reads -102.9 ps setup and
 +8.3 ps hold on placement parasitics, about as top-route-21's did, and its
-route and sign-off have not run yet.
+ten global-route rounds left 44 overflows (406 in top-route-21); its
+detailed route and sign-off have not been read yet.
 
 ## Targets and results
 
@@ -59,7 +60,7 @@ in it; a dash means that the stage that measures the target has not run yet.
 | Top cells, own and macros | planned 34,000 | 24,704 | runs/2026-12-20-top-placement.rst |
 | Partition setup slack at placement, SS, ideal clocks | no worse than -55 ps | +17.5 ps | runs/2026-12-20-partition-placement.rst, run 4 |
 | Top setup slack at placement, SS, ideal clocks | no worse than -55 ps | +9.3 ps | runs/2026-12-21-top-route.rst, run 17 |
-| Top global route | no overflow | 45 after five rounds on the placement of top-place-22b (pins at wire width, `fwd_` pins shared over the gaps), 533 on top-place-20; 406 after ten rounds in the route stage of top-route-21 | runs/2026-12-21-top-route-21.rst |
+| Top global route | no overflow | 44 after the route stage's ten rounds on the placement of top-place-22b (top-route-23: pins at wire width, `fwd_` pins shared over the gaps), 45 after the place stage's five; 406 after ten rounds in top-route-21 | runs/2026-12-21-top-route-21.rst |
 | Partition setup and hold after the tree and global route, SS and FF, estimated | met | tree +9.6 ps, +8.4 ps; global route -19.0 ps, +1.2 ps | runs/2026-12-21-partition-third-pass.rst, run 6 |
 | Routing violations, DRC, LVS | none, pass, pass | partition: none, pass, pass (run 6 after partition-eco-14); top: 22,317 router violations after two rounds, 17 of 20 DRC rule groups fail, LVS 1,044 shorts (top-route-21; 40,175 violations in the trial top-route-17b) | `signoff run` on each level, runs/2026-12-21-top-route-21.rst |
 | Partition utilization | 54% routed | 55.1% (52 to 56% accepted) | scripts/check_utilization.tcl on the partition's 6_final.odb, run 6 after partition-eco-14 |
@@ -95,7 +96,7 @@ Open: the top's routing, which the detailed router has not converged on
 (22,317 violations after two rounds on top-route-21, crowded in the tower's
 channels at the gap over SRAM row 1), so its LVS, slack, slews and clock
 checks fail in sign-off (signoff/pending); the global route handed over with
-406 overflows, against the rule of no overflow, and the ECO stage has not run
+406 overflows (44 on the newer placement), against the rule of no overflow, and the ECO stage has not run
 on the top; the floorplan fixes of top-place-22b have been placed and
 globally routed in the place stage's short run only; the top's insertion of
 1,092.7 ps against 600 ps (F20), its skew across the hierarchy (276.1 ps)
