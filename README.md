@@ -87,8 +87,11 @@ scripts, each seen failing on its bad input (`make check-faults`, `make
 scan-faults`, `make xcheck-fault`), and the outline with its die-area goal.
 The partition's sign-off (run 6 after partition-eco-14) passes every check
 that the command makes, its slack and clock pin slew included, and its SRAM
-offsets meet the skew schedule. The top has been routed (with violations)
-and streamed to GDS twice (top-route-17b, top-route-21); its grid check passes (the rails
+offsets meet the skew schedule. The floorplan check (scripts/check_floorplan.tcl) passes on the top's
+placement; its top-only items have not been seen failing on a damaged
+top, as its partition items have on a damaged partition. The top has been
+routed (with violations) and streamed to GDS twice (top-route-17b,
+top-route-21); its grid check passes (the rails
 of review F22), and the scan shift and four-state simulations pass on the
 final netlist of top-route-21.
 
@@ -115,7 +118,7 @@ stage, after the partition's stages and the top's placement, since the top's sta
 runs take longer than a working session. The drain rate holds at 2.000 PHY
 cycles a line on the workload's default seed but measures 2.01 to 2.03 on
 three other seeds (review finding F6). CI (`.ci/run` on a fresh clone of
-commit 22e2a4a, empty HOME) passed in 14 min 16 s.
+commit 0957dd9, empty HOME) passed in 11 min 3 s.
 doc/design_review.rst lists the open weaknesses (F12 to F24). Sign-off's RTL
 bench runs start from all-zero register values, so only its gate-level runs
 exercise random start values (F19).
