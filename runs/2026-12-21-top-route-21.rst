@@ -210,6 +210,9 @@ same inputs as this commit's:
    global route, ten rounds       44 overflows (top-route-21: 406)
      M2 3, M3 4, M4 18, M5 10, M6 8, M7 1
    before repair, route parasitics   setup -191.7 ps, hold -73.9 ps SS, -111.8 ps FF
+   after repair (2,356 hold buffers) setup -156.9 ps, hold -58.8 ps SS, -83.8 ps FF
+                                     (top-route-21: -196.4, -154.7 and -218.8 ps)
 
-The route stage went on to repair and detailed routing; its result was
-not read for this record.
+The route stage went on to detailed routing, whose first round read
+8,916 violations at 20% of the die (top-route-21: 10,790); its end was
+not reached when this record was written.
