@@ -100,8 +100,8 @@ Open: the top's routing, which the detailed router has not converged on
 channels at the gap over SRAM row 1), so its LVS, slack, slews and clock
 checks fail in sign-off (signoff/pending); the global route handed over with
 406 overflows (44 on the newer placement), against the rule of no overflow, and the ECO stage has not run
-on the top; the floorplan fixes of top-place-22b have been placed and
-globally routed in the place stage's short run only; the top's insertion of
+on the top; the floorplan fixes of top-place-22b have been taken through
+the tree and the route stage's global route and repair only (top-route-23); the top's insertion of
 1,092.7 ps against 600 ps (F20), its skew across the hierarchy (276.1 ps)
 and 14 of its 16 pool SRAM offsets, and its port budgets without a top
 register (F21); the partition's clock skew of 107.6 ps and insertion of
@@ -113,9 +113,10 @@ flat timing on top-route-21 misses across the partition edge by up to
 other than the ECO stage read the SDC before any parasitics, so their port
 budgets hang on another reference register than sign-off's; the summed IR
 drop, which the route's shorts taint (23.4%); and `make signoff` from a
-clean checkout, which was started once and stopped in the top's tree
-stage, after the partition's stages and the top's placement, since the top's stages and both sign-off
-runs take longer than a working session. The drain rate holds at 2.000 PHY
+clean checkout, which was started once (commit 698cbd0) and stopped in the
+top's tree stage, after the partition's stages (about two hours) and the
+top's placement, since with the top's stages and both sign-off runs it
+takes longer than a working session. The drain rate holds at 2.000 PHY
 cycles a line on the workload's default seed but measures 2.01 to 2.03 on
 three other seeds (review finding F6). CI (`.ci/run` on a fresh clone of
 commit 0957dd9, empty HOME) passed in 11 min 3 s.
