@@ -213,6 +213,7 @@ same inputs as this commit's:
    after repair (2,356 hold buffers) setup -156.9 ps, hold -58.8 ps SS, -83.8 ps FF
                                      (top-route-21: -196.4, -154.7 and -218.8 ps)
 
-The route stage went on to detailed routing, whose first round read
-8,916 violations at 20% of the die (top-route-21: 10,790); its end was
-not reached when this record was written.
+The route stage went on to detailed routing. Its first round ended with
+51,224 violations in 23 minutes (top-route-21: 67,168 in 36), none of
+them under the rectangle rule; the second round had not ended when this
+record was written.

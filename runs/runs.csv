@@ -72,3 +72,4 @@ date,run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-21,top-route-23,svendborg_wdb,cts (placement of top-place-22b),-102.9,-59979.1,8.3,,,168811
 2026-12-21,top-route-23,svendborg_wdb,global route (before repair),-191.7,-94287.8,-111.8,44,,168811
 2026-12-21,top-route-23,svendborg_wdb,global route (after repair),-156.9,-28043.2,-83.8,44,,169246
+2026-12-21,top-route-23,svendborg_wdb,detailed route (first round),,,,,51224,169246
