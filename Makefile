@@ -234,18 +234,40 @@ ci-floorplan-fault: place-wdb_subchannel
 # ---------------------------------------------------------------------
 # Sign-off of every level
 # ---------------------------------------------------------------------
-# The partition is built to GDS and signed off first; the top then reads
-# the partition's routed views. Every run and script runs, and any miss
-# fails the target at the end.
+# The partition is built to GDS and signed off while the top is built on
+# the partition's routed views; the top's run starts after the
+# partition's, and the scan simulations run beside it. Each run and
+# script writes its exit status, so that every one of them runs after a
+# miss, and any miss fails the target at the end.
+SIGNOFF_JOBS   ?= 6
+SIGNOFF_STATUS := build/signoff/status
+SIGNOFF_PARTS  := wdb_subchannel svendborg_wdb scan targets
+
 signoff:
-	$(MAKE) --no-print-directory final-wdb_subchannel
-	$(MAKE) --no-print-directory abstract-wdb_subchannel ABSTRACT_SOURCE=6_final
-	$(MAKE) --no-print-directory final-svendborg_wdb ABSTRACT_SOURCE=6_final
-	status=0; \
-	$(SIGNOFF) signoff/wdb_subchannel.toml --out build/signoff/wdb_subchannel || status=1; \
-	$(SIGNOFF) signoff/svendborg_wdb.toml --out build/signoff/svendborg_wdb || status=1; \
-	$(MAKE) --no-print-directory -k check-targets scan-shift xcheck SCAN_STAGE=6_final || status=1; \
-	exit $$status
+	rm -rf $(SIGNOFF_STATUS)
+	@mkdir -p $(SIGNOFF_STATUS)
+	$(MAKE) --no-print-directory -k -j 4 $(SIGNOFF_PARTS:%=signoff-status-%) ABSTRACT_SOURCE=6_final
+	@status=0; for part in $(SIGNOFF_PARTS); do \
+	  result=$$(cat $(SIGNOFF_STATUS)/$$part 2>/dev/null || echo "no status"); \
+	  echo "signoff $$part: exit $$result"; [ "$$result" = 0 ] || status=1; \
+	done; exit $$status
+
+.PHONY: $(SIGNOFF_PARTS:%=signoff-status-%)
+signoff-status-wdb_subchannel: final-wdb_subchannel
+signoff-status-svendborg_wdb: final-svendborg_wdb signoff-status-wdb_subchannel
+signoff-status-wdb_subchannel signoff-status-svendborg_wdb: signoff-status-%:
+	@mkdir -p $(SIGNOFF_STATUS)
+	status=0; $(SIGNOFF) signoff/$*.toml --out build/signoff/$* -j $(SIGNOFF_JOBS) \
+	  > build/signoff/$*.log 2>&1 || status=$$?; \
+	echo $$status > $(SIGNOFF_STATUS)/$*; tail -n 3 build/signoff/$*.log
+
+signoff-status-scan: final-svendborg_wdb
+	status=0; $(MAKE) --no-print-directory -k scan-shift xcheck SCAN_STAGE=6_final || status=$$?; \
+	echo $$status > $(SIGNOFF_STATUS)/scan
+
+signoff-status-targets: signoff-status-wdb_subchannel signoff-status-svendborg_wdb
+	status=0; $(MAKE) --no-print-directory -k check-targets || status=$$?; \
+	echo $$status > $(SIGNOFF_STATUS)/targets
 
 # Murphi models, outside CI
 include model/model.mk
