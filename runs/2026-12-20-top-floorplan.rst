@@ -79,7 +79,7 @@ their beat registers sit at the tower's foot. A placement hook gives
 each of the 1,548 wires to partitions 0 to 5 its own height, spread
 over the row and interleaved between buses, with a repeater in every
 channel it crosses and one 60 um above the bottom in the channel east
-of its partition. The fwd_ pins go one track apart: the SRAMs reach the
+of its partition. The ``fwd_`` pins go one track apart: the SRAMs reach the
 east edge, and at two tracks only 540 places were left for 562 pins.
 
 The table gives each run. WNS, TNS and hold are at ideal clocks, hold

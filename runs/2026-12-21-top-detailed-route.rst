@@ -246,7 +246,9 @@ ended in 9,011 s:
 .. code-block:: text
 
    SIGNOFF FAIL svendborg_wdb (not signed off): 20 passed; failed: structure,
-   routing, ir, drc, lvs, slack, clocks, electrical, levels, record The summed IR drop, the top's own target
+   routing, ir, drc, lvs, slack, clocks, electrical, levels, record
+
+The summed IR drop, the top's own target
 scripts other than flat timing, and ``make signoff`` from a clean
 checkout were not run.
 

@@ -111,7 +111,7 @@ into the gap over row 1, and the pool read data of pairs 4 and 7 ran
 west through that gap to it: 406 of the 972 overflows lay at x 540 to
 560 um, y 420 to 460 um, nearly all on read_data nets. Without that
 extension the overflow fell to 45, at most 7 in any 20 um bin. The
-floorplan change (pin width and fwd_ pins) is committed; the blockage
+floorplan change (pin width and ``fwd_`` pins) is committed; the blockage
 extension is not. The setup figure is with ideal clocks; the two failing endpoints of
 top-place-22b are the ports scan_out[5] and scan_out[6] on the west
 edge, whose chains end on ingest registers in the tower (-26.5 and
@@ -215,5 +215,21 @@ same inputs as this commit's:
 
 The route stage went on to detailed routing. Its first round ended with
 51,224 violations in 23 minutes (top-route-21: 67,168 in 36), none of
-them under the rectangle rule; the second round had not ended when this
+them under the rectangle rule; its second round ended with 10,780 (23
+minutes; top-route-21: 22,317), and the stage wrote its database. Of the
+second round's markers, read from the stage's 5_route_drc.rpt:
+
+.. code-block:: text
+
+   end-of-line keep-out   M2 1,947   M3 766   M4 1,385   M5 580   M6 351
+   shorts                 M2 579     M3 457   M4 376     M6 573
+   end-of-line spacing    M2 445     M3 239   M4 287
+   cut spacing            V3 305     V4 416
+   metal spacing          M3 374
+   others                 1,700
+   signal nets 10,187, a supply net among the sources 593
+   in the tower, x 400 to 600 um and y 300 to 600 um: 9,892 (92%)
+
+The ECO stage, which routes again only the nets that it changes and
+those at the route stage's markers, had not run on the top when this
 record was written.

@@ -73,3 +73,4 @@ date,run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-21,top-route-23,svendborg_wdb,global route (before repair),-191.7,-94287.8,-111.8,44,,168811
 2026-12-21,top-route-23,svendborg_wdb,global route (after repair),-156.9,-28043.2,-83.8,44,,169246
 2026-12-21,top-route-23,svendborg_wdb,detailed route (first round),,,,,51224,169246
+2026-12-22,top-route-23,svendborg_wdb,detailed route (two rounds),,,,,10780,169246

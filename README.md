@@ -41,8 +41,10 @@ three of the tower's gaps. With both fixed, the place stage's short global
 route left 45 overflows after five rounds (top-place-22b), against 533 for
 top-place-20; its tree stage (top-route-23) reads -102.9 ps setup and
 +8.3 ps hold on placement parasitics, about as top-route-21's did, and its
-ten global-route rounds left 44 overflows (406 in top-route-21); its
-detailed route and sign-off have not been read yet.
+ten global-route rounds left 44 overflows (406 in top-route-21) and its
+two detailed-route rounds 10,780 violations (22,317 in top-route-21), 92%
+of them in the tower; its ECO and final stages and its sign-off have not
+been read yet.
 
 ## Targets and results
 
@@ -101,7 +103,8 @@ channels at the gap over SRAM row 1), so its LVS, slack, slews and clock
 checks fail in sign-off (signoff/pending); the global route handed over with
 406 overflows (44 on the newer placement), against the rule of no overflow, and the ECO stage has not run
 on the top; the floorplan fixes of top-place-22b have been taken through
-the tree and the route stage's global route and repair only (top-route-23); the top's insertion of
+the route stage only (top-route-23: 10,780 violations after two
+detailed-route rounds, 92% of them in the tower); the top's insertion of
 1,092.7 ps against 600 ps (F20), its skew across the hierarchy (276.1 ps)
 and 14 of its 16 pool SRAM offsets, and its port budgets without a top
 register (F21); the partition's clock skew of 107.6 ps and insertion of
