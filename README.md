@@ -140,7 +140,7 @@ only, `rumur` (Debian package). OpenROAD-flow-scripts is taken from
 | `make ci` | The test command: sign-off's lock, design and bench checks on both levels, mutants and coverage at the top, the model self-test, the partition through placement with its early sign-off run and the floorplan and scan check, the top's early run, and the floorplan check on a damaged copy |
 | `make place` | Synthesis, floorplan, grid, scan and placement of both levels |
 | `make cts`, `make route`, `make eco`, `make final` | Clock trees with the skew schedule, global and detailed routing with fill, the ECO repair of the routed database, and the final database, netlist and GDS |
-| `make signoff` | Every level through `make final`, then `signoff run` on each |
+| `make signoff` | Every level through `make final`, `signoff run` on each (the partition's while the top is built, 6 cores each), the scan simulations and the own target scripts; each writes its exit status to build/signoff/status, and any miss fails the target at the end |
 | `make check-targets`, `make check-faults` | The own target scripts (utilization, channels, SLVT share, hold buffers, summed IR drop, clocks, flat timing), and each on its bad input |
 | `make scan-shift`, `make xcheck`, `make scan-faults`, `make xcheck-fault` | Scan shift simulation through every chain, the four-state reset simulation, and each on its bad input |
 | `make bump-sources` | Writes the top's bump feed points for sign-off's IR analysis (signoff/svendborg_wdb.power.toml) from its floorplan's grid |
