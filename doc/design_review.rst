@@ -13,11 +13,11 @@ Svendborg-WDB Design Review
 Method
 ======
 
-The plan was reviewed before any design work by reviewers who had no part in
-it and who had only the requirements and the plan. They worked concrete cases
-through it, recomputed its budgets and reported only faults that they could
-show with a failing case. The plan was then fixed. A second review of the fixed
-plan found four more cases, and writing the specification and the RTL found
+The plan was reviewed before any design work against the requirements and
+the plan alone: concrete cases were worked through it, its budgets were
+recomputed, and only faults that a failing case shows were reported. The plan
+was then fixed. A second review of the fixed plan found four more cases, and
+writing the specification and the RTL and the implementation runs found
 further ones. Each fix below is part of the specification.
 
 Severity is high where data are lost or wrong or the row-hammer bound can be
@@ -375,16 +375,34 @@ has no fix yet.
 | F24 | The tower's channel logic crowds beside    | High     | Partial placement blockages of 25% over  | Open          | top trial top-route-17b;   |
 |     | SRAM row 1: the forward read, the drain    |          | the channels beside SRAM rows 0 and 1,   |               | top-place-20;              |
 |     | feed of the nearest partitions and the     |          | dropped before legalization: the short   |               | top-route-21; top-place-22 |
-|     | ingest's write data put 876 and 798 um2 of |          | global route leaves 533 overflows in     |               | and 22b                    |
+|     | ingest's write data put 876 and 798 um2 of |          | global route leaves 533 overflows in     |               | and 22b; top-route-23      |
 |     | cells into the two channels there, four    |          | place of 1,701, and the route stage      |               |                            |
 |     | times as much as beside row 2, and the     |          | 22,317 violations after two rounds, most |               |                            |
 |     | detailed router leaves about 40,000        |          | at the gap over row 1, where the         |               |                            |
 |     | violations after two rounds.               |          | ``fwd_`` pins had gathered. Those pins   |               |                            |
 |     |                                            |          | are now shared over the four gaps and    |               |                            |
 |     |                                            |          | the top band, and the scheduler pins     |               |                            |
-|     |                                            |          | drawn at the wire width: the short       |               |                            |
-|     |                                            |          | global route leaves 45 overflows. Not    |               |                            |
-|     |                                            |          | yet routed. Blockages over the full      |               |                            |
-|     |                                            |          | channel height moved the logic into the  |               |                            |
-|     |                                            |          | gap (972 overflows).                     |               |                            |
+|     |                                            |          | drawn at the wire width: the route       |               |                            |
+|     |                                            |          | stage's global route leaves 44           |               |                            |
+|     |                                            |          | overflows, and two detailed-route rounds |               |                            |
+|     |                                            |          | 10,780 violations, 92% of them in the    |               |                            |
+|     |                                            |          | tower, most where the two SRAM pin       |               |                            |
+|     |                                            |          | channels cross the gaps over rows 0 and  |               |                            |
+|     |                                            |          | 1. Blockages over the full channel       |               |                            |
+|     |                                            |          | height moved the logic into the gap (972 |               |                            |
+|     |                                            |          | overflows).                              |               |                            |
++-----+--------------------------------------------+----------+------------------------------------------+---------------+----------------------------+
+| F25 | The ECO stage holds the shift hold delay   | Medium   | At the top the repairs run with the      | Open          | top-route-23's ECO stage   |
+|     | chains dont_touch through its repairs. At  |          | chains released; after each repair every |               | (flow/settings/            |
+|     | the top, repair_design splits the loads of |          | chain cell is checked, a resized one is  |               | svendborg_wdb.eco.tcl)     |
+|     | a net that feeds a chain's first cell      |          | given its delay cell back (about 500     |               |                            |
+|     | (pool SRAM write data), and the dont_touch |          | after each repair_design and 155 after   |               |                            |
+|     | load stops the stage with RSZ-3006.        |          | each setup repair) and a removed one     |               |                            |
+|     |                                            |          | stops the stage. The partition's ECO     |               |                            |
+|     |                                            |          | stage keeps the chains held, so it would |               |                            |
+|     |                                            |          | stop the same way on such a net. The     |               |                            |
+|     |                                            |          | restored cells may leave slews that the  |               |                            |
+|     |                                            |          | repair had fixed, and the chains sit on  |               |                            |
+|     |                                            |          | setup paths that the setup repair tries  |               |                            |
+|     |                                            |          | to speed up.                             |               |                            |
 +-----+--------------------------------------------+----------+------------------------------------------+---------------+----------------------------+

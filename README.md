@@ -123,7 +123,7 @@ takes longer than a working session. The drain rate holds at 2.000 PHY
 cycles a line on the workload's default seed but measures 2.01 to 2.03 on
 three other seeds (review finding F6). CI (`.ci/run` on a fresh clone of
 commit 0957dd9, empty HOME) passed in 11 min 3 s.
-doc/design_review.rst lists the open weaknesses (F12 to F24). Sign-off's RTL
+doc/design_review.rst lists the open weaknesses (F12 to F25). Sign-off's RTL
 bench runs start from all-zero register values, so only its gate-level runs
 exercise random start values (F19).
 
