@@ -25,13 +25,17 @@ set delay_cell_ps {slow 60 fast 30}
 # ---------------------------------------------------------------------
 # Routing
 # ---------------------------------------------------------------------
-# A detailed route of every net takes hours at the top, against half an
-# hour in a partition, so only the changed nets and those at the route
-# stage's markers are routed again. The other nets keep their wires, and
-# the router's rounds are capped as in the route stage.
+# The changed nets and those at the route stage's markers are routed
+# globally again, and then every net in detail, as in the partition. With
+# the other nets' wires kept instead, the global route of 41,110 nets ran
+# through tracks that the kept wires held, and the router's first round
+# stood at 161,466 violations at 80% (top-route-23's ECO stage, stopped),
+# against 51,224 after the route stage's first round from no wires. Two
+# rounds of a detailed route of every net took 46 minutes in the route
+# stage. The rounds are capped as there.
 set drc_rounds        1
 set drc_halo          1.0
-set reroute_all       0
+set reroute_all       1
 set drt_end_iteration 1
 
 # Repair buffers can land over partitions, SRAMs or the notch, far from
