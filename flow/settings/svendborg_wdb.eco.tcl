@@ -32,11 +32,12 @@ set delay_cell_ps {slow 60 fast 30}
 # stood at 161,466 violations at 80% (top-route-23's ECO stage, stopped),
 # against 51,224 after the route stage's first round from no wires. Two
 # rounds of a detailed route of every net took 46 minutes in the route
-# stage. The rounds are capped as there.
+# stage. The router runs its own rounds to the end, as in the route
+# stage, where ten rounds of top-route-23's route left 175 violations.
 set drc_rounds        1
 set drc_halo          1.0
 set reroute_all       1
-set drt_end_iteration 1
+set drt_end_iteration {}
 
 # Repair buffers can land over partitions, SRAMs or the notch, far from
 # a row, as in placement.

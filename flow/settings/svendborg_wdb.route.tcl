@@ -141,10 +141,12 @@ set route_setup_floor -400
 # ---------------------------------------------------------------------
 # Detailed route rounds
 # ---------------------------------------------------------------------
-# On run 17's placement with the scheduler pins on their tracks, the
-# router's first round left 80,081 violations (36 minutes on 8 threads),
-# its second 40,175 (37 minutes), and its third still read 39,827 at
-# 70%. The router does not converge on this floorplan, so the stage
-# stops after two rounds (the router counts from round 0, so the last
-# is round 1) and hands the rest to the ECO stage.
-set drt_end_iteration 1
+# On run 17's placement the router did not converge (40,175 violations
+# after its second round, 39,827 at 70% of its third), and the stage was
+# capped at two rounds. That floorplan drew the scheduler pins at a
+# width that M6 and M7 do not allow. On the fixed floorplan a trial of
+# ten rounds from top-route-23's global route (6 threads) left 51,224,
+# 10,780, 8,406, 1,630, 860, 588, 527, 443, 334 and 175 violations:
+# 23 and 22 minutes for the first two rounds, 2 to 8 minutes for each
+# later one. The router therefore runs its own rounds to the end.
+set drt_end_iteration {}
