@@ -74,3 +74,5 @@ date,run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-21,top-route-23,svendborg_wdb,global route (after repair),-156.9,-28043.2,-83.8,44,,169246
 2026-12-21,top-route-23,svendborg_wdb,detailed route (first round),,,,,51224,169246
 2026-12-22,top-route-23,svendborg_wdb,detailed route (two rounds),,,,,10780,169246
+2026-12-22,top-route-23,svendborg_wdb,eco repairs (three rounds; router stopped in its first round),-248.3,,10.0,,,
+2026-12-22,top-route-23-drt-trial,svendborg_wdb,detailed route (ten rounds from the route stage's global route; flow/trials/drt_rounds.tcl),,,,,175,169246

@@ -1,0 +1,142 @@
+Sign-off from a clean checkout, and the top's ECO stage
+=======================================================
+
+``make signoff`` was run in a clean checkout of the repository, a clone
+with its own build folder that held no product but those of the
+stopped run of commit ``698cbd0``: the partition's stages through its
+final stage and views, and the top's synthesis and placement. This
+record gives that run (``make-signoff-1``), the top's ECO stage, which
+had never run on the top before, and a trial of more detailed-route
+rounds on top-route-23. Figures come from the logs and reports named
+with them.
+
+``make signoff``
+----------------
+
+The target was changed at commit ``1bd6d43``: the partition's sign-off
+runs while the top is built on the partition's routed views, the top's
+sign-off starts after the partition's, the scan shift and four-state
+simulations run beside the top's sign-off, and the own target scripts
+run once both sign-off reports exist. Each of the four writes its exit
+status to ``build/signoff/status``, so every one runs after a miss, and
+the target fails at the end if any status is not 0 or is missing.
+Sign-off runs on 6 cores at each level (``SIGNOFF_JOBS``).
+
+The clean checkout
+------------------
+
+The run was started at 00:55 on commit ``1bd6d43`` (``make signoff``,
+log in the build folder). Each stage that the committed files had not
+changed since ``698cbd0`` was kept by its content stamp: the partition's
+eight stages and its views, and the top's synthesis. The top's floorplan
+changed at ``0957dd9``, so the top was built again from its floorplan.
+
+Twice the checkout was fast-forwarded while the run was in the top's
+earlier stages, each time before the top's ECO stage had started: to
+``6b323c2`` at 02:05 (the top's ECO settings release the shift hold
+chains for the repairs, see below) and to ``e7a7ad2`` at 02:38 (the
+top's ECO routes every net in detail again). Between ``1bd6d43`` and
+``e7a7ad2`` only ``flow/settings/svendborg_wdb.eco.tcl`` and documents
+changed, so every stage of the run saw the same inputs that a run
+started at ``e7a7ad2`` would have seen.
+
+The partition's sign-off ran from 00:55 to 01:11 (930 s on 6 cores)
+beside the top's floorplan and placement:
+
+.. code-block:: text
+
+   SIGNOFF PASS wdb_subchannel: 28 passed; not applicable: frozen, antenna,
+   rebuilt, levels, goals, faults
+   setup +11.4 ps, hold +1.2 ps, cell area 7,720.9 um2, 14.487 mW
+
+This partition is not the partition of record (partition-eco-14: setup
++6.4 ps, hold +1.0 ps, 7,724.7 um2). The two builds' synthesized
+netlists differ only in the source paths that their attributes carry
+(the checkouts lie in different folders); their floorplans are equal
+and their placements differ. The cause of the difference in placement
+has not been traced. The top in this run is therefore built on this
+run's partition, and its figures are not those of top-route-23, whose
+top was built on partition-eco-14.
+
+The top's ECO stage on top-route-23
+-----------------------------------
+
+The ECO stage had not run on the top before. It was run on the routed
+database of top-route-23 (route stage stamped at 00:34, 10,780
+violations) in a worktree of the same commit, 6 threads. Extracted from
+the route, before any repair (``5_eco_before_func.rpt`` and
+``5_eco_before_shift.rpt``):
+
+.. code-block:: text
+
+   func   SS  setup -274.3 ps (875 endpoints)   hold  -67.4 ps   1,265 slews
+   func   FF  setup +193.6 ps                    hold -110.7 ps
+   shift  SS  hold -226.2 ps                     shift FF hold -173.6 ps
+
+The worst setup path (``report_checks`` on the route stage's database
+with the ECO's extraction, SS) runs from the forward unit's
+``low_hit_q`` through its select fan-out and the read data mux to
+``u_forward.low_data_q[50]``: the flop's output and the NOR2 behind it
+switch at 270 and 277 ps slew, and the mux's AO22 and AO221 drive
+36.4 fF and 24.0 fF of wire at 300 and 309 ps; the data arrive at
+2,101.4 ps against 1,827.0 ps required. The path is the forward read's
+gather from the tower's SRAM columns (review F17).
+
+The first attempt stopped in the first repair with RSZ-3006:
+repair_design split the loads of ``u_pool.g_pair[5].low_line[3]``, one
+of which was the first cell of a shift hold delay chain, held
+dont_touch (review F25). With the chains released for each repair and
+checked after it (commit ``6b323c2``), the repairs ran:
+
+.. code-block:: text
+
+   1,900 shift hold pins with chains (3,555 delay cells)
+   round 1   setup -249.8 ps, hold +10.0 ps, 33 slews   (10.8 min)
+   round 2   setup -247.2 ps, hold +10.0 ps, 33 slews
+   round 3   setup -248.3 ps, hold +10.0 ps, 33 slews   (12.3 min)
+   6,101 cells added, 2,508 resized; 14,669 nets changed
+   after each repair_design about 505 chain cells, after each setup
+   repair about 155, given their delay cell back
+
+With the other nets' wires kept, as the top's settings then asked, the
+changed nets and those within 1 um of the route stage's markers (41,110
+nets) were routed globally again and in detail. The router's first round
+stood at 161,466 violations at 80% after 28 minutes, against 51,224 at
+the end of the route stage's first round, which starts from no wires;
+the run was stopped there. The top's ECO now routes every net again in
+detail along the guides (commit ``e7a7ad2``), as the partition's does.
+
+More detailed-route rounds on top-route-23
+------------------------------------------
+
+The route stage stopped the detailed router after two rounds, a cap set
+on run 17's floorplan, where the router had not converged; that
+floorplan drew the scheduler pins at a width that M6 and M7 do not
+allow. The router was run again for ten rounds from top-route-23's
+database after its global route and repair (``5_1_grt.odb``), 6
+threads, with ``flow/trials/drt_rounds.tcl`` (``END_ITER=9``):
+
+.. code-block:: text
+
+   round   violations   minutes
+   0          51,224      23.3
+   1          10,780      21.7
+   2           8,406       8.1
+   3           1,630       4.4
+   4             860       2.5
+   5             588       1.9
+   6             527       1.9
+   7             443       1.7
+   8             334       2.5
+   9             175       2.1
+   all ten rounds           70.3
+   after round 9: 38 M6 shorts, 27 M6 and 10 M5 spacing or shorts,
+   27 M5 and 15 M6 end-of-line keep-out; a supply net among the
+   sources of 38
+
+The first two rounds equal the route stage's, so the trial repeats the
+stage exactly at 6 threads. The router converges on this floorplan, and
+the cap, not the floorplan, left the 10,780 violations. The route and
+ECO stages now let the router run its own rounds to the end (commit
+``1047a57``). The clean checkout's run had started its ECO stage before
+that commit and keeps the cap of two rounds.

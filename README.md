@@ -43,8 +43,12 @@ top-place-20; its tree stage (top-route-23) reads -102.9 ps setup and
 +8.3 ps hold on placement parasitics, about as top-route-21's did, and its
 ten global-route rounds left 44 overflows (406 in top-route-21) and its
 two detailed-route rounds 10,780 violations (22,317 in top-route-21), 92%
-of them in the tower; its ECO and final stages and its sign-off have not
-been read yet.
+of them in the tower. Ten rounds of the router from the same global route
+left 175 violations (runs/2026-12-22-make-signoff.rst), so the route and
+ECO stages now let the router run its rounds to the end; the top has not
+yet been routed that way by the stages. The ECO stage, run on the top for
+the first time, stopped on a net feeding a shift hold chain and then on
+kept wires; both are fixed in the top's ECO settings.
 
 ## Targets and results
 
