@@ -140,3 +140,46 @@ the cap, not the floorplan, left the 10,780 violations. The route and
 ECO stages now let the router run its own rounds to the end (commit
 ``1047a57``). The clean checkout's run had started its ECO stage before
 that commit and keeps the cap of two rounds.
+
+The top in the clean checkout's run
+-----------------------------------
+
+The top was built on this run's partition from its floorplan, with the
+route stage's cap of two router rounds, and its ECO stage at
+``e7a7ad2``'s settings (every net routed again, two router rounds). From
+the stages' logs and reports:
+
+.. code-block:: text
+
+   4_cts                    setup -100.0 ps (placement parasitics)
+   global route, 10 rounds  39 overflows
+   after repair             setup -153.3 ps (global route parasitics)
+   detailed route           49,527 after round 0, 11,200 after round 1
+                            (10,395 of them in the tower)
+   ECO, extracted first     func SS setup -220.0 ps (687 endpoints),
+                            hold -55.4 ps SS, -150.3 ps FF;
+                            shift hold -249.2 ps SS, -212.3 ps FF; 793 slews
+   ECO repairs              1,792 shift hold pins, 4,398 chain cells;
+                            round 3: setup -229.6 ps, hold +10.0 ps, 29 slews;
+                            6,505 cells added, 1,584 resized
+   ECO route                38,841 nets routed globally again, every net
+                            in detail: 112,627 after round 0, 71,514 after
+                            round 1 (87.6 min into the stage)
+   ECO late shift hold      1,973 pins missed after that route; 4,841
+                            delay cells added; the router, over the kept
+                            wires: 184,144 after round 0, 160,598 after
+                            round 1 (155.1 min into the stage)
+   ECO, extracted after     func SS setup -756.3 ps (1,612 endpoints),
+   (5_eco.rpt, 164.5 min)   hold +21.7 ps SS, -15.5 ps FF;
+                            shift hold -8.7 ps FF; 2,359 slews and 459
+                            capacitance misses at SS
+   final                    GDS streamed at 05:45
+
+The ECO's route of every net along its guides began at twice the route
+stage's first-round count (112,627 against 49,527). Its global route
+sets every layer's adjustment to 0 for the changed nets, where the route
+stage keeps a quarter of M2 to M4 and a tenth of M5 and M7; whether that
+or the 6,505 new cells in the tower caused the rise was not tested. With
+two rounds the router could not recover, and the late shift-hold round,
+which adds chains where the new route took hold below 0, found 1,973
+pins where the partition's stage finds a few.

@@ -76,3 +76,8 @@ date,run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-22,top-route-23,svendborg_wdb,detailed route (two rounds),,,,,10780,169246
 2026-12-22,top-route-23,svendborg_wdb,eco repairs (three rounds; router stopped in its first round),-248.3,,10.0,,,
 2026-12-22,top-route-23-drt-trial,svendborg_wdb,detailed route (ten rounds from the route stage's global route; flow/trials/drt_rounds.tcl),,,,,175,169246
+2026-12-22,make-signoff-1,wdb_subchannel,sign-off (clean checkout),11.4,,1.2,,0,7721
+2026-12-22,make-signoff-1,svendborg_wdb,cts,-100.0,,,,,
+2026-12-22,make-signoff-1,svendborg_wdb,global route (after repair),-153.3,,,39,,
+2026-12-22,make-signoff-1,svendborg_wdb,detailed route (two rounds),,,,,11200,
+2026-12-22,make-signoff-1,svendborg_wdb,eco (every net routed again; two rounds; late shift hold round),-756.3,-215433.9,-15.5,,160598,

@@ -45,10 +45,25 @@ ten global-route rounds left 44 overflows (406 in top-route-21) and its
 two detailed-route rounds 10,780 violations (22,317 in top-route-21), 92%
 of them in the tower. Ten rounds of the router from the same global route
 left 175 violations (runs/2026-12-22-make-signoff.rst), so the route and
-ECO stages now let the router run its rounds to the end; the top has not
-yet been routed that way by the stages. The ECO stage, run on the top for
-the first time, stopped on a net feeding a shift hold chain and then on
-kept wires; both are fixed in the top's ECO settings.
+ECO stages now let the router run its rounds to the end (commit 1047a57);
+with that, the route stage on the same tree (top-route-24) had come down to
+22 violations after its 40th round when these figures were written, and
+its ECO stage has not run. The ECO stage, run on the top for the first
+time, stopped on a net feeding a shift hold chain and then on kept wires;
+both are fixed in the top's ECO settings (review F25).
+
+`make signoff` has been run from a clean checkout (make-signoff-1, started
+at commit 1bd6d43 and fast-forwarded before the top's ECO stage to
+e7a7ad2, whose differences touch only the top's ECO settings and
+documents; runs/2026-12-22-make-signoff.rst). Its partition, a build of
+the same inputs that differs from the partition of record from placement
+on, signs off: SIGNOFF PASS, 28 checks, setup +11.4 ps, hold +1.2 ps. Its
+top was routed with the cap of two router rounds then in force (11,200
+violations), and its ECO stage's new route of every net with two rounds,
+and a late shift-hold round, left 160,598; its final stage streamed the
+GDS, and the scan shift and four-state simulations pass on its final
+netlist. The top's sign-off and the own target scripts of that run were
+still running when these figures were written.
 
 ## Targets and results
 
@@ -68,7 +83,7 @@ in it; a dash means that the stage that measures the target has not run yet.
 | Top setup slack at placement, SS, ideal clocks | no worse than -55 ps | +9.3 ps | runs/2026-12-21-top-route.rst, run 17 |
 | Top global route | no overflow | 44 after the route stage's ten rounds on the placement of top-place-22b (top-route-23: pins at wire width, `fwd_` pins shared over the gaps), 45 after the place stage's five; 406 after ten rounds in top-route-21 | runs/2026-12-21-top-route-21.rst |
 | Partition setup and hold after the tree and global route, SS and FF, estimated | met | tree +9.6 ps, +8.4 ps; global route -19.0 ps, +1.2 ps | runs/2026-12-21-partition-third-pass.rst, run 6 |
-| Routing violations, DRC, LVS | none, pass, pass | partition: none, pass, pass (run 6 after partition-eco-14); top: 22,317 router violations after two rounds, 17 of 20 DRC rule groups fail, LVS 1,044 shorts (top-route-21; 40,175 violations in the trial top-route-17b) | `signoff run` on each level, runs/2026-12-21-top-route-21.rst |
+| Routing violations, DRC, LVS | none, pass, pass | partition: none, pass, pass (run 6 after partition-eco-14); top: 22,317 router violations after two rounds, 17 of 20 DRC rule groups fail, LVS 1,044 shorts (top-route-21; 40,175 violations in the trial top-route-17b); 10,780 after two rounds on top-route-23, 175 after ten in a trial from its global route, 22 after 40 in the route stage of top-route-24 (still running); 160,598 after make-signoff-1's ECO stage | `signoff run` on each level, runs/2026-12-21-top-route-21.rst, runs/2026-12-22-make-signoff.rst |
 | Partition utilization | 54% routed | 55.1% (52 to 56% accepted) | scripts/check_utilization.tcl on the partition's 6_final.odb, run 6 after partition-eco-14 |
 | Scan chains | at most 1,000 flops | partition: 12 chains, longest 946; top: 8 own chains, 104 in all | scripts/scan_shift.py: shift and four-state reset simulations pass on the partition's run-6 final netlist and on the top's final netlist of top-route-21 (104 chains, 84,476 flops) |
 | Channels between partitions | at most 10 um | 8.64 um | scripts/check_channels.tcl on the 6_final.odb of top-route-21 |
@@ -108,7 +123,12 @@ checks fail in sign-off (signoff/pending); the global route handed over with
 406 overflows (44 on the newer placement), against the rule of no overflow, and the ECO stage has not run
 on the top; the floorplan fixes of top-place-22b have been taken through
 the route stage only (top-route-23: 10,780 violations after two
-detailed-route rounds, 92% of them in the tower); the top's insertion of
+detailed-route rounds, 92% of them in the tower; top-route-24, with the
+router's rounds to the end, 22 after 40 rounds and still running); the
+top's ECO stage, whose new route of every net started from twice the route
+stage's count and whose late shift-hold round found 1,973 pins in
+make-signoff-1, and its setup (-220 ps extracted before the ECO, on the
+forward read's gather from the tower); the top's insertion of
 1,092.7 ps against 600 ps (F20), its skew across the hierarchy (276.1 ps)
 and 14 of its 16 pool SRAM offsets, and its port budgets without a top
 register (F21); the partition's clock skew of 107.6 ps and insertion of
@@ -120,10 +140,8 @@ flat timing on top-route-21 misses across the partition edge by up to
 other than the ECO stage read the SDC before any parasitics, so their port
 budgets hang on another reference register than sign-off's; the summed IR
 drop, which the route's shorts taint (23.4%); and `make signoff` from a
-clean checkout, which was started once (commit 698cbd0) and stopped in the
-top's tree stage, after the partition's stages (about two hours) and the
-top's placement, since with the top's stages and both sign-off runs it
-takes longer than a working session. The drain rate holds at 2.000 PHY
+clean checkout (make-signoff-1), whose top sign-off and own target
+scripts had not ended when these figures were written. The drain rate holds at 2.000 PHY
 cycles a line on the workload's default seed but measures 2.01 to 2.03 on
 three other seeds (review finding F6). CI (`.ci/run` on a fresh clone of
 commit 0957dd9, empty HOME) passed in 11 min 3 s.
