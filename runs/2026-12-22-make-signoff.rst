@@ -175,6 +175,13 @@ the stages' logs and reports:
                             capacitance misses at SS
    final                    GDS streamed at 05:45
 
+The final layout (``make image-svendborg_wdb-6_final`` in the clean
+checkout; M7 in violet over the tower and the eastern partitions, where
+the ECO's route took its detours):
+
+.. image:: 2026-12-22-make-signoff-1.png
+   :width: 600
+
 The ECO's route of every net along its guides began at twice the route
 stage's first-round count (112,627 against 49,527). Its global route
 sets every layer's adjustment to 0 for the changed nets, where the route
