@@ -176,8 +176,9 @@ the stages' logs and reports:
    final                    GDS streamed at 05:45
 
 The final layout (``make image-svendborg_wdb-6_final`` in the clean
-checkout; M7 in violet over the tower and the eastern partitions, where
-the ECO's route took its detours):
+checkout; partitions grey, pool SRAMs orange, and the shapes on M5, M6
+and M7, supply and signal, in brown, green and violet). It looks much as
+top-route-21's does and does not show the violations:
 
 .. image:: 2026-12-22-make-signoff-1.png
    :width: 600
