@@ -191,3 +191,61 @@ or the 6,505 new cells in the tower caused the rise was not tested. With
 two rounds the router could not recover, and the late shift-hold round,
 which adds chains where the new route took hold below 0, found 1,973
 pins where the partition's stage finds a few.
+
+The top's sign-off in make-signoff-1
+------------------------------------
+
+``signoff run signoff/svendborg_wdb.toml -j 6`` ran from 05:45 to 07:25
+on the run's final GDS (``build/signoff/svendborg_wdb.log``, items from
+its ``report.json``):
+
+.. code-block:: text
+
+   SIGNOFF FAIL svendborg_wdb (not signed off): 22 passed; failed: record;
+   open: routing, ir, drc, lvs, slack, clocks, electrical
+   routing      4 of 42 items; 26,616 shorts in the extraction, VDD and VSS
+                among the nets at many markers
+   drc          3 of 20 rule groups; M4 horizontal spacing 3,672, M5
+                vertical spacing 1,654, V4 spacing 1,305, M4 bends 804
+   lvs          1,592 shorts, VDD to VSS among them
+   slack        func SS setup -756.3 ps (u_forward.answer_subchannel_q[2]
+                to pool SRAM pair 4's addr_in[4], 1,611 endpoints);
+                func FF hold -15.5 ps (82 endpoints); shift FF hold -8.7 ps;
+                scan_out[5] output -59.7 ps
+   clocks       port skew 92.3 ps (at most 55.6); clock pin slew 100.3 ps
+                (at most 60)
+   electrical   2,359 slews over at SS (worst 1.42 ns), 459 capacitances
+   ir           23.7% (at most 2), tainted by the supply shorts
+   record       cell area, hold, power, setup and wire length off
+                top-route-21's recorded figures
+   passed       lock, size, structure, design, equiv, bench, placement,
+                coverage, gatesim, grid, rtl, crossings, mutants, macros,
+                power, parasitics, corners, exceptions, constrained, sdc,
+                levels (the run's own partition sign-off), goals
+
+The route's shorts appear in the routing, LVS and IR items: this top
+was routed with the two-round cap, and its ECO's new route was left at
+160,598 violations. The top-route-21 run stays the top's record
+in runs/signoff.csv; this run was not recorded.
+
+Route stage of top-route-24
+---------------------------
+
+At commit ``1047a57`` the route stage was run again on top-route-23's
+tree (same worktree, partition-eco-14's views, 6 threads), with the
+router's rounds to the end. Its first ten rounds repeated the trial's
+figures exactly; the router went on to round 57 and stopped there at 20
+violations (13 M6 spacing, 6 M6 shorts, 1 M3 spacing), after 2 h 57 min
+of detailed routing. Extracted by the ECO stage before its repairs:
+
+.. code-block:: text
+
+   func   SS  setup -277.1 ps (863 endpoints)   hold  -63.8 ps   1,264 slews
+   func   FF  setup +193.2 ps                    hold -105.8 ps
+   shift  SS  hold -227.7 ps                     shift FF hold -173.8 ps
+
+So the route itself is nearly clean; setup is set by the forward read
+as above, and the slews and hold by the tree and the route, which the
+ECO repairs. Its repairs ended at setup -237.8 ps and hold +10.0 ps
+(round 3; 5,875 cells added, 2,420 resized); its new route of every net,
+with the rounds to the end, had not ended when this record was written.

@@ -81,3 +81,6 @@ date,run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-22,make-signoff-1,svendborg_wdb,global route (after repair),-153.3,,,39,,
 2026-12-22,make-signoff-1,svendborg_wdb,detailed route (two rounds),,,,,11200,
 2026-12-22,make-signoff-1,svendborg_wdb,eco (every net routed again; two rounds; late shift hold round),-756.3,-215433.9,-15.5,,160598,
+2026-12-22,make-signoff-1,svendborg_wdb,sign-off (clean checkout; SIGNOFF FAIL 22 passed),-756.3,,-15.5,,160598,10625
+2026-12-22,top-route-24,svendborg_wdb,detailed route (router's rounds to the end; 58 rounds),,,,,20,
+2026-12-22,top-route-24,svendborg_wdb,eco (extracted before repair),-277.1,-53565.7,-105.8,,20,
