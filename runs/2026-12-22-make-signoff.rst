@@ -248,4 +248,31 @@ So the route itself is nearly clean; setup is set by the forward read
 as above, and the slews and hold by the tree and the route, which the
 ECO repairs. Its repairs ended at setup -237.8 ps and hold +10.0 ps
 (round 3; 5,875 cells added, 2,420 resized); its new route of every net,
-with the rounds to the end, had not ended when this record was written.
+with the rounds to the end, had not ended when the machine that held
+the run was replaced; its databases were lost with the build folder,
+and the ECO stage of top-route-24 has no result.
+
+The own target scripts in make-signoff-1
+----------------------------------------
+
+``make check-targets`` (the fourth status of ``make signoff``) started
+once both sign-off runs had ended. It was still running when the
+machine that held the clean checkout was replaced, and its build
+folder, with ``build/targets`` and ``build/signoff/status``, was lost;
+the run's databases, GDS and sign-off reports went with it. Two of its
+results had been read from its log before then:
+
+.. code-block:: text
+
+   scripts/check_clocks.tcl    FAIL, 22 items; pool SRAM clock offsets
+                               up to 200 ps off the skew schedule
+   scripts/flat_timing.tcl     func SS: FAIL, setup -756.3 ps, -606.9 ps
+                               across the partition edge (a drain feed
+                               register to partition 4's beat_data_q);
+                               hold met
+
+The utilization, channel, SLVT, hold-buffer and summed IR checks, and
+flat timing in the other sessions, had not been read, and their results
+are not known. ``make signoff`` has therefore run once from a clean
+checkout to the end of its sign-off runs, but its last status was not
+written.

@@ -46,9 +46,10 @@ two detailed-route rounds 10,780 violations (22,317 in top-route-21), 92%
 of them in the tower. Ten rounds of the router from the same global route
 left 175 violations (runs/2026-12-22-make-signoff.rst), so the route and
 ECO stages now let the router run its rounds to the end (commit 1047a57);
-with that, the route stage on the same tree (top-route-24) had come down to
-22 violations after its 40th round when these figures were written, and
-its ECO stage has not run. The ECO stage, run on the top for the first
+with that, the route stage on the same tree (top-route-24) left 20
+violations after 58 rounds (2 h 57 min), with setup -277.1 ps and hold
+-105.8 ps at FF extracted before the ECO; its ECO stage had not ended when
+the machine that held it was replaced, and its databases were lost. The ECO stage, run on the top for the first
 time, stopped on a net feeding a shift hold chain and then on kept wires;
 both are fixed in the top's ECO settings (review F25).
 
@@ -62,8 +63,17 @@ top was routed with the cap of two router rounds then in force (11,200
 violations), and its ECO stage's new route of every net with two rounds,
 and a late shift-hold round, left 160,598; its final stage streamed the
 GDS, and the scan shift and four-state simulations pass on its final
-netlist. The top's sign-off and the own target scripts of that run were
-still running when these figures were written.
+netlist. The top's sign-off ends SIGNOFF FAIL with 22 checks passing
+(levels among them, on the run's own partition sign-off) and routing, DRC,
+LVS (1,592 shorts), slack (setup -756.3 ps, hold -15.5 ps at FF), clocks,
+slews and IR (23.7%) open, and record failing against top-route-21's
+figures; so `make signoff` fails, as it must on those misses. Its own
+target scripts were still running when the machine that held the run was
+replaced, and their outputs were lost with its build folder: of them, only
+the clock check (FAIL, 22 items, pool SRAM offsets up to 200 ps off) and
+flat timing at func SS (FAIL, setup -756.3 ps, -606.9 ps across the
+partition edge) had been read from the log; the others' results are not
+known.
 
 ## Targets and results
 
@@ -83,7 +93,7 @@ in it; a dash means that the stage that measures the target has not run yet.
 | Top setup slack at placement, SS, ideal clocks | no worse than -55 ps | +9.3 ps | runs/2026-12-21-top-route.rst, run 17 |
 | Top global route | no overflow | 44 after the route stage's ten rounds on the placement of top-place-22b (top-route-23: pins at wire width, `fwd_` pins shared over the gaps), 45 after the place stage's five; 406 after ten rounds in top-route-21 | runs/2026-12-21-top-route-21.rst |
 | Partition setup and hold after the tree and global route, SS and FF, estimated | met | tree +9.6 ps, +8.4 ps; global route -19.0 ps, +1.2 ps | runs/2026-12-21-partition-third-pass.rst, run 6 |
-| Routing violations, DRC, LVS | none, pass, pass | partition: none, pass, pass (run 6 after partition-eco-14); top: 22,317 router violations after two rounds, 17 of 20 DRC rule groups fail, LVS 1,044 shorts (top-route-21; 40,175 violations in the trial top-route-17b); 10,780 after two rounds on top-route-23, 175 after ten in a trial from its global route, 22 after 40 in the route stage of top-route-24 (still running); 160,598 after make-signoff-1's ECO stage | `signoff run` on each level, runs/2026-12-21-top-route-21.rst, runs/2026-12-22-make-signoff.rst |
+| Routing violations, DRC, LVS | none, pass, pass | partition: none, pass, pass (run 6 after partition-eco-14); top: 22,317 router violations after two rounds, 17 of 20 DRC rule groups fail, LVS 1,044 shorts (top-route-21; 40,175 violations in the trial top-route-17b); 10,780 after two rounds on top-route-23, 175 after ten in a trial from its global route, 20 after 58 in the route stage of top-route-24; 160,598 after make-signoff-1's ECO stage, whose sign-off finds 17 of 20 DRC rule groups failing and 1,592 LVS shorts | `signoff run` on each level, runs/2026-12-21-top-route-21.rst, runs/2026-12-22-make-signoff.rst |
 | Partition utilization | 54% routed | 55.1% (52 to 56% accepted) | scripts/check_utilization.tcl on the partition's 6_final.odb, run 6 after partition-eco-14 |
 | Scan chains | at most 1,000 flops | partition: 12 chains, longest 946; top: 8 own chains, 104 in all | scripts/scan_shift.py: shift and four-state reset simulations pass on the partition's run-6 final netlist and on the top's final netlist of top-route-21 (104 chains, 84,476 flops) |
 | Channels between partitions | at most 10 um | 8.64 um | scripts/check_channels.tcl on the 6_final.odb of top-route-21 |
@@ -124,7 +134,7 @@ checks fail in sign-off (signoff/pending); the global route handed over with
 on the top; the floorplan fixes of top-place-22b have been taken through
 the route stage only (top-route-23: 10,780 violations after two
 detailed-route rounds, 92% of them in the tower; top-route-24, with the
-router's rounds to the end, 22 after 40 rounds and still running); the
+router's rounds to the end, 20 after 58 rounds); the
 top's ECO stage, whose new route of every net started from twice the route
 stage's count and whose late shift-hold round found 1,973 pins in
 make-signoff-1, and its setup (-220 ps extracted before the ECO, on the
@@ -140,8 +150,8 @@ flat timing on top-route-21 misses across the partition edge by up to
 other than the ECO stage read the SDC before any parasitics, so their port
 budgets hang on another reference register than sign-off's; the summed IR
 drop, which the route's shorts taint (23.4%); and `make signoff` from a
-clean checkout (make-signoff-1), whose top sign-off and own target
-scripts had not ended when these figures were written. The drain rate holds at 2.000 PHY
+clean checkout, which has run once (make-signoff-1) but on a top routed
+with the old two-round cap. The drain rate holds at 2.000 PHY
 cycles a line on the workload's default seed but measures 2.01 to 2.03 on
 three other seeds (review finding F6). CI (`.ci/run` on a fresh clone of
 commit 0957dd9, empty HOME) passed in 11 min 3 s.
