@@ -276,3 +276,31 @@ flat timing in the other sessions, had not been read, and their results
 are not known. ``make signoff`` has therefore run once from a clean
 checkout to the end of its sign-off runs, but its last status was not
 written.
+
+The partition again from an empty build folder
+----------------------------------------------
+
+On a replaced machine, with an empty build folder, the partition was
+built again at commit ``cce3623`` (``make final-wdb_subchannel``, 8
+threads, 11:29 to 13:48, 2 h 19 min from synthesis to GDS) and signed
+off (``signoff run signoff/wdb_subchannel.toml -j 12``, not recorded,
+1,098 s):
+
+.. code-block:: text
+
+   stage reports   tree +9.6 ps; global route -19.0 ps after repair;
+                   ECO and final setup +11.4 ps at SS, hold -10.4 ps
+                   at FF before sign-off's own extraction
+   SIGNOFF PASS wdb_subchannel: 28 passed; not applicable: frozen,
+   antenna, rebuilt, levels, goals, faults
+   setup +11.4 ps, hold +1.2 ps, cell area 7,720.9 um2, 14.487 mW,
+   wire length 374,620 um
+   6_final_summary.rpt: 48,507 cells, hold buffers 656.1 um2 (8.50%
+   of the cell area; the partition's target is under 8%)
+
+Every figure equals make-signoff-1's partition, so at 8 threads the
+partition's stages repeat exactly on another machine and from another
+checkout folder. The difference between these builds and
+partition-eco-14 (setup +6.4 ps) therefore does not come from the
+machine or the folder; its cause is still not traced. The top was
+synthesized in the same build folder; its later stages were not run.

@@ -84,3 +84,4 @@ date,run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-22,make-signoff-1,svendborg_wdb,sign-off (clean checkout; SIGNOFF FAIL 22 passed),-756.3,,-15.5,,160598,10625
 2026-12-22,top-route-24,svendborg_wdb,detailed route (router's rounds to the end; 58 rounds),,,,,20,
 2026-12-22,top-route-24,svendborg_wdb,eco (extracted before repair),-277.1,-53565.7,-105.8,,20,
+2026-12-22,partition-rebuild-1,wdb_subchannel,sign-off (empty build folder on a replaced machine; SIGNOFF PASS 28 checks; not recorded),11.4,,1.2,,0,7721

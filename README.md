@@ -74,6 +74,12 @@ the clock check (FAIL, 22 items, pool SRAM offsets up to 200 ps off) and
 flat timing at func SS (FAIL, setup -756.3 ps, -606.9 ps across the
 partition edge) had been read from the log; the others' results are not
 known.
+On the replaced machine the partition was built again from an empty
+build folder at commit cce3623 (2 h 19 min on 8 threads) and signed off
+with the same figures as make-signoff-1's partition (SIGNOFF PASS, 28
+checks, setup +11.4 ps, hold +1.2 ps; runs/2026-12-22-make-signoff.rst),
+so its stages repeat exactly across machines; the top was not built
+again.
 
 ## Targets and results
 
