@@ -406,13 +406,16 @@ has no fix yet.
 |     |                                            |          | setup paths that the setup repair tries  |               |                            |
 |     |                                            |          | to speed up.                             |               |                            |
 +-----+--------------------------------------------+----------+------------------------------------------+---------------+----------------------------+
-| F26 | The forward read's gather sets the top's   | Medium   | The per-pair select is decoded a cycle   | Fixed in RTL, | top-route-24's ECO stage   |
-|     | worst setup path after the route           |          | earlier into one register a pair         | not yet in    | (runs/2026-12-22-make-     |
-|     | (top-route-24, -277.1 ps at SS before the  |          | (low_select_q, high_select_q), with the  | layout        | signoff.rst); bench        |
-|     | ECO): low_hit_q and low_subchannel_q are   |          | same latency; the assertion              |               | assertion select_decode    |
-|     | decoded into eight pair selects, each of   |          | select_decode in wdb_forward holds it    |               |                            |
-|     | which fans out to 256 AND-OR gates across  |          | equal to the old decode on every cycle,  |               |                            |
-|     | the tower's SRAM columns; the flop and the |          | and the bench fails with it when the     |               |                            |
-|     | decode's NOR2 switch at 270 and 277 ps     |          | decode is wrong. Its effect on the       |               |                            |
-|     | slew. The ECO's repairs leave -237.8 ps.   |          | layout is not measured yet.              |               |                            |
+| F26 | The forward read's gather sets the top's   | Medium   | Open. A select decoded a cycle earlier   | Open          | top-route-24's ECO stage   |
+|     | worst setup path after the route           |          | into one register a pool pair (commit    |               | (runs/2026-12-22-make-     |
+|     | (top-route-24, -277.1 ps at SS before the  |          | 7ba537a, same latency, with an assertion |               | signoff.rst); top-place-25 |
+|     | ECO): low_hit_q and low_subchannel_q are   |          | that it equals the old decode) met       |               | (runs/2026-12-22-early-    |
+|     | decoded into eight pair selects, each of   |          | setup at placement (+13.0 ps against     |               | views.rst)                 |
+|     | which fans out to 256 AND-OR gates across  |          | -17.3 ps) but the placement's short      |               |                            |
+|     | the tower's SRAM columns; the flop and the |          | global route then overflowed 783 times,  |               |                            |
+|     | decode's NOR2 switch at 270 and 277 ps     |          | 458 of them in the tower's east column   |               |                            |
+|     | slew. The ECO's repairs leave -237.8 ps.   |          | between SRAM rows, against 57 with the   |               |                            |
+|     |                                            |          | old RTL on the same views and threads    |               |                            |
+|     |                                            |          | (top-place-25 and top-place-25-ab). The  |               |                            |
+|     |                                            |          | change was reverted.                     |               |                            |
 +-----+--------------------------------------------+----------+------------------------------------------+---------------+----------------------------+

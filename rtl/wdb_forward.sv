@@ -102,8 +102,6 @@ module wdb_forward
   logic                          high_hit_q;
   logic [2:0]                    high_subchannel_q;
   logic [BEAT_BITS-1:0]          low_data_q;
-  logic [SUBCHANNELS-1:0]        low_select_q;
-  logic [SUBCHANNELS-1:0]        high_select_q;
   (* keep *) logic [BEAT_BITS-1:0] low_half [2];
   (* keep *) logic [BEAT_BITS-1:0] high_half [2];
   logic [BEAT_BITS-1:0]          low_word;
@@ -381,19 +379,6 @@ module wdb_forward
     high_subchannel_q <= low_subchannel_q;
   end
 
-  // Pool pair selects, one register a pair, decoded a cycle ahead so that
-  // each pair's select fans out from a register of its own near the pair.
-  // low_select_q[s] equals low_hit_q && low_subchannel_q == s and
-  // high_select_q[s] equals high_hit_q && high_subchannel_q == s on every
-  // cycle (select_decode below). The decode behind low_hit_q was the worst
-  // setup path of the top's route (the forward read's gather).
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < SUBCHANNELS; s++) begin
-      low_select_q[s] <= head_hit && head_subchannel == 3'(s);
-    end
-    high_select_q <= low_select_q;
-  end
-
   // A miss selects no pair, so its data reads as zero.
   //
   // The pairs are gathered in two halves, one for each logic channel of
@@ -406,10 +391,10 @@ module wdb_forward
       high_half[half] = '0;
     end
     for (int s = 0; s < SUBCHANNELS; s++) begin
-      if (low_select_q[s]) begin
+      if (low_hit_q && low_subchannel_q == 3'(s)) begin
         low_half[POOL_CHANNEL[s]] = low_half[POOL_CHANNEL[s]] | read_low[s];
       end
-      if (high_select_q[s]) begin
+      if (high_hit_q && high_subchannel_q == 3'(s)) begin
         high_half[POOL_CHANNEL[s]] = high_half[POOL_CHANNEL[s]] | read_high[s];
       end
     end
@@ -458,27 +443,6 @@ module wdb_forward
   assign fwd_rsp_data  = response_data_q;
 
   // Checks
-  function automatic logic [SUBCHANNELS-1:0] decode(input logic hit, input logic [2:0] subchannel);
-    decode             = '0;
-    decode[subchannel] = hit;
-  endfunction
-
-  // Two edges after reset release both select stages have been written
-  // from the same inputs as low_hit_q, low_subchannel_q and their copies.
-  logic [1:0] select_ready_q;
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      select_ready_q <= '0;
-    end else begin
-      select_ready_q <= {select_ready_q[0], 1'b1};
-    end
-  end
-
-  select_decode : assert property (
-    @(posedge clk) disable iff (!rst_n) select_ready_q[1] |->
-      low_select_q == decode(low_hit_q, low_subchannel_q)
-      && high_select_q == decode(high_hit_q, high_subchannel_q));
-
   queue_overflow : assert property (
     @(posedge clk) disable iff (!rst_n) !push || !(|(queue_valid_q & tail_q)));
 
