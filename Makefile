@@ -8,9 +8,10 @@ BUILD     := build/flow
 PYTHON    ?= python3
 
 # Threads are fixed by level, since a run repeats exactly only at a
-# fixed count. The two levels run side by side on 15 cores.
+# fixed count. The two levels run side by side on 15 cores: the top
+# starts once the partition has its tree (see the abstracts below).
 THREADS_wdb_subchannel := 8
-THREADS_svendborg_wdb  := 6
+THREADS_svendborg_wdb  := 7
 OPENROAD  = openroad -exit -no_init -threads $(THREADS_$(LEVEL_OF))
 
 STAGE     := $(PYTHON) flow/scripts/stage.py
@@ -29,11 +30,22 @@ svendborg_wdb_RTL  ?= $(shell $(PYTHON) flow/scripts/design_files.py designs/sve
 wdb_subchannel_FLOORPLAN := flow/scripts/floorplan_subchannel.tcl flow/scripts/pdn_subchannel.tcl
 svendborg_wdb_FLOORPLAN  := flow/scripts/floorplan_top.tcl flow/scripts/pdn_top.tcl
 
-# The top reads the partition through its abstract.
-PARTITION_VIEWS := $(BUILD)/wdb_subchannel/abstract/wdb_subchannel.lef \
-                   $(foreach corner,slow typ fast,$(BUILD)/wdb_subchannel/abstract/wdb_subchannel_$(corner).lib)
-wdb_subchannel_VIEWS :=
-svendborg_wdb_VIEWS  := $(PARTITION_VIEWS)
+# The top reads the partition through its abstract: in its floorplan
+# and placement through the views written after the partition's tree
+# (abstract_early), and from its own tree on through the routed
+# partition's (abstract). The early views' core_clk insertion at SS
+# (191.7 to 295.0 ps, mean 243.4) is 112 ps below the routed
+# partition's (294.1 to 417.0 ps, mean 355.6; partition-rebuild-2), so
+# the top's tree, which is built to the partition's insertion, waits for
+# the routed views. The two LEFs are identical.
+partition_views = $(BUILD)/wdb_subchannel/$(1)/wdb_subchannel.lef \
+                  $(foreach corner,slow typ fast,$(BUILD)/wdb_subchannel/$(1)/wdb_subchannel_$(corner).lib)
+PARTITION_EARLY_VIEWS := $(call partition_views,abstract_early)
+PARTITION_VIEWS       := $(call partition_views,abstract)
+wdb_subchannel_EARLY_VIEWS :=
+wdb_subchannel_VIEWS       :=
+svendborg_wdb_EARLY_VIEWS  := $(PARTITION_EARLY_VIEWS)
+svendborg_wdb_VIEWS        := $(PARTITION_VIEWS)
 
 COMMON_SCRIPTS := flow/scripts/setup.tcl
 REPORT_SCRIPTS := flow/scripts/stage_reports.tcl flow/scripts/skew_schedule.tcl flow/skew_schedule.tsv
@@ -70,19 +82,20 @@ synth-$(1):
 	  --settings "$(DONT_USE)" -- \
 	  flow/scripts/synth.sh $(1) "$$($(1)_RTL)" "$(DONT_USE)"
 
-floorplan-$(1): synth-$(1) $(if $(1:wdb_subchannel=),abstract-wdb_subchannel)
+floorplan-$(1): synth-$(1) $(if $(1:wdb_subchannel=),abstract-early-wdb_subchannel)
 	$(STAGE) --stamp $(BUILD)/$(1)/floorplan.sha256 --outputs $(BUILD)/$(1)/2_floorplan.odb \
 	  --inputs $(BUILD)/$(1)/1_synth.v $(COMMON_SCRIPTS) $$($(1)_FLOORPLAN) flow/scripts/scan_swap.tcl \
-	    $$($(1)_VIEWS) -- \
-	  $(MAKE) --no-print-directory run-$(1)-$$(notdir $$(firstword $$($(1)_FLOORPLAN))) LOG=2_floorplan
+	    $$($(1)_EARLY_VIEWS) -- \
+	  $(MAKE) --no-print-directory run-$(1)-$$(notdir $$(firstword $$($(1)_FLOORPLAN))) LOG=2_floorplan \
+	    ABSTRACT_DIR=abstract_early
 
 place-$(1): floorplan-$(1)
 	$(STAGE) --stamp $(BUILD)/$(1)/place.sha256 --outputs $(BUILD)/$(1)/3_place.odb \
 	  --inputs $(BUILD)/$(1)/2_floorplan.odb $(COMMON_SCRIPTS) flow/scripts/place.tcl flow/settings/$(1).place.tcl \
-	    flow/constraints/$(1).func.sdc $$($(1)_VIEWS) -- \
-	  $(MAKE) --no-print-directory run-$(1)-place.tcl LOG=3_place
+	    flow/constraints/$(1).func.sdc $$($(1)_EARLY_VIEWS) -- \
+	  $(MAKE) --no-print-directory run-$(1)-place.tcl LOG=3_place ABSTRACT_DIR=abstract_early
 
-cts-$(1): place-$(1)
+cts-$(1): place-$(1) $(if $(1:wdb_subchannel=),abstract-wdb_subchannel)
 	$(STAGE) --stamp $(BUILD)/$(1)/cts.sha256 --outputs $(BUILD)/$(1)/4_cts.odb \
 	  --inputs $(BUILD)/$(1)/3_place.odb $(COMMON_SCRIPTS) $(REPORT_SCRIPTS) flow/scripts/cts.tcl \
 	    $$(wildcard flow/settings/$(1).cts.tcl) flow/constraints/$(1).func.sdc $$($(1)_VIEWS) -- \
@@ -122,12 +135,13 @@ $(foreach level,$(LEVELS),$(eval $(call level_stages,$(level))))
 run-%:
 	@mkdir -p $(BUILD)/$(LEVEL_OF)/logs
 	LEVEL=$(LEVEL_OF) BUILD_DIR=$(abspath $(BUILD)/$(LEVEL_OF)) PROJECT_ROOT=$(CURDIR) \
-	FLOW_HOME=$(FLOW_HOME) CORNERS="$(CORNERS)" ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) \
+	FLOW_HOME=$(FLOW_HOME) CORNERS="$(CORNERS)" ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) ABSTRACT_DIR=$(ABSTRACT_DIR) \
 	  $(OPENROAD) -log $(BUILD)/$(LEVEL_OF)/logs/$(LOG).log flow/scripts/$(SCRIPT_OF)
 
 run-%: LEVEL_OF  = $(firstword $(subst -, ,$*))
 run-%: SCRIPT_OF = $(word 2,$(subst -, ,$*))
 run-%: CORNERS  ?= slow fast
+run-%: ABSTRACT_DIR ?= abstract
 
 # Congestion of a placed level, from a short global route
 .PHONY: congestion-%
@@ -135,21 +149,24 @@ congestion-%:
 	$(MAKE) --no-print-directory run-$*-congestion.tcl LOG=3_place_congestion
 
 # ---------------------------------------------------------------------
-# Partition abstract
+# Partition abstracts
 # ---------------------------------------------------------------------
 # One session a corner, because with several corners loaded every view
-# gets the slow corner's clock to output delay.
-ABSTRACT_SOURCE ?= 3_place
-
-# The views come from the stage that wrote ABSTRACT_SOURCE, for example
-# make abstract-wdb_subchannel ABSTRACT_SOURCE=6_final.
-.PHONY: abstract-wdb_subchannel
-abstract-wdb_subchannel: $(word 2,$(subst _, ,$(ABSTRACT_SOURCE)))-wdb_subchannel
-	$(STAGE) --stamp $(BUILD)/wdb_subchannel/abstract.sha256 --outputs $(PARTITION_VIEWS) \
-	  --inputs $(BUILD)/wdb_subchannel/$(ABSTRACT_SOURCE).odb $(COMMON_SCRIPTS) flow/scripts/abstract.tcl \
-	  --settings "$(ABSTRACT_SOURCE)" -- \
+# gets the slow corner's clock to output delay. The early views come
+# from the partition's tree stage and let the top be floorplanned and
+# placed while the partition routes.
+.PHONY: abstract-early-wdb_subchannel abstract-wdb_subchannel
+abstract_stage = $(STAGE) --stamp $(BUILD)/wdb_subchannel/$(2).sha256 --outputs $(call partition_views,$(2)) \
+	  --inputs $(BUILD)/wdb_subchannel/$(1).odb $(COMMON_SCRIPTS) flow/scripts/abstract.tcl \
+	  --settings "$(1) $(2)" -- \
 	  sh -c '$(foreach corner,slow typ fast,$(MAKE) --no-print-directory run-wdb_subchannel-abstract.tcl \
-	    CORNERS=$(corner) LOG=abstract_$(corner) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) && ) true'
+	    CORNERS=$(corner) LOG=$(2)_$(corner) ABSTRACT_SOURCE=$(1) ABSTRACT_DIR=$(2) && ) true'
+
+abstract-early-wdb_subchannel: cts-wdb_subchannel
+	$(call abstract_stage,4_cts,abstract_early)
+
+abstract-wdb_subchannel: final-wdb_subchannel
+	$(call abstract_stage,6_final,abstract)
 
 # ---------------------------------------------------------------------
 # Bump feed points
@@ -170,7 +187,8 @@ KIT_LEFS     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                 $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
 wdb_subchannel_LEFS := $(KIT_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 svendborg_wdb_LEFS  := $(KIT_LEFS) $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
-                       $(BUILD)/wdb_subchannel/abstract/wdb_subchannel.lef
+                       $(firstword $(wildcard $(BUILD)/wdb_subchannel/abstract/wdb_subchannel.lef) \
+                         $(BUILD)/wdb_subchannel/abstract_early/wdb_subchannel.lef)
 
 # make image-LEVEL-STAGE, for example image-wdb_subchannel-3_place
 image-%:
@@ -246,7 +264,7 @@ SIGNOFF_PARTS  := wdb_subchannel svendborg_wdb scan targets
 signoff:
 	rm -rf $(SIGNOFF_STATUS)
 	@mkdir -p $(SIGNOFF_STATUS)
-	$(MAKE) --no-print-directory -k -j 4 $(SIGNOFF_PARTS:%=signoff-status-%) ABSTRACT_SOURCE=6_final
+	$(MAKE) --no-print-directory -k -j 4 $(SIGNOFF_PARTS:%=signoff-status-%)
 	@status=0; for part in $(SIGNOFF_PARTS); do \
 	  result=$$(cat $(SIGNOFF_STATUS)/$$part 2>/dev/null || echo "no status"); \
 	  echo "signoff $$part: exit $$result"; [ "$$result" = 0 ] || status=1; \

@@ -7,7 +7,7 @@ source $::env(PROJECT_ROOT)/flow/scripts/setup.tcl
 
 set corner [lindex $corners 0]
 set source $::env(ABSTRACT_SOURCE)
-set views  $build/abstract
+set views  $build/$::env(ABSTRACT_DIR)
 file mkdir $views
 
 read_db $build/$source.odb
@@ -36,7 +36,7 @@ if {[string match 3_* $source]} {
   clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
     -root_buf BUFx12_ASAP7_75t_L -sink_clustering_enable
   estimate_parasitics -placement
-} elseif {[file exists $build/6_final.spef]} {
+} elseif {$source eq "6_final"} {
   read_spef $build/6_final.spef
 } else {
   estimate_parasitics -placement

@@ -9,13 +9,16 @@ set root       $::env(PROJECT_ROOT)
 set platform   $::env(FLOW_HOME)/platforms/asap7
 set corners    [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "slow fast"}]
 set thresholds {L R}
+# The partition's views that the top reads: abstract_early up to the
+# top's route stage, abstract (the routed partition's) after it.
+set partition_abstract $build/../wdb_subchannel/[expr {[info exists ::env(ABSTRACT_DIR)] && $::env(ABSTRACT_DIR) ne "" ? $::env(ABSTRACT_DIR) : "abstract"}]
 
 # ---------------------------------------------------------------------
 # Physical views
 # ---------------------------------------------------------------------
 # Read only by the first stage; later stages take them from the database.
 proc read_physical_views {} {
-  global platform thresholds level build
+  global platform thresholds level partition_abstract
   read_lef $platform/lef/asap7_tech_1x_201209.lef
   foreach vt $thresholds {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
@@ -24,7 +27,7 @@ proc read_physical_views {} {
     read_lef $platform/lef/fakeram_256x64.lef
   } else {
     read_lef $platform/lef/fakeram7_64x256.lef
-    read_lef $build/../wdb_subchannel/abstract/wdb_subchannel.lef
+    read_lef $partition_abstract/wdb_subchannel.lef
   }
 }
 
@@ -54,7 +57,7 @@ foreach corner $corners {
     read_liberty -corner $corner $platform/lib/NLDM/fakeram_256x64.lib
   } else {
     read_liberty -corner $corner $platform/lib/NLDM/fakeram7_64x256.lib
-    read_liberty -corner $corner $build/../wdb_subchannel/abstract/wdb_subchannel_$corner.lib
+    read_liberty -corner $corner $partition_abstract/wdb_subchannel_$corner.lib
   }
 }
 

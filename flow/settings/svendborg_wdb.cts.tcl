@@ -25,7 +25,7 @@ set leaf_stage      27.0
 # The partition's own insertion, pin to flops, is read from its slow
 # view, so the stage reruns when the partition's tree changes. The
 # tower is built to the middle of the partition's spread.
-set partition_view  $build/../wdb_subchannel/abstract/wdb_subchannel_slow.lib
+set partition_view  $::partition_abstract/wdb_subchannel_slow.lib
 
 proc partition_insertion {pin} {
   global partition_view
