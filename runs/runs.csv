@@ -85,3 +85,6 @@ date,run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-22,top-route-24,svendborg_wdb,detailed route (router's rounds to the end; 58 rounds),,,,,20,
 2026-12-22,top-route-24,svendborg_wdb,eco (extracted before repair),-277.1,-53565.7,-105.8,,20,
 2026-12-22,partition-rebuild-1,wdb_subchannel,sign-off (empty build folder on a replaced machine; SIGNOFF PASS 28 checks; not recorded),11.4,,1.2,,0,7721
+2026-12-22,partition-rebuild-2,wdb_subchannel,sign-off (empty build folder; third machine; SIGNOFF PASS 28 checks; not recorded),11.4,,1.2,,0,7721
+2026-12-22,top-place-25,svendborg_wdb,place (registered per-pair forward select; partition views from its tree stage; 7 threads),13.0,0.0,-18.6,783,,167787
+2026-12-22,top-place-25-ab,svendborg_wdb,place (RTL before the select registers; same views and threads),-17.3,-17.3,-18.6,57,,167757

@@ -80,6 +80,20 @@ with the same figures as make-signoff-1's partition (SIGNOFF PASS, 28
 checks, setup +11.4 ps, hold +1.2 ps; runs/2026-12-22-make-signoff.rst),
 so its stages repeat exactly across machines; the top was not built
 again.
+In the next session the build folder was empty once more. The partition was
+built a third time (partition-rebuild-2, 2 h 49 min on 8 threads beside the
+top's runs) and signed off with the same figures again (SIGNOFF PASS, 28
+checks, setup +11.4 ps, hold +1.2 ps; runs/2026-12-22-early-views.rst).
+The top now floorplans and places on partition views written after the
+partition's tree (commit 66e9a4f), so that it starts while the partition
+routes; its tree and later stages read the routed partition's views, whose
+core_clk insertion is 112 ps above the early ones'. A registered per-pair
+select for the forward read's gather (review F26) met setup at placement
+but raised the placement's global-route overflow from 57 to 783, and was
+reverted (f2ad163). The top was placed again on the reverted RTL (the same
+placement as the trial top-place-25-ab: setup -17.3 ps, 57 overflows) and
+its tree and route stages (top-route-26) were started on the routed
+partition's views; their results are not in this commit.
 
 ## Targets and results
 
@@ -100,13 +114,13 @@ in it; a dash means that the stage that measures the target has not run yet.
 | Top global route | no overflow | 44 after the route stage's ten rounds on the placement of top-place-22b (top-route-23: pins at wire width, `fwd_` pins shared over the gaps), 45 after the place stage's five; 406 after ten rounds in top-route-21 | runs/2026-12-21-top-route-21.rst |
 | Partition setup and hold after the tree and global route, SS and FF, estimated | met | tree +9.6 ps, +8.4 ps; global route -19.0 ps, +1.2 ps | runs/2026-12-21-partition-third-pass.rst, run 6 |
 | Routing violations, DRC, LVS | none, pass, pass | partition: none, pass, pass (run 6 after partition-eco-14); top: 22,317 router violations after two rounds, 17 of 20 DRC rule groups fail, LVS 1,044 shorts (top-route-21; 40,175 violations in the trial top-route-17b); 10,780 after two rounds on top-route-23, 175 after ten in a trial from its global route, 20 after 58 in the route stage of top-route-24; 160,598 after make-signoff-1's ECO stage, whose sign-off finds 17 of 20 DRC rule groups failing and 1,592 LVS shorts | `signoff run` on each level, runs/2026-12-21-top-route-21.rst, runs/2026-12-22-make-signoff.rst |
-| Partition utilization | 54% routed | 55.1% (52 to 56% accepted) | scripts/check_utilization.tcl on the partition's 6_final.odb, run 6 after partition-eco-14 |
+| Partition utilization | 54% routed | 55.1% (52 to 56% accepted) | scripts/check_utilization.tcl on the partition's 6_final.odb, run 6 after partition-eco-14 and partition-rebuild-2 |
 | Scan chains | at most 1,000 flops | partition: 12 chains, longest 946; top: 8 own chains, 104 in all | scripts/scan_shift.py: shift and four-state reset simulations pass on the partition's run-6 final netlist and on the top's final netlist of top-route-21 (104 chains, 84,476 flops) |
-| Channels between partitions | at most 10 um | 8.64 um | scripts/check_channels.tcl on the 6_final.odb of top-route-21 |
-| SLVT share | at most 25% of cells | 0% (partition run 6 after partition-eco-14, top top-route-21) | scripts/check_slvt.tcl |
+| Channels between partitions | at most 10 um | 8.64 um | scripts/check_channels.tcl on the 6_final.odb of top-route-21, and on the floorplan of this session's top (`make check-channels TARGET_STAGE=2_floorplan`) |
+| SLVT share | at most 25% of cells | 0% (partition run 6 after partition-eco-14 and partition-rebuild-2, top top-route-21) | scripts/check_slvt.tcl |
 | Setup and hold in both modes, SS and FF, routed | met | partition run 6 after partition-eco-14: setup +6.4 ps at SS, hold +2.1 ps at FF, shift hold +1.0 ps at FF (met); top-route-21 without ECO, flat with partition-eco-14: setup -324.4 ps at SS, hold -180.2 ps at SS and -178.4 ps at FF, shift hold -409.0 ps at SS; across a partition edge -213.2 ps setup and -38.3 ps hold in func | scripts/flat_timing.tcl on sign-off's extraction of each level, runs/2026-12-21-top-route-21.rst |
 | Skew, insertion delay, skew schedule | 80/100 ps, 600 ps, 15 ps | partition run 6 after partition-eco-14: core_clk skew 107.6 ps, 444.4 ps from its own port (both miss), SRAM offsets -53.8 and -57.6 ps (pass); top top-route-21: core_clk skew across the hierarchy 276.1 ps, ring_clk 106.4 ps, insertion 1,092.7 ps from the top's port (phy_clk 327.1 to 328.8 ps, pass), 14 of 32 SRAM offsets miss, all pool SRAMs | scripts/check_clocks.tcl on sign-off's extraction of each level |
-| Hold buffers | under 8% (partition), 10% (top) | partition 8.54% (run 6 after partition-eco-14, miss); top 6.28% (top-route-21, pass, with hold unmet by 178 ps and no ECO repair; 10.39% on the trial top-route-17b) | scripts/check_hold_buffers.tcl on each level's 6_final.odb |
+| Hold buffers | under 8% (partition), 10% (top) | partition 8.54% (run 6 after partition-eco-14, miss), 8.50% (partition-rebuild-2, miss); top 6.28% (top-route-21, pass, with hold unmet by 178 ps and no ECO repair; 10.39% on the trial top-route-17b) | scripts/check_hold_buffers.tcl on each level's 6_final.odb |
 | Static IR drop | 1% partition, 2% top, 3% summed | partition 0.62% on VSS, 0.45% on VDD (run 6 after partition-eco-14); top 22.8% on VSS and 22.7% on VDD (top-route-21), with VDD and VSS shorted through signal wires in its route; summed 23.4% (miss) | `signoff run` on each level; scripts/check_ir_sum.py on the two sign-off reports |
 
 ## What is closed and what is open
@@ -144,7 +158,8 @@ router's rounds to the end, 20 after 58 rounds); the
 top's ECO stage, whose new route of every net started from twice the route
 stage's count and whose late shift-hold round found 1,973 pins in
 make-signoff-1, and its setup (-220 ps extracted before the ECO, on the
-forward read's gather from the tower); the top's insertion of
+forward read's gather from the tower, where a registered per-pair select
+was tried and reverted for its congestion, F26); the top's insertion of
 1,092.7 ps against 600 ps (F20), its skew across the hierarchy (276.1 ps)
 and 14 of its 16 pool SRAM offsets, and its port budgets without a top
 register (F21); the partition's clock skew of 107.6 ps and insertion of
@@ -160,8 +175,10 @@ clean checkout, which has run once (make-signoff-1) but on a top routed
 with the old two-round cap. The drain rate holds at 2.000 PHY
 cycles a line on the workload's default seed but measures 2.01 to 2.03 on
 three other seeds (review finding F6). CI (`.ci/run` on a fresh clone of
-commit 0957dd9, empty HOME) passed in 11 min 3 s.
-doc/design_review.rst lists the open weaknesses (F12 to F25). Sign-off's RTL
+commit 66e9a4f, empty HOME) passed in 18 min 54 s, beside the top's tree
+stage on 7 cores (11 min 3 s alone on 0957dd9); in a clone outside the
+project's folder, sign-off's lock check reads not applicable.
+doc/design_review.rst lists the open weaknesses (F12 to F26). Sign-off's RTL
 bench runs start from all-zero register values, so only its gate-level runs
 exercise random start values (F19).
 
