@@ -39,7 +39,11 @@ mutants check):
    setup +11.4 ps, hold +1.2 ps, cell area 7,720.9 um2, 14.487 mW,
    wire length 374,620 um
 
-These are partition-rebuild-1's figures again, on a third machine.
+These are partition-rebuild-1's figures again, on a third machine. The
+sign-off was then run again with ``--record`` (``-j 7``, 19:53 to 20:27):
+SIGNOFF PASS, 27 checks, the same figures, record not applicable in the
+recording run; runs/signoff.csv now holds this build's figures in place
+of run 6 after partition-eco-14's (setup +6.4 ps, 7,724.72 um2).
 
 .. image:: 2026-12-22-partition-rebuild-2.png
    :width: 120

@@ -84,6 +84,10 @@ In the next session the build folder was empty once more. The partition was
 built a third time (partition-rebuild-2, 2 h 49 min on 8 threads beside the
 top's runs) and signed off with the same figures again (SIGNOFF PASS, 28
 checks, setup +11.4 ps, hold +1.2 ps; runs/2026-12-22-early-views.rst).
+Its sign-off was then run with `--record` (SIGNOFF PASS, 27 checks, record
+not applicable in the recording run), so partition-rebuild-2, the build
+that `make` gives from a clean checkout, is now the partition of record in
+runs/signoff.csv in place of run 6 after partition-eco-14.
 The top now floorplans and places on partition views written after the
 partition's tree (commit 66e9a4f), so that it starts while the partition
 routes; its tree and later stages read the routed partition's views, whose
@@ -136,8 +140,8 @@ coverage (in CI), the scan shift simulation and the four-state reset
 simulation (scripts/scan_shift.py, tb/*_xcheck_tb.sv), the own target
 scripts, each seen failing on its bad input (`make check-faults`, `make
 scan-faults`, `make xcheck-fault`), and the outline with its die-area goal.
-The partition's sign-off (run 6 after partition-eco-14) passes every check
-that the command makes, its slack and clock pin slew included, and its SRAM
+The partition's sign-off (partition-rebuild-2, recorded; run 6 after
+partition-eco-14 before it) passes every check that the command makes, its slack and clock pin slew included, and its SRAM
 offsets meet the skew schedule. The floorplan check (scripts/check_floorplan.tcl) passes on the top's
 placement; its top-only items have not been seen failing on a damaged
 top, as its partition items have on a damaged partition. The top has been
