@@ -157,4 +157,41 @@ top-place-25-ab's line for line (setup -17.3 ps, design area
 partition's views; their results follow where the stages ended before
 this record was written.
 
-The tree stage had not ended when this record was first committed (19:50).
+The placements side by side (``make image-svendborg_wdb-3_place``;
+partitions grey, pool SRAMs orange, cells blue). With the select
+registers (top-place-25, left) the cells beside the tower's east SRAM
+column, between the second and third SRAM rows from the top, gather
+into a dense block; with the RTL before (top-place-26, the same
+placement as top-place-25-ab, right) they spread along the column:
+
+.. image:: 2026-12-22-top-place-25.png
+   :width: 300
+
+.. image:: 2026-12-22-top-place-26.png
+   :width: 300
+
+The tree stage ran from 19:30 to 21:06 (7 threads, beside the partition's
+recording sign-off and the CI run). From its reports
+(``4_cts_summary.rpt``, ``4_cts_clocks.rpt``, ``4_cts_setup.rpt``;
+placement parasitics):
+
+.. code-block:: text
+
+   setup at SS     core_clk -90.7 ps, core_clk_pin -143.8 ps,
+                   phy_clk +30.0 ps; TNS -94,715.9 ps
+   hold            +8.5 ps at SS, +4.8 ps at FF (core_clk)
+   cells           60,452, 9,022.4 um2; hold buffers 498.8 um2 (5.53%)
+   core_clk        latency 618.1 to 904.1 ps rise, skew 286.0 ps
+                   (pool SRAM clock pin to a drain-feed flop)
+   partition pins  core_clk_pin 383.2 to 430.5 ps, skew 47.3 ps
+   worst paths     u_forward.answer_subchannel_q to pool pair 6's SRAM
+                   (-90.7 ps), host_valid to the ingest's capture gate
+                   (-90.3 ps)
+   skew schedule   pool SRAM clocks up to 100.3 ps from their offsets
+                   (pair 7 low), as the clock check found before
+
+Against top-route-23's tree stage (-102.9 ps, TNS -59,980 ps, hold
++8.3 ps, on partition-eco-14's views), the worst setup is close and the
+total is larger. The route stage started at 21:06; it, the ECO and the
+final stage had not ended when this record was last committed, so this
+session has no routed top.

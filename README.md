@@ -96,8 +96,11 @@ select for the forward read's gather (review F26) met setup at placement
 but raised the placement's global-route overflow from 57 to 783, and was
 reverted (f2ad163). The top was placed again on the reverted RTL (the same
 placement as the trial top-place-25-ab: setup -17.3 ps, 57 overflows) and
-its tree and route stages (top-route-26) were started on the routed
-partition's views; their results are not in this commit.
+its tree stage (top-route-26) on the routed partition's views reads
+setup -143.8 ps (core_clk_pin, paths to and from the partitions) and -90.7 ps (core_clk) at SS and hold
++4.8 ps at FF on placement parasitics, with core_clk skew of 286.0 ps;
+its route stage had not ended at this commit, so this session has no
+routed top.
 
 ## Targets and results
 
