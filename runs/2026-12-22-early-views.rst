@@ -192,6 +192,21 @@ placement parasitics):
 
 Against top-route-23's tree stage (-102.9 ps, TNS -59,980 ps, hold
 +8.3 ps, on partition-eco-14's views), the worst setup is close and the
-total is larger. The route stage started at 21:06; it, the ECO and the
-final stage had not ended when this record was last committed, so this
-session has no routed top.
+total is larger. The route stage started at 21:06. Its global route
+and repair (``5_1_grt_summary.rpt``, global-route parasitics):
+
+.. code-block:: text
+
+                      before repair        after repair
+   setup at SS        core_clk -241.8 ps   core_clk -186.0 ps
+                      core_clk_pin -328.4  core_clk_pin -158.4 ps
+   hold at FF         core_clk -81.5 ps    core_clk -76.1 ps
+   TNS                -159,343.7 ps        -56,530.8 ps
+   cells              60,452               63,413 (hold buffers 7.06%)
+   overflow           31 after the route stage's ten rounds
+                      (M2 1, M4 6, M5 19, M6 3, M7 2; top-route-23: 44)
+
+Against top-route-23 (after repair -156.9 ps, hold -83.8 ps), setup is
+29 ps worse and the overflow lower. Its detailed route, the ECO and the
+final stage had not ended when this record was last committed (22:00),
+so this session has no routed top.

@@ -89,3 +89,4 @@ date,run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-22,top-place-25,svendborg_wdb,place (registered per-pair forward select; partition views from its tree stage; 7 threads),13.0,0.0,-18.6,783,,167787
 2026-12-22,top-place-25-ab,svendborg_wdb,place (RTL before the select registers; same views and threads),-17.3,-17.3,-18.6,57,,167757
 2026-12-22,top-route-26,svendborg_wdb,cts (placement of top-place-26 = top-place-25-ab; routed partition-rebuild-2 views; 7 threads),-143.8,-94715.9,4.8,,,
+2026-12-22,top-route-26,svendborg_wdb,global route (after repair),-186.0,-56530.8,-76.1,31,,

@@ -99,8 +99,9 @@ placement as the trial top-place-25-ab: setup -17.3 ps, 57 overflows) and
 its tree stage (top-route-26) on the routed partition's views reads
 setup -143.8 ps (core_clk_pin, paths to and from the partitions) and -90.7 ps (core_clk) at SS and hold
 +4.8 ps at FF on placement parasitics, with core_clk skew of 286.0 ps;
-its route stage had not ended at this commit, so this session has no
-routed top.
+its global route left 31 overflows after ten rounds (44 in top-route-23)
+and -186.0 ps setup after repair; its detailed route had not ended at this
+commit, so this session has no routed top.
 
 ## Targets and results
 
