@@ -12,7 +12,13 @@ PYTHON    ?= python3
 # starts once the partition has its tree (see the abstracts below).
 THREADS_wdb_subchannel := 8
 THREADS_svendborg_wdb  := 7
-OPENROAD  = openroad -exit -no_init -threads $(THREADS_$(LEVEL_OF))
+# The top's tree waits for the routed partition, so from there on the
+# top runs alone and its detailed routing stages take 14 threads.
+THREADS_svendborg_wdb_route := 14
+THREADS_svendborg_wdb_eco   := 14
+THREADS_svendborg_wdb_final := 14
+OPENROAD  = openroad -exit -no_init \
+  -threads $(or $(THREADS_$(LEVEL_OF)_$(basename $(SCRIPT_OF))),$(THREADS_$(LEVEL_OF)))
 
 STAGE     := $(PYTHON) flow/scripts/stage.py
 LEVELS    := wdb_subchannel svendborg_wdb
@@ -54,13 +60,14 @@ REPORT_SCRIPTS := flow/scripts/stage_reports.tcl flow/scripts/skew_schedule.tcl 
 wdb_subchannel_STREAMS :=
 svendborg_wdb_STREAMS  := $(BUILD)/wdb_subchannel/6_final.gds
 
-.PHONY: all synth floorplan place cts route eco final abstract signoff clean
+.PHONY: all synth floorplan place cts grt route eco final abstract signoff clean
 all: place
 
 synth:     $(addprefix synth-,$(LEVELS))
 floorplan: $(addprefix floorplan-,$(LEVELS))
 place:     $(addprefix place-,$(LEVELS))
 cts:       $(addprefix cts-,$(LEVELS))
+grt:       $(addprefix grt-,$(LEVELS))
 route:     $(addprefix route-,$(LEVELS))
 eco:       $(addprefix eco-,$(LEVELS))
 final:     $(addprefix final-,$(LEVELS))
@@ -73,7 +80,7 @@ abstract:  abstract-wdb_subchannel
 # leaves one database or netlist behind.
 define level_stages
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) eco-$(1) final-$(1) signoff-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) eco-$(1) final-$(1) signoff-$(1)
 
 synth-$(1):
 	@mkdir -p $(BUILD)/$(1)
@@ -101,10 +108,16 @@ cts-$(1): place-$(1) $(if $(1:wdb_subchannel=),abstract-wdb_subchannel)
 	    $$(wildcard flow/settings/$(1).cts.tcl) flow/constraints/$(1).func.sdc $$($(1)_VIEWS) -- \
 	  $(MAKE) --no-print-directory run-$(1)-cts.tcl LOG=4_cts
 
-route-$(1): cts-$(1)
+grt-$(1): cts-$(1)
+	$(STAGE) --stamp $(BUILD)/$(1)/grt.sha256 --outputs $(BUILD)/$(1)/5_1_grt.odb \
+	  --inputs $(BUILD)/$(1)/4_cts.odb $(COMMON_SCRIPTS) $(REPORT_SCRIPTS) flow/scripts/grt.tcl \
+	    flow/settings/$(1).grt.tcl flow/constraints/$(1).func.sdc $$($(1)_VIEWS) -- \
+	  $(MAKE) --no-print-directory run-$(1)-grt.tcl LOG=5_1_grt
+
+route-$(1): grt-$(1)
 	$(STAGE) --stamp $(BUILD)/$(1)/route.sha256 --outputs $(BUILD)/$(1)/5_route.odb \
-	  --inputs $(BUILD)/$(1)/4_cts.odb $(COMMON_SCRIPTS) $(REPORT_SCRIPTS) flow/scripts/route.tcl \
-	    $$(wildcard flow/settings/$(1).route.tcl) flow/constraints/$(1).func.sdc $$($(1)_VIEWS) -- \
+	  --inputs $(BUILD)/$(1)/5_1_grt.odb $(COMMON_SCRIPTS) flow/scripts/route.tcl \
+	    $$(wildcard flow/settings/$(1).route.tcl) -- \
 	  $(MAKE) --no-print-directory run-$(1)-route.tcl LOG=5_route
 
 # The ECO reads the route stage's DRC report, where there is one, for
@@ -114,7 +127,7 @@ eco-$(1): route-$(1)
 	  --inputs $(BUILD)/$(1)/5_route.odb $$(wildcard $(BUILD)/$(1)/reports/5_route_drc.rpt) $(COMMON_SCRIPTS) \
 	    $(REPORT_SCRIPTS) flow/scripts/eco.tcl flow/scripts/clock_balance.tcl flow/scripts/extract.tcl \
 	    flow/scripts/mode_slack.tcl \
-	    $$(wildcard flow/settings/$(1).route.tcl flow/settings/$(1).eco.tcl) \
+	    flow/settings/$(1).grt.tcl $$(wildcard flow/settings/$(1).eco.tcl) \
 	    flow/constraints/$(1).func.sdc flow/constraints/$(1).shift.sdc $$($(1)_VIEWS) -- \
 	  $(MAKE) --no-print-directory run-$(1)-eco.tcl LOG=5_eco
 

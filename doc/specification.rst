@@ -609,7 +609,7 @@ At the M6 pitch of 0.064 um with 60% of the tracks usable, 1,858 wires need a
 row 198.2 um high. The built row is 282.96 um high (4,421 M6 tracks), set by
 the partition's area. The global router counts only half of M6 over a macro
 that blocks M5, because the M5 to M6 via is wide for the M6 pitch, so the top
-gives M6 no further adjustment (``flow/settings/svendborg_wdb.route.tcl``).
+gives M6 no further adjustment (``flow/settings/svendborg_wdb.grt.tcl``).
 No signal via lands on M5 inside a partition, so the tracks are usable there.
 
 Partition size

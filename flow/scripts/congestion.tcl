@@ -8,7 +8,7 @@ open_stage 3_place.odb
 
 # The top's layers and capacities are those of its routing stage.
 if {$level eq "svendborg_wdb"} {
-  source $root/flow/settings/svendborg_wdb.route.tcl
+  source $root/flow/settings/svendborg_wdb.grt.tcl
 } else {
   set_routing_layers -signal M2-M5 -clock M4-M5
   set_global_routing_layer_adjustment M2-M5 0.25

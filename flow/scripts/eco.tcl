@@ -246,7 +246,7 @@ set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2-$top_layer 0.25
 set grt_rounds       50
 set grt_overflow_cap 0
-set route_settings $root/flow/settings/$level.route.tcl
+set route_settings $root/flow/settings/$level.grt.tcl
 if {[file exists $route_settings]} {
   source $route_settings
 }
@@ -271,6 +271,7 @@ set pad_cells         {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUF
 set tap_cells         {BUFx4_ASAP7_75t_L}
 set drc_rounds        2
 set drc_halo          1.0
+set route_markers     1
 set reroute_all       1
 set drt_end_iteration {}
 set leaf_reach        {}
@@ -580,16 +581,19 @@ legalize_changed $before_cells
 # ---------------------------------------------------------------------
 # Global route
 # ---------------------------------------------------------------------
-# The changed nets and the nets at the route stage's DRC markers lose
-# their wires, and the global router routes those alone. Every other
-# net keeps the route stage's guides.
+# The changed nets, and the nets at the route stage's DRC markers
+# where the level's settings keep route_markers, lose their wires, and
+# the global router routes those alone. Every other net keeps the route
+# stage's guides.
 set tried {}
 if {[file exists $reports/5_route_drc.rpt]} {
   set tried [marker_boxes $reports/5_route_drc.rpt]
 }
 set reroute [dict keys $changed_nets]
-foreach net [marker_nets $reports/5_route_drc.rpt $drc_halo] {
-  lappend reroute [$net getName]
+if {$route_markers} {
+  foreach net [marker_nets $reports/5_route_drc.rpt $drc_halo] {
+    lappend reroute [$net getName]
+  }
 }
 set reroute [lsort -unique $reroute]
 foreach name $reroute {

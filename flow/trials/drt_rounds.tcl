@@ -10,7 +10,7 @@
 #   BUILD_DIR=build/flow/svendborg_wdb OUT=build/trials/drt END_ITER=9 \
 #     openroad -exit -no_init -threads 6 flow/trials/drt_rounds.tcl
 #
-# The layer settings are the top's (flow/settings/svendborg_wdb.route.tcl).
+# The layer settings are the top's (flow/settings/svendborg_wdb.grt.tcl).
 
 set out $::env(OUT)
 file mkdir $out

@@ -1,6 +1,6 @@
 # =====================================================================
-# wdb_subchannel.route.tcl
-# Partition routing settings
+# wdb_subchannel.grt.tcl
+# Partition global routing settings
 # =====================================================================
 
 set_routing_layers -signal M2-M5 -clock M4-M5
