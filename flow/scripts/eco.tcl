@@ -273,6 +273,7 @@ set drc_rounds        2
 set drc_halo          1.0
 set route_markers     1
 set reroute_all       1
+set global_route_all  0
 set drt_end_iteration {}
 set leaf_reach        {}
 set leaf_far_sinks    2
@@ -605,8 +606,19 @@ foreach name $reroute {
 # Those nets are 2% of the design, and the route stage's 25% track
 # reserve made them overflow among themselves. The overflow rounds then
 # sent them on detours (_15801_, 23 um long, got 93 guides in place of
-# 9, and 12,954 um in all against 11,537 without the reserve).
-set_global_routing_layer_adjustment M2-$top_layer 0
+# 9, and 12,954 um in all against 11,537 without the reserve). A level
+# whose settings set global_route_all instead routes every net globally
+# again, with the route stage's adjustments, so that every guide counts
+# every other net.
+if {$global_route_all} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+} else {
+  set_global_routing_layer_adjustment M2-$top_layer 0
+}
 # A level whose route stage allows overflow allows it here too.
 set grt_congestion {}
 if {$grt_overflow_cap > 0} {
@@ -639,7 +651,9 @@ foreach net [$block getNets] {
 if {$unguided} {
   error "$unguided nets have no guides after the global route"
 }
-if {$reroute_all} {
+if {$global_route_all} {
+  puts "eco: every net routed globally and in detail again ([elapsed])"
+} elseif {$reroute_all} {
   puts "eco: [llength $reroute] nets routed globally again, every net routed in detail ([elapsed])"
 } else {
   puts "eco: [llength $reroute] nets routed globally and in detail again ([elapsed])"

@@ -42,6 +42,14 @@ set reroute_all       1
 # marked nets keep their guides, and every net is routed in detail
 # again anyway.
 set route_markers     0
+# The global router counts no kept guide either: routed alone, the
+# changed nets' new guides took the tracks of the other nets' guides.
+# In make-signoff-1 the ECO's detailed route of every net along such
+# guides began at 112,627 violations after its first round, against
+# 49,527 for the route stage's from a global route of every net. Every
+# net is therefore routed globally again, with the route stage's track
+# adjustments.
+set global_route_all  1
 set drt_end_iteration {}
 
 # Repair buffers can land over partitions, SRAMs or the notch, far from
