@@ -90,3 +90,7 @@ date,run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-22,top-place-25-ab,svendborg_wdb,place (RTL before the select registers; same views and threads),-17.3,-17.3,-18.6,57,,167757
 2026-12-22,top-route-26,svendborg_wdb,cts (placement of top-place-26 = top-place-25-ab; routed partition-rebuild-2 views; 7 threads),-143.8,-94715.9,4.8,,,
 2026-12-22,top-route-26,svendborg_wdb,global route (after repair),-186.0,-56530.8,-76.1,31,,
+2026-12-23,top-route-26,svendborg_wdb,route (global route of top-route-26 kept; router stopped after round 4; 14 threads),,,,,1296,
+2026-12-23,top-route-26,svendborg_wdb,eco repairs (route stage's extraction; round 3),-164.4,,10.0,,,
+2026-12-23,top-route-26,svendborg_wdb,eco global route of every net (ten rounds),,,,649,,
+2026-12-23,top-route-26-noeco,svendborg_wdb,final (route stage's database without the ECO),-323.2,-52844.2,-79.4,,,9392

@@ -37,7 +37,7 @@ set delay_cell_ps {slow 60 fast 30}
 set drc_rounds        1
 set drc_halo          1.0
 set reroute_all       1
-# The route stage stops after four rounds (svendborg_wdb.route.tcl), so
+# The route stage stops after five rounds (svendborg_wdb.route.tcl), so
 # its markers are unfinished work rather than guides that failed: the
 # marked nets keep their guides, and every net is routed in detail
 # again anyway.

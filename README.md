@@ -10,98 +10,44 @@ subchannel partition `wdb_subchannel` is hardened once and placed eight times
 in a row along the south edge; the top `svendborg_wdb` holds the 16 pool SRAMs,
 ingest, forward return and the register ring root in a tower at the east end.
 
-![Top with its eight partitions, route top-route-21 (router violations remain)](runs/2026-12-21-top-route-21.png)
+![Top with its eight partitions, top-route-26 taken to GDS without its ECO (router violations remain)](runs/2026-12-23-top-route-26-noeco.png)
 
-The design is **not signed off**. The RTL is frozen at commit 999ea32
-(runs/2026-12-21-rtl-freeze.rst), with the outline of 604.8 x 591.12 um as a
-die-area goal in the top's sign-off configuration. The partition is routed to
-GDS in its fourth ECO pass (run 6 after partition-eco-14), with copies of its
-three longest clock leaf buffers and a shift-hold round after the ECO's new
-route; its full sign-off run (`signoff run --record`, about 1,560 s) ends
-SIGNOFF PASS: 27 checks pass, slack (setup +6.4 ps, hold +1.0 ps) and clocks
-among them. Its clock skew, insertion and hold-buffer area, which the
-project's own scripts measure, stay over their targets (signoff/pending). The
-top has been routed by the committed stages, from the placement of
-top-place-20 with the partition of record (top-route-21,
-runs/2026-12-21-top-route-21.rst): ten global-route rounds left 406
-overflows, and two detailed-route rounds left 22,317 violations (40,175 in
-the earlier trial top-route-17b), most in the tower's channels at the gap
-over SRAM row 1. It was taken to GDS by the final stage without the ECO
-stage, and signed off in both modes (`signoff run --record`, about 6,500 s
-on 6 cores): SIGNOFF FAIL with 21 checks passing (grid, placement, power,
-crossings, equivalence, bench, mutants, coverage, goals among them) and its
-levels check finding the partition of record's passing run (it and the
-record check failed only on their stale pending rows, since removed); routing,
-DRC, LVS (1,044 shorts), slack (setup -324.4 ps, hold -180.2 ps, shift hold
--409.0 ps), slews, clock port skew and IR drop stay open in
-signoff/pending. Two causes of those violations were found and fixed in the
-floorplan: the scheduler pins were drawn at a width that M6 and M7 do not
-allow (1,542 violations, one at each pin), and the 562 `fwd_` pins crowded
-three of the tower's gaps. With both fixed, the place stage's short global
-route left 45 overflows after five rounds (top-place-22b), against 533 for
-top-place-20; its tree stage (top-route-23) reads -102.9 ps setup and
-+8.3 ps hold on placement parasitics, about as top-route-21's did, and its
-ten global-route rounds left 44 overflows (406 in top-route-21) and its
-two detailed-route rounds 10,780 violations (22,317 in top-route-21), 92%
-of them in the tower. Ten rounds of the router from the same global route
-left 175 violations (runs/2026-12-22-make-signoff.rst), so the route and
-ECO stages now let the router run its rounds to the end (commit 1047a57);
-with that, the route stage on the same tree (top-route-24) left 20
-violations after 58 rounds (2 h 57 min), with setup -277.1 ps and hold
--105.8 ps at FF extracted before the ECO; its ECO stage had not ended when
-the machine that held it was replaced, and its databases were lost. The ECO stage, run on the top for the first
-time, stopped on a net feeding a shift hold chain and then on kept wires;
-both are fixed in the top's ECO settings (review F25).
+## Status
 
-`make signoff` has been run from a clean checkout (make-signoff-1, started
-at commit 1bd6d43 and fast-forwarded before the top's ECO stage to
-e7a7ad2, whose differences touch only the top's ECO settings and
-documents; runs/2026-12-22-make-signoff.rst). Its partition, a build of
-the same inputs that differs from the partition of record from placement
-on, signs off: SIGNOFF PASS, 28 checks, setup +11.4 ps, hold +1.2 ps. Its
-top was routed with the cap of two router rounds then in force (11,200
-violations), and its ECO stage's new route of every net with two rounds,
-and a late shift-hold round, left 160,598; its final stage streamed the
-GDS, and the scan shift and four-state simulations pass on its final
-netlist. The top's sign-off ends SIGNOFF FAIL with 22 checks passing
-(levels among them, on the run's own partition sign-off) and routing, DRC,
-LVS (1,592 shorts), slack (setup -756.3 ps, hold -15.5 ps at FF), clocks,
-slews and IR (23.7%) open, and record failing against top-route-21's
-figures; so `make signoff` fails, as it must on those misses. Its own
-target scripts were still running when the machine that held the run was
-replaced, and their outputs were lost with its build folder: of them, only
-the clock check (FAIL, 22 items, pool SRAM offsets up to 200 ps off) and
-flat timing at func SS (FAIL, setup -756.3 ps, -606.9 ps across the
-partition edge) had been read from the log; the others' results are not
-known.
-On the replaced machine the partition was built again from an empty
-build folder at commit cce3623 (2 h 19 min on 8 threads) and signed off
-with the same figures as make-signoff-1's partition (SIGNOFF PASS, 28
-checks, setup +11.4 ps, hold +1.2 ps; runs/2026-12-22-make-signoff.rst),
-so its stages repeat exactly across machines; the top was not built
-again.
-In the next session the build folder was empty once more. The partition was
-built a third time (partition-rebuild-2, 2 h 49 min on 8 threads beside the
-top's runs) and signed off with the same figures again (SIGNOFF PASS, 28
-checks, setup +11.4 ps, hold +1.2 ps; runs/2026-12-22-early-views.rst).
-Its sign-off was then run with `--record` (SIGNOFF PASS, 27 checks, record
-not applicable in the recording run), so partition-rebuild-2, the build
-that `make` gives from a clean checkout, is now the partition of record in
-runs/signoff.csv in place of run 6 after partition-eco-14.
-The top now floorplans and places on partition views written after the
-partition's tree (commit 66e9a4f), so that it starts while the partition
-routes; its tree and later stages read the routed partition's views, whose
-core_clk insertion is 112 ps above the early ones'. A registered per-pair
-select for the forward read's gather (review F26) met setup at placement
-but raised the placement's global-route overflow from 57 to 783, and was
-reverted (f2ad163). The top was placed again on the reverted RTL (the same
-placement as the trial top-place-25-ab: setup -17.3 ps, 57 overflows) and
-its tree stage (top-route-26) on the routed partition's views reads
-setup -143.8 ps (core_clk_pin, paths to and from the partitions) and -90.7 ps (core_clk) at SS and hold
-+4.8 ps at FF on placement parasitics, with core_clk skew of 286.0 ps;
-its global route left 31 overflows after ten rounds (44 in top-route-23)
-and -186.0 ps setup after repair; its detailed route had not ended at this
-commit, so this session has no routed top.
+The design is **not signed off**. Figures here come from the runs that
+they name, and this section was last written at the commit that changed
+it; runs/runs.csv and the run records in runs/ hold every figure.
+
+- RTL: frozen at commit 999ea32 (runs/2026-12-21-rtl-freeze.rst), with
+  the outline of 604.8 x 591.12 um as a die-area goal in the top's
+  sign-off configuration. A registered forward-read select (review F26)
+  was tried and reverted (f2ad163); the RTL is unchanged since the
+  freeze.
+- Partition `wdb_subchannel`: partition-rebuild-2, built from an empty
+  build folder by `make`, is the partition of record in
+  runs/signoff.csv (`signoff run --record`: SIGNOFF PASS, 27 checks,
+  setup +11.4 ps, hold +1.2 ps; runs/2026-12-22-early-views.rst). Its
+  sign-off was run again as the first part of `make signoff` on
+  2026-12-23 (SIGNOFF PASS, 28 checks, 2,045 s, the same figures;
+  runs/2026-12-23-top-route-26.rst). Its hold buffers (8.50%), core_clk
+  skew (107.6 ps) and insertion (444.4 ps), which the project's own
+  scripts measure, stay over their targets (signoff/pending).
+- Top `svendborg_wdb`: top-route-26 (placement on the partition's early
+  views, tree and later stages on the routed partition's views) was
+  globally routed with 31 overflows after ten rounds, and its route
+  stage, now stopped after the router's fifth round, left 1,296
+  violations (runs/2026-12-23-top-route-26.rst). Its ECO stage, which
+  repairs and then routes every net again, reached setup -164.4 ps and
+  hold +10.0 ps on the route's extraction and was still in its detailed
+  route (3,433 violations after seven rounds) at this commit. The route
+  stage's database was taken through the final stage without the ECO
+  (top-route-26-noeco, as top-route-21 was): setup -323.2 ps at SS,
+  hold -79.4 ps at FF, and its sign-off had not ended at this commit.
+  Setup is set by the forward read's gather from the tower's SRAM
+  columns (reviews F17, F26).
+- `make signoff` from a clean checkout has run once (make-signoff-1,
+  runs/2026-12-22-make-signoff.rst); its own target scripts did not end
+  before that machine was replaced.
 
 ## Targets and results
 
@@ -137,58 +83,40 @@ Closed: the specification and interface (doc/), the review table with its
 covering runs, the two Murphi models (`make model`, no error), the reference
 model and its tracker case, the full-size RTL of both levels, frozen at commit
 999ea32, constraints by mode, synthesis and the project's floorplan, grid,
-scan, placement, tree, routing, ECO and final stages, placed timing within 5%
-of the period at both levels, `signoff run --early` on the placed partition
-and the top's netlist, the testbench (all runs pass), the mutant bars and
-coverage (in CI), the scan shift simulation and the four-state reset
-simulation (scripts/scan_shift.py, tb/*_xcheck_tb.sv), the own target
-scripts, each seen failing on its bad input (`make check-faults`, `make
-scan-faults`, `make xcheck-fault`), and the outline with its die-area goal.
-The partition's sign-off (partition-rebuild-2, recorded; run 6 after
-partition-eco-14 before it) passes every check that the command makes, its slack and clock pin slew included, and its SRAM
-offsets meet the skew schedule. The floorplan check (scripts/check_floorplan.tcl) passes on the top's
-placement; its top-only items have not been seen failing on a damaged
-top, as its partition items have on a damaged partition. The top has been
-routed (with violations) and streamed to GDS twice (top-route-17b,
-top-route-21); its grid check passes (the rails
-of review F22), and the scan shift and four-state simulations pass on the
-final netlist of top-route-21.
+scan, placement, tree, global route, detailed route, ECO and final stages,
+placed timing within 5% of the period at both levels, `signoff run --early`
+on the placed partition and the top's netlist, the testbench (all runs
+pass), the mutant bars and coverage (in CI), the scan shift simulation and
+the four-state reset simulation (scripts/scan_shift.py,
+tb/*_xcheck_tb.sv), the own target scripts, each seen failing on its bad
+input (`make check-faults`, `make scan-faults`, `make xcheck-fault`), and
+the outline with its die-area goal. The partition's sign-off
+(partition-rebuild-2) passes every check that the command makes, and its
+SRAM offsets meet the skew schedule. Utilization (55.1%), channels
+(8.64 um), SLVT share (0% at both levels) and the top's hold buffers
+(7.06% on top-route-26-noeco) meet their targets.
 
-Open: the top's routing, which the detailed router has not converged on
-(22,317 violations after two rounds on top-route-21, crowded in the tower's
-channels at the gap over SRAM row 1), so its LVS, slack, slews and clock
-checks fail in sign-off (signoff/pending); the global route handed over with
-406 overflows (44 on the newer placement), against the rule of no overflow, and the ECO stage has not run
-on the top; the floorplan fixes of top-place-22b have been taken through
-the route stage only (top-route-23: 10,780 violations after two
-detailed-route rounds, 92% of them in the tower; top-route-24, with the
-router's rounds to the end, 20 after 58 rounds); the
-top's ECO stage, whose new route of every net started from twice the route
-stage's count and whose late shift-hold round found 1,973 pins in
-make-signoff-1, and its setup (-220 ps extracted before the ECO, on the
-forward read's gather from the tower, where a registered per-pair select
-was tried and reverted for its congestion, F26); the top's insertion of
-1,092.7 ps against 600 ps (F20), its skew across the hierarchy (276.1 ps)
-and 14 of its 16 pool SRAM offsets, and its port budgets without a top
-register (F21); the partition's clock skew of 107.6 ps and insertion of
-444.4 ps (review F18) and its hold buffers at 8.54% (signoff/pending); the
-partition's port budgets in doc/specification.rst (826 ps on the top's
-buses, 570 ps on `sch_`) differ from those in its SDC (700 and 550 ps), and
-flat timing on top-route-21 misses across the partition edge by up to
-213 ps (setup) and 38 ps (hold), so neither split is met yet (F23); the stages
+Open: a top routed clean through its ECO: the ECO's detailed route of every
+net converges slowly (top-route-26), and a top run from the tree to GDS
+takes more than a session on this flow; the top's sign-off on a routed
+and repaired database (top-route-26-noeco has no ECO repair); the top's
+setup (-323.2 ps before repair, -164.4 ps after the ECO's repairs, on the
+forward read's gather, F17 and F26); the top's insertion of 1,092.7 ps
+against 600 ps (F20), its skew across the hierarchy (276.1 ps on
+top-route-21) and its pool SRAM offsets, and its port budgets without a
+top register (F21); the partition's clock skew (107.6 ps), insertion
+(444.4 ps, F18) and hold buffers (8.50%); the partition's port budgets,
+which differ between doc/specification.rst and its SDC (F23); the stages
 other than the ECO stage read the SDC before any parasitics, so their port
 budgets hang on another reference register than sign-off's; the summed IR
-drop, which the route's shorts taint (23.4%); and `make signoff` from a
-clean checkout, which has run once (make-signoff-1) but on a top routed
-with the old two-round cap. The drain rate holds at 2.000 PHY
-cycles a line on the workload's default seed but measures 2.01 to 2.03 on
-three other seeds (review finding F6). CI (`.ci/run` on a fresh clone of
-commit 66e9a4f, empty HOME) passed in 18 min 54 s, beside the top's tree
-stage on 7 cores (11 min 3 s alone on 0957dd9); in a clone outside the
-project's folder, sign-off's lock check reads not applicable.
-doc/design_review.rst lists the open weaknesses (F12 to F26). Sign-off's RTL
-bench runs start from all-zero register values, so only its gate-level runs
-exercise random start values (F19).
+drop; and a `make signoff` from a clean checkout whose own target scripts
+end. The drain rate holds at 2.000 PHY cycles a line on the workload's
+default seed but measures 2.01 to 2.03 on three other seeds (review finding
+F6). CI (`.ci/run` on a fresh clone of commit 66e9a4f, empty HOME) passed
+in 18 min 54 s; in a clone outside the project's folder, sign-off's lock
+check reads not applicable. doc/design_review.rst lists the open weaknesses
+(F12 to F26). Sign-off's RTL bench runs start from all-zero register
+values, so only its gate-level runs exercise random start values (F19).
 
 ## Use
 
@@ -202,7 +130,7 @@ only, `rumur` (Debian package). OpenROAD-flow-scripts is taken from
 |---|---|
 | `make ci` | The test command: sign-off's lock, design and bench checks on both levels, mutants and coverage at the top, the model self-test, the partition through placement with its early sign-off run and the floorplan and scan check, the top's early run, and the floorplan check on a damaged copy |
 | `make place` | Synthesis, floorplan, grid, scan and placement of both levels |
-| `make cts`, `make route`, `make eco`, `make final` | Clock trees with the skew schedule, global and detailed routing with fill, the ECO repair of the routed database, and the final database, netlist and GDS |
+| `make cts`, `make grt`, `make route`, `make eco`, `make final` | Clock trees with the skew schedule, global routing with its repair, detailed routing with fill, the ECO repair of the routed database, and the final database, netlist and GDS |
 | `make signoff` | Every level through `make final`, `signoff run` on each (the partition's while the top is built, 6 cores each), the scan simulations and the own target scripts; each writes its exit status to build/signoff/status, and any miss fails the target at the end |
 | `make check-targets`, `make check-faults` | The own target scripts (utilization, channels, SLVT share, hold buffers, summed IR drop, clocks, flat timing), and each on its bad input |
 | `make scan-shift`, `make xcheck`, `make scan-faults`, `make xcheck-fault` | Scan shift simulation through every chain, the four-state reset simulation, and each on its bad input |
