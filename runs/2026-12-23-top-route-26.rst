@@ -130,7 +130,7 @@ The top without its ECO (top-route-26-noeco)
 Since the ECO's detailed route would not end in time for a sign-off in
 this session, the route stage's database (1,296 violations, no ECO) was
 taken through the final stage and sign-off in a second worktree of
-commit ``16fab08`` (build folder ``/var/cache/noeco-build``, partition
+commit ``08b5a33`` (build folder ``/var/cache/noeco-build``, partition
 folder and partition sign-off linked from the main build folder), as
 top-route-21 was: the route stage's ``5_route.odb`` was copied in as
 ``5_eco.odb`` and ``make final-svendborg_wdb`` was run with every
