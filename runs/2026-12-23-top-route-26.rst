@@ -110,19 +110,27 @@ at 47.7 minutes into the stage:
 .. code-block:: text
 
    round   violations   minutes
-   0          55,744      about 21
-   1          14,828      about 23
+   0          55,744      28.8
+   1          14,828      25.1
    2          13,298      12.5
    3           5,599      14.0
    4           4,329      11.4
-   5           3,865
-   6           3,433
+   5           3,865      10.6
+   6           3,433      11.4
+   7           3,174      10.6
+   8           2,940      18.4 (beside the sign-off below)
+   9           2,490      21.5
 
 The first round ended at 55,744 violations, against 112,627 after
 make-signoff-1's ECO route along the changed nets' separate guides and
 48,869 in this run's route stage. The router converges more slowly than
-in the route stage (1,296 after five rounds there): each round took 11
-to 14 minutes, with two to six threads busy in its last part.
+in the route stage (1,296 after five rounds there): each round took 10
+to 14 minutes alone, with two to six threads busy in its last part. At
+that pace the route, the late shift-hold round and the extraction would
+not have ended within the session, so the stage was stopped at 03:27,
+after round 9, to give its 21 GB and its cores to the sign-off and the
+flat timing of the top without the ECO; the ECO stage of top-route-26
+has no database.
 
 The top without its ECO (top-route-26-noeco)
 --------------------------------------------
@@ -165,3 +173,30 @@ on partition-rebuild-2 and this top):
    SLVT            PASS  0.0% at both levels (at most 25%)
    hold buffers    FAIL  partition 8.50% (under 8%)
                    PASS  top 7.06% (under 10%)
+
+The clock check (``make check-clocks``, scripts/check_clocks.tcl on
+sign-off's extraction at SS of partition-rebuild-2 and of
+top-route-26-noeco):
+
+.. code-block:: text
+
+   partition core_clk skew     107.4 ps   FAIL (at most 80)
+   partition phy_clk, ring_clk 18.9, 34.9 ps
+   partition SRAM offsets      -59.9 and -50.1 ps (scheduled -60) pass
+   core_clk across hierarchy   219.2 ps   FAIL (at most 100; 276.1 on
+                                          top-route-21)
+   ring_clk across hierarchy   86.6 ps
+   core_clk insertion          1,007.5 ps FAIL (at most 600; 1,092.7 on
+                                          top-route-21)
+   phy_clk insertion           327.5 to 328.5 ps
+   pool SRAM offsets           14 of 16 more than 15 ps off the
+                               scheduled -60 ps, from -76.5 to +37.9 ps
+                               (pairs 1, 3, 4 and 5 late by 76 to 98 ps)
+
+The scan shift simulation through every chain and the four-state reset
+simulation (``make -k scan-shift xcheck SCAN_STAGE=6_final``, the third
+part of ``make signoff``) pass on the final netlists of
+partition-rebuild-2 and top-route-26-noeco: 104 of 104 chains traced,
+84,476 of 84,476 flops, no lockup latch; XCHECK PASS at both levels
+(top: 6,499 samples, 0 errors, 285 control bits unknown at the start,
+none after reset).

@@ -38,8 +38,9 @@ it; runs/runs.csv and the run records in runs/ hold every figure.
   stage, now stopped after the router's fifth round, left 1,296
   violations (runs/2026-12-23-top-route-26.rst). Its ECO stage, which
   repairs and then routes every net again, reached setup -164.4 ps and
-  hold +10.0 ps on the route's extraction and was still in its detailed
-  route (3,433 violations after seven rounds) at this commit. The route
+  hold +10.0 ps on the route's extraction; its detailed route of every
+  net converged too slowly to end in the session and was stopped after
+  ten rounds (2,490 violations), so it has no database. The route
   stage's database was taken through the final stage without the ECO
   (top-route-26-noeco, as top-route-21 was): setup -323.2 ps at SS,
   hold -79.4 ps at FF, and its sign-off had not ended at this commit.
