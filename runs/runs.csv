@@ -94,3 +94,16 @@ date,run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-23,top-route-26,svendborg_wdb,eco repairs (route stage's extraction; round 3),-164.4,,10.0,,,
 2026-12-23,top-route-26,svendborg_wdb,eco global route of every net (ten rounds),,,,649,,
 2026-12-23,top-route-26-noeco,svendborg_wdb,final (route stage's database without the ECO),-323.2,-52844.2,-79.4,,,9392
+2026-12-23,partition-rebuild-3,wdb_subchannel,cts (empty build folder at 5c9cb71; 8 threads),9.6,0.0,8.4,,,7513
+2026-12-23,partition-rebuild-3,wdb_subchannel,global route (after repair),-19.0,-33.5,1.3,,,7647
+2026-12-23,partition-rebuild-3,wdb_subchannel,final (flow report before sign-off's extraction),6.0,0.0,-9.5,,0,7723
+2026-12-23,partition-rebuild-3,wdb_subchannel,sign-off (SIGNOFF PASS 28 checks; not recorded),6.0,,2.2,,0,7723
+2026-12-23,partition-tap-1,wdb_subchannel,cts (feed buffer on each SRAM tap; placement of partition-rebuild-3),9.1,0.0,7.7,,,7494
+2026-12-23,partition-tap-1,wdb_subchannel,global route (after repair),-7.0,-42.8,-13.4,,,7555
+2026-12-23,partition-tap-1,wdb_subchannel,final (flow report before sign-off's extraction),0.0,0.0,-9.0,,0,7598
+2026-12-23,partition-tap-1,wdb_subchannel,sign-off (SIGNOFF FAIL: slack; hold -0.08 ps at FF on enq_addr[6]),0.04,,-0.08,,0,7598
+2026-12-23,top-route-27,svendborg_wdb,place (partition-rebuild-3 early views; repeats top-place-26; 7 threads),-17.3,-17.3,-18.6,,,
+2026-12-23,top-route-27,svendborg_wdb,cts (partition-rebuild-3 routed views; 7 threads),-141.4,-95339.7,4.8,,,9021
+2026-12-23,top-route-27,svendborg_wdb,global route (after repair),-376.5,-107367.5,-116.9,56,,9392
+2026-12-23,top-route-27,svendborg_wdb,route (router stopped after round 4; 14 threads),,,,,1508,
+2026-12-23,top-route-27-noeco,svendborg_wdb,final (route stage's database without the ECO),-500.9,-114917.4,-132.8,,,9392

@@ -10,7 +10,7 @@ subchannel partition `wdb_subchannel` is hardened once and placed eight times
 in a row along the south edge; the top `svendborg_wdb` holds the 16 pool SRAMs,
 ingest, forward return and the register ring root in a tower at the east end.
 
-![Top with its eight partitions, top-route-26 taken to GDS without its ECO (router violations remain)](runs/2026-12-23-top-route-26-noeco.png)
+![Top with its eight partitions, top-route-27 taken to GDS without its ECO (router violations remain)](runs/2026-12-23-top-route-27-noeco.png)
 
 ## Status
 
@@ -23,32 +23,33 @@ it; runs/runs.csv and the run records in runs/ hold every figure.
   sign-off configuration. A registered forward-read select (review F26)
   was tried and reverted (f2ad163); the RTL is unchanged since the
   freeze.
-- Partition `wdb_subchannel`: partition-rebuild-2, built from an empty
-  build folder by `make`, is the partition of record in
-  runs/signoff.csv (`signoff run --record`: SIGNOFF PASS, 27 checks,
-  setup +11.4 ps, hold +1.2 ps; runs/2026-12-22-early-views.rst). Its
-  sign-off was run again as the first part of `make signoff` on
-  2026-12-23 (SIGNOFF PASS, 28 checks, 2,045 s, the same figures;
-  runs/2026-12-23-top-route-26.rst). Its hold buffers (8.50%), core_clk
-  skew (107.6 ps) and insertion (444.4 ps), which the project's own
-  scripts measure, stay over their targets (signoff/pending).
-- Top `svendborg_wdb`: top-route-26 (placement on the partition's early
-  views, tree and later stages on the routed partition's views) was
-  globally routed with 31 overflows after ten rounds, and its route
-  stage, now stopped after the router's fifth round, left 1,296
-  violations (runs/2026-12-23-top-route-26.rst). Its ECO stage, which
-  repairs and then routes every net again, reached setup -164.4 ps and
-  hold +10.0 ps on the route's extraction; its detailed route of every
-  net converged too slowly to end in the session and was stopped after
-  ten rounds (2,490 violations), so it has no database. The route
-  stage's database was taken through the final stage without the ECO
-  (top-route-26-noeco, as top-route-21 was): setup -323.2 ps at SS,
-  hold -79.4 ps at FF, and its sign-off had not ended at this commit.
-  Setup is set by the forward read's gather from the tower's SRAM
-  columns (reviews F17, F26).
+- Partition `wdb_subchannel`: partition-rebuild-3, built by `make` from
+  an empty build folder at commit 5c9cb71 in 1 h 39 min, passes its
+  sign-off (SIGNOFF PASS, 28 checks, setup +6.0 ps, hold +2.2 ps;
+  runs/2026-12-23-rebuild-3.rst). runs/signoff.csv still holds
+  partition-rebuild-2 (setup +11.4 ps), built before the global and
+  detailed routes became stages of their own. Its core_clk skew
+  (105.1 ps), insertion (442.9 ps) and hold buffers (8.50%), which the
+  project's own scripts measure, stay over their targets
+  (signoff/pending). A feed buffer on each counter SRAM tap
+  (partition-tap-1) met the hold-buffer target (7.04%) and left 99.9 ps
+  of skew, but missed sign-off hold by 0.08 ps at one input, so it is
+  kept as a trial (flow/trials/schedule_feed.patch) and not in the flow.
+- Top `svendborg_wdb`: top-route-27 was built by `make route` on
+  partition-rebuild-3 (56 global-route overflows, 1,508 router
+  violations after the route stage's five rounds) and taken through the
+  final stage without its ECO, whose detailed route of every net takes
+  longer than a session (top-route-27-noeco: setup -500.9 ps at SS,
+  hold -132.8 ps at FF). Setup is set by the forward read's gather from
+  the tower's SRAM columns (reviews F17, F26), whose slack moved by
+  178 ps between top-route-26 and top-route-27 on the same placement.
+  Its sign-off result is in runs/2026-12-23-rebuild-3.rst.
 - `make signoff` from a clean checkout has run once (make-signoff-1,
   runs/2026-12-22-make-signoff.rst); its own target scripts did not end
-  before that machine was replaced.
+  before that machine was replaced. A whole run takes longer than a
+  session on this flow, since the top's ECO does.
+- CI: `.ci/run` on a fresh clone of 5c9cb71 with an empty HOME passed
+  in 13 min.
 
 ## Targets and results
 
@@ -68,15 +69,15 @@ in it; a dash means that the stage that measures the target has not run yet.
 | Top setup slack at placement, SS, ideal clocks | no worse than -55 ps | +9.3 ps | runs/2026-12-21-top-route.rst, run 17 |
 | Top global route | no overflow | 44 after the route stage's ten rounds on the placement of top-place-22b (top-route-23: pins at wire width, `fwd_` pins shared over the gaps), 45 after the place stage's five; 406 after ten rounds in top-route-21 | runs/2026-12-21-top-route-21.rst |
 | Partition setup and hold after the tree and global route, SS and FF, estimated | met | tree +9.6 ps, +8.4 ps; global route -19.0 ps, +1.2 ps | runs/2026-12-21-partition-third-pass.rst, run 6 |
-| Routing violations, DRC, LVS | none, pass, pass | partition: none, pass, pass (run 6 after partition-eco-14); top: 22,317 router violations after two rounds, 17 of 20 DRC rule groups fail, LVS 1,044 shorts (top-route-21; 40,175 violations in the trial top-route-17b); 10,780 after two rounds on top-route-23, 175 after ten in a trial from its global route, 20 after 58 in the route stage of top-route-24; 160,598 after make-signoff-1's ECO stage, whose sign-off finds 17 of 20 DRC rule groups failing and 1,592 LVS shorts | `signoff run` on each level, runs/2026-12-21-top-route-21.rst, runs/2026-12-22-make-signoff.rst |
-| Partition utilization | 54% routed | 55.1% (52 to 56% accepted) | scripts/check_utilization.tcl on the partition's 6_final.odb, run 6 after partition-eco-14 and partition-rebuild-2 |
+| Routing violations, DRC, LVS | none, pass, pass | partition: none, pass, pass (partition-rebuild-3); top: 1,508 router violations after the route stage's five rounds, 10 DRC rule groups failing with 179 markers and 122 LVS shorts (top-route-27-noeco, no ECO); earlier: 1,296 after five rounds (top-route-26), 20 after 58 rounds in the route stage of top-route-24, 22,317 after two rounds with 17 of 20 DRC rule groups failing (top-route-21) | `signoff run` on each level, runs/2026-12-23-rebuild-3.rst, runs/2026-12-22-make-signoff.rst |
+| Partition utilization | 54% routed | 55.1% (52 to 56% accepted) | scripts/check_utilization.tcl on the partition's 6_final.odb, partition-rebuild-2 and partition-rebuild-3 |
 | Scan chains | at most 1,000 flops | partition: 12 chains, longest 946; top: 8 own chains, 104 in all | scripts/scan_shift.py: shift and four-state reset simulations pass on the partition's run-6 final netlist and on the top's final netlist of top-route-21 (104 chains, 84,476 flops) |
 | Channels between partitions | at most 10 um | 8.64 um | scripts/check_channels.tcl on the 6_final.odb of top-route-21, and on the floorplan of this session's top (`make check-channels TARGET_STAGE=2_floorplan`) |
-| SLVT share | at most 25% of cells | 0% (partition run 6 after partition-eco-14 and partition-rebuild-2, top top-route-21) | scripts/check_slvt.tcl |
-| Setup and hold in both modes, SS and FF, routed | met | partition run 6 after partition-eco-14: setup +6.4 ps at SS, hold +2.1 ps at FF, shift hold +1.0 ps at FF (met); top-route-21 without ECO, flat with partition-eco-14: setup -324.4 ps at SS, hold -180.2 ps at SS and -178.4 ps at FF, shift hold -409.0 ps at SS; across a partition edge -213.2 ps setup and -38.3 ps hold in func | scripts/flat_timing.tcl on sign-off's extraction of each level, runs/2026-12-21-top-route-21.rst |
-| Skew, insertion delay, skew schedule | 80/100 ps, 600 ps, 15 ps | partition run 6 after partition-eco-14: core_clk skew 107.6 ps, 444.4 ps from its own port (both miss), SRAM offsets -53.8 and -57.6 ps (pass); top top-route-21: core_clk skew across the hierarchy 276.1 ps, ring_clk 106.4 ps, insertion 1,092.7 ps from the top's port (phy_clk 327.1 to 328.8 ps, pass), 14 of 32 SRAM offsets miss, all pool SRAMs | scripts/check_clocks.tcl on sign-off's extraction of each level |
-| Hold buffers | under 8% (partition), 10% (top) | partition 8.54% (run 6 after partition-eco-14, miss), 8.50% (partition-rebuild-2, miss); top 6.28% (top-route-21, pass, with hold unmet by 178 ps and no ECO repair; 10.39% on the trial top-route-17b) | scripts/check_hold_buffers.tcl on each level's 6_final.odb |
-| Static IR drop | 1% partition, 2% top, 3% summed | partition 0.62% on VSS, 0.45% on VDD (run 6 after partition-eco-14); top 22.8% on VSS and 22.7% on VDD (top-route-21), with VDD and VSS shorted through signal wires in its route; summed 23.4% (miss) | `signoff run` on each level; scripts/check_ir_sum.py on the two sign-off reports |
+| SLVT share | at most 25% of cells | 0% (partition-rebuild-3, top-route-27-noeco) | scripts/check_slvt.tcl |
+| Setup and hold in both modes, SS and FF, routed | met | partition-rebuild-3: setup +6.0 ps at SS, hold +2.2 ps (sign-off, met); top-route-27-noeco without ECO, flat with partition-rebuild-3: func setup -500.9 ps at SS, hold -124.3 ps at SS and -132.8 ps at FF; across a partition edge -208.8 ps setup at SS (drain feed beat data into partition 5) and -75.7 ps hold at FF (sch_act_row into partition 4); sign-off on the top alone: shift hold -268.5 ps at SS | scripts/flat_timing.tcl on sign-off's extraction of each level, runs/2026-12-23-rebuild-3.rst |
+| Skew, insertion delay, skew schedule | 80/100 ps, 600 ps, 15 ps | partition-rebuild-3: core_clk skew 105.1 ps, 442.9 ps from its own port (both miss), SRAM offsets -56.0 and -59.0 ps (pass); top-route-27-noeco: core_clk skew across the hierarchy 231.9 ps (miss), ring_clk 98.7 ps, insertion 1,027.9 ps from the top's port (miss; phy_clk 326.0 to 327.5 ps, pass), 15 of 16 pool SRAM offsets miss (-85.5 to +69.5 ps against -60) | scripts/check_clocks.tcl on sign-off's extraction of each level |
+| Hold buffers | under 8% (partition), 10% (top) | partition 8.50% (partition-rebuild-3, miss; 7.04% on the trial partition-tap-1, which misses sign-off hold by 0.08 ps); top 7.05% (top-route-27-noeco, pass, with hold unmet by 133 ps and no ECO repair) | scripts/check_hold_buffers.tcl on each level's 6_final.odb |
+| Static IR drop | 1% partition, 2% top, 3% summed | partition 0.62% (partition-rebuild-3); top 22.7% on VDD and 22.9% on VSS (top-route-27-noeco), with VDD and VSS joined to signal nets by its route's shorts; summed 23.4% on top-route-21 (miss) | `signoff run` on each level; scripts/check_ir_sum.py on the two sign-off reports |
 
 ## What is closed and what is open
 
@@ -92,32 +93,35 @@ the four-state reset simulation (scripts/scan_shift.py,
 tb/*_xcheck_tb.sv), the own target scripts, each seen failing on its bad
 input (`make check-faults`, `make scan-faults`, `make xcheck-fault`), and
 the outline with its die-area goal. The partition's sign-off
-(partition-rebuild-2) passes every check that the command makes, and its
+(partition-rebuild-3) passes every check that the command makes, and its
 SRAM offsets meet the skew schedule. Utilization (55.1%), channels
 (8.64 um), SLVT share (0% at both levels) and the top's hold buffers
-(7.06% on top-route-26-noeco) meet their targets.
+(7.05% on top-route-27-noeco) meet their targets.
 
 Open: a top routed clean through its ECO: the ECO's detailed route of every
 net converges slowly (top-route-26), and a top run from the tree to GDS
 takes more than a session on this flow; the top's sign-off on a routed
-and repaired database (top-route-26-noeco has no ECO repair); the top's
-setup (-323.2 ps before repair, -164.4 ps after the ECO's repairs, on the
-forward read's gather, F17 and F26); the top's insertion of 1,092.7 ps
-against 600 ps (F20), its skew across the hierarchy (276.1 ps on
-top-route-21) and its pool SRAM offsets, and its port budgets without a
-top register (F21); the partition's clock skew (107.6 ps), insertion
-(444.4 ps, F18) and hold buffers (8.50%); the partition's port budgets,
-which differ between doc/specification.rst and its SDC (F23); the stages
-other than the ECO stage read the SDC before any parasitics, so their port
-budgets hang on another reference register than sign-off's; the summed IR
-drop; and a `make signoff` from a clean checkout whose own target scripts
-end. The drain rate holds at 2.000 PHY cycles a line on the workload's
-default seed but measures 2.01 to 2.03 on three other seeds (review finding
-F6). CI (`.ci/run` on a fresh clone of commit 66e9a4f, empty HOME) passed
-in 18 min 54 s; in a clone outside the project's folder, sign-off's lock
-check reads not applicable. doc/design_review.rst lists the open weaknesses
-(F12 to F26). Sign-off's RTL bench runs start from all-zero register
-values, so only its gate-level runs exercise random start values (F19).
+and repaired database (top-route-27-noeco has no ECO repair, and its
+sign-off finds 122 LVS shorts, 179 DRC markers and 863 slews over the
+limit); the top's setup (-500.9 ps on top-route-27-noeco, -323.2 ps on
+top-route-26 before repair and -164.4 ps after the ECO's repairs, on the
+forward read's gather, F17 and F26) and its hold in both modes; the
+top's insertion of 1,027.9 ps against 600 ps (F20), its skew across the
+hierarchy (231.9 ps) and its pool SRAM offsets, and its port budgets
+without a top register (F21); the partition's clock skew (105.1 ps),
+insertion (442.9 ps, F18) and hold buffers (8.50%); the partition's port
+budgets, which differ between doc/specification.rst and its SDC (F23);
+the stages other than the ECO stage read the SDC before any parasitics,
+so their port budgets hang on another reference register than
+sign-off's; the summed IR drop; and a `make signoff` from a clean
+checkout whose own target scripts end. The drain rate holds at 2.000 PHY
+cycles a line on the workload's default seed but measures 2.01 to 2.03
+on three other seeds (review finding F6). CI (`.ci/run` on a fresh clone
+of commit 5c9cb71, empty HOME) passed in 13 min; in a clone outside the
+project's folder, sign-off's lock check reads not applicable.
+doc/design_review.rst lists the open weaknesses (F12 to F26). Sign-off's
+RTL bench runs start from all-zero register values, so only its
+gate-level runs exercise random start values (F19).
 
 ## Use
 
