@@ -153,10 +153,24 @@ and was signed off (``signoff run signoff/wdb_subchannel.toml -j 6``,
 Sign-off's one miss is hold at FF in both modes on the input port
 ``enq_addr[6]`` into ``enq_addr_q[6]``, by 0.08 ps, where the ECO had
 repaired hold to its 10 ps margin on its own extraction. The routed
-spread kept only 5 ps of the tree stage's 29 ps gain: the latest sinks
-after the route lie 25 ps later than the tree stage's estimate, where
-partition-rebuild-3's did not move, and which sinks they are was not
-traced. The feeds halved the ECO's cells and brought the hold buffers
+spread kept only 5 ps of the tree stage's 29 ps gain. The latest routed
+sinks of both partitions are the 37 flops of one write-queue address
+entry behind ``u_write_queue.g_address[9].u_gate.u_icg``: 435.7 to
+439.3 ps in partition-tap-1 and 439.7 to 442.9 ps in
+partition-rebuild-3, against 399.4 to 402.5 ps on the tree stage's
+estimate in both. The gate's output net is routed 69.3 um long on M4
+and M5 between pins 36.2 um apart (the global route's guide already
+swings east to x 37 um), with 13.6 fF against the 6.1 fF estimated,
+which slows the gate and the buffer behind it by 25 ps; the trunk net
+above the gate, routed partly on M3, adds 9 ps. The address gates 26,
+27, 3, 25 and 31 show the same detour. The ungated registers that the
+feeds moved end at 408.0 ps after the route (441.2 ps in
+partition-rebuild-3), so the feeds hold; in partition-rebuild-3 the
+address entry was hidden behind a leaf that the ECO's leaf buffer
+copies took back from 442.9 to 410.4 ps. These figures come from a
+walk up each sink's clock branch on sign-off's extraction and on the
+tree stage's database; why the global router sends these short gated
+nets round a detour was not looked into. The feeds halved the ECO's cells and brought the hold buffers
 under their target, but the partition fails sign-off, so the change is
 not taken into the flow. It is kept as ``flow/trials/schedule_feed.patch``
 for a run whose ECO holds the port paths with sign-off's margin.
@@ -282,8 +296,8 @@ Sign-off of top-route-27-noeco
 
 ``signoff run signoff/svendborg_wdb.toml -j 12`` in the worktree, from
 07:55, on the final GDS of top-route-27-noeco with partition-rebuild-3's
-sign-off beside it (``build/signoff/svendborg_wdb.log``). Items that
-had ended at 09:05:
+sign-off beside it (``build/signoff/svendborg_wdb.log``), 07:55 to
+09:10 (4,435 s):
 
 .. code-block:: text
 
@@ -306,6 +320,21 @@ had ended at 09:05:
                 M5 vertical spacing 36, V5 spacing 29, M6 spacing 32
    ir           22.7% on VDD and 22.9% on VSS at (479, 419) um (at most 2),
                 with VDD and VSS joined to signal nets by the route's shorts
+   routing      31 of 35 items fail: end-of-line keep-outs (M2 192, M3 126,
+                M4 199, M5 75) and cut spacing and shorts on V2 to V6, most
+                of them in the tower beside pool SRAM pair 4 (x 545 to
+                550 um)
+   record       setup and hold off top-route-21's recorded figures
+   passed too   levels (partition-rebuild-3's own run), goals
+
+   SIGNOFF FAIL svendborg_wdb (not signed off): 22 passed; failed: record;
+   open: routing, ir, drc, lvs, slack, clocks, electrical; not applicable:
+   frozen, antenna, rebuilt, faults
+
+This is the first complete sign-off of a top whose route stage ran five
+rounds. Against make-signoff-1's top (two rounds, then its ECO), DRC
+fell from 17 of 20 rule groups to 10 with 179 markers, and LVS from
+1,592 shorts to 122.
 
 Flat timing (``make check-flat-timing`` in the worktree, both levels'
 final netlists and sign-off's SPEFs, one corner a session):
@@ -318,6 +347,12 @@ final netlists and sign-off's SPEFs, one corner a session):
    beat_data_q[119] into partition 5), hold -75.7 ps at FF (sch_act_row[87]
    into partition 4's act_row_q[15])
 
-The shift sessions had not ended at this commit. The top's hold buffers
+   shift slow  hold -206.7 ps   FAIL      shift fast  hold -170.3 ps   FAIL
+   across the partition edge, shift: hold -44.6 ps at SS
+   (partition 6's lookup_pool_line[0] into u_forward.answer_line_q[6][0])
+
+The summed IR drop (``scripts/check_ir_sum.py`` on the two sign-off
+reports) is 23.3% on VDD and 23.6% on VSS (partition 0.61% and 0.62%
+under the top's 22.7% and 22.9%), FAIL against 3% per rail. The top's hold buffers
 (7.05%) and SLVT share (0.0%) pass on top-route-27-noeco's
 ``6_final.odb``.

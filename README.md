@@ -43,7 +43,9 @@ it; runs/runs.csv and the run records in runs/ hold every figure.
   hold -132.8 ps at FF). Setup is set by the forward read's gather from
   the tower's SRAM columns (reviews F17, F26), whose slack moved by
   178 ps between top-route-26 and top-route-27 on the same placement.
-  Its sign-off result is in runs/2026-12-23-rebuild-3.rst.
+  Its sign-off (SIGNOFF FAIL: 22 passed; failed: record; open: routing,
+  ir, drc, lvs, slack, clocks, electrical) finds 122 LVS shorts and 179
+  DRC markers (runs/2026-12-23-rebuild-3.rst).
 - `make signoff` from a clean checkout has run once (make-signoff-1,
   runs/2026-12-22-make-signoff.rst); its own target scripts did not end
   before that machine was replaced. A whole run takes longer than a
@@ -74,10 +76,10 @@ in it; a dash means that the stage that measures the target has not run yet.
 | Scan chains | at most 1,000 flops | partition: 12 chains, longest 946; top: 8 own chains, 104 in all | scripts/scan_shift.py: shift and four-state reset simulations pass on the partition's run-6 final netlist and on the top's final netlist of top-route-21 (104 chains, 84,476 flops) |
 | Channels between partitions | at most 10 um | 8.64 um | scripts/check_channels.tcl on the 6_final.odb of top-route-21, and on the floorplan of this session's top (`make check-channels TARGET_STAGE=2_floorplan`) |
 | SLVT share | at most 25% of cells | 0% (partition-rebuild-3, top-route-27-noeco) | scripts/check_slvt.tcl |
-| Setup and hold in both modes, SS and FF, routed | met | partition-rebuild-3: setup +6.0 ps at SS, hold +2.2 ps (sign-off, met); top-route-27-noeco without ECO, flat with partition-rebuild-3: func setup -500.9 ps at SS, hold -124.3 ps at SS and -132.8 ps at FF; across a partition edge -208.8 ps setup at SS (drain feed beat data into partition 5) and -75.7 ps hold at FF (sch_act_row into partition 4); sign-off on the top alone: shift hold -268.5 ps at SS | scripts/flat_timing.tcl on sign-off's extraction of each level, runs/2026-12-23-rebuild-3.rst |
+| Setup and hold in both modes, SS and FF, routed | met | partition-rebuild-3: setup +6.0 ps at SS, hold +2.2 ps (sign-off, met); top-route-27-noeco without ECO, flat with partition-rebuild-3: func setup -500.9 ps at SS, hold -124.3 ps at SS and -132.8 ps at FF; across a partition edge -208.8 ps setup at SS (drain feed beat data into partition 5) and -75.7 ps hold at FF (sch_act_row into partition 4); shift hold -206.7 ps at SS and -170.3 ps at FF | scripts/flat_timing.tcl on sign-off's extraction of each level, runs/2026-12-23-rebuild-3.rst |
 | Skew, insertion delay, skew schedule | 80/100 ps, 600 ps, 15 ps | partition-rebuild-3: core_clk skew 105.1 ps, 442.9 ps from its own port (both miss), SRAM offsets -56.0 and -59.0 ps (pass); top-route-27-noeco: core_clk skew across the hierarchy 231.9 ps (miss), ring_clk 98.7 ps, insertion 1,027.9 ps from the top's port (miss; phy_clk 326.0 to 327.5 ps, pass), 15 of 16 pool SRAM offsets miss (-85.5 to +69.5 ps against -60) | scripts/check_clocks.tcl on sign-off's extraction of each level |
 | Hold buffers | under 8% (partition), 10% (top) | partition 8.50% (partition-rebuild-3, miss; 7.04% on the trial partition-tap-1, which misses sign-off hold by 0.08 ps); top 7.05% (top-route-27-noeco, pass, with hold unmet by 133 ps and no ECO repair) | scripts/check_hold_buffers.tcl on each level's 6_final.odb |
-| Static IR drop | 1% partition, 2% top, 3% summed | partition 0.62% (partition-rebuild-3); top 22.7% on VDD and 22.9% on VSS (top-route-27-noeco), with VDD and VSS joined to signal nets by its route's shorts; summed 23.4% on top-route-21 (miss) | `signoff run` on each level; scripts/check_ir_sum.py on the two sign-off reports |
+| Static IR drop | 1% partition, 2% top, 3% summed | partition 0.62% (partition-rebuild-3); top 22.7% on VDD and 22.9% on VSS (top-route-27-noeco), with VDD and VSS joined to signal nets by its route's shorts; summed 23.3% on VDD and 23.6% on VSS (miss) | `signoff run` on each level; scripts/check_ir_sum.py on the two sign-off reports |
 
 ## What is closed and what is open
 
