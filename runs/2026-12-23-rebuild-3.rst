@@ -356,3 +356,20 @@ reports) is 23.3% on VDD and 23.6% on VSS (partition 0.61% and 0.62%
 under the top's 22.7% and 22.9%), FAIL against 3% per rail. The top's hold buffers
 (7.05%) and SLVT share (0.0%) pass on top-route-27-noeco's
 ``6_final.odb``.
+
+The scan shift simulation through every chain and the four-state reset
+simulation (``make -k scan-shift xcheck SCAN_STAGE=6_final`` in the
+worktree, the third part of ``make signoff``) pass on the final netlists
+of partition-rebuild-3 and top-route-27-noeco: 104 of 104 chains traced,
+84,476 of 84,476 flops, no lockup latch; XCHECK PASS on the RTL and at
+both levels (top: 6,499 samples, 0 errors, 285 control bits unknown at
+the start, none after reset).
+
+What was not run
+----------------
+
+The top's ECO stage, and therefore ``make signoff`` as a whole; the
+partition's sign-off with ``--record`` (runs/signoff.csv keeps
+partition-rebuild-2); partition-tap-1's clock and target checks beyond
+those listed above. The channel check passes on top-route-27-noeco's
+``6_final.odb`` (widest channel 8.64 um, at most 10 um).
