@@ -35,7 +35,7 @@ it; runs/runs.csv and the run records in runs/ hold every figure.
   (partition-tap-1) met the hold-buffer target (7.04%) and left 99.9 ps
   of skew, but missed sign-off hold by 0.08 ps at one input, so it is
   kept as a trial (flow/trials/schedule_feed.patch) and not in the flow.
-- Top `svendborg_wdb`: top-route-27 was built by `make route` on
+- Top `svendborg_wdb`: top-route-27 was built by `make route` at 5c9cb71 on
   partition-rebuild-3 (56 global-route overflows, 1,508 router
   violations after the route stage's five rounds) and taken through the
   final stage without its ECO, whose detailed route of every net takes
@@ -50,8 +50,9 @@ it; runs/runs.csv and the run records in runs/ hold every figure.
   runs/2026-12-22-make-signoff.rst); its own target scripts did not end
   before that machine was replaced. A whole run takes longer than a
   session on this flow, since the top's ECO does.
-- CI: `.ci/run` on a fresh clone of 5c9cb71 with an empty HOME passed
-  in 13 min.
+- CI: `.ci/run` on a fresh clone with an empty HOME passed on 5c9cb71
+  (13 min) and on dcab97f (11 min), whose later changes are documents,
+  the pending list and a trial patch.
 
 ## Targets and results
 
@@ -119,7 +120,7 @@ sign-off's; the summed IR drop; and a `make signoff` from a clean
 checkout whose own target scripts end. The drain rate holds at 2.000 PHY
 cycles a line on the workload's default seed but measures 2.01 to 2.03
 on three other seeds (review finding F6). CI (`.ci/run` on a fresh clone
-of commit 5c9cb71, empty HOME) passed in 13 min; in a clone outside the
+of commit dcab97f, empty HOME) passed in 11 min; in a clone outside the
 project's folder, sign-off's lock check reads not applicable.
 doc/design_review.rst lists the open weaknesses (F12 to F26). Sign-off's
 RTL bench runs start from all-zero register values, so only its
