@@ -111,8 +111,11 @@ cts-$(1): place-$(1) $(if $(1:wdb_subchannel=),abstract-wdb_subchannel)
 grt-$(1): cts-$(1)
 	$(STAGE) --stamp $(BUILD)/$(1)/grt.sha256 --outputs $(BUILD)/$(1)/5_1_grt.odb \
 	  --inputs $(BUILD)/$(1)/4_cts.odb $(COMMON_SCRIPTS) $(REPORT_SCRIPTS) flow/scripts/grt.tcl \
-	    flow/settings/$(1).grt.tcl flow/constraints/$(1).func.sdc $$($(1)_VIEWS) -- \
-	  $(MAKE) --no-print-directory run-$(1)-grt.tcl LOG=5_1_grt
+	    flow/settings/$(1).grt.tcl \
+	    $$(if $$(wildcard flow/settings/$(1).grt_repair.tcl),flow/scripts/grt_repair.tcl flow/settings/$(1).grt_repair.tcl) \
+	    flow/constraints/$(1).func.sdc $$($(1)_VIEWS) -- \
+	  sh -c '$(MAKE) --no-print-directory run-$(1)-grt.tcl LOG=5_1_grt \
+	    $$(if $$(wildcard flow/settings/$(1).grt_repair.tcl),&& $(MAKE) --no-print-directory run-$(1)-grt_repair.tcl LOG=5_1_grt_repair)'
 
 route-$(1): grt-$(1)
 	$(STAGE) --stamp $(BUILD)/$(1)/route.sha256 --outputs $(BUILD)/$(1)/5_route.odb \

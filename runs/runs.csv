@@ -107,3 +107,10 @@ date,run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-23,top-route-27,svendborg_wdb,global route (after repair),-376.5,-107367.5,-116.9,56,,9392
 2026-12-23,top-route-27,svendborg_wdb,route (router stopped after round 4; 14 threads),,,,,1508,
 2026-12-23,top-route-27-noeco,svendborg_wdb,final (route stage's database without the ECO),-500.9,-114917.4,-132.8,,,9392
+2026-12-23,top-grt-repair-1,svendborg_wdb,global route again on top-route-27's grt stage database (trial; 8 threads),-205.3,-47778.1,-70.0,40,,
+2026-12-23,top-grt-repair-1,svendborg_wdb,setup repair on the global route's parasitics (trial; hold repair stopped),-51.6,-76.2,-70.0,,,
+2026-12-23,top-route-28,svendborg_wdb,global route of every net after legalization (trial; 14 threads),-178.6,,-86.9,35,,
+2026-12-23,top-route-28,svendborg_wdb,route (router stopped after round 4; 14 threads),,,,,1297,
+2026-12-23,top-route-28-noeco,svendborg_wdb,final (route stage's database without the ECO),-151.2,-11537.9,-103.4,,,9417
+2026-12-23,partition-tap-2,wdb_subchannel,final (ECO hold margin 15 ps; hold buffers 9.28%),,,,,,7785
+2026-12-23,partition-tap-3,wdb_subchannel,sign-off (input-port hold delay cells; setup miss),-6.4,-12.3,,,,7599

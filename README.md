@@ -35,6 +35,11 @@ it; runs/runs.csv and the run records in runs/ hold every figure.
   (partition-tap-1) met the hold-buffer target (7.04%) and left 99.9 ps
   of skew, but missed sign-off hold by 0.08 ps at one input, so it is
   kept as a trial (flow/trials/schedule_feed.patch) and not in the flow.
+  A delay cell in the ECO on each data input under 15 ps of hold
+  (partition-tap-3, flow/trials/port_hold.patch) met sign-off hold and
+  the hold-buffer target (7.05%), but the ECO's route of every net
+  then left setup 6.4 ps short at SS (SIGNOFF FAIL, slack), and skew
+  read 103.9 ps (runs/2026-12-23-route-parasitics.rst).
 - Top `svendborg_wdb`: top-route-27 was built by `make route` at 5c9cb71 on
   partition-rebuild-3 (56 global-route overflows, 1,508 router
   violations after the route stage's five rounds) and taken through the
@@ -46,6 +51,12 @@ it; runs/runs.csv and the run records in runs/ hold every figure.
   Its sign-off (SIGNOFF FAIL: 22 passed; failed: record; open: routing,
   ir, drc, lvs, slack, clocks, electrical) finds 122 LVS shorts and 179
   DRC markers (runs/2026-12-23-rebuild-3.rst).
+- Flow: the top's grt stage now repairs a second time on the global
+  route's own parasitics (flow/scripts/grt_repair.tcl): on top-route-27's
+  grt database this took setup at SS from -376.5 ps to +3.0 ps on
+  core_clk and -82.0 ps on core_clk_pin in 84 minutes
+  (top-grt-repair-2). No top has yet been routed from that stage; the
+  trial top-route-28, routed from an earlier form of the step, is below.
 - `make signoff` from a clean checkout has run once (make-signoff-1,
   runs/2026-12-22-make-signoff.rst); its own target scripts did not end
   before that machine was replaced. A whole run takes longer than a
