@@ -101,7 +101,43 @@ top-route-27-noeco, whose top build folder was pointed at
 top-route-28's, from 13:48, with partition-rebuild-3's views and
 sign-off.
 
-SIGNOFF_RESULT
+It ended at 15:09 (4,823 s):
+
+.. code-block:: text
+
+   SIGNOFF FAIL svendborg_wdb: 22 passed; failed: record; open: routing,
+   ir, drc, lvs, slack, clocks, electrical
+
+                  top-route-27-noeco               top-route-28-noeco
+   setup SS       -500.9 ps, 906 endpoints         -146.2 ps, 293 endpoints,
+                                                   9,185 ps in all (drain feed
+                                                   beat data into partition 5)
+   hold SS, FF    -124.3, -132.8 ps                -77.5, -103.4 ps (1,624
+                                                   endpoints at FF)
+   shift hold SS  -268.5 ps                        -241.4 ps (u_ring_root frame
+                                                   register to response_refused_q)
+   slews at SS    863 over 320 ps, worst 560 ps    621, worst 1,470 ps at
+                                                   partition 4's pool_beat_data[92]
+   port skew SS   143.8 ps (limit 55.6)            79.4 ps, 277 of 1,116 registers
+   clock slew TT  169.0 ps (limit 60), 26 pins     151.8 ps, 33 pins
+   lvs            122 shorts                       122 shorts
+   drc            10 groups, 179 markers           12 groups, 197 markers, nearly
+                                                   all beside pool SRAM pair 4
+   routing        31 of 35 items fail              33 of 37 items fail
+   ir             22.7% VDD, 22.9% VSS             22.7% VDD, 23.0% VSS, at the
+                  at (479, 419) um                 same point
+
+``record`` fails because setup and hold lie far from top-route-21's
+recorded figures (-324.4 and -409.0 ps), both now better. The IR drop's
+worst point is the same in top-route-21, -27 and -28, whose routes and
+shorts differ, so a break in the top's grid at (479, 419) um is as
+likely a cause as the shorts; it was not looked into. The summed drop
+(``scripts/check_ir_sum.py``) is 23.3% on VDD and 23.6% on VSS.
+
+The router's unfinished markers and the DRC markers lie in one spot of
+the tower, beside pool SRAM pair 4 (x 546 to 572 um, y 434 to 468 um),
+where the pool's read data pins meet the forward read and the drain
+feed.
 
 The flow's step: grt_repair.tcl
 -------------------------------

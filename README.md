@@ -51,6 +51,17 @@ it; runs/runs.csv and the run records in runs/ hold every figure.
   Its sign-off (SIGNOFF FAIL: 22 passed; failed: record; open: routing,
   ir, drc, lvs, slack, clocks, electrical) finds 122 LVS shorts and 179
   DRC markers (runs/2026-12-23-rebuild-3.rst).
+- Top trial top-route-28 (runs/2026-12-23-route-parasitics.rst): the
+  same grt database repaired again on the global route's parasitics,
+  routed globally and in detail again (five rounds, 1,297 violations)
+  and finalized without the ECO. Its sign-off (SIGNOFF FAIL: 22 passed;
+  failed: record; open: routing, ir, drc, lvs, slack, clocks,
+  electrical) reads setup -146.2 ps at SS on 293 endpoints, where
+  top-route-27-noeco read -500.9 ps on 906, hold -103.4 ps at FF, shift
+  hold -241.4 ps, port skew 79.4 ps, 621 slews over the limit, 122 LVS
+  shorts and 197 DRC markers, nearly all beside pool SRAM pair 4. The
+  worst setup paths are now the drain feed's beat data into partitions
+  4 and 5, whose wires the new route of every net detoured.
 - Flow: the top's grt stage now repairs a second time on the global
   route's own parasitics (flow/scripts/grt_repair.tcl): on top-route-27's
   grt database this took setup at SS from -376.5 ps to +3.0 ps on
@@ -83,15 +94,15 @@ in it; a dash means that the stage that measures the target has not run yet.
 | Top setup slack at placement, SS, ideal clocks | no worse than -55 ps | +9.3 ps | runs/2026-12-21-top-route.rst, run 17 |
 | Top global route | no overflow | 44 after the route stage's ten rounds on the placement of top-place-22b (top-route-23: pins at wire width, `fwd_` pins shared over the gaps), 45 after the place stage's five; 406 after ten rounds in top-route-21 | runs/2026-12-21-top-route-21.rst |
 | Partition setup and hold after the tree and global route, SS and FF, estimated | met | tree +9.6 ps, +8.4 ps; global route -19.0 ps, +1.2 ps | runs/2026-12-21-partition-third-pass.rst, run 6 |
-| Routing violations, DRC, LVS | none, pass, pass | partition: none, pass, pass (partition-rebuild-3); top: 1,508 router violations after the route stage's five rounds, 10 DRC rule groups failing with 179 markers and 122 LVS shorts (top-route-27-noeco, no ECO); earlier: 1,296 after five rounds (top-route-26), 20 after 58 rounds in the route stage of top-route-24, 22,317 after two rounds with 17 of 20 DRC rule groups failing (top-route-21) | `signoff run` on each level, runs/2026-12-23-rebuild-3.rst, runs/2026-12-22-make-signoff.rst |
+| Routing violations, DRC, LVS | none, pass, pass | partition: none, pass, pass (partition-rebuild-3); top: 1,297 router violations after the route stage's five rounds, 12 DRC rule groups failing with 197 markers and 122 LVS shorts (trial top-route-28-noeco, no ECO); 1,508, 10 groups with 179 markers and 122 shorts on top-route-27-noeco; earlier: 1,296 after five rounds (top-route-26), 20 after 58 rounds in the route stage of top-route-24, 22,317 after two rounds with 17 of 20 DRC rule groups failing (top-route-21) | `signoff run` on each level, runs/2026-12-23-rebuild-3.rst, runs/2026-12-22-make-signoff.rst |
 | Partition utilization | 54% routed | 55.1% (52 to 56% accepted) | scripts/check_utilization.tcl on the partition's 6_final.odb, partition-rebuild-2 and partition-rebuild-3 |
 | Scan chains | at most 1,000 flops | partition: 12 chains, longest 946; top: 8 own chains, 104 in all | scripts/scan_shift.py: shift and four-state reset simulations pass on the final netlists of partition-rebuild-3 and top-route-27-noeco (104 chains, 84,476 flops) |
 | Channels between partitions | at most 10 um | 8.64 um | scripts/check_channels.tcl on the 6_final.odb of top-route-27-noeco |
 | SLVT share | at most 25% of cells | 0% (partition-rebuild-3, top-route-27-noeco) | scripts/check_slvt.tcl |
-| Setup and hold in both modes, SS and FF, routed | met | partition-rebuild-3: setup +6.0 ps at SS, hold +2.2 ps (sign-off, met); top-route-27-noeco without ECO, flat with partition-rebuild-3: func setup -500.9 ps at SS, hold -124.3 ps at SS and -132.8 ps at FF; across a partition edge -208.8 ps setup at SS (drain feed beat data into partition 5) and -75.7 ps hold at FF (sch_act_row into partition 4); shift hold -206.7 ps at SS and -170.3 ps at FF | scripts/flat_timing.tcl on sign-off's extraction of each level, runs/2026-12-23-rebuild-3.rst |
+| Setup and hold in both modes, SS and FF, routed | met | partition-rebuild-3: setup +6.0 ps at SS, hold +2.2 ps (sign-off, met); trial top-route-28-noeco without ECO, sign-off: setup -146.2 ps at SS, hold -77.5 ps at SS and -103.4 ps at FF, shift hold -241.4 ps (runs/2026-12-23-route-parasitics.rst); top-route-27-noeco without ECO, flat with partition-rebuild-3: func setup -500.9 ps at SS, hold -124.3 ps at SS and -132.8 ps at FF; across a partition edge -208.8 ps setup at SS (drain feed beat data into partition 5) and -75.7 ps hold at FF (sch_act_row into partition 4); shift hold -206.7 ps at SS and -170.3 ps at FF | scripts/flat_timing.tcl on sign-off's extraction of each level, runs/2026-12-23-rebuild-3.rst; `signoff run` on top-route-28-noeco |
 | Skew, insertion delay, skew schedule | 80/100 ps, 600 ps, 15 ps | partition-rebuild-3: core_clk skew 105.1 ps, 442.9 ps from its own port (both miss), SRAM offsets -56.0 and -59.0 ps (pass); top-route-27-noeco: core_clk skew across the hierarchy 231.9 ps (miss), ring_clk 98.7 ps, insertion 1,027.9 ps from the top's port (miss; phy_clk 326.0 to 327.5 ps, pass), 15 of 16 pool SRAM offsets miss (-85.5 to +69.5 ps against -60) | scripts/check_clocks.tcl on sign-off's extraction of each level |
 | Hold buffers | under 8% (partition), 10% (top) | partition 8.50% (partition-rebuild-3, miss; 7.04% on the trial partition-tap-1, which misses sign-off hold by 0.08 ps); top 7.05% (top-route-27-noeco, pass, with hold unmet by 133 ps and no ECO repair) | scripts/check_hold_buffers.tcl on each level's 6_final.odb |
-| Static IR drop | 1% partition, 2% top, 3% summed | partition 0.62% (partition-rebuild-3); top 22.7% on VDD and 22.9% on VSS (top-route-27-noeco), with VDD and VSS joined to signal nets by its route's shorts; summed 23.3% on VDD and 23.6% on VSS (miss) | `signoff run` on each level; scripts/check_ir_sum.py on the two sign-off reports |
+| Static IR drop | 1% partition, 2% top, 3% summed | partition 0.62% (partition-rebuild-3); top 22.7% on VDD and 22.9% on VSS (top-route-27-noeco) and 22.7% and 23.0% on the trial top-route-28-noeco, at the same point in both, so a grid break there is as likely as the routes' supply shorts; summed 23.3% on VDD and 23.6% on VSS on either (miss) | `signoff run` on each level; scripts/check_ir_sum.py on the two sign-off reports |
 
 ## What is closed and what is open
 
@@ -114,12 +125,16 @@ SRAM offsets meet the skew schedule. Utilization (55.1%), channels
 
 Open: a top routed clean through its ECO: the ECO's detailed route of every
 net converges slowly (top-route-26), and a top run from the tree to GDS
-takes more than a session on this flow; the top's sign-off on a routed
-and repaired database (top-route-27-noeco has no ECO repair, and its
-sign-off finds 122 LVS shorts, 179 DRC markers and 863 slews over the
-limit); the top's setup (-500.9 ps on top-route-27-noeco, -323.2 ps on
-top-route-26 before repair and -164.4 ps after the ECO's repairs, on the
-forward read's gather, F17 and F26) and its hold in both modes; the
+takes more than a session on this flow, longer still with the grt
+stage's second repair (84 minutes); a top routed from the flow's new
+grt stage; the top's sign-off on a routed and repaired database (the
+trial top-route-28-noeco has no ECO repair, and its sign-off finds 122
+LVS shorts, 197 DRC markers and 621 slews over the limit, most slews on
+the drain feed's beat wires into the partitions); the top's setup
+(-146.2 ps on top-route-28-noeco, drain feed beat data into partitions
+4 and 5; -500.9 ps on top-route-27-noeco on the
+forward read's gather, F17 and F26) and its hold in both modes; the top's
+IR drop, whose worst point is the same in three routes; the
 top's insertion of 1,027.9 ps against 600 ps (F20), its skew across the
 hierarchy (231.9 ps) and its pool SRAM offsets, and its port budgets
 without a top register (F21); the partition's clock skew (105.1 ps),
