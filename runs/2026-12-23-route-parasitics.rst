@@ -134,6 +134,22 @@ shorts differ, so a break in the top's grid at (479, 419) um is as
 likely a cause as the shorts; it was not looked into. The summed drop
 (``scripts/check_ir_sum.py``) is 23.3% on VDD and 23.6% on VSS.
 
+The clock check (``make check-clocks`` in the worktree, on sign-off's
+extraction at SS of partition-rebuild-3 and top-route-28-noeco):
+
+.. code-block:: text
+
+                                     top-route-27-noeco    top-route-28-noeco
+   core_clk across the hierarchy     231.9 ps              214.4 ps   FAIL (at most 100)
+   ring_clk across the hierarchy     98.7 ps               88.3 ps    pass
+   core_clk insertion                1,027.9 ps            1,006.3 ps FAIL (at most 600)
+   pool SRAM offsets off             15 of 16              13 of 16, from -90.0 to +88.9 ps
+                                                           against -60
+
+Flat timing, the scan simulations and the other own checks were not run
+on top-route-28-noeco; its hold buffers are 7.03% of the cell area in
+the final stage's report.
+
 The router's unfinished markers and the DRC markers lie in one spot of
 the tower, beside pool SRAM pair 4 (x 546 to 572 um, y 434 to 468 um),
 where the pool's read data pins meet the forward read and the drain
@@ -169,7 +185,14 @@ limit, up to 1,090 ps at ``g_subchannel[5].u_subchannel/pool_beat_data[249]``,
 whose net is driven by a BUFx16f that repair_design inserted (no cell or
 net there is dont_touch). Whether the legalization's moves and the
 incremental route made those wires long after the repair was not
-traced. This database was not routed in detail in this session.
+traced. Its detailed route (top-route-29, the flow's route stage at 6 threads
+beside the sign-off runs) was started at 14:29 and had not ended when
+this record was written.
+
+``duplicates`` finds the grt stage's layer and default settings written
+out a second time at the head of ``grt_repair.tcl``; they were not moved
+into a shared file, since that would change ``grt.tcl`` and with it the
+partition's stage stamps.
 
 Partition: input-port hold in the ECO
 -------------------------------------
@@ -221,3 +244,9 @@ at SS) is 103.9 ps, 338.8 to 442.6 ps: the tap feeds take the tree
 stage's spread from 98.5 to 69.6 ps, but the routed latest sinks are
 the write-queue address entries behind detoured gate nets, as in
 runs/2026-12-23-rebuild-3.rst.
+
+CI
+--
+
+``.ci/run`` on a fresh clone of ``90a97df`` with an empty HOME passed in
+784 s (13 min).

@@ -72,9 +72,8 @@ it; runs/runs.csv and the run records in runs/ hold every figure.
   runs/2026-12-22-make-signoff.rst); its own target scripts did not end
   before that machine was replaced. A whole run takes longer than a
   session on this flow, since the top's ECO does.
-- CI: `.ci/run` on a fresh clone with an empty HOME passed on 5c9cb71
-  (13 min) and on dcab97f (11 min), whose later changes are documents,
-  the pending list and a trial patch.
+- CI: `.ci/run` on a fresh clone with an empty HOME passed on 90a97df
+  (13 min), whose flow change adds the top's second grt session.
 
 ## Targets and results
 
@@ -100,7 +99,7 @@ in it; a dash means that the stage that measures the target has not run yet.
 | Channels between partitions | at most 10 um | 8.64 um | scripts/check_channels.tcl on the 6_final.odb of top-route-27-noeco |
 | SLVT share | at most 25% of cells | 0% (partition-rebuild-3, top-route-27-noeco) | scripts/check_slvt.tcl |
 | Setup and hold in both modes, SS and FF, routed | met | partition-rebuild-3: setup +6.0 ps at SS, hold +2.2 ps (sign-off, met); trial top-route-28-noeco without ECO, sign-off: setup -146.2 ps at SS, hold -77.5 ps at SS and -103.4 ps at FF, shift hold -241.4 ps (runs/2026-12-23-route-parasitics.rst); top-route-27-noeco without ECO, flat with partition-rebuild-3: func setup -500.9 ps at SS, hold -124.3 ps at SS and -132.8 ps at FF; across a partition edge -208.8 ps setup at SS (drain feed beat data into partition 5) and -75.7 ps hold at FF (sch_act_row into partition 4); shift hold -206.7 ps at SS and -170.3 ps at FF | scripts/flat_timing.tcl on sign-off's extraction of each level, runs/2026-12-23-rebuild-3.rst; `signoff run` on top-route-28-noeco |
-| Skew, insertion delay, skew schedule | 80/100 ps, 600 ps, 15 ps | partition-rebuild-3: core_clk skew 105.1 ps, 442.9 ps from its own port (both miss), SRAM offsets -56.0 and -59.0 ps (pass); top-route-27-noeco: core_clk skew across the hierarchy 231.9 ps (miss), ring_clk 98.7 ps, insertion 1,027.9 ps from the top's port (miss; phy_clk 326.0 to 327.5 ps, pass), 15 of 16 pool SRAM offsets miss (-85.5 to +69.5 ps against -60) | scripts/check_clocks.tcl on sign-off's extraction of each level |
+| Skew, insertion delay, skew schedule | 80/100 ps, 600 ps, 15 ps | partition-rebuild-3: core_clk skew 105.1 ps, 442.9 ps from its own port (both miss), SRAM offsets -56.0 and -59.0 ps (pass); trial top-route-28-noeco: core_clk skew across the hierarchy 214.4 ps (miss), insertion 1,006.3 ps (miss), 13 of 16 pool SRAM offsets miss (-90.0 to +88.9 ps); top-route-27-noeco: core_clk skew across the hierarchy 231.9 ps (miss), ring_clk 98.7 ps, insertion 1,027.9 ps from the top's port (miss; phy_clk 326.0 to 327.5 ps, pass), 15 of 16 pool SRAM offsets miss (-85.5 to +69.5 ps against -60) | scripts/check_clocks.tcl on sign-off's extraction of each level |
 | Hold buffers | under 8% (partition), 10% (top) | partition 8.50% (partition-rebuild-3, miss; 7.04% on the trial partition-tap-1, which misses sign-off hold by 0.08 ps); top 7.05% (top-route-27-noeco, pass, with hold unmet by 133 ps and no ECO repair) | scripts/check_hold_buffers.tcl on each level's 6_final.odb |
 | Static IR drop | 1% partition, 2% top, 3% summed | partition 0.62% (partition-rebuild-3); top 22.7% on VDD and 22.9% on VSS (top-route-27-noeco) and 22.7% and 23.0% on the trial top-route-28-noeco, at the same point in both, so a grid break there is as likely as the routes' supply shorts; summed 23.3% on VDD and 23.6% on VSS on either (miss) | `signoff run` on each level; scripts/check_ir_sum.py on the two sign-off reports |
 
@@ -135,8 +134,8 @@ the drain feed's beat wires into the partitions); the top's setup
 4 and 5; -500.9 ps on top-route-27-noeco on the
 forward read's gather, F17 and F26) and its hold in both modes; the top's
 IR drop, whose worst point is the same in three routes; the
-top's insertion of 1,027.9 ps against 600 ps (F20), its skew across the
-hierarchy (231.9 ps) and its pool SRAM offsets, and its port budgets
+top's insertion of 1,006.3 ps against 600 ps (F20), its skew across the
+hierarchy (214.4 ps; both on top-route-28-noeco) and its pool SRAM offsets, and its port budgets
 without a top register (F21); the partition's clock skew (105.1 ps),
 insertion (442.9 ps, F18) and hold buffers (8.50%); the partition's port
 budgets, which differ between doc/specification.rst and its SDC (F23);
@@ -146,7 +145,7 @@ sign-off's; the summed IR drop; and a `make signoff` from a clean
 checkout whose own target scripts end. The drain rate holds at 2.000 PHY
 cycles a line on the workload's default seed but measures 2.01 to 2.03
 on three other seeds (review finding F6). CI (`.ci/run` on a fresh clone
-of commit dcab97f, empty HOME) passed in 11 min; in a clone outside the
+of commit 90a97df, empty HOME) passed in 13 min; in a clone outside the
 project's folder, sign-off's lock check reads not applicable.
 doc/design_review.rst lists the open weaknesses (F12 to F26). Sign-off's
 RTL bench runs start from all-zero register values, so only its
