@@ -131,7 +131,11 @@ It ended at 15:09 (4,823 s):
 recorded figures (-324.4 and -409.0 ps), both now better. The IR drop's
 worst point is the same in top-route-21, -27 and -28, whose routes and
 shorts differ, so a break in the top's grid at (479, 419) um is as
-likely a cause as the shorts; it was not looked into. The summed drop
+likely a cause as the shorts. ``check_power_grid`` on top-route-28-noeco's
+final database finds every VDD and VSS shape connected; the worst points
+are two BUFx16f repair buffers, ``wire74777`` and ``wire74411``, at
+(478.4, 419.0) and (478.4, 414.5) um. The path from their rails to the
+straps was not traced. The summed drop
 (``scripts/check_ir_sum.py``) is 23.3% on VDD and 23.6% on VSS.
 
 The clock check (``make check-clocks`` in the worktree, on sign-off's

@@ -101,7 +101,7 @@ in it; a dash means that the stage that measures the target has not run yet.
 | Setup and hold in both modes, SS and FF, routed | met | partition-rebuild-3: setup +6.0 ps at SS, hold +2.2 ps (sign-off, met); trial top-route-28-noeco without ECO, sign-off: setup -146.2 ps at SS, hold -77.5 ps at SS and -103.4 ps at FF, shift hold -241.4 ps (runs/2026-12-23-route-parasitics.rst); top-route-27-noeco without ECO, flat with partition-rebuild-3: func setup -500.9 ps at SS, hold -124.3 ps at SS and -132.8 ps at FF; across a partition edge -208.8 ps setup at SS (drain feed beat data into partition 5) and -75.7 ps hold at FF (sch_act_row into partition 4); shift hold -206.7 ps at SS and -170.3 ps at FF | scripts/flat_timing.tcl on sign-off's extraction of each level, runs/2026-12-23-rebuild-3.rst; `signoff run` on top-route-28-noeco |
 | Skew, insertion delay, skew schedule | 80/100 ps, 600 ps, 15 ps | partition-rebuild-3: core_clk skew 105.1 ps, 442.9 ps from its own port (both miss), SRAM offsets -56.0 and -59.0 ps (pass); trial top-route-28-noeco: core_clk skew across the hierarchy 214.4 ps (miss), insertion 1,006.3 ps (miss), 13 of 16 pool SRAM offsets miss (-90.0 to +88.9 ps); top-route-27-noeco: core_clk skew across the hierarchy 231.9 ps (miss), ring_clk 98.7 ps, insertion 1,027.9 ps from the top's port (miss; phy_clk 326.0 to 327.5 ps, pass), 15 of 16 pool SRAM offsets miss (-85.5 to +69.5 ps against -60) | scripts/check_clocks.tcl on sign-off's extraction of each level |
 | Hold buffers | under 8% (partition), 10% (top) | partition 8.50% (partition-rebuild-3, miss; 7.04% on the trial partition-tap-1, which misses sign-off hold by 0.08 ps); top 7.05% (top-route-27-noeco, pass, with hold unmet by 133 ps and no ECO repair) | scripts/check_hold_buffers.tcl on each level's 6_final.odb |
-| Static IR drop | 1% partition, 2% top, 3% summed | partition 0.62% (partition-rebuild-3); top 22.7% on VDD and 22.9% on VSS (top-route-27-noeco) and 22.7% and 23.0% on the trial top-route-28-noeco, at the same point in both, so a grid break there is as likely as the routes' supply shorts; summed 23.3% on VDD and 23.6% on VSS on either (miss) | `signoff run` on each level; scripts/check_ir_sum.py on the two sign-off reports |
+| Static IR drop | 1% partition, 2% top, 3% summed | partition 0.62% (partition-rebuild-3); top 22.7% on VDD and 22.9% on VSS (top-route-27-noeco) and 22.7% and 23.0% on the trial top-route-28-noeco, at the same point in both (two BUFx16f repair buffers; the grid check finds every supply shape connected); summed 23.3% on VDD and 23.6% on VSS on either (miss) | `signoff run` on each level; scripts/check_ir_sum.py on the two sign-off reports |
 
 ## What is closed and what is open
 
