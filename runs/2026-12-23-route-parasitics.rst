@@ -189,9 +189,29 @@ limit, up to 1,090 ps at ``g_subchannel[5].u_subchannel/pool_beat_data[249]``,
 whose net is driven by a BUFx16f that repair_design inserted (no cell or
 net there is dont_touch). Whether the legalization's moves and the
 incremental route made those wires long after the repair was not
-traced. Its detailed route (top-route-29, the flow's route stage at 6 threads
-beside the sign-off runs) was started at 14:29 and had not ended when
-this record was written.
+traced. Its detailed route (top-route-29: the flow's ``route.tcl`` at 6
+threads, against the stage's 14, beside the sign-off runs, 14:29 to
+15:46) and the final stage without the ECO (top-route-29-noeco, 15:46
+to 15:51), in a build folder of their own:
+
+.. code-block:: text
+
+                                     top-route-28-noeco    top-route-29-noeco
+   detailed route, five rounds       50,773 11,712 8,909   51,137 11,491 9,603
+                                     2,149 1,297           2,024 1,191
+   final report (one SPEF a corner)
+     setup SS core_clk               -142.4 ps             -85.3 ps (u_forward.low_hit_q
+                                                           into low_data_q[16])
+     setup SS core_clk_pin           -151.2 ps             -97.9 ps (drain feed beat data
+                                                           into partition 3)
+     TNS                             -11,537.9 ps          -11,501.3 ps
+     hold SS, FF core_clk            -77.5, -103.4 ps      -61.0, -80.8 ps
+     hold FF core_clk_pin            -64.0 ps              -51.4 ps
+     slew and load misses            (sign-off: 621 slews) 449 lines in 6_final_electrical.rpt
+     cells, hold buffers             63,037, 7.03%         63,037, 7.03%
+
+top-route-29-noeco was not signed off: a top sign-off takes 75 to 80
+minutes, more than this session had left.
 
 ``duplicates`` finds the grt stage's layer and default settings written
 out a second time at the head of ``grt_repair.tcl``; they were not moved

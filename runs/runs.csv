@@ -114,3 +114,6 @@ date,run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-23,top-route-28-noeco,svendborg_wdb,final (route stage's database without the ECO),-151.2,-11537.9,-103.4,,,9417
 2026-12-23,partition-tap-2,wdb_subchannel,final (ECO hold margin 15 ps; hold buffers 9.28%),,,,,,7785
 2026-12-23,partition-tap-3,wdb_subchannel,sign-off (input-port hold delay cells; setup miss),-6.4,-12.3,,,,7599
+2026-12-23,top-grt-repair-2,svendborg_wdb,global route with the grt stage's second session (grt_repair.tcl on top-route-27's grt database; 7 threads),-82.0,-806.8,-70.0,,,9417
+2026-12-23,top-route-29,svendborg_wdb,route (router stopped after round 4; 6 threads),,,,,1191,
+2026-12-23,top-route-29-noeco,svendborg_wdb,final (route stage's database without the ECO),-97.9,-11501.3,-80.8,,,9417

@@ -66,8 +66,12 @@ it; runs/runs.csv and the run records in runs/ hold every figure.
   route's own parasitics (flow/scripts/grt_repair.tcl): on top-route-27's
   grt database this took setup at SS from -376.5 ps to +3.0 ps on
   core_clk and -82.0 ps on core_clk_pin in 84 minutes
-  (top-grt-repair-2). No top has yet been routed from that stage; the
-  trial top-route-28, routed from an earlier form of the step, is below.
+  (top-grt-repair-2). That database, routed by the route stage at 6
+  threads in place of 14 (top-route-29, 1,191 router violations after
+  five rounds) and finalized without the ECO, reads setup -97.9 ps at SS
+  and hold -80.8 ps at FF in the final stage's report; it was not signed
+  off. The trial top-route-28, routed from an earlier form of the step,
+  is below.
 - `make signoff` from a clean checkout has run once (make-signoff-1,
   runs/2026-12-22-make-signoff.rst); its own target scripts did not end
   before that machine was replaced. A whole run takes longer than a
