@@ -13,10 +13,14 @@ PYTHON    ?= python3
 THREADS_wdb_subchannel := 8
 THREADS_svendborg_wdb  := 7
 # The top's tree waits for the routed partition, so from there on the
-# top runs alone and its detailed routing stages take 14 threads.
-THREADS_svendborg_wdb_route := 14
-THREADS_svendborg_wdb_eco   := 14
-THREADS_svendborg_wdb_final := 14
+# top runs alone: its tree takes 8 threads beside the partition's
+# sign-off, and its global and detailed routing stages take 14.
+THREADS_svendborg_wdb_cts        := 8
+THREADS_svendborg_wdb_grt        := 14
+THREADS_svendborg_wdb_grt_repair := 14
+THREADS_svendborg_wdb_route      := 14
+THREADS_svendborg_wdb_eco        := 14
+THREADS_svendborg_wdb_final      := 14
 OPENROAD  = openroad -exit -no_init \
   -threads $(or $(THREADS_$(LEVEL_OF)_$(basename $(SCRIPT_OF))),$(THREADS_$(LEVEL_OF)))
 
@@ -60,7 +64,7 @@ REPORT_SCRIPTS := flow/scripts/stage_reports.tcl flow/scripts/skew_schedule.tcl 
 wdb_subchannel_STREAMS :=
 svendborg_wdb_STREAMS  := $(BUILD)/wdb_subchannel/6_final.gds
 
-.PHONY: all synth floorplan place cts grt route eco final abstract signoff clean
+.PHONY: all synth floorplan place cts grt route eco final abstract views signoff clean
 all: place
 
 synth:     $(addprefix synth-,$(LEVELS))
@@ -72,6 +76,7 @@ route:     $(addprefix route-,$(LEVELS))
 eco:       $(addprefix eco-,$(LEVELS))
 final:     $(addprefix final-,$(LEVELS))
 abstract:  abstract-wdb_subchannel
+views:     $(addprefix views-,$(LEVELS))
 
 # ---------------------------------------------------------------------
 # Stages
@@ -185,6 +190,36 @@ abstract-wdb_subchannel: final-wdb_subchannel
 	$(call abstract_stage,6_final,abstract)
 
 # ---------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------
+# Each level's LEF, a timing model at each corner and the SDC of each
+# mode are written from its final database, beside hard links of its
+# GDS, netlist and SPEF, so that the folder can be copied out whole. A
+# model takes one session a corner, as an abstract does, and an SDC one
+# session a mode with every corner loaded.
+VIEW_CORNERS := slow typ fast
+VIEW_MODES   := func shift
+level_views = $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib) \
+              $(foreach mode,$(VIEW_MODES),$(BUILD)/$(1)/views/$(1).$(mode).sdc) \
+              $(foreach view,lef gds v spef,$(BUILD)/$(1)/views/$(1).$(view))
+
+define level_views_rule
+
+.PHONY: views-$(1)
+views-$(1): final-$(1)
+	$(STAGE) --stamp $(BUILD)/$(1)/views.sha256 --outputs $(call level_views,$(1)) \
+	  --inputs $(foreach view,odb v spef gds,$(BUILD)/$(1)/6_final.$(view)) $(COMMON_SCRIPTS) \
+	    flow/scripts/views.tcl flow/constraints/$(1).func.sdc flow/constraints/$(1).shift.sdc $$($(1)_VIEWS) -- \
+	  sh -c '$(foreach corner,$(VIEW_CORNERS),$(MAKE) --no-print-directory run-$(1)-views.tcl \
+	      CORNERS=$(corner) MODE= LOG=views_$(corner) && ) \
+	    $(foreach mode,$(VIEW_MODES),$(MAKE) --no-print-directory run-$(1)-views.tcl \
+	      CORNERS="$(VIEW_CORNERS)" MODE=$(mode) LOG=views_$(mode) && ) \
+	    $(foreach view,gds v spef,ln -f $(BUILD)/$(1)/6_final.$(view) $(BUILD)/$(1)/views/$(1).$(view) && ) true'
+
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_views_rule,$(level))))
+
+# ---------------------------------------------------------------------
 # Bump feed points
 # ---------------------------------------------------------------------
 # Sign-off's IR analysis feeds the top's grid at these points. The file
@@ -234,7 +269,7 @@ SIGNOFF := signoff run
 # The function checks and the flow run side by side, within 15 cores.
 ci:
 	$(MAKE) --no-print-directory -j3 --output-sync=target \
-	  ci-function model-test ci-partition ci-top ci-floorplan-fault
+	  ci-function model-test ci-partition ci-top ci-floorplan-fault bench-partition-depths
 
 ci-function:
 	$(SIGNOFF) signoff/svendborg_wdb.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/svendborg_wdb
@@ -270,12 +305,13 @@ ci-floorplan-fault: place-wdb_subchannel
 # ---------------------------------------------------------------------
 # The partition is built to GDS and signed off while the top is built on
 # the partition's routed views; the top's run starts after the
-# partition's, and the scan simulations run beside it. Each run and
-# script writes its exit status, so that every one of them runs after a
-# miss, and any miss fails the target at the end.
+# partition's, and the scan simulations and the hand-off views run
+# beside it. Each run and script writes its exit status, so that every
+# one of them runs after a miss, and any miss fails the target at the
+# end.
 SIGNOFF_JOBS   ?= 6
 SIGNOFF_STATUS := build/signoff/status
-SIGNOFF_PARTS  := wdb_subchannel svendborg_wdb scan targets
+SIGNOFF_PARTS  := wdb_subchannel svendborg_wdb scan targets views rate
 
 signoff:
 	rm -rf $(SIGNOFF_STATUS)
@@ -299,6 +335,15 @@ signoff-status-scan: final-svendborg_wdb
 	status=0; $(MAKE) --no-print-directory -k scan-shift xcheck SCAN_STAGE=6_final || status=$$?; \
 	echo $$status > $(SIGNOFF_STATUS)/scan
 
+signoff-status-views: final-svendborg_wdb
+	status=0; $(MAKE) --no-print-directory -k views || status=$$?; \
+	echo $$status > $(SIGNOFF_STATUS)/views
+
+signoff-status-rate:
+	@mkdir -p $(SIGNOFF_STATUS)
+	status=0; $(MAKE) --no-print-directory drain-rate || status=$$?; \
+	echo $$status > $(SIGNOFF_STATUS)/rate
+
 signoff-status-targets: signoff-status-wdb_subchannel signoff-status-svendborg_wdb
 	status=0; $(MAKE) --no-print-directory -k check-targets || status=$$?; \
 	echo $$status > $(SIGNOFF_STATUS)/targets
@@ -309,3 +354,4 @@ include model/model.mk
 # Own target checks, scan shift and four-state simulations
 include flow/checks.mk
 include flow/scan.mk
+include flow/bench.mk

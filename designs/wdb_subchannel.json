@@ -97,6 +97,7 @@
       "+test=holds_order",
       "+test=reset_core",
       "+test=reset_phy",
+      "+test=reset_phy_reads",
       "+test=reset_ring",
       "+test=ring_key",
       "+test=full_port"

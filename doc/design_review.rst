@@ -220,14 +220,19 @@ has no fix yet.
 |     | subchannels get no writes until the RFM    |          |                                          |               |                            |
 |     | done arrives or the interval ends.         |          |                                          |               |                            |
 +-----+--------------------------------------------+----------+------------------------------------------+---------------+----------------------------+
-| F6  | Forward reads go before drain reads on a   | Medium   | None, because the ingest write and the   | Accepted      | ``+test=workload``         |
-|     | subchannel's pool pair. When ingest writes |          | forward read keep fixed latencies and    |               |                            |
-|     | and forward hits of one subchannel take    |          | only the drain can wait. The interface   |               |                            |
-|     | over 20% of the cycles of its pair, its    |          | states the drain rate with the cycles    |               |                            |
-|     | drain falls below one line every two PHY   |          | that the pair leaves to the drain. The   |               |                            |
-|     | cycles (2.03 at 22%), because a drain read |          | workload run's default seed meets the    |               |                            |
-|     | can't use the cycle after the previous one |          | rate; three other seeds measure 2.03.    |               |                            |
-|     | and one cycle in 2.25 is the only slack.   |          |                                          |               |                            |
+| F6  | Forward reads go before drain reads on a   | Medium   | The top's drain feed holds one beat, so  | Open          | ``+test=drain_rate``       |
+|     | subchannel's pool pair, and a drain read   |          | a drain read can follow the last one at  |               | (``make drain-rate``)      |
+|     | could not use the cycle after the previous |          | once when the register is empty, and the |               |                            |
+|     | one, so with ingest writes and forward     |          | PHY FIFO holds 24 beats (12 lines IN     |               |                            |
+|     | hits on a share p of the pair's cycles a   |          | FLIGHT). The host alone at full rate now |               |                            |
+|     | drain read took 1 + 1/(1 - p) cycles       |          | drains at 2.000. Forward hits, which     |               |                            |
+|     | against 2.25 for a line on the drain port, |          | come in runs behind ingest writes, still |               |                            |
+|     | and 16 FIFO beats left 3.5 for its waits.  |          | cost 2.006 to 2.014 at about 9% writes   |               |                            |
+|     | The drain fell short of one line every two |          | and 7% forward reads.                    |               |                            |
+|     | PHY cycles at loads the host port allows:  |          |                                          |               |                            |
+|     | 2.08 to 2.10 at 9% writes and 5% forward   |          |                                          |               |                            |
+|     | reads, 2.01 with the host alone at full    |          |                                          |               |                            |
+|     | rate.                                      |          |                                          |               |                            |
 +-----+--------------------------------------------+----------+------------------------------------------+---------------+----------------------------+
 | F7  | Partition 0 had no channel west of it for  | Medium   | A 9.99 um west margin serves partition   | Fixed in plan | Global route of the top    |
 |     | its ``sch_`` pins, and the channels west   |          | 0. The channels under the tower carry    |               |                            |
@@ -418,4 +423,23 @@ has no fix yet.
 |     |                                            |          | old RTL on the same views and threads    |               |                            |
 |     |                                            |          | (top-place-25 and top-place-25-ab). The  |               |                            |
 |     |                                            |          | change was reverted.                     |               |                            |
++-----+--------------------------------------------+----------+------------------------------------------+---------------+----------------------------+
+| F27 | After a PHY clear the pick resumed while   | High     | The pick stops while half the FIFO's     | Fixed in RTL  | ``+test=reset_phy_reads``; |
+|     | pool reads from before it still waited,    |          | places in pool reads are outstanding (12 |               | the partition bench at     |
+|     | because the limit of 8 IN FLIGHT lines     |          | lines), those made before a clear        |               | depths 32, 40 and 48       |
+|     | counts only lines picked since the clear.  |          | included, so the top's read queue and    |               |                            |
+|     | With the pool pair kept busy by rewrites   |          | the counts are bounded for every         |               |                            |
+|     | and forward hits, the ninth read           |          | WQ_DEPTH. The first pick after a PHY     |               |                            |
+|     | overflowed the top's 8-entry drain read    |          | reset can wait for old reads.            |               |                            |
+|     | queue after one reset, and after four      |          |                                          |               |                            |
+|     | resets 32 outstanding lines wrapped the    |          |                                          |               |                            |
+|     | partition's 5-bit counts, so a line read   |          |                                          |               |                            |
+|     | before the clear left as the line of a     |          |                                          |               |                            |
+|     | newer notice.                              |          |                                          |               |                            |
++-----+--------------------------------------------+----------+------------------------------------------+---------------+----------------------------+
+| F28 | A frame to KEY with both the write and the | Low      | The sealed-key refusal leaves out frames | Fixed in RTL  | ``+test=ring_key``         |
+|     | read flag, after the key was sealed, was   |          | with the read flag.                      |               |                            |
+|     | refused as a malformed frame but also set  |          |                                          |               |                            |
+|     | STATUS.KEY_REFUSED, which only a refused   |          |                                          |               |                            |
+|     | KEY write may set.                         |          |                                          |               |                            |
 +-----+--------------------------------------------+----------+------------------------------------------+---------------+----------------------------+

@@ -272,5 +272,44 @@ Hand-off views
 ==============
 
 The block is handed over with, for each level, its GDS, LEF, Liberty, netlist,
-SPEF and SDC, built by ``make``, together with the skew schedule and its
-measured offsets, the timing of each mode and the hold-buffer figures.
+SPEF and SDC, together with the skew schedule and its measured offsets, the
+timing of each mode and the hold-buffer figures. ``make views`` writes the
+views of both levels from their final databases (``make views-LEVEL`` for one
+level), and ``make signoff`` writes them as well. Each level's views are placed
+in ``build/flow/LEVEL/views``, as listed below for LEVEL ``wdb_subchannel``
+and ``svendborg_wdb``.
+
+=====================  =================================================
+File                   Contents
+=====================  =================================================
+``LEVEL.gds``          Layout (the top's takes in the partition's)
+``LEVEL.lef``          Abstract: outline, pins and obstructions
+``LEVEL_slow.lib``     Timing model at SS, 0.63 V, 100 C
+``LEVEL_typ.lib``      Timing model at TT
+``LEVEL_fast.lib``     Timing model at FF
+``LEVEL.v``            Netlist, without tap and fill cells
+``LEVEL.spef``         Extracted parasitics, for every corner
+``LEVEL.func.sdc``     Constraints of the functional mode
+``LEVEL.shift.sdc``    Constraints of the scan shift mode
+=====================  =================================================
+
+The GDS, netlist and SPEF are hard links to the final stage's files, so the
+folder can be copied as a whole. The kit has no layout for its SRAM models, so
+the SRAM cells in the GDS are empty, and the SRAMs are timed with the kit's
+typical view at every corner.
+
+Each timing model serves both modes. All clock ports have their clocks and
+``test_mode`` and ``scan_en`` are left free, so the arcs through each clock
+mux come from the functional and from the scan clock. The models hold no
+derates or clock uncertainty, because the next level applies its own.
+
+The SDC files are written by the timer from the block's own constraints,
+read on the final database with the clock tree built and the parasitics of
+all three corners loaded. They need no other file. Times are in ps and
+capacitances in fF, the units of the kit's Liberty. The clocks are
+propagated, and a port delay with a ``-reference_pin`` counts from the clock
+arrival at that register, which is the register nearest the mean arrival of
+its clock at every corner. The top has no register on a PHY clock, so its
+``drain_`` delays count from the ``phy_clk`` edge at the port. Each file loads
+without a warning together with its level's netlist and SPEF, the kit's
+Liberty and, for the top, the partition's models.

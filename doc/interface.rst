@@ -223,7 +223,8 @@ request. The scheduler must refresh the bank and then pulse
 request at edge 2, where ``sch_rfm_req`` falls, and a pick at edge 3 or later
 may take the bank again when it has no other hold. One done clears the request
 however many blacklistings it collected. A done for a bank that is not pending
-is ignored and sets ``STATUS.DONE_UNMATCHED``.
+is ignored and sets ``STATUS.DONE_UNMATCHED``. A done is unmatched when its bank
+is not pending before the edge at which the done takes effect.
 
 Drain credits and notices
 =========================
@@ -241,7 +242,9 @@ notices, and each notice stays valid until its line has been sent, unless a
 flush voids it.
 
 ``sch_drain_flush[s]`` is pulsed once after a PHY reset of the subchannel's
-channel (section "Resets"). Each notice given before the pulse whose line had
+channel (section "Resets"). A PHY reset that begins before the clear of an
+earlier one has ended, or during the clear after a core reset, may or may not
+give a flush of its own, and such a flush voids no notice. Each notice given before the pulse whose line had
 not been completely sent on ``drain_`` is void. Those lines are picked and
 announced again later, each with a new credit. The credits used by the void
 notices are not returned.
@@ -261,15 +264,19 @@ except by a PHY reset, and a line cut by a PHY reset counts as not sent.
 The k-th complete line on ``drain_`` belongs to the k-th valid notice of the
 subchannel. Lines can follow each other back to back, one line every two PHY
 cycles. A drain read of the pool takes a cycle of the subchannel's pool pair
-with no ingest write or forward read, and never the cycle right after the
-previous drain read of the subchannel. With a backlog of ready entries and
-credits in hand, a subchannel drains one line every two PHY cycles on average
-while ingest writes and forward reads take at most about 20% of its pool pair's
-cycles, spread at random. A drain read then waits for a free cycle about once
-every four lines, which the one cycle of slack in every 2.25 absorbs. Busier
-pairs drain more slowly, for example 2.03 PHY cycles a line at 22%. The time from a notice to its line is not fixed. With no wait on
-the pool pair, the partition captures the two beats of a line picked at edge P
-at P + 5 and P + 6.
+with no ingest write or forward read (section "Pick and pool read"). With a
+backlog of ready entries and credits in hand, a subchannel drains one line
+every two PHY cycles while host writes take its pool pair's cycles at the host
+port's full rate, about 11% of them, spread at random. A single pair cycle lost
+to a write costs the pool bus nothing, because the read before it could come
+early and its beat waits at the top. Forward reads come in runs, because a hit
+that waits behind an ingest write holds the hits after it. With forward reads
+on a further 7% of the pair's cycles the drain is slower, 2.006 to 2.014 PHY
+cycles a line in the testbench's drain_rate run (three seeds), and with about
+19% of the cycles taken in all it is 2.022 to 2.061. The time from a
+notice to its line is not fixed. With no wait on the pool pair and no beat of
+the line before it still to be sent, the partition captures the two beats of a
+line picked at edge P at P + 5 and P + 6.
 
 =======
 Tracker
@@ -362,9 +369,10 @@ been loaded at edge 4. ``STATUS.HISTORY_FULL`` is set at edge 5.
 A history entry's remaining interval decreases by one at each edge. At the
 edge at which it reaches 0 the entry expires, and each queue entry with its
 bank and row has its row hold flag cleared. There is at most one entry for each
-bank and row. An entry that expires at an edge is still live for a blacklisting
-of its own row at that edge, which restarts it, and it is not free for a new
-row at that edge. An overflow counter also decreases by one at each edge until
+bank and row. An entry that expires at a notice's edge 4 is still live for
+that notice's blacklisting of its own row, which restarts it, and it is not free
+for a new row of that notice. It is free for a blacklisting whose edge 4 comes
+after the expiry. An overflow counter also decreases by one at each edge until
 it reaches 0.
 
 At most one history entry expires at an edge. Entries made with one
@@ -622,20 +630,29 @@ Pick and pool read
 
 A pick happens at an edge when some entry is ready, the credit count is not
 zero, the PHY FIFO has two places that are neither filled nor reserved, the
-PHY side is out of reset and no FIFO clear is in progress. The picked entry is
-the oldest ready entry. At the pick edge P the entry becomes IN FLIGHT and one
+PHY side is out of reset, no FIFO clear is in progress and fewer than 12 pool
+reads are outstanding. For a pick at edge E, a read is outstanding when it was
+picked before E and the partition had not captured its beat with
+``pool_beat_last`` by edge E - 2, also when its beats are discarded after a PHY
+clear. The picked entry is the oldest ready entry. At the pick edge P the entry becomes IN FLIGHT and one
 credit and two FIFO places are taken. At edge P + 1 ``pool_read_valid``,
 ``pool_read_line`` and ``sch_drain_valid`` with the bank, row and column are
-pulsed for one cycle. A pick can happen at each edge, and at most 8 entries
+pulsed for one cycle. A pick can happen at each edge, and at most 12 entries
 are IN FLIGHT.
 
 The top answers each ``pool_read_`` request with two beats on consecutive
 cycles, in request order, beat 0 (the low half) first and ``pool_beat_last``
 on beat 1. It captures the request at P + 2, reads SRAM A at P + 3 at the
 earliest and loads the beats into its launch registers at P + 4 and P + 5, so
-the partition captures them at P + 5 and P + 6 at the earliest. The read waits
-for each cycle in which the pair has an ingest write or a forward read, and
-for the cycle after the previous drain read of the subchannel. The partition
+the partition captures them at P + 5 and P + 6 at the earliest. Beat 0 of a
+line is loaded at the later of the edge after its SRAM A read and the edge
+after beat 1 of the line before it. The read waits
+for each cycle in which the pair has an ingest write or a forward read. The
+top launches a line's two beats on consecutive cycles and can hold one beat of
+a later line, so a drain read can come in the cycle right after the previous
+one. It is not made in the cycle right after a drain read of the subchannel
+when there was also one in the cycle before that, or when the top holds a
+beat. The partition
 writes the beats into the PHY FIFO one edge after it captures them.
 
 Completion and line free
@@ -716,14 +733,15 @@ in the FIFO clear. Beats of lines that have not started are discarded, and
 beats unchanged until the PHY side has acknowledged the clear, so no stale beat
 is sent. ``sch_drain_flush`` is not pulsed. No pick is made until the clear has
 ended, after the PHY side's acknowledge has risen and fallen again. With the
-PHY side running, picks are possible from ``core_clk`` edge 11 to 14 after the
+PHY side running, picks are possible from ``core_clk`` edge 11 to 15 after the
 pin rises, and later when the PHY side is in reset too. The first write taken
-after the reset can therefore be picked up to two edges later than its edge 3.
+after the reset can therefore be picked up to three edges later than its edge 3.
 
 A ring frame for a node whose core side is in reset is dropped when its last
 byte arrives while the ring side sees the reset, or while it waits to raise its
 request. A request that is already raised is always answered, with an abort
-when the core side was in reset, and the frame is then dropped. Frames for
+when the core side is in reset at the edge at which its transfer lands, and the
+frame is then dropped. Frames for
 other nodes pass, and the ring side keeps its acknowledge through a core
 reset.
 
@@ -748,8 +766,11 @@ complete first. At the next edge with no such line left, every other IN
 FLIGHT entry returns to QUEUED with its age and row hold flag, and
 ``sch_drain_flush`` is loaded for one cycle, after the last
 ``sch_drain_valid`` that it voids. A SUPERSEDED entry is not returned but
-completed afterwards, one per edge, with its slot and pool line freed, and so
-is an entry that an enqueue supersedes at the flush edge. The FIFO is then
+completed afterwards, with its slot and pool line freed, and so is an entry
+that an enqueue supersedes at the flush edge. These entries complete in pick
+order, one at each edge from the edge after the flush, passing over the
+returned ones. The k-th completes at the k-th edge after the flush, one edge
+later for each edge in which a completion waits for ``line_free_``. The FIFO is then
 cleared in both domains. Beats that arrive outside normal running are dropped,
 and beats of lines requested before the clear are discarded, counted by
 ``pool_beat_last``.
@@ -763,7 +784,13 @@ which a completion of a line sent in full still waits for ``line_free_``
 
 No pick is made while the clear is in progress or the PHY side is in reset.
 After that, the returned entries are picked and announced again in age order
-with the rest. The credits, the tracker, the host port and forwarding are not
+with the rest. Pool reads made before the clear still count against the limit
+of 12 outstanding reads (section "Pick and pool read") until their beats have
+arrived. The first pick after the reset can come from the later of
+``core_clk`` edge 13 to 16 after the pin rises and edge 13 to 15 after the
+flush plus one edge for each notice that the flush voids. It comes one edge
+later for each edge in which a completion waits for ``line_free_``, and later
+still while 12 pool reads are outstanding. The credits, the tracker, the host port and forwarding are not
 affected. A returned line is present for forward requests throughout.
 
 The core side is not reset, so enqueues, lookups, notices and credits in the
@@ -860,7 +887,7 @@ meet on one address or resource, as listed below.
 |      | history full.                      | reloaded if it runs, and STATUS.HISTORY_FULL is set. The     |
 |      |                                    | whole bank is held while the counter is not zero. The RFM    |
 |      |                                    | request is raised as usual. An entry that expires at the     |
-|      |                                    | same edge does not count as free.                            |
+|      |                                    | notice's edge 4 does not count as free.                      |
 +------+------------------------------------+--------------------------------------------------------------+
 | 13   | A history entry expires at the     | The entry restarts with MIN_INTERVAL, and no write to the    |
 |      | edge at which its row is           | row is picked before the new interval ends.                  |
@@ -890,9 +917,8 @@ meet on one address or resource, as listed below.
 |      |                                    | no enqueue that matches a QUEUED entry.                      |
 +------+------------------------------------+--------------------------------------------------------------+
 | 19   | An ingest write, a forward read    | The ingest write goes first, then the forward read, then the |
-|      | and a drain read meet on one pool  | drain read. The ingest write never waits. A drain read is    |
-|      | pair.                              | never made in the cycle right after the previous drain read  |
-|      |                                    | of the same subchannel.                                      |
+|      | and a drain read meet on one pool  | drain read. The ingest write never waits. A drain read waits |
+|      | pair.                              | as given in section "Pick and pool read".                    |
 +------+------------------------------------+--------------------------------------------------------------+
 | 20   | A STATUS bit is set by an event at | The bit stays set.                                           |
 |      | the edge at which a STATUS write   |                                                              |

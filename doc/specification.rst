@@ -88,7 +88,7 @@ Unit                        Function
                             returns the enqueue credits and drives ``line_free_``.
 ``wdb_drain_pick``          One-cycle pick of the oldest ready entry, a registered bank hold flag per entry and the
                             drain credit counter.
-``wdb_phy_crossing``        Asynchronous FIFO of 16 beats of 256 bits from ``core_clk`` to ``phy_clk``, the clear
+``wdb_phy_crossing``        Asynchronous FIFO of 24 beats of 256 bits from ``core_clk`` to ``phy_clk``, the clear
                             handshake for either reset and the registered ``drain_`` outputs.
 ``wdb_ring_node``           Ring node on ``ring_clk``. Each register access crosses into ``core_clk`` as one
                             transfer by a four-phase request and acknowledge handshake.
@@ -117,9 +117,9 @@ Unit                    Function
                         it on ``line_free_`` and no forward read of it is pending.
 ``wdb_pool``            16 x fakeram7_64x256 behind ``wdb_sram_64x256``, two per subchannel, and the arbiter of
                         each pair. SRAM A holds the low 256-bit half of all 64 lines and SRAM B the high half.
-``wdb_drain_feed``      Takes ``pool_read_`` requests in order per subchannel into an 8-entry queue, reads the pool
+``wdb_drain_feed``      Takes ``pool_read_`` requests in order per subchannel into a 12-entry queue, reads the pool
                         and sends beat 0 and beat 1 over the subchannel's pool bus from launch flops at the tower
-                        edge.
+                        edge, with a one-beat hold register that lets a read follow the last one at once.
 ``wdb_forward``         Forward port with a registered ``fwd_req_ready``, hit and pool line back from the
                         partitions, an 8-entry in-order queue of answers waiting for the pool, the mark that keeps
                         a waiting hit's line allocated, and the registered 512-bit ``fwd_rsp_data``.
@@ -131,8 +131,10 @@ cycle and SRAM B in the next, so each subchannel's pair starts one operation
 per cycle. When operations meet in a cycle, the ingest write goes first, then
 the forward read, then the drain read. The ingest write therefore never waits,
 and each accepted write reaches its pool line and its partition at a fixed
-latency. A line takes two cycles on the pool bus, so no drain read of a
-subchannel is made in the cycle after its last one. The ``enq_`` and
+latency. A line takes two cycles on the pool bus. A drain read can still come
+in the cycle after the last one, once, because a hold register keeps the
+newer beat for a cycle, so a pair cycle taken by a write or a forward read
+between two drain reads costs the bus nothing. The ``enq_`` and
 ``lookup_`` address buses are shared by all partitions, with a valid for each
 partition, and both have the same latency from the top's ports, so a lookup
 sees all writes accepted in an earlier cycle. The top has clock muxes and reset
@@ -271,11 +273,27 @@ The PHY FIFO depth follows from the loop from a pick to the return of its two
 places, which are reserved at the pick and returned at the completion. With no
 wait on the pool pair, the beats are written into the FIFO 6 and 7 core cycles
 after the pick. The PHY side starts the line at its third edge after the
-second write and sends the second beat one edge later, and the line completes
+second write, or at the edge after the previous line's second beat when that
+is later, and sends the second beat one edge later, and the line completes
 at the third core edge after that, about 14 core cycles after the pick. One
 line every 2.25 core cycles therefore keeps about 12.5 beats in use. The FIFO
-holds 16 beats, which also covers drain reads delayed by ingest writes and
-forward reads on the same pool pair. At most 8 lines are IN FLIGHT.
+holds 24 beats, so at most 12 lines are IN FLIGHT, and the 11.5 beats left
+over cover drain reads delayed by ingest writes and forward reads on the same
+pool pair, as long as the drain reads, on average, keep ahead of the drain.
+Forward reads come in runs, because a hit that waits behind an ingest write
+holds the hits after it, and 16 beats, which left 3.5, did not cover them. With
+such operations on a share p of the pair's cycles spread at random, a drain
+read that could never follow the last one at once would take 1 + 1/(1 - p)
+core cycles a line, 2.25 at p = 20%, which leaves no slack at all. The top's
+one-beat hold register lets a read come right after the last one when the
+register is empty, so a pair cycle lost after that read costs the bus
+nothing.
+
+The pick also stops while 12 pool reads are outstanding, reads made before a
+PHY clear included, since their beats still come and are discarded. The top's
+read queue of 12 entries for each subchannel and the partition's counts of
+outstanding and discarded lines are therefore bounded for every ``WQ_DEPTH``,
+however many PHY resets come while the pool pair is busy.
 
 Lines complete in the order in which they were picked, because the FIFO keeps
 that order. The write queue therefore keeps the slots of its IN FLIGHT entries
@@ -325,8 +343,8 @@ elaborated design.
 ==========================  ===========================================================================  ======
 Unit                        Storage                                                                       Flops
 ==========================  ===========================================================================  ======
-``wdb_phy_crossing``        16 x 256 beat bits, ``drain_`` register, pointers, synchronizers              4,446
-``wdb_write_queue``         32 x 52 entry bits (address, pool line, history slot, state), 496 age bits,   2,332
+``wdb_phy_crossing``        24 x 256 beat bits, ``drain_`` register, pointers, synchronizers              6,521
+``wdb_write_queue``         32 x 52 entry bits (address, pool line, history slot, state), 496 age bits,   2,335
                             pick-order list, output registers
 ``wdb_drain_pick``          Bank hold flag per entry, credit counter                                         36
 ``wdb_activation_tracker``  2 x 256 x 2 age bits, epoch counter, notice, index and threshold registers    1,122
@@ -337,15 +355,16 @@ Unit                        Storage                                             
 ``wdb_settings``            Live settings, key seal, status                                                 134
 Port flops                  ``enq_``, ``lookup_``, ``pool_beat_``, ``sch_``, ring input                     380
 Reset synchronizers         Three domains                                                                     9
-Total                                                                                                     9,914
+Total                                                                                                    11,992
 ==========================  ===========================================================================  ======
 
 Each queue entry adds about 90 flops, its own entry bits and one row of the age
-matrix, so a partition at ``WQ_DEPTH`` = 48 holds about 11,400 flops.
+matrix, so a partition at ``WQ_DEPTH`` = 48 holds about 13,500 flops.
 
 The top's own logic was planned at about 6,000 flops (pool bus launch flops,
 host data pipeline, forward response, free maps) and 11,000 other cells. Its
-RTL holds about 5,570 flops, and its cell count comes from its first synthesis
+RTL holds about 7,660 flops, 2,088 of them in the drain feed's hold registers
+and read queues, and its cell count comes from its first synthesis
 run (see ``runs/``). Its 16 pool SRAMs take 24,900 um².
 
 Scan replaces each flop by SDFHx1, 0.073 um² larger, which adds about 720 um²
@@ -386,8 +405,8 @@ of that domain's generated clock. The top has muxes for ``core_clk`` and
 ``ring_clk``.
 
 Clock gates are ``wdb_clock_gate`` (ICGx1) with ``scan_en`` on the test enable.
-They are placed on the registers below, 103 in each partition at
-``WQ_DEPTH`` = 32 (111 at 40) and 14 in the top.
+They are placed on the registers below, 111 in each partition at
+``WQ_DEPTH`` = 32 (119 at 40) and 22 in the top.
 
 ==========  =========  ========================================================================
 Domain      Level      Gated registers
@@ -397,8 +416,8 @@ core_clk    partition  PHY FIFO beat storage (one gate per beat), pool beat capt
                        deadlines (one per bank), word ages (one per table), notice registers,
                        ring access response register
 core_clk    top        Host data capture, high half of the pool write, pool bus launch
-                       registers (one per subchannel), forward low half and response, ring
-                       access response register
+                       registers and beat hold registers (one each per subchannel), forward
+                       low half and response, ring access response register
 phy_clk     partition  ``drain_data`` output register
 ring_clk    both       Ring node frame register
 ==========  =========  ========================================================================
@@ -515,13 +534,14 @@ chain counts are fixed in ``rtl/wdb_pkg.sv`` as shown below.
 =============  ==================  ============  ==============================  ===============
 Level          Chains              Top ports     Flops per chain                 Limit per chain
 =============  ==================  ============  ==============================  ===============
-Partition      12 each, 96 in all  8 + 12s + k   about 830 (9,914 / 12)          1,000
-Top            8                   0 to 7        about 700 (5,570 / 8)           1,000
+Partition      13 each, 104 in     10 + 13s + k  about 920 (11,992 / 13)         1,000
+               all
+Top            10                  0 to 9        about 770 (7,660 / 10)          1,000
 =============  ==================  ============  ==============================  ===============
 
-Chain k of partition s is top chain 8 + 12s + k, and the top connects its
+Chain k of partition s is top chain 10 + 13s + k, and the top connects its
 ``scan_in`` and ``scan_out`` bits straight to the partition's ports. In the RTL
-the partition's ``scan_out`` and the top's own eight ``scan_out`` bits are tied
+the partition's ``scan_out`` and the top's own ten ``scan_out`` bits are tied
 low. The flop counts are those of the RTL (section "Size plan"). At
 ``WQ_DEPTH`` = 48 a partition chain holds about 950 flops, still under the
 limit.

@@ -6,7 +6,7 @@
 module wdb_drain_feed
   import wdb_pkg::*;
 #(
-  parameter int QUEUE_DEPTH = 8
+  parameter int QUEUE_DEPTH = PHY_FIFO_BEATS / 2
 ) (
   input  logic                                       clk,
   input  logic                                       rst_n,
@@ -46,6 +46,12 @@ module wdb_drain_feed
 
     logic                      low_q;
     logic                      high_q;
+    logic                      held_valid_q;
+    logic                      held_last_q;
+    logic [BEAT_BITS-1:0]      held_q;
+    logic                      hold;
+    logic                      hold_high;
+    logic                      held_clk;
     logic                      beat_valid_q;
     logic                      beat_last_q;
     logic [BEAT_BITS-1:0]      beat_data_q;
@@ -62,8 +68,9 @@ module wdb_drain_feed
     // Request queue
     // Every request is written and every grant pops. A grant of the
     // bypassed request pops the entry written on the same edge, so the
-    // queue writes never wait for the arbiter. Eight entries cover the
-    // most lines that a partition has between pick and beat return.
+    // queue writes never wait for the arbiter. A partition stops picking
+    // while half its FIFO's worth of reads wait for beats, also across a
+    // PHY clear, so the queue never overflows.
     assign queue_empty = (count_q == '0);
     assign pop         = drain_grant[s];
     assign push        = request_valid_q;
@@ -81,46 +88,70 @@ module wdb_drain_feed
         count_q <= '0;
       end else begin
         if (pop) begin
-          head_q <= head_q + 1'b1;
+          head_q <= (head_q == POINTER_BITS'(QUEUE_DEPTH - 1)) ? '0 : head_q + 1'b1;
         end
         if (push) begin
-          tail_q <= tail_q + 1'b1;
+          tail_q <= (tail_q == POINTER_BITS'(QUEUE_DEPTH - 1)) ? '0 : tail_q + 1'b1;
         end
         count_q <= count_q + (POINTER_BITS + 1)'(push) - (POINTER_BITS + 1)'(pop);
       end
     end
 
     // Read request
-    // A line takes two cycles on the pool bus, so a read is never
-    // requested in the cycle after a grant.
-    assign drain_request[s] = ~low_q & (request_valid_q | ~queue_empty);
+    // A line takes two cycles on the pool bus. A read may still follow a
+    // grant at the next cycle once, because one beat can wait in the hold
+    // register, so a single pair cycle lost to an ingest write or a
+    // forward read leaves no gap on the bus.
+    assign drain_request[s] = ~(low_q & (high_q | held_valid_q)) & (request_valid_q | ~queue_empty);
     assign drain_line[s]    = queue_empty ? request_line_q : queue_line_q[head_q];
 
     // Beat launch
+    // The oldest beat goes first: the held beat, then SRAM B's, then
+    // SRAM A's. The newer of two waiting beats is held.
+    assign hold      = (held_valid_q & (low_q | high_q)) | (low_q & high_q);
+    assign hold_high = held_valid_q & high_q;
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         low_q        <= 1'b0;
         high_q       <= 1'b0;
+        held_valid_q <= 1'b0;
+        held_last_q  <= 1'b0;
         beat_valid_q <= 1'b0;
         beat_last_q  <= 1'b0;
       end else begin
         low_q        <= drain_grant[s];
         high_q       <= low_q;
-        beat_valid_q <= low_q | high_q;
-        beat_last_q  <= high_q;
+        held_valid_q <= hold;
+        held_last_q  <= hold_high;
+        beat_valid_q <= held_valid_q | low_q | high_q;
+        beat_last_q  <= held_valid_q ? held_last_q : high_q;
       end
+    end
+
+    wdb_clock_gate u_held_gate (
+      .clk         (clk),
+      .enable      (hold),
+      .test_enable (test_enable),
+      .gated_clk   (held_clk)
+    );
+
+    always_ff @(posedge held_clk) begin
+      held_q <= hold_high ? read_high[s] : read_low[s];
     end
 
     wdb_clock_gate u_beat_gate (
       .clk         (clk),
-      .enable      (low_q | high_q),
+      .enable      (held_valid_q | low_q | high_q),
       .test_enable (test_enable),
       .gated_clk   (beat_clk)
     );
 
-    // The stage flags are exclusive, so the select is a plain AND-OR.
+    // The source flags are made exclusive, so the select is a plain AND-OR.
     always_ff @(posedge beat_clk) begin
-      beat_data_q <= ({BEAT_BITS{low_q}} & read_low[s]) | ({BEAT_BITS{high_q}} & read_high[s]);
+      beat_data_q <= ({BEAT_BITS{held_valid_q}} & held_q) |
+                     ({BEAT_BITS{~held_valid_q & high_q}} & read_high[s]) |
+                     ({BEAT_BITS{~held_valid_q & ~high_q}} & read_low[s]);
     end
 
     assign pool_beat_valid[s] = beat_valid_q;
@@ -132,6 +163,8 @@ module wdb_drain_feed
       @(posedge clk) disable iff (!rst_n) !push || pop || count_q != (POINTER_BITS + 1)'(QUEUE_DEPTH));
     queue_underflow : assert property (
       @(posedge clk) disable iff (!rst_n) !pop || push || !queue_empty);
+    beats_held_once : assert property (
+      @(posedge clk) disable iff (!rst_n) !(held_valid_q & low_q & high_q));
 
   end
 

@@ -33,6 +33,7 @@ module wdb_phy_crossing
   localparam int PLACES          = PHY_FIFO_BEATS;
   localparam int PLACE_BITS      = $clog2(PLACES);
   localparam int PTR_BITS        = PLACE_BITS + 1;
+  localparam int LINES           = PLACES / 2;
   localparam int LINE_COUNT_BITS = $clog2(PLACES) + 1;
 
   typedef enum logic [2:0] {
@@ -54,13 +55,17 @@ module wdb_phy_crossing
   logic                        zeroed_q;
   logic [1:0]                  settle_q;
   logic [PTR_BITS-1:0]         write_ptr_q;
+  logic [PLACE_BITS-1:0]       write_place_q;
   logic [PTR_BITS-1:0]         write_ptr_d;
   logic [PTR_BITS-1:0]         write_gray_q;
   logic [PTR_BITS-1:0]         completed_q;
   logic [PTR_BITS-1:0]         used_q;
+  logic [PTR_BITS-1:0]         used_d;
+  logic                        places_room_q;
   logic [LINE_COUNT_BITS-1:0]  lines_out_q;
   logic [LINE_COUNT_BITS-1:0]  lines_out_d;
   logic [LINE_COUNT_BITS-1:0]  discard_q;
+  logic                        reads_room_q;
   logic                        accept;
   logic                        arrive_last;
   logic                        clearing;
@@ -201,12 +206,17 @@ module wdb_phy_crossing
   assign accept      = beat_valid & (core_state_q == CORE_RUN) & (discard_q == '0);
   assign lines_out_d = lines_out_q + LINE_COUNT_BITS'(pick) - LINE_COUNT_BITS'(arrive_last);
 
+  // Reads made before a clear still count, so the pick stops while half
+  // the places' worth of lines, old or new, wait for their beats. This
+  // bounds the top's read queue and these counts after any run of resets.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      lines_out_q <= '0;
-      discard_q   <= '0;
+      lines_out_q  <= '0;
+      discard_q    <= '0;
+      reads_room_q <= 1'b1;
     end else begin
-      lines_out_q <= lines_out_d;
+      lines_out_q  <= lines_out_d;
+      reads_room_q <= (lines_out_d < LINE_COUNT_BITS'(LINES));
       if ((core_state_q == CORE_VOID) & flight_empty) begin
         discard_q <= lines_out_d;
       end else if (arrive_last & (discard_q != '0)) begin
@@ -217,29 +227,42 @@ module wdb_phy_crossing
 
   assign write_ptr_d = write_ptr_q + PTR_BITS'(accept);
 
-  always_ff @(posedge core_clk) begin
-    if (clearing) begin
-      write_ptr_q  <= '0;
-      write_gray_q <= '0;
-      completed_q  <= '0;
-      used_q       <= '0;
-    end else begin
-      write_ptr_q  <= write_ptr_d;
-      write_gray_q <= to_gray(write_ptr_d);
-      if (line_taken) begin
-        completed_q <= completed_q + PTR_BITS'(2);
-      end
-      if (pick & ~line_taken) begin
-        used_q <= used_q + PTR_BITS'(2);
-      end else if (~pick & line_taken) begin
-        used_q <= used_q - PTR_BITS'(2);
-      end
+  // Places are reserved two at each pick and returned at completion, so
+  // the in-flight lines never exceed half the places. The pointers count
+  // modulo a power of two for their Gray code, and the place index wraps
+  // at the FIFO depth on its own.
+  always_comb begin
+    used_d = used_q;
+    if (pick & ~line_taken) begin
+      used_d = used_q + PTR_BITS'(2);
+    end else if (~pick & line_taken) begin
+      used_d = used_q - PTR_BITS'(2);
     end
   end
 
-  // Places are reserved two at each pick and returned at completion, so
-  // the in-flight lines never exceed half the places.
-  assign fifo_room = ~used_q[PTR_BITS-1];
+  always_ff @(posedge core_clk) begin
+    if (clearing) begin
+      write_ptr_q   <= '0;
+      write_gray_q  <= '0;
+      write_place_q <= '0;
+      completed_q   <= '0;
+      used_q        <= '0;
+      places_room_q <= 1'b1;
+    end else begin
+      write_ptr_q   <= write_ptr_d;
+      write_gray_q  <= to_gray(write_ptr_d);
+      if (accept) begin
+        write_place_q <= (write_place_q == PLACE_BITS'(PLACES - 1)) ? '0 : write_place_q + 1'b1;
+      end
+      if (line_taken) begin
+        completed_q <= completed_q + PTR_BITS'(2);
+      end
+      used_q        <= used_d;
+      places_room_q <= (used_d <= PTR_BITS'(PLACES - 2));
+    end
+  end
+
+  assign fifo_room = places_room_q & reads_room_q;
 
   assign read_seen      = from_gray(read_gray_sync);
   assign sent_unclaimed = read_seen - completed_q;
@@ -250,7 +273,7 @@ module wdb_phy_crossing
   // ------------------------------------------------------------------
 
   for (genvar k = 0; k < PLACES; k++) begin : g_place
-    assign place_enable[k] = accept & (write_ptr_q[PLACE_BITS-1:0] == PLACE_BITS'(k));
+    assign place_enable[k] = accept & (write_place_q == PLACE_BITS'(k));
 
     wdb_clock_gate u_gate (
       .clk         (core_clk),
@@ -313,9 +336,11 @@ module wdb_phy_crossing
       read_gray_q   <= '0;
       read_select_q <= PLACES'(1);
     end else if (phy_rst_n) begin
-      read_ptr_q    <= read_ptr_d;
-      read_gray_q   <= to_gray(read_ptr_d);
-      read_select_q <= PLACES'(1) << read_ptr_d[PLACE_BITS-1:0];
+      read_ptr_q  <= read_ptr_d;
+      read_gray_q <= to_gray(read_ptr_d);
+      if (advance) begin
+        read_select_q <= {read_select_q[PLACES-2:0], read_select_q[PLACES-1]};
+      end
     end
   end
 
@@ -336,5 +361,12 @@ module wdb_phy_crossing
   always_ff @(posedge data_clk) begin
     drain_data <= read_beat;
   end
+
+  // ------------------------------------------------------------------
+  // Checks
+  // ------------------------------------------------------------------
+
+  reads_bounded : assert property (
+    @(posedge core_clk) disable iff (!core_rst_n) lines_out_q <= LINE_COUNT_BITS'(LINES));
 
 endmodule

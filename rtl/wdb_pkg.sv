@@ -23,9 +23,9 @@ package wdb_pkg;
   localparam int HISTORY_ENTRIES  = 16;
   localparam int TABLE_WORDS      = 256;
   localparam int COUNT_BITS       = 16;
-  localparam int PHY_FIFO_BEATS   = 16;
-  localparam int PART_SCAN_CHAINS = 12;
-  localparam int TOP_SCAN_CHAINS  = 8;    // the top's own chains
+  localparam int PHY_FIFO_BEATS   = 24;
+  localparam int PART_SCAN_CHAINS = 13;
+  localparam int TOP_SCAN_CHAINS  = 10;   // the top's own chains
   localparam int ALL_SCAN_CHAINS  = TOP_SCAN_CHAINS + SUBCHANNELS * PART_SCAN_CHAINS;
 
   // ------------------------------------------------------------------

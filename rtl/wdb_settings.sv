@@ -58,7 +58,7 @@ module wdb_settings
   // because counts gathered under one key say nothing about rows under
   // another, also after a disable.
   assign known      = (reg_addr <= REG_STATUS);
-  assign key_locked = (reg_addr == REG_KEY) & reg_write & key_sealed;
+  assign key_locked = (reg_addr == REG_KEY) & reg_write & ~reg_read & key_sealed;
   assign both_flags = reg_write & reg_read;
 
   // A zero epoch length or interval would disable the bound.

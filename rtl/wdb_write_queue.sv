@@ -384,10 +384,10 @@ module wdb_write_queue
       count_q <= '0;
     end else begin
       if (pop) begin
-        head_q <= head_q + 1'b1;
+        head_q <= (head_q == FLIGHT_BITS'(FLIGHT_DEPTH - 1)) ? '0 : head_q + 1'b1;
       end
       if (picked_valid) begin
-        tail_q <= tail_q + 1'b1;
+        tail_q <= (tail_q == FLIGHT_BITS'(FLIGHT_DEPTH - 1)) ? '0 : tail_q + 1'b1;
       end
       count_q <= count_q + (FLIGHT_BITS + 1)'(picked_valid) - (FLIGHT_BITS + 1)'(pop);
     end

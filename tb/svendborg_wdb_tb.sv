@@ -281,6 +281,27 @@ module svendborg_wdb_tb;
   int                     rate_run     [SUBCHANNELS];
   localparam int          BACKLOG_MIN  = 4;
 
+  // Pool pair of one subchannel held busy by rewrites and forward reads
+  localparam int          PAIR_YOUNGEST     = 4;
+  localparam int          PAIR_FRESH_CYCLES = 30;
+  localparam int          PAIR_ROOM         = 24;
+  int                     pair_sub = -1;
+  host_addr_t             pair_lines[$];
+  bit                     pair_taken[longint];
+  longint                 pair_judged = -1;
+  longint                 pair_free   = 0;
+
+  // Drain rate sweep: line starts counted where a ready line and a
+  // credit stayed after both picks
+  bit                     sweep_window  = 1'b0;
+  bit                     fwd_queued    = 1'b0;
+  longint                 sweep_previous[SUBCHANNELS];
+  bit                     sweep_backlog [SUBCHANNELS];
+  longint                 sweep_cycles  [SUBCHANNELS];
+  longint                 sweep_lines   [SUBCHANNELS];
+  longint                 sweep_ingest  [SUBCHANNELS];
+  longint                 sweep_forward [SUBCHANNELS];
+
   // Ring
   logic                   ring_sync1 = 1'b0;
   logic                   ring_sync2 = 1'b0;
@@ -326,6 +347,12 @@ module svendborg_wdb_tb;
       rate_cycles[s]     = 0;
       rate_lines[s]      = 0;
       rate_run[s]        = 0;
+      sweep_previous[s]  = -1;
+      sweep_backlog[s]   = 1'b0;
+      sweep_cycles[s]    = 0;
+      sweep_lines[s]     = 0;
+      sweep_ingest[s]    = 0;
+      sweep_forward[s]   = 0;
       for (int bank = 0; bank < BANKS; bank++) begin
         blacklist_at[s][bank] = -100;
         done_due[s][bank]     = -1;
@@ -364,6 +391,7 @@ module svendborg_wdb_tb;
       for (int s = 0; s < SUBCHANNELS; s++) begin
         sample_scheduler(s);
       end
+      count_pair_cycles();
     end
     if (reset_acting) begin
       core_reset_acts();
@@ -473,6 +501,12 @@ module svendborg_wdb_tb;
       if (sub_write_cycle[key_subchannel(last_host_key)].size() > 32) begin
         void'(sub_write_cycle[key_subchannel(last_host_key)].pop_front());
       end
+      if (sweep_window) begin
+        sweep_ingest[key_subchannel(last_host_key)]++;
+      end
+      if (pair_sub >= 0 && key_subchannel(last_host_key) == pair_sub) begin
+        pair_taken[cycle + 1] = 1'b1;
+      end
       recent_addr.push_back(host_addr);
       if (recent_addr.size() > 128) begin
         void'(recent_addr.pop_front());
@@ -500,6 +534,10 @@ module svendborg_wdb_tb;
       addr = host_timed.pop_front().addr;
     end else if (host_directed.size() != 0) begin
       addr = host_directed.pop_front();
+    end else if (pair_sub >= 0) begin
+      if (!pair_write(addr)) begin
+        return;
+      end
     end else if (host_rate > 0 && ($urandom % 100) < host_rate && host_mask != '0) begin
       if (host_spread) begin
         do begin
@@ -522,6 +560,54 @@ module svendborg_wdb_tb;
     host_offer      = 1'b1;
     host_offer_addr = addr;
     host_offer_data = make_line(scoreboard.next_serial());
+  endtask
+
+  // Rewrites of the youngest queued lines of the loaded subchannel. New
+  // lines take their place for a while after each PHY reset, because a
+  // rewrite at every edge can hold a completion and with it the flush.
+  // Returns 0 when there is nothing to offer.
+  function automatic bit pair_write(output host_addr_t addr);
+    int         channel;
+    int         live;
+    bit         fresh;
+    host_addr_t candidates[$];
+    channel = pair_sub / 2;
+    fresh   = $realtime >= phy_release_at[channel] &&
+              $realtime < phy_release_at[channel] + PAIR_FRESH_CYCLES * core_period;
+    if (!fresh) begin
+      for (int index = pair_lines.size() - 1; index >= 0 && index >= pair_lines.size() - PAIR_YOUNGEST; index--) begin
+        if (scoreboard.queued[pair_sub].exists(key_of(pair_lines[index]))) begin
+          candidates.push_back(pair_lines[index]);
+        end
+      end
+      if (candidates.size() != 0) begin
+        addr = candidates[$urandom % candidates.size()];
+        addr[5:0] = $urandom;
+        return 1'b1;
+      end
+    end
+    live = scoreboard.queued_count(pair_sub) + scoreboard.in_flight[pair_sub].size();
+    if (live >= PAIR_ROOM) begin
+      return 1'b0;
+    end
+    addr = fresh_line(pair_sub);
+    pair_lines.push_back(addr);
+    return 1'b1;
+  endfunction
+
+  // Cycles of the loaded pool pair that no ingest write or forward read
+  // took, each of which could serve one drain read. An ingest write taken
+  // at edge A takes the pair at A + 1, and a forward hit sampled at edge
+  // R was read at R - 3, so each cycle is judged three edges later.
+  task automatic count_pair_cycles();
+    if (pair_sub < 0 || pair_judged < 0 || cycle - 3 < pair_judged) begin
+      return;
+    end
+    if (!pair_taken.exists(cycle - 3)) begin
+      pair_free++;
+    end else begin
+      pair_taken.delete(cycle - 3);
+    end
   endtask
 
   // -------------------------------------------------------------------
@@ -559,6 +645,12 @@ module svendborg_wdb_tb;
                    cycle, fwd_rsp_hit, line_sequence(fwd_rsp_data), request.cycle);
         end
         scoreboard.forward_response(request.key, request.cycle, request.at, fwd_rsp_hit, fwd_rsp_data);
+        if (sweep_window && fwd_rsp_hit) begin
+          sweep_forward[key_subchannel(request.key)]++;
+        end
+        if (pair_sub >= 0 && fwd_rsp_hit && key_subchannel(request.key) == pair_sub) begin
+          pair_taken[cycle - 3] = 1'b1;
+        end
       end
     end
     if (fwd_outstanding.size() != 0) begin
@@ -618,6 +710,13 @@ module svendborg_wdb_tb;
     end
     if (fwd_directed.size() != 0) begin
       addr = fwd_directed.pop_front();
+    end else if (pair_sub >= 0 && pair_lines.size() != 0) begin
+      addr = pair_lines[$urandom % pair_lines.size()];
+      addr[5:0] = $urandom;
+    end else if (fwd_queued && fwd_rate > 0 && ($urandom % 100) < fwd_rate) begin
+      if (!random_queued_line(addr)) begin
+        return;
+      end
     end else if (fwd_rate > 0 && ($urandom % 100) < fwd_rate) begin
       pick = $urandom % 100;
       if (pick < 60 && recent_addr.size() != 0) begin
@@ -635,6 +734,27 @@ module svendborg_wdb_tb;
     fwd_offer      = 1'b1;
     fwd_offer_addr = addr;
   endtask
+
+  // A queued line of a random subchannel, or none when its queue is empty
+  function automatic bit random_queued_line(output host_addr_t addr);
+    int s;
+    int chosen;
+    int index;
+    s = $urandom % SUBCHANNELS;
+    if (scoreboard.queued[s].num() == 0) begin
+      return 1'b0;
+    end
+    chosen = $urandom % scoreboard.queued[s].num();
+    index  = 0;
+    foreach (scoreboard.queued[s][key]) begin
+      if (index == chosen) begin
+        addr = {key, 6'($urandom)};
+        return 1'b1;
+      end
+      index++;
+    end
+    return 1'b0;
+  endfunction
 
   // -------------------------------------------------------------------
   // Scheduler, one subchannel
@@ -694,6 +814,7 @@ module svendborg_wdb_tb;
       notice_log_cycle[s].push_back(cycle);
       notice_log_key[s].push_back(key);
       scoreboard.drain_notice(s, key, cycle);
+      scoreboard.mark_backlog(s, scoreboard.pick_of_notice(cycle), credit_count[s] > 0);
     end
 
     // Flush pulse
@@ -911,6 +1032,7 @@ module svendborg_wdb_tb;
         beat_waiting[s] = 1'b1;
         beat_low[s]     = beat;
         measure_rate(s, phy_count);
+        measure_sweep(s, phy_count);
       end
     end else if (beat_waiting[s]) begin
       beat_waiting[s] = 1'b0;
@@ -937,6 +1059,23 @@ module svendborg_wdb_tb;
       rate_lines[s]++;
     end
     rate_previous[s] = phy_count;
+  endtask
+
+  // Spacing of two line starts, counted when both lines were picked
+  // with a ready line and a credit left behind
+  task automatic measure_sweep(int s, longint phy_count);
+    bit backlog;
+    backlog = scoreboard.in_flight[s].size() != 0 && scoreboard.in_flight[s][0].backlog;
+    if (sweep_window && sweep_previous[s] >= 0 && sweep_backlog[s] && backlog) begin
+      if (s == trace_sub && phy_count - sweep_previous[s] != 2) begin
+        $display("trace %0d: line %0d PHY cycles after the previous, both picked with a backlog", cycle,
+                 phy_count - sweep_previous[s]);
+      end
+      sweep_cycles[s] += phy_count - sweep_previous[s];
+      sweep_lines[s]++;
+    end
+    sweep_previous[s] = sweep_window ? phy_count : -1;
+    sweep_backlog[s]  = backlog;
   endtask
 
   // ===================================================================
@@ -1348,6 +1487,7 @@ module svendborg_wdb_tb;
     wait (scoreboard != null);
     case (test_name)
       "workload":         watchdog_ns = 16000.0;
+      "drain_rate":       watchdog_ns = 200000.0;
       "tracker":          watchdog_ns = 45000.0;
       "ring_key":         watchdog_ns = 60000.0;
       "history_overflow": watchdog_ns = 40000.0;
@@ -1357,12 +1497,14 @@ module svendborg_wdb_tb;
     watchdog_armed = 1'b1;
     case (test_name)
       "workload":         test_workload();
+      "drain_rate":       test_drain_rate();
       "tracker":          test_tracker();
       "history_overflow": test_history_overflow();
       "forward":          test_forward();
       "holds_order":      test_holds_order();
       "reset_core":       test_reset_core();
       "reset_phy":        test_reset_phy();
+      "reset_phy_reads":  test_reset_phy_reads();
       "reset_ring":       test_reset_ring();
       "ring_key":         test_ring_key();
       "full_port":        test_full_port();

@@ -215,6 +215,133 @@
     finish_test();
   endtask
 
+  // drain_rate: the drain over three loads and three seeds each
+  task automatic test_drain_rate();
+    power_on();
+    drain_rate_sweep();
+    finish_test();
+  endtask
+
+  // ===================================================================
+  // Drain rate under pool pair load, over loads and seeds
+  // ===================================================================
+  // Each round fills every queue with the drain credits held back, then
+  // gives credits as fast as the count allows while host writes of new
+  // lines and forward reads of queued lines take pool pair cycles. Load
+  // 1 is the host alone at full rate, load 2 a write on 80% of cycles
+  // with a forward request on every cycle, and load 3 a heavier mix set
+  // by +drain_host_rate and +drain_forward_rate (percent of cycles).
+  localparam int SWEEP_SEEDS = 3;
+  localparam int SWEEP_FILL  = 300;
+  localparam int SWEEP_DRAIN = 150;
+  localparam int SWEEP_LOADS = 3;
+  localparam int SWEEP_LINES = 20;
+
+  task automatic sweep_round(int host_percent, int forward_percent);
+    set_credits(0);
+    host_rate = 100;
+    fwd_rate  = 0;
+    wait_cycles(SWEEP_FILL);
+    set_credits(1, DRAIN_CREDIT_MAX);
+    host_rate    = host_percent;
+    fwd_rate     = forward_percent;
+    sweep_window = 1'b1;
+    wait_cycles(SWEEP_DRAIN);
+    sweep_window = 1'b0;
+  endtask
+
+  task automatic sweep_load(int load, int seed_index, int rounds, int host_percent, int forward_percent,
+                            inout real worst);
+    int unsigned seed_value;
+    real         slowest;
+    real         rate;
+    real         ingest_sum;
+    real         forward_sum;
+    real         ingest_top;
+    real         forward_top;
+    real         window;
+    int          slowest_sub;
+
+    seed_value = 1000 * seed + 10 * load + seed_index;
+    void'($urandom(seed_value));
+    for (int s = 0; s < SUBCHANNELS; s++) begin
+      sweep_previous[s] = -1;
+      sweep_cycles[s]   = 0;
+      sweep_lines[s]    = 0;
+      sweep_ingest[s]   = 0;
+      sweep_forward[s]  = 0;
+    end
+    repeat (rounds) begin
+      sweep_round(host_percent, forward_percent);
+    end
+
+    slowest     = 0.0;
+    slowest_sub = 0;
+    ingest_sum  = 0.0;
+    forward_sum = 0.0;
+    ingest_top  = 0.0;
+    forward_top = 0.0;
+    window      = real'(rounds * SWEEP_DRAIN);
+    for (int s = 0; s < SUBCHANNELS; s++) begin
+      ingest_sum  += sweep_ingest[s] / window;
+      forward_sum += sweep_forward[s] / window;
+      if (sweep_ingest[s] / window > ingest_top) begin
+        ingest_top = sweep_ingest[s] / window;
+      end
+      if (sweep_forward[s] / window > forward_top) begin
+        forward_top = sweep_forward[s] / window;
+      end
+      if (sweep_lines[s] < SWEEP_LINES) begin
+        fail($sformatf("drain rate load %0d seed %0d: subchannel %0d drained only %0d lines with a backlog",
+                       load, seed_index, s, sweep_lines[s]));
+        continue;
+      end
+      rate = real'(sweep_cycles[s]) / real'(sweep_lines[s]);
+      if (rate > slowest) begin
+        slowest     = rate;
+        slowest_sub = s;
+      end
+    end
+    $display("drain rate load %0d seed %0d (%0d): ingest %0.1f%% (at most %0.1f%%) and forward reads %0.1f%% (at most %0.1f%%) of each pool pair's cycles, slowest subchannel %0d at %0.3f PHY cycles per line over %0d lines",
+             load, seed_index, seed_value, 100.0 * ingest_sum / SUBCHANNELS, 100.0 * ingest_top,
+             100.0 * forward_sum / SUBCHANNELS, 100.0 * forward_top, slowest_sub, slowest, sweep_lines[slowest_sub]);
+    $display("FIGURE drain_rate_load%0d_seed%0d %0.3f", load, seed_index, slowest);
+    if (slowest > 2.0) begin
+      fail($sformatf("drain rate load %0d seed %0d: subchannel %0d drained %0.3f PHY cycles per line with a backlog",
+                     load, seed_index, slowest_sub, slowest));
+    end
+    if (slowest > worst) begin
+      worst = slowest;
+    end
+  endtask
+
+  task automatic drain_rate_sweep();
+    int  rounds[SWEEP_LOADS]  = '{8, 40, 8};
+    int  host[SWEEP_LOADS]    = '{100, 80, 100};
+    int  forward[SWEEP_LOADS] = '{0, 100, 100};
+    real worst;
+
+    void'($value$plusargs("drain_host_rate=%d", host[2]));
+    void'($value$plusargs("drain_forward_rate=%d", forward[2]));
+    for (int s = 0; s < SUBCHANNELS; s++) begin
+      act_rate[s] = 0;
+    end
+    wait_until_cycle(holds_end() + 60);
+    host_spread     = 1'b0;
+    host_mask       = '1;
+    host_fresh_rate = 100;
+    fwd_queued      = 1'b1;
+
+    worst = 0.0;
+    for (int load = 0; load < SWEEP_LOADS; load++) begin
+      for (int seed_index = 1; seed_index <= SWEEP_SEEDS; seed_index++) begin
+        sweep_load(load + 1, seed_index, rounds[load], host[load], forward[load], worst);
+      end
+    end
+    $display("FIGURE drain_rate_worst %0.3f", worst);
+    fwd_queued = 1'b0;
+  endtask
+
   // ===================================================================
   // tracker: notices from the reference model's case, outcome per notice
   // ===================================================================
@@ -1206,6 +1333,86 @@
   endtask
 
   // ===================================================================
+  // reset_phy_reads: PHY resets while pool reads wait for the pool pair
+  // ===================================================================
+  // Eight lines are picked while rewrites and forward reads take the
+  // pool pair of their subchannel at every edge, so none of their pool
+  // reads is answered. PHY resets of the channel follow with the pair
+  // still busy. The reads from before a clear stay outstanding, so no
+  // pick may follow the first flush while no pair cycle is left for a
+  // drain read. Every read must be kept and answered in order once the
+  // load stops, the beats of lines requested before a clear must be
+  // discarded, and each line on drain_ must belong to its notice.
+  localparam int PAIR_LOADED = 4;
+  localparam int PAIR_RESETS = 4;
+
+  task automatic test_reset_phy_reads();
+    real    phases[PAIR_RESETS] = '{0.21, 0.48, 0.73, 0.94};
+    int     mark;
+    int     drained;
+    int     picks;
+    longint first_flush;
+
+    power_on();
+    set_credits(1, 12);
+    use_up_credits(PAIR_LOADED);
+
+    // Twelve new lines with no credit in hand
+    for (int index = 0; index < 12; index++) begin
+      pair_lines.push_back(make_addr(PAIR_LOADED, 3 + index, 1200 + index, 40 + index));
+      host_directed.push_back({pair_lines[index][45:6], 6'($urandom)});
+    end
+    wait_host_idle();
+    wait_cycles(10);
+
+    // The load starts, then the credits: eight lines are picked
+    drained     = scoreboard.lines_drained[PAIR_LOADED];
+    pair_sub    = PAIR_LOADED;
+    pair_judged = cycle + 4;
+    wait_cycles(20);
+    mark = notice_mark(PAIR_LOADED);
+    credit_mode[PAIR_LOADED] = 1;
+    for (int count = 0; count < 100 && notice_mark(PAIR_LOADED) < mark + 8; count++) begin
+      wait_cycles(1);
+    end
+    if (notice_mark(PAIR_LOADED) != mark + 8) begin
+      fail($sformatf("bench: %0d of 8 lines picked before the first PHY reset", notice_mark(PAIR_LOADED) - mark));
+    end
+    wait_cycles(10);
+
+    first_flush = -1;
+    for (int round = 0; round < PAIR_RESETS; round++) begin
+      pulse_phy_reset(PAIR_LOADED / 2, phases[round], phases[PAIR_RESETS - 1 - round], 5);
+      if (round == 0) begin
+        first_flush = flush_cycle[PAIR_LOADED];
+      end
+      wait_cycles(30);
+    end
+
+    // Picks after the first flush, against the pair cycles left free
+    picks = 0;
+    foreach (notice_log_cycle[PAIR_LOADED][index]) begin
+      if (notice_log_cycle[PAIR_LOADED][index] > first_flush) begin
+        picks++;
+      end
+    end
+    $display("reset_phy_reads: %0d lines of subchannel %0d queued, %0d resets under load, %0d pool pair cycles free, %0d picks after the first flush",
+             pair_lines.size(), PAIR_LOADED, PAIR_RESETS, pair_free, picks);
+    if (first_flush < 0 || picks > pair_free) begin
+      fail($sformatf("%0d picks after the first flush while 8 pool reads waited, with %0d pool pair cycles free to answer them",
+                     picks, pair_free));
+    end
+    if (scoreboard.lines_drained[PAIR_LOADED] != drained) begin
+      fail($sformatf("bench: %0d lines left while the pool pair was busy",
+                     scoreboard.lines_drained[PAIR_LOADED] - drained));
+    end
+
+    pair_sub    = -1;
+    pair_judged = -1;
+    finish_test();
+  endtask
+
+  // ===================================================================
   // reset_ring: ring reset alone while the tracker works
   // ===================================================================
   // A write of the value the register already holds, so the settings are
@@ -1282,6 +1489,8 @@
 
   localparam int LONG_SUB      = 4;
   localparam int LONG_INTERVAL = 9000;
+  localparam int MALFORMED_SUB = 6;
+  logic [7:0]    malformed_flags[2] = '{8'h03, 8'h00};
   longint        long_notice;
   line_key_t     long_line;
 
@@ -1356,6 +1565,19 @@
         long_line = key_of(make_addr(s, 5, 4321, 3));
         host_directed.push_back(make_addr(s, 5, 4321, 3, $urandom));
       end
+    end
+
+    // Malformed frames to a sealed key are refused and set no status bit
+    reg_write(MALFORMED_SUB, REG_CONTROL, 1);
+    reg_write(MALFORMED_SUB, REG_STATUS, 64'hf);
+    reg_expect(MALFORMED_SUB, REG_STATUS, 64'h0);
+    foreach (malformed_flags[index]) begin
+      value = {$urandom, $urandom};
+      ring_transfer({value, malformed_flags[index], node_hop(MALFORMED_SUB), REG_KEY}, reply, ok);
+      if (ok && reply != {value, malformed_flags[index] | 8'hc0, RING_HOP_DONE, REG_KEY}) begin
+        fail($sformatf("KEY frame with flags %h to a sealed key came back as %h", malformed_flags[index], reply));
+      end
+      reg_expect(MALFORMED_SUB, REG_STATUS, 64'h0);
     end
 
     // Rows that share both entries under the first key but not the second

@@ -30,6 +30,7 @@ package wdb_tb_scoreboard_pkg;
     longint    created;
     longint    notice_cycle;
     bit        old;
+    bit        backlog;
   } notice_t;
 
   // Enqueue latency L_E and forward latency L_F of the top
@@ -194,6 +195,7 @@ package wdb_tb_scoreboard_pkg;
       record.created      = cycle;
       record.notice_cycle = cycle;
       record.old          = 1'b0;
+      record.backlog      = 1'b0;
 
       if (!queued[s].exists(key)) begin
         fail($sformatf("drain notice at cycle %0d for %s, which has no queued write", cycle, key_text(key)));
@@ -228,6 +230,21 @@ package wdb_tb_scoreboard_pkg;
         end
       end
       in_flight[s].push_back(record);
+    endfunction
+
+    // Whether a ready entry stayed queued after a pick, with a credit
+    // left for the next one
+    function void mark_backlog(int unsigned s, longint pick_edge, bit credit_left);
+      bit waiting;
+      waiting = 1'b0;
+      foreach (queued[s][key]) begin
+        if (pickable_from(queued[s][key].created) <= pick_edge && !holds[s].bank_held(pick_edge, key_bank(key)) &&
+            !holds[s].row_held(pick_edge, key_bank(key), key_row(key))) begin
+          waiting = 1'b1;
+          break;
+        end
+      end
+      in_flight[s][in_flight[s].size() - 1].backlog = credit_left && waiting;
     endfunction
 
     // The picked entry must be the oldest ready one

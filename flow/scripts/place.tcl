@@ -31,10 +31,10 @@ write_db $build/3_1_global.odb
 # ---------------------------------------------------------------------
 # Scan chains
 # ---------------------------------------------------------------------
-# The top stitches only its own chains (0 to 7); the rest pass straight
+# The top stitches only its own chains (0 to 9); the rest pass straight
 # to the partitions in the RTL.
 if {$level eq "svendborg_wdb"} {
-  set ::scan_chain_count 8
+  set ::scan_chain_count 10
 }
 source $root/flow/scripts/scan_stitch.tcl
 
