@@ -531,13 +531,12 @@ Scan
 The design has full scan with muxed scan flops, stitched after synthesis. The
 chain counts are fixed in ``rtl/wdb_pkg.sv`` as shown below.
 
-=============  ==================  ============  ==============================  ===============
-Level          Chains              Top ports     Flops per chain                 Limit per chain
-=============  ==================  ============  ==============================  ===============
-Partition      13 each, 104 in     10 + 13s + k  about 920 (11,992 / 13)         1,000
-               all
-Top            10                  0 to 9        about 770 (7,660 / 10)          1,000
-=============  ==================  ============  ==============================  ===============
+=============  ===================  ============  ==============================  ===============
+Level          Chains               Top ports     Flops per chain                 Limit per chain
+=============  ===================  ============  ==============================  ===============
+Partition      13 each, 104 in all  10 + 13s + k  about 920 (11,992 / 13)         1,000
+Top            10                   0 to 9        about 770 (7,660 / 10)          1,000
+=============  ===================  ============  ==============================  ===============
 
 Chain k of partition s is top chain 10 + 13s + k, and the top connects its
 ``scan_in`` and ``scan_out`` bits straight to the partition's ports. In the RTL

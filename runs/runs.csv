@@ -117,3 +117,9 @@ date,run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-23,top-grt-repair-2,svendborg_wdb,global route with the grt stage's second session (grt_repair.tcl on top-route-27's grt database; 7 threads),-82.0,-806.8,-70.0,,,9417
 2026-12-23,top-route-29,svendborg_wdb,route (router stopped after round 4; 6 threads),,,,,1191,
 2026-12-23,top-route-29-noeco,svendborg_wdb,final (route stage's database without the ECO),-97.9,-11501.3,-80.8,,,9417
+2026-12-24,partition-rebuild-4,wdb_subchannel,synth (drain path mends; 24-beat PHY FIFO; 11985 flops),,,,,,8188
+2026-12-24,partition-rebuild-4,wdb_subchannel,place (empty build folder at 74e0ab1's RTL; 8 threads),21.5,0.0,-0.2,,,7878
+2026-12-24,partition-rebuild-4,wdb_subchannel,cts,17.3,0.0,6.4,,,8790
+2026-12-24,partition-rebuild-4,wdb_subchannel,global route (after repair),10.8,0.0,6.3,0,,8871
+2026-12-24,partition-rebuild-4,wdb_subchannel,route (route stage),,,,,0,
+2026-12-24,partition-rebuild-4,wdb_subchannel,final (flow report before sign-off's extraction),14.6,0.0,3.7,,0,8911

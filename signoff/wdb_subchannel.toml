@@ -112,6 +112,13 @@ model = ["tb/models/fakeram_256x64.sv"]
 # ------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------
+# Two small domains share one chain, joined by a lockup latch on the
+# launching domain's clock (flow/scripts/scan_stitch.tcl).
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "scan lockup latch between the two domains of a shared chain"
+
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
@@ -131,7 +138,7 @@ reason = "each reset pin is asserted and released through its own domain's synch
 scheme = "synchroniser"
 from   = ["u_phy_crossing.write_gray_q*", "u_phy_crossing.request_q*",
           "u_phy_crossing.read_gray_q*", "u_phy_crossing.need_q*", "u_phy_crossing.ack_q*",
-          "u_phy_crossing.write_ptr_q[4]", "u_phy_crossing.read_ptr_q[4]"]
+          "u_phy_crossing.write_ptr_q[5]", "u_phy_crossing.read_ptr_q[5]"]
 reason = "PHY FIFO Gray pointers and the four-phase clear handshake between core_clk and phy_clk; a Gray code's top bit equals the binary pointer's, and synthesis keeps one flop for both"
 
 [[crossing]]

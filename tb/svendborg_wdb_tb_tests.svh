@@ -751,8 +751,11 @@
   // holds_order: enqueue races with the history, held entries, pick order
   // ===================================================================
   task automatic test_holds_order();
-    localparam int S        = 1;
-    localparam int INTERVAL = 400;
+    localparam int S           = 1;
+    localparam int S_ROW       = 0;
+    localparam int S_AGE       = 2;
+    localparam int QUEUE_SLOTS = 32;
+    localparam int INTERVAL    = 400;
     longint      base;
     longint      last_expiry;
     longint      notice_edge;
@@ -764,6 +767,8 @@
 
     power_on();
     set_tracker(S, 1, INTERVAL, 1'b1);
+    set_tracker(S_ROW, 1, INTERVAL, 1'b1);
+    set_tracker(S_AGE, 1, INTERVAL, 1'b1);
     set_credits(1, 12);
     done_delay_min = 4;
     done_delay_max = 8;
@@ -871,23 +876,105 @@
     end
     credit_mode[S] = 1;
 
-    // A history entry made over lines already queued
-    use_up_credits(S);
-    for (int column = 0; column < 4; column++) begin
-      host_directed.push_back(make_addr(S, 11, 9, column, $urandom));
-      host_directed.push_back(make_addr(S, 13, 9, column, $urandom));
-    end
-    wait_host_idle();
-    wait_cycles(10);
-    notice_edge = cycle + 3;
-    add_notice(S, notice_edge, 11, 9, 1, ACTION_MADE);
-    wait_cycles(12);
-    credit_mode[S] = 1;
-    wait_cycles(100);
-    for (int column = 0; column < 4; column++) begin
-      if (first_notice(S, key_of(make_addr(S, 13, 9, column))) < 0) begin
-        fail("a line of an unheld row did not drain beside a held row");
+    // A history entry made over lines already queued. On S_ROW every
+    // queue slot holds a line of the row in another bank, and none of
+    // them may take the hold. With one credit a cycle from edge C, the
+    // k-th of these lines is picked at C + 3 + k while the PHY FIFO has
+    // room for 12 lines. Later ones follow the drain, one line every two
+    // PHY cycles (2.25 core cycles), and are allowed three.
+    begin
+      int        sides[2];
+      int        marks[2];
+      line_key_t unheld[2][$];
+      longint    credit_edge;
+      sides = '{S, S_ROW};
+      foreach (sides[side]) begin
+        use_up_credits(sides[side]);
       end
+      for (int column = 0; column < 4; column++) begin
+        host_directed.push_back(make_addr(S, 11, 9, column, $urandom));
+        host_directed.push_back(make_addr(S, 13, 9, column, $urandom));
+        unheld[0].push_back(key_of(make_addr(S, 13, 9, column)));
+      end
+      for (int column = 0; column < QUEUE_SLOTS; column++) begin
+        host_directed.push_back(make_addr(S_ROW, 13, 9, column, $urandom));
+        unheld[1].push_back(key_of(make_addr(S_ROW, 13, 9, column)));
+      end
+      wait_host_idle();
+      wait_cycles(10);
+      notice_edge = cycle + 3;
+      foreach (sides[side]) begin
+        add_notice(sides[side], notice_edge, 11, 9, 1, ACTION_MADE);
+        marks[side] = notice_mark(sides[side]);
+      end
+      wait_cycles(12);
+      credit_edge = cycle;
+      foreach (sides[side]) begin
+        credit_mode[sides[side]] = 1;
+      end
+      wait_cycles(150);
+      foreach (sides[side]) begin
+        foreach (unheld[side][index]) begin
+          longint drained;
+          longint due;
+          drained = first_notice(sides[side], unheld[side][index], marks[side]);
+          due     = credit_edge + 3 + (index < 12 ? index : 3 * index);
+          if (drained < 0) begin
+            fail($sformatf("subchannel %0d: %s did not drain beside the held bank 11 row 9", sides[side],
+                           key_text(unheld[side][index])));
+          end else if (scoreboard.pick_of_notice(drained) > due) begin
+            fail($sformatf("subchannel %0d: %s picked at cycle %0d, not by cycle %0d beside the held bank 11 row 9",
+                           sides[side], key_text(unheld[side][index]), scoreboard.pick_of_notice(drained), due));
+          end
+        end
+      end
+    end
+
+    // Age order between queue slots 2 and 3, both ways. The queue fills
+    // its lowest free slot. With slots 0 and 1 taken by a held row, the
+    // next two writes take slots 2 and 3 in age order. A write made after
+    // the first of them has completed takes slot 2 again as the younger.
+    begin
+      line_key_t first_line;
+      line_key_t second_line;
+      line_key_t third_line;
+      use_up_credits(S_AGE);
+      notice_edge = cycle + 4;
+      add_notice(S_AGE, notice_edge, 20, 700, 1, ACTION_MADE);
+      wait_cycles(12);
+      host_directed.push_back(make_addr(S_AGE, 20, 700, 0, $urandom));
+      host_directed.push_back(make_addr(S_AGE, 20, 700, 1, $urandom));
+      host_directed.push_back(make_addr(S_AGE, 21, 30, 0, $urandom));
+      host_directed.push_back(make_addr(S_AGE, 22, 31, 0, $urandom));
+      first_line  = key_of(make_addr(S_AGE, 21, 30, 0));
+      second_line = key_of(make_addr(S_AGE, 22, 31, 0));
+      third_line  = key_of(make_addr(S_AGE, 23, 32, 0));
+      wait_host_idle();
+      wait_cycles(10);
+      mark = notice_mark(S_AGE);
+      credit_directed[S_AGE] = 1;
+      wait_cycles(20);
+      if (notice_mark(S_AGE) != mark + 1) begin
+        fail($sformatf("%0d drain notices for 1 credit with the older slot first", notice_mark(S_AGE) - mark));
+      end
+      expected.delete();
+      expected.push_back(first_line);
+      expect_notice_order(S_AGE, mark, expected, "slot 2 older than slot 3");
+      wait_queue_quiet(S_AGE);
+      host_directed.push_back(make_addr(S_AGE, 23, 32, 0, $urandom));
+      wait_host_idle();
+      wait_cycles(10);
+      mark = notice_mark(S_AGE);
+      credit_directed[S_AGE] = 2;
+      wait_cycles(20);
+      if (notice_mark(S_AGE) != mark + 2) begin
+        fail($sformatf("%0d drain notices for 2 credits with the older slot last", notice_mark(S_AGE) - mark));
+      end
+      expected.delete();
+      expected.push_back(second_line);
+      expected.push_back(third_line);
+      expect_notice_order(S_AGE, mark, expected, "slot 3 older than slot 2");
+      credit_mode[S_AGE] = 1;
     end
 
     // Blacklisted again at the edge its entry expires: the entry restarts

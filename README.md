@@ -34,18 +34,22 @@ it; runs/runs.csv and the run records in runs/ hold every figure.
   now 315.36 um tall in place of about 283 um, and the die 623.52 um in
   place of 591.12 um, 5.5% over the die-area goal of the RTL freeze's
   outline (signoff/pending).
-- Layout: every figure of a layout below comes from databases of the RTL
-  before these mends (partition-rebuild-3 and the top runs 27 to 29, at
-  commits 5c9cb71 to 51c9217). The partition and the top are being laid
-  out again from an empty build folder at this commit; until that run is
-  recorded, no layout of the current RTL has been judged.
-- Partition `wdb_subchannel` on the old RTL: partition-rebuild-3, built by
-  `make` from an empty build folder at commit 5c9cb71 in 1 h 39 min,
-  passed its sign-off (SIGNOFF PASS, 28 checks, setup +6.0 ps, hold
-  +2.2 ps; runs/2026-12-23-rebuild-3.rst). Its core_clk skew (105.1 ps),
-  insertion (442.9 ps) and hold buffers (8.50%), which the project's own
-  scripts measure, stayed over their targets (signoff/pending).
-- Top `svendborg_wdb` on the old RTL: no top has been routed clean and
+- Partition `wdb_subchannel`: partition-rebuild-4, built by `make` from an
+  empty build folder on the RTL of commit 74e0ab1 in 1 h 35 min
+  (runs/2026-12-24-drain-path.rst). Its sign-off reads SIGNOFF FAIL with
+  the clock check alone open: setup +14.6 ps at SS, hold +6.0 ps at FF,
+  DRC, LVS and IR drop (0.69%) pass, and 19 of 11,986 clock pins see
+  73.5 ps of slew at TT against 60 ps, on one leaf of the tracker's notice
+  clock (signoff/pending). Two further failures of that run, a scan lockup
+  latch not yet allowed and a crossing entry naming the old pointer bit,
+  were configuration that followed the RTL, and pass on a rerun of those
+  checks. Its core_clk skew now meets the target (70.2 ps); its insertion
+  (424.0 ps from its own port) and hold buffers (8.49%) stay over their
+  targets. partition-rebuild-3 (old RTL, commit 5c9cb71) had passed every
+  check that the command makes (runs/2026-12-23-rebuild-3.rst).
+- Top `svendborg_wdb` on the current RTL: being built from the same build
+  folder on partition-rebuild-4's views; no figure of it is recorded yet.
+- Top `svendborg_wdb` on the old RTL (commits 5c9cb71 to 51c9217): no top has been routed clean and
   repaired through its ECO, whose detailed route of every net takes longer
   than a session. The trial top-route-28 (runs/2026-12-23-route-parasitics.rst),
   repaired on the global route's parasitics and finalized without the
@@ -76,7 +80,8 @@ it; runs/runs.csv and the run records in runs/ hold every figure.
 
 Figures are from the commit that last changed this table and the runs named
 in it; a dash means that the stage that measures the target has not run yet.
-Rows on layout come from databases of the RTL before the mends of
+Partition figures come from partition-rebuild-4 on the current RTL; top
+figures come from databases of the RTL before the mends of
 runs/2026-12-24-drain-path.rst, as the Status section says.
 
 | Target | Limit | Measured | Source |
@@ -92,15 +97,15 @@ runs/2026-12-24-drain-path.rst, as the Status section says.
 | Top setup slack at placement, SS, ideal clocks | no worse than -55 ps | +9.3 ps | runs/2026-12-21-top-route.rst, run 17 |
 | Top global route | no overflow | 44 after the route stage's ten rounds on the placement of top-place-22b (top-route-23: pins at wire width, `fwd_` pins shared over the gaps), 45 after the place stage's five; 406 after ten rounds in top-route-21 | runs/2026-12-21-top-route-21.rst |
 | Partition setup and hold after the tree and global route, SS and FF, estimated | met | tree +9.6 ps, +8.4 ps; global route -19.0 ps, +1.2 ps | runs/2026-12-21-partition-third-pass.rst, run 6 |
-| Routing violations, DRC, LVS | none, pass, pass | partition: none, pass, pass (partition-rebuild-3); top: 1,297 router violations after the route stage's five rounds, 12 DRC rule groups failing with 197 markers and 122 LVS shorts (trial top-route-28-noeco, no ECO); 1,508, 10 groups with 179 markers and 122 shorts on top-route-27-noeco; earlier: 1,296 after five rounds (top-route-26), 20 after 58 rounds in the route stage of top-route-24, 22,317 after two rounds with 17 of 20 DRC rule groups failing (top-route-21) | `signoff run` on each level, runs/2026-12-23-rebuild-3.rst, runs/2026-12-22-make-signoff.rst |
-| Partition utilization | 54% routed | 55.1% (52 to 56% accepted) | scripts/check_utilization.tcl on the partition's 6_final.odb, partition-rebuild-2 and partition-rebuild-3 |
-| Scan chains | at most 1,000 flops | before the mends: partition 12 chains, longest 946; top 8 own chains, 104 in all. Now 13 and 10 own chains, 114 in all, not yet simulated | scripts/scan_shift.py: shift and four-state reset simulations pass on the final netlists of partition-rebuild-3 and top-route-27-noeco (104 chains, 84,476 flops) |
+| Routing violations, DRC, LVS | none, pass, pass | partition: none, pass, pass (partition-rebuild-4); top: 1,297 router violations after the route stage's five rounds, 12 DRC rule groups failing with 197 markers and 122 LVS shorts (trial top-route-28-noeco, no ECO); 1,508, 10 groups with 179 markers and 122 shorts on top-route-27-noeco; earlier: 1,296 after five rounds (top-route-26), 20 after 58 rounds in the route stage of top-route-24, 22,317 after two rounds with 17 of 20 DRC rule groups failing (top-route-21) | `signoff run` on each level, runs/2026-12-23-rebuild-3.rst, runs/2026-12-22-make-signoff.rst |
+| Partition utilization | 54% routed | 55.4% (52 to 56% accepted) | scripts/check_utilization.tcl on the partition's 6_final.odb, partition-rebuild-4 |
+| Scan chains | at most 1,000 flops | partition-rebuild-4: 13 chains, 11,985 flops, shift and four-state reset simulations pass; the top's 10 own chains (114 in all) not yet simulated. Before the mends: 12 and 8 own chains | scripts/scan_shift.py: shift and four-state reset simulations pass on the final netlists of partition-rebuild-3 and top-route-27-noeco (104 chains, 84,476 flops) |
 | Channels between partitions | at most 10 um | 8.64 um | scripts/check_channels.tcl on the 6_final.odb of top-route-27-noeco |
-| SLVT share | at most 25% of cells | 0% (partition-rebuild-3, top-route-27-noeco) | scripts/check_slvt.tcl |
-| Setup and hold in both modes, SS and FF, routed | met | partition-rebuild-3: setup +6.0 ps at SS, hold +2.2 ps (sign-off, met); trial top-route-28-noeco without ECO, sign-off: setup -146.2 ps at SS, hold -77.5 ps at SS and -103.4 ps at FF, shift hold -241.4 ps (runs/2026-12-23-route-parasitics.rst); top-route-27-noeco without ECO, flat with partition-rebuild-3: func setup -500.9 ps at SS, hold -124.3 ps at SS and -132.8 ps at FF; across a partition edge -208.8 ps setup at SS (drain feed beat data into partition 5) and -75.7 ps hold at FF (sch_act_row into partition 4); shift hold -206.7 ps at SS and -170.3 ps at FF | scripts/flat_timing.tcl on sign-off's extraction of each level, runs/2026-12-23-rebuild-3.rst; `signoff run` on top-route-28-noeco |
-| Skew, insertion delay, skew schedule | 80/100 ps, 600 ps, 15 ps | partition-rebuild-3: core_clk skew 105.1 ps, 442.9 ps from its own port (both miss), SRAM offsets -56.0 and -59.0 ps (pass); trial top-route-28-noeco: core_clk skew across the hierarchy 214.4 ps (miss), insertion 1,006.3 ps (miss), 13 of 16 pool SRAM offsets miss (-90.0 to +88.9 ps); top-route-27-noeco: core_clk skew across the hierarchy 231.9 ps (miss), ring_clk 98.7 ps, insertion 1,027.9 ps from the top's port (miss; phy_clk 326.0 to 327.5 ps, pass), 15 of 16 pool SRAM offsets miss (-85.5 to +69.5 ps against -60) | scripts/check_clocks.tcl on sign-off's extraction of each level |
-| Hold buffers | under 8% (partition), 10% (top) | partition 8.50% (partition-rebuild-3, miss; 7.04% on the trial partition-tap-1, which misses sign-off hold by 0.08 ps); top 10.39% (run 17, with hold -73.3 ps at SS, miss; no top has met hold, and the tops finalized without their ECO never ran the hold repair) | scripts/check_hold_buffers.tcl on each level's 6_final.odb |
-| Static IR drop | 1% partition, 2% top, 3% summed | partition 0.62% (partition-rebuild-3); top 22.7% on VDD and 22.9% on VSS (top-route-27-noeco) and 22.7% and 23.0% on the trial top-route-28-noeco, at the same point in both (two BUFx16f repair buffers; the grid check finds every supply shape connected); summed 23.3% on VDD and 23.6% on VSS on either (miss) | `signoff run` on each level; scripts/check_ir_sum.py on the two sign-off reports |
+| SLVT share | at most 25% of cells | 0% (partition-rebuild-4, top-route-27-noeco) | scripts/check_slvt.tcl |
+| Setup and hold in both modes, SS and FF, routed | met | partition-rebuild-4: setup +14.6 ps at SS, hold +6.0 ps at FF (sign-off, met); trial top-route-28-noeco without ECO, sign-off: setup -146.2 ps at SS, hold -77.5 ps at SS and -103.4 ps at FF, shift hold -241.4 ps (runs/2026-12-23-route-parasitics.rst); top-route-27-noeco without ECO, flat with partition-rebuild-3: func setup -500.9 ps at SS, hold -124.3 ps at SS and -132.8 ps at FF; across a partition edge -208.8 ps setup at SS (drain feed beat data into partition 5) and -75.7 ps hold at FF (sch_act_row into partition 4); shift hold -206.7 ps at SS and -170.3 ps at FF | scripts/flat_timing.tcl on sign-off's extraction of each level, runs/2026-12-23-rebuild-3.rst; `signoff run` on top-route-28-noeco |
+| Skew, insertion delay, skew schedule | 80/100 ps, 600 ps, 15 ps | partition-rebuild-4: core_clk skew 70.2 ps (pass), 424.0 ps from its own port (miss against the 300 ps planned inside a partition), SRAM offsets -55.5 and -54.6 ps (pass), clock pin slew 73.5 ps at TT on 19 pins (sign-off's limit 60, miss); trial top-route-28-noeco: core_clk skew across the hierarchy 214.4 ps (miss), insertion 1,006.3 ps (miss), 13 of 16 pool SRAM offsets miss (-90.0 to +88.9 ps); top-route-27-noeco: core_clk skew across the hierarchy 231.9 ps (miss), ring_clk 98.7 ps, insertion 1,027.9 ps from the top's port (miss; phy_clk 326.0 to 327.5 ps, pass), 15 of 16 pool SRAM offsets miss (-85.5 to +69.5 ps against -60) | scripts/check_clocks.tcl on sign-off's extraction of each level |
+| Hold buffers | under 8% (partition), 10% (top) | partition 8.49% (partition-rebuild-4, miss; 8.50% on partition-rebuild-3); top 10.39% (run 17, with hold -73.3 ps at SS, miss; no top has met hold, and the tops finalized without their ECO never ran the hold repair) | scripts/check_hold_buffers.tcl on each level's 6_final.odb |
+| Static IR drop | 1% partition, 2% top, 3% summed | partition 0.69% (partition-rebuild-4); top 22.7% on VDD and 22.9% on VSS (top-route-27-noeco) and 22.7% and 23.0% on the trial top-route-28-noeco, at the same point in both (two BUFx16f repair buffers; the grid check finds every supply shape connected); summed 23.3% on VDD and 23.6% on VSS on either (miss) | `signoff run` on each level; scripts/check_ir_sum.py on the two sign-off reports |
 
 ## What is closed and what is open
 
@@ -114,12 +119,14 @@ and the partition bench passes at `WQ_DEPTH` 32, 40 and 48), the mutant
 bars and coverage (in CI), the scan shift simulation and the four-state
 reset simulation (scripts/scan_shift.py, tb/*_xcheck_tb.sv), the own target
 scripts, each seen failing on its bad input (`make check-faults`,
-`make scan-faults`, `make xcheck-fault`). On the RTL before the mends, the partition's sign-off
-(partition-rebuild-3) passed every check that the command makes, its SRAM
-offsets met the skew schedule, and utilization (55.1%), channels
-(8.64 um) and SLVT share (0% at both levels) met their targets.
+`make scan-faults`, `make xcheck-fault`). The routed partition of the
+current RTL (partition-rebuild-4) passes every check that the command makes
+but the clock pin slew, its skew and SRAM offsets meet their targets, and
+utilization (55.4%), SLVT share (0%) and its scan simulations pass; on the
+old RTL the top's channels (8.64 um) and SLVT share (0%) met theirs.
 
-Open: a layout of the current RTL at either level; the die area, 5.5%
+Open: a top laid out on the current RTL; the partition's clock pin slew at
+TT (73.5 ps on 19 pins); the die area, 5.5%
 over the goal since the PHY FIFO grew; the drain rate with
 forward hits on the pool pair (2.006 to 2.014 PHY cycles a line, F6); a
 top routed clean through its ECO, whose detailed route of every net takes
@@ -132,7 +139,7 @@ hold met (10.39% on run 17); the top's IR drop, whose worst point was the
 same in three routes; the top's insertion (1,006.3 ps against 600 ps,
 F20), its skew across the hierarchy (214.4 ps) and its pool SRAM offsets,
 and its port budgets without a top register (F21); the partition's clock
-skew (105.1 ps), insertion (442.9 ps, F18) and hold buffers (8.50%); the
+insertion (424.0 ps, F18) and hold buffers (8.49%); the
 partition's port budgets, which differ between doc/specification.rst and
 its SDC (F23); the stages other than the ECO stage read the SDC before any
 parasitics, so their port budgets hang on another reference register than
@@ -153,6 +160,7 @@ only, `rumur` (Debian package). OpenROAD-flow-scripts is taken from
 |---|---|
 | `make ci` | The test command: sign-off's lock, design and bench checks on both levels, mutants and coverage at the top, the model self-test, the partition bench at three queue depths, the partition through placement with its early sign-off run and the floorplan and scan check, the top's early run, and the floorplan check on a damaged copy |
 | `make bench-partition`, `make bench-partition-depths` | The partition alone under its own bench at `WQ_DEPTH` 48 (or `BENCH_WQ_DEPTH`), and at 32, 40 and 48 |
+| `make views` | The hand-off views of each level in build/flow/LEVEL/views: LEF, a Liberty model at SS, TT and FF, an SDC for each mode written by the timer, and links to the final GDS, netlist and SPEF (integration notes, section "Hand-off views") |
 | `make drain-rate` | The drain rate over three loads and three seeds (testbench `+test=drain_rate`); it fails while the rate is missed (signoff/pending) |
 | `make place` | Synthesis, floorplan, grid, scan and placement of both levels |
 | `make cts`, `make grt`, `make route`, `make eco`, `make final` | Clock trees with the skew schedule, global routing with its repair, detailed routing with fill, the ECO repair of the routed database, and the final database, netlist and GDS |
