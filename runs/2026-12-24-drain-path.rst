@@ -189,6 +189,33 @@ The scan simulation first stopped because its reader of the specification's
 scan table did not take a table row wrapped over two lines; the row was put
 on one line.
 
+Top layout: top-route-30
+------------------------
+
+The same build folder, from the partition's early views: synthesis (7,868
+flops), floorplan and placement at 7 threads beside the partition, 03:37 to
+04:36; the tree at 8 threads from 05:13, once the partition's routed views
+were written, to 06:23; the grt stage at 14 threads from 06:24. The die is
+604.8 x 623.52 um, since the partition row is taller.
+
+.. code-block:: text
+
+   stage                              setup SS (ps)   hold FF (ps)   other
+   place (ideal clocks)               -24.4           -19.3
+   tree                               -155.7          +8.1           83,016 cells, 11,920.8 um2, hold buffers 6.03%
+   grt, first session                 -238.6          -158.5         89 overflows, 12,671.7 um2, hold buffers 9.65%
+
+The worst setup path after the tree runs from
+``u_drain_feed.g_subchannel[5].beat_data_q[13]`` into partition 5, and the
+worst in the top's own logic from ``u_forward.answer_subchannel_q[1]`` to a
+pool SRAM, as on the old RTL (reviews F17, F26). The tree's skew schedule
+left pool pairs 3 and 4 from 96 to 142 ps off their offsets (tree stage's
+log), and the worst hold after the first grt session runs into pool pair
+4's SRAM from ``u_pool_alloc.g_subchannel[4].candidate_line_q[4]``
+(-158.5 ps at FF). The global route's overflows lie in the tower at x = 546
+to 572 um, on the forward gather's ``high_half`` nets and pool read data,
+where the old RTL's routes also failed.
+
 Not checked
 -----------
 

@@ -123,3 +123,7 @@ date,run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-24,partition-rebuild-4,wdb_subchannel,global route (after repair),10.8,0.0,6.3,0,,8871
 2026-12-24,partition-rebuild-4,wdb_subchannel,route (route stage),,,,,0,
 2026-12-24,partition-rebuild-4,wdb_subchannel,final (flow report before sign-off's extraction),14.6,0.0,3.7,,0,8911
+2026-12-24,top-route-30,svendborg_wdb,synth (drain path mends; 7868 flops),,,,,,
+2026-12-24,top-route-30,svendborg_wdb,place (partition-rebuild-4 early views; empty build folder; 7 threads),-24.4,-24.8,-19.3,,,
+2026-12-24,top-route-30,svendborg_wdb,cts (partition-rebuild-4 routed views; 8 threads; 83016 cells; hold buffers 6.03%),-155.7,-118731.0,8.1,,,11921
+2026-12-24,top-route-30,svendborg_wdb,global route (first session: repair on placement parasitics; 14 threads; hold buffers 9.65%),-238.6,,-158.5,89,,12672

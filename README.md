@@ -47,8 +47,17 @@ it; runs/runs.csv and the run records in runs/ hold every figure.
   (424.0 ps from its own port) and hold buffers (8.49%) stay over their
   targets. partition-rebuild-3 (old RTL, commit 5c9cb71) had passed every
   check that the command makes (runs/2026-12-23-rebuild-3.rst).
-- Top `svendborg_wdb` on the current RTL: being built from the same build
-  folder on partition-rebuild-4's views; no figure of it is recorded yet.
+- Top `svendborg_wdb` on the current RTL: top-route-30, built by `make`
+  from the same build folder on partition-rebuild-4's views, has reached
+  its global route (runs/2026-12-24-drain-path.rst). After the tree,
+  setup reads -155.7 ps at SS (drain feed beat data into partition 5) and
+  hold +8.1 ps at FF; after the grt stage's first session, -238.6 ps and
+  -158.5 ps (pool SRAM pair 4's address from the pool allocator, whose
+  tree left pool pairs 3 and 4 96 to 142 ps from their scheduled clock
+  offsets), with 89 global-route overflows in the tower beside pool pair
+  4 and hold buffers at 9.65% of the top's cell area. Its second grt
+  session, the route and the final stage had not ended when this was
+  written.
 - Top `svendborg_wdb` on the old RTL (commits 5c9cb71 to 51c9217): no top has been routed clean and
   repaired through its ECO, whose detailed route of every net takes longer
   than a session. The trial top-route-28 (runs/2026-12-23-route-parasitics.rst),
