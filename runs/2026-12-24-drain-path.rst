@@ -208,11 +208,13 @@ were written, to 06:23; the grt stage at 14 threads from 06:24. The die is
 The worst setup path after the tree runs from
 ``u_drain_feed.g_subchannel[5].beat_data_q[13]`` into partition 5, and the
 worst in the top's own logic from ``u_forward.answer_subchannel_q[1]`` to a
-pool SRAM, as on the old RTL (reviews F17, F26). The tree's skew schedule
-left pool pairs 3 and 4 from 96 to 142 ps off their offsets (tree stage's
-log), and the worst hold after the first grt session runs into pool pair
-4's SRAM from ``u_pool_alloc.g_subchannel[4].candidate_line_q[4]``
-(-158.5 ps at FF). The global route's overflows lie in the tower at x = 546
+pool SRAM, as on the old RTL (reviews F17, F26). The tree's first taps
+left pool pairs 3 and 4 from 96 to 142 ps off their offsets, and its pool
+clock delays then brought every pool SRAM within 16 ps on placement
+estimates (tree stage's log). The worst hold after the first grt session
+runs into pool pair 4's SRAM from
+``u_pool_alloc.g_subchannel[4].candidate_line_q[4]`` (-158.5 ps at FF); its
+cause was not traced. The global route's overflows lie in the tower at x = 546
 to 572 um, on the forward gather's ``high_half`` nets and pool read data,
 where the old RTL's routes also failed.
 

@@ -52,10 +52,9 @@ it; runs/runs.csv and the run records in runs/ hold every figure.
   its global route (runs/2026-12-24-drain-path.rst). After the tree,
   setup reads -155.7 ps at SS (drain feed beat data into partition 5) and
   hold +8.1 ps at FF; after the grt stage's first session, -238.6 ps and
-  -158.5 ps (pool SRAM pair 4's address from the pool allocator, whose
-  tree left pool pairs 3 and 4 96 to 142 ps from their scheduled clock
-  offsets), with 89 global-route overflows in the tower beside pool pair
-  4 and hold buffers at 9.65% of the top's cell area. Its second grt
+  -158.5 ps (pool SRAM pair 4's address from the pool allocator; cause
+  not traced), with 89 global-route overflows in the tower beside pool
+  pair 4 and hold buffers at 9.65% of the top's cell area. Its second grt
   session, the route and the final stage had not ended when this was
   written.
 - Top `svendborg_wdb` on the old RTL (commits 5c9cb71 to 51c9217): no top has been routed clean and
@@ -82,8 +81,8 @@ it; runs/runs.csv and the run records in runs/ hold every figure.
 - `make signoff` from a clean checkout has run once (make-signoff-1,
   runs/2026-12-22-make-signoff.rst) and did not end before that machine
   was replaced. A whole run takes longer than a session on this flow.
-- CI: `.ci/run` on a fresh clone with an empty HOME passed on 90a97df
-  (13 min), before the RTL mends.
+- CI: `.ci/run` on a fresh clone with an empty HOME passed on 3d2b8b0
+  (13.5 min).
 
 ## Targets and results
 
