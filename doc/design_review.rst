@@ -34,7 +34,7 @@ The findings of the first review are below.
 +-----+--------------------------------------------+----------+------------------------------------------+----------------------------+
 | ID  | Failing case                               | Severity | Fix, or reason for none                  | Covered by                 |
 +=====+============================================+==========+==========================================+============================+
-| R1  | One subchannel drains back-to-back lines   | High     | The FIFO holds 16 beats and a pick       | ``+test=workload``, PHY    |
+| R1  | One subchannel drains back-to-back lines   | High     | The FIFO holds 24 beats (F6) and a pick  | ``+test=workload``, PHY    |
 |     | through an 8-beat PHY FIFO. Each place is  |          | reserves its two places. The partition   | cycles per line on the     |
 |     | held about 11 core cycles from the pick to |          | size includes the extra storage.         | worst subchannel           |
 |     | the return of the read pointer, so a line  |          |                                          |                            |

@@ -281,7 +281,7 @@ holds 24 beats, so at most 12 lines are IN FLIGHT, and the 11.5 beats left
 over cover drain reads delayed by ingest writes and forward reads on the same
 pool pair, as long as the drain reads, on average, keep ahead of the drain.
 Forward reads come in runs, because a hit that waits behind an ingest write
-holds the hits after it, and 16 beats, which left 3.5, did not cover them. With
+holds the hits after it, which the 3.5 beats of a 16-beat FIFO do not cover. With
 such operations on a share p of the pair's cycles spread at random, a drain
 read that could never follow the last one at once would take 1 + 1/(1 - p)
 core cycles a line, 2.25 at p = 20%, which leaves no slack at all. The top's
