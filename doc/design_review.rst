@@ -443,3 +443,15 @@ has no fix yet.
 |     | STATUS.KEY_REFUSED, which only a refused   |          |                                          |               |                            |
 |     | KEY write may set.                         |          |                                          |               |                            |
 +-----+--------------------------------------------+----------+------------------------------------------+---------------+----------------------------+
+| F29 | The drain feed's one-beat hold register    | Medium   | Open. The hold register and the select   | Open          | top-route-30               |
+|     | (F6) gives each launch register a third    |          | can be placed beside the launch          |               | (runs/2026-12-24-drain-    |
+|     | source and a select decoded from three     |          | registers, or the select decoded a cycle |               | path.rst)                  |
+|     | flops. On top-route-30 that select sets    |          | earlier; neither has been tried.         |               |                            |
+|     | the top's worst setup path after the grt   |          |                                          |               |                            |
+|     | stage's repair: from high_q of subchannel  |          |                                          |               |                            |
+|     | 0 through a buffer tree of fanout 10 and   |          |                                          |               |                            |
+|     | an AOI21 near the pool SRAMs, then eleven  |          |                                          |               |                            |
+|     | repeaters to the launch register at the    |          |                                          |               |                            |
+|     | tower's west edge, -196.5 ps at SS, so the |          |                                          |               |                            |
+|     | flow stops before its detailed route.      |          |                                          |               |                            |
++-----+--------------------------------------------+----------+------------------------------------------+---------------+----------------------------+

@@ -204,6 +204,8 @@ were written, to 06:23; the grt stage at 14 threads from 06:24. The die is
    place (ideal clocks)               -24.4           -19.3
    tree                               -155.7          +8.1           83,016 cells, 11,920.8 um2, hold buffers 6.03%
    grt, first session                 -238.6          -158.5         89 overflows, 12,671.7 um2, hold buffers 9.65%
+   grt, second session                -196.5          -65.0          93 overflows, 12,767.2 um2, hold buffers 9.58%
+                                      (core_clk_pin -63.5)
 
 The worst setup path after the tree runs from
 ``u_drain_feed.g_subchannel[5].beat_data_q[13]`` into partition 5, and the
@@ -218,11 +220,36 @@ cause was not traced. The global route's overflows lie in the tower at x = 546
 to 572 um, on the forward gather's ``high_half`` nets and pool read data,
 where the old RTL's routes also failed.
 
+The grt stage's second session (``grt_repair.tcl``, 06:53 to 08:08, single
+threaded for most of its 74 minutes) read:
+
+.. code-block:: text
+
+   grt repair: routed again, setup -191.9 ps (15.9 min)
+   grt repair: slews repaired, setup -275.2 ps (45.2 min)
+   grt repair: setup repaired, setup -224.7 ps (72.4 min)
+   grt repair: done, setup -196.5 ps (74.2 min)
+   Error: grt_repair.tcl, 96 setup slack -196.5 ps at global route is below -100.0 ps: no detailed route
+
+The stage stopped at its floor for a detailed route, so top-route-30 has no
+route, ECO or final database, and was not signed off. The paths into the
+partitions improved to -63.5 ps (``u_drain_feed.g_subchannel[4].beat_data_q[143]``
+into partition 4). The worst path is now the drain feed's own launch select:
+from ``u_drain_feed.g_subchannel[0].high_q`` through the select's buffer tree
+(fanouts of 10), an OA211 and AOI21 near the pool SRAMs, and then eleven
+repeaters of the wire to ``beat_data_q[239]`` for subchannel 0 at the tower's
+west edge, 2,010.3 ps of arrival against 1,813.8 ps required. Before the
+change the launch register took a two-way AND-OR of the SRAM outputs; the
+hold register adds a third source and a select that depends on two more
+flops, and this path was not met by the repair. Moving the hold register and
+the select beside the launch registers, or decoding the select a cycle
+earlier, are the changes that this path points to; neither was tried. Hold
+at FF reads -65.0 ps (the ECO's repair was not reached).
+
 Not checked
 -----------
 
-The hold register's and the
-24-entry read select's timing were not known
-when this record was written; the layout of this RTL is in the sections
-below. The Murphi models were not rerun, since they model the queue and the
-notices and not the FIFO depth or the pool pair.
+The partition's 24-entry read select met timing (partition-rebuild-4);
+the top's hold register select did not (top-route-30). The Murphi models
+were not rerun, since they model the queue and the notices and not the FIFO
+depth or the pool pair.

@@ -127,3 +127,4 @@ date,run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-24,top-route-30,svendborg_wdb,place (partition-rebuild-4 early views; empty build folder; 7 threads),-24.4,-24.8,-19.3,,,
 2026-12-24,top-route-30,svendborg_wdb,cts (partition-rebuild-4 routed views; 8 threads; 83016 cells; hold buffers 6.03%),-155.7,-118731.0,8.1,,,11921
 2026-12-24,top-route-30,svendborg_wdb,global route (first session: repair on placement parasitics; 14 threads; hold buffers 9.65%),-238.6,,-158.5,89,,12672
+2026-12-24,top-route-30,svendborg_wdb,global route (second session: repair on the global route's parasitics; 14 threads; stopped by the stage's -100 ps floor before detailed route; hold buffers 9.58%),-196.5,,-65.0,93,,12767

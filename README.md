@@ -48,15 +48,16 @@ it; runs/runs.csv and the run records in runs/ hold every figure.
   targets. partition-rebuild-3 (old RTL, commit 5c9cb71) had passed every
   check that the command makes (runs/2026-12-23-rebuild-3.rst).
 - Top `svendborg_wdb` on the current RTL: top-route-30, built by `make`
-  from the same build folder on partition-rebuild-4's views, has reached
-  its global route (runs/2026-12-24-drain-path.rst). After the tree,
-  setup reads -155.7 ps at SS (drain feed beat data into partition 5) and
-  hold +8.1 ps at FF; after the grt stage's first session, -238.6 ps and
-  -158.5 ps (pool SRAM pair 4's address from the pool allocator; cause
-  not traced), with 89 global-route overflows in the tower beside pool
-  pair 4 and hold buffers at 9.65% of the top's cell area. Its second grt
-  session, the route and the final stage had not ended when this was
-  written.
+  from the same build folder on partition-rebuild-4's views, stopped at
+  the end of its grt stage, whose floor for a detailed route is -100 ps
+  (runs/2026-12-24-drain-path.rst). After the stage's repair on the
+  global route's parasitics setup reads -196.5 ps at SS, hold -65.0 ps
+  at FF, 93 overflows in the tower beside pool pair 4, and hold buffers
+  9.58% of the top's cell area. The worst path is the drain feed's new
+  launch select for subchannel 0 (the hold register's third source), and
+  the paths into the partitions read -63.5 ps. No route, ECO, final
+  database or sign-off of the current top exists yet, so every top row
+  in signoff/pending still cites the old RTL's trial top-route-28.
 - Top `svendborg_wdb` on the old RTL (commits 5c9cb71 to 51c9217): no top has been routed clean and
   repaired through its ECO, whose detailed route of every net takes longer
   than a session. The trial top-route-28 (runs/2026-12-23-route-parasitics.rst),
@@ -133,7 +134,8 @@ but the clock pin slew, its skew and SRAM offsets meet their targets, and
 utilization (55.4%), SLVT share (0%) and its scan simulations pass; on the
 old RTL the top's channels (8.64 um) and SLVT share (0%) met theirs.
 
-Open: a top laid out on the current RTL; the partition's clock pin slew at
+Open: a top laid out on the current RTL (top-route-30 stopped at global
+route on the drain feed's launch select, -196.5 ps); the partition's clock pin slew at
 TT (73.5 ps on 19 pins); the die area, 5.5%
 over the goal since the PHY FIFO grew; the drain rate with
 forward hits on the pool pair (2.006 to 2.014 PHY cycles a line, F6); a
@@ -152,8 +154,8 @@ partition's port budgets, which differ between doc/specification.rst and
 its SDC (F23); the stages other than the ECO stage read the SDC before any
 parasitics, so their port budgets hang on another reference register than
 sign-off's; the summed IR drop; and a `make signoff` from a clean checkout
-that ends. doc/design_review.rst lists the open weaknesses (F6 and F12 to
-F26). Sign-off's RTL bench runs start from all-zero register values, so
+that ends. doc/design_review.rst lists the open weaknesses (F6, F12 to
+F26 and F29). Sign-off's RTL bench runs start from all-zero register values, so
 only its gate-level runs exercise random start values (F19).
 
 ## Use
