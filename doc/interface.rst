@@ -767,10 +767,12 @@ FLIGHT entry returns to QUEUED with its age and row hold flag, and
 ``sch_drain_flush`` is loaded for one cycle, after the last
 ``sch_drain_valid`` that it voids. A SUPERSEDED entry is not returned but
 completed afterwards, with its slot and pool line freed, and so is an entry
-that an enqueue supersedes at the flush edge. These entries complete in pick
-order, one at each edge from the edge after the flush, passing over the
-returned ones. The k-th completes at the k-th edge after the flush, one edge
-later for each edge in which a completion waits for ``line_free_``. The FIFO is then
+that an enqueue supersedes at the flush edge. The entries that were IN
+FLIGHT at the flush are then taken in pick order, one at each edge from the
+edge after the flush. A returned entry is passed over and a SUPERSEDED one is
+completed, so the k-th of them is taken at the k-th edge after the flush, one
+edge later for each edge in which a completion waits for ``line_free_``. The
+FIFO is then
 cleared in both domains. Beats that arrive outside normal running are dropped,
 and beats of lines requested before the clear are discarded, counted by
 ``pool_beat_last``.
@@ -788,9 +790,11 @@ with the rest. Pool reads made before the clear still count against the limit
 of 12 outstanding reads (section "Pick and pool read") until their beats have
 arrived. The first pick after the reset can come from the later of
 ``core_clk`` edge 13 to 16 after the pin rises and edge 13 to 15 after the
-flush plus one edge for each notice that the flush voids. It comes one edge
-later for each edge in which a completion waits for ``line_free_``, and later
-still while 12 pool reads are outstanding. The credits, the tracker, the host port and forwarding are not
+flush plus one edge for each notice that the flush voids and one for each
+edge in which a completion waits for ``line_free_``. It comes later still
+while 12 pool reads are outstanding. After a PHY reset that begins before the
+clear of an earlier one has ended, the first pick can come up to two edges
+later than this. The credits, the tracker, the host port and forwarding are not
 affected. A returned line is present for forward requests throughout.
 
 The core side is not reset, so enqueues, lookups, notices and credits in the
