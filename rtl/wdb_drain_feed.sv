@@ -50,7 +50,10 @@ module wdb_drain_feed
     logic                      held_last_q;
     logic [BEAT_BITS-1:0]      held_q;
     logic                      hold;
-    logic                      hold_high;
+    logic                      hold_high_q;
+    logic                      select_held_q;
+    logic                      select_high_q;
+    logic                      select_low_q;
     logic                      held_clk;
     logic                      beat_valid_q;
     logic                      beat_last_q;
@@ -108,8 +111,7 @@ module wdb_drain_feed
     // Beat launch
     // The oldest beat goes first: the held beat, then SRAM B's, then
     // SRAM A's. The newer of two waiting beats is held.
-    assign hold      = (held_valid_q & (low_q | high_q)) | (low_q & high_q);
-    assign hold_high = held_valid_q & high_q;
+    assign hold = (held_valid_q & (low_q | high_q)) | (low_q & high_q);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -123,9 +125,28 @@ module wdb_drain_feed
         low_q        <= drain_grant[s];
         high_q       <= low_q;
         held_valid_q <= hold;
-        held_last_q  <= hold_high;
+        held_last_q  <= held_valid_q & high_q;
         beat_valid_q <= held_valid_q | low_q | high_q;
         beat_last_q  <= held_valid_q ? held_last_q : high_q;
+      end
+    end
+
+    // Beat selects
+    // Each data select is decoded a cycle ahead from the flags' next
+    // values, into a register of its own whose only loads are the 256
+    // select gates, so that the data paths from the pool SRAMs start
+    // from a register placed among those gates.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        hold_high_q   <= 1'b0;
+        select_held_q <= 1'b0;
+        select_high_q <= 1'b0;
+        select_low_q  <= 1'b1;
+      end else begin
+        hold_high_q   <= hold & low_q;
+        select_held_q <= hold;
+        select_high_q <= ~hold & low_q;
+        select_low_q  <= ~hold & ~low_q;
       end
     end
 
@@ -137,7 +158,7 @@ module wdb_drain_feed
     );
 
     always_ff @(posedge held_clk) begin
-      held_q <= hold_high ? read_high[s] : read_low[s];
+      held_q <= hold_high_q ? read_high[s] : read_low[s];
     end
 
     wdb_clock_gate u_beat_gate (
@@ -147,11 +168,11 @@ module wdb_drain_feed
       .gated_clk   (beat_clk)
     );
 
-    // The source flags are made exclusive, so the select is a plain AND-OR.
+    // The selects are exclusive, so the select is a plain AND-OR.
     always_ff @(posedge beat_clk) begin
-      beat_data_q <= ({BEAT_BITS{held_valid_q}} & held_q) |
-                     ({BEAT_BITS{~held_valid_q & high_q}} & read_high[s]) |
-                     ({BEAT_BITS{~held_valid_q & ~high_q}} & read_low[s]);
+      beat_data_q <= ({BEAT_BITS{select_held_q}} & held_q) |
+                     ({BEAT_BITS{select_high_q}} & read_high[s]) |
+                     ({BEAT_BITS{select_low_q}} & read_low[s]);
     end
 
     assign pool_beat_valid[s] = beat_valid_q;
@@ -165,6 +186,10 @@ module wdb_drain_feed
       @(posedge clk) disable iff (!rst_n) !pop || push || !queue_empty);
     beats_held_once : assert property (
       @(posedge clk) disable iff (!rst_n) !(held_valid_q & low_q & high_q));
+    selects_decoded : assert property (
+      @(posedge clk) disable iff (!rst_n)
+        hold_high_q == (held_valid_q & high_q) && select_held_q == held_valid_q &&
+        select_high_q == (~held_valid_q & high_q) && select_low_q == (~held_valid_q & ~high_q));
 
   end
 
