@@ -363,7 +363,7 @@ matrix, so a partition at ``WQ_DEPTH`` = 48 holds about 13,500 flops.
 
 The top's own logic was planned at about 6,000 flops (pool bus launch flops,
 host data pipeline, forward response, free maps) and 11,000 other cells. Its
-RTL holds about 7,680 flops, 2,088 of them in the drain feed's hold registers
+RTL holds about 7,630 flops, 2,088 of them in the drain feed's hold registers
 and read queues, and its cell count comes from its first synthesis
 run (see ``runs/``). Its 16 pool SRAMs take 24,900 um².
 

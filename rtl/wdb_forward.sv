@@ -61,8 +61,8 @@ module wdb_forward
   logic [LOOKUP_STAGES-1:0]      stage_valid_q;
   logic [2:0]                    stage_subchannel_q [LOOKUP_STAGES];
 
-  logic [SUBCHANNELS-1:0]        answer_hit_q;
-  logic [POOL_LINE_BITS-1:0]     answer_line_q [SUBCHANNELS];
+  logic                          answer_hit_q;
+  logic [POOL_LINE_BITS-1:0]     answer_line_q;
   logic                          answer_valid_q;
   logic [2:0]                    answer_subchannel_q;
   logic                          answer_hit;
@@ -196,16 +196,18 @@ module wdb_forward
     answer_subchannel_q <= stage_subchannel_q[LOOKUP_STAGES-1];
   end
 
-  // Answer capture, straight from the partition pins
+  // Answer capture
+  // The asked partition's answer is selected ahead of the capture, by
+  // the last stage's subchannel, which is a register. The answer then
+  // leaves a register of its own towards the pool address muxes, with
+  // no select behind it.
   always_ff @(posedge clk) begin
-    answer_hit_q <= lookup_hit;
-    for (int s = 0; s < SUBCHANNELS; s++) begin
-      answer_line_q[s] <= lookup_pool_line[s];
-    end
+    answer_hit_q  <= lookup_hit[stage_subchannel_q[LOOKUP_STAGES-1]];
+    answer_line_q <= lookup_pool_line[stage_subchannel_q[LOOKUP_STAGES-1]];
   end
 
-  assign answer_hit  = answer_valid_q & answer_hit_q[answer_subchannel_q];
-  assign answer_line = answer_line_q[answer_subchannel_q];
+  assign answer_hit  = answer_valid_q & answer_hit_q;
+  assign answer_line = answer_line_q;
 
   // ------------------------------------------------------------------
   // Read queue
