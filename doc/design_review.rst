@@ -443,15 +443,25 @@ has no fix yet.
 |     | STATUS.KEY_REFUSED, which only a refused   |          |                                          |               |                            |
 |     | KEY write may set.                         |          |                                          |               |                            |
 +-----+--------------------------------------------+----------+------------------------------------------+---------------+----------------------------+
-| F29 | The drain feed's one-beat hold register    | Medium   | Open. The hold register and the select   | Open          | top-route-30               |
-|     | (F6) gives each launch register a third    |          | can be placed beside the launch          |               | (runs/2026-12-24-drain-    |
-|     | source and a select decoded from three     |          | registers, or the select decoded a cycle |               | path.rst)                  |
-|     | flops. On top-route-30 that select sets    |          | earlier; neither has been tried.         |               |                            |
-|     | the top's worst setup path after the grt   |          |                                          |               |                            |
-|     | stage's repair: from high_q of subchannel  |          |                                          |               |                            |
-|     | 0 through a buffer tree of fanout 10 and   |          |                                          |               |                            |
-|     | an AOI21 near the pool SRAMs, then eleven  |          |                                          |               |                            |
-|     | repeaters to the launch register at the    |          |                                          |               |                            |
-|     | tower's west edge, -196.5 ps at SS, so the |          |                                          |               |                            |
-|     | flow stops before its detailed route.      |          |                                          |               |                            |
+| F29 | The drain feed's one-beat hold register    | Medium   | The launch register's three selects and  | Fixed in RTL  | top-route-31 placement;    |
+|     | (F6) gave each launch register a third     |          | the hold register's select are decoded a |               | bench runs and make drain- |
+|     | source and a select decoded from three     |          | cycle ahead, from the flags' next        |               | rate (same figures)        |
+|     | flops. On top-route-30 that select set the |          | values, into registers whose only loads  |               | (runs/2026-12-24-top-      |
+|     | top's worst setup path after the grt       |          | are the select gates (assertion          |               | route-31.rst)              |
+|     | stage's repair: from high_q of subchannel  |          | selects_decoded). Cycle for cycle the    |               |                            |
+|     | 0 through a buffer tree of fanout 10 and   |          | same behaviour. On top-route-31's        |               |                            |
+|     | an AOI21 near the pool SRAMs, then eleven  |          | placement no drain feed select path is   |               |                            |
+|     | repeaters to the launch register at the    |          | among the misses; its routed figures are |               |                            |
+|     | tower's west edge, -196.5 ps at SS, so the |          | open.                                    |               |                            |
+|     | flow stopped before its detailed route.    |          |                                          |               |                            |
++-----+--------------------------------------------+----------+------------------------------------------+---------------+----------------------------+
+| F30 | The forward's pool address started at      | Medium   | The asked partition's answer is selected | Fixed in RTL  | top-route-31 placement;    |
+|     | answer_subchannel_q, which selected one of |          | before its capture, by the last lookup   |               | bench runs and make drain- |
+|     | the eight captured partition answers ahead |          | stage's subchannel register, so the      |               | rate (same figures)        |
+|     | of the read queue's bypass and the pool's  |          | answer leaves a register with no select  |               | (runs/2026-12-24-top-      |
+|     | address priority mux into every pool SRAM. |          | behind it. Cycle for cycle the same      |               | route-31.rst)              |
+|     | It was the worst path in the top's own     |          | behaviour. The path then read +17.6 ps   |               |                            |
+|     | logic on earlier tops (F17, F26) and on    |          | at placement.                            |               |                            |
+|     | top-route-31's first placement (-71.2 ps   |          |                                          |               |                            |
+|     | at SS, ideal clocks).                      |          |                                          |               |                            |
 +-----+--------------------------------------------+----------+------------------------------------------+---------------+----------------------------+

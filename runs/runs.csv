@@ -128,3 +128,8 @@ date,run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-24,top-route-30,svendborg_wdb,cts (partition-rebuild-4 routed views; 8 threads; 83016 cells; hold buffers 6.03%),-155.7,-118731.0,8.1,,,11921
 2026-12-24,top-route-30,svendborg_wdb,global route (first session: repair on placement parasitics; 14 threads; hold buffers 9.65%),-238.6,,-158.5,89,,12672
 2026-12-24,top-route-30,svendborg_wdb,global route (second session: repair on the global route's parasitics; 14 threads; stopped by the stage's -100 ps floor before detailed route; hold buffers 9.58%),-196.5,,-65.0,93,,12767
+2026-12-24,partition-eco-15,wdb_subchannel,eco (partition-rebuild-4's route database; every clock leaf considered for a far-sink buffer copy; 4 notice clock leaves split; 8 threads),6.6,0.0,0.1,,0,
+2026-12-24,partition-eco-15,wdb_subchannel,final (signoff run: SIGNOFF PASS after the clocks pending row was removed),6.6,0.0,0.1,,0,8817
+2026-12-24,top-route-31,svendborg_wdb,place (drain feed selects decoded ahead; before the forward answer mend; 7 threads),-71.2,-265.7,-19.3,,,
+2026-12-24,top-route-31,svendborg_wdb,synth (drain feed and forward answer selects decoded ahead; 7843 flops),,,,,,
+2026-12-24,top-route-31,svendborg_wdb,place (partition-rebuild-4 early views; 7 threads),-18.9,-18.9,-19.3,,,

@@ -16,16 +16,16 @@ svendborg_wdb,timed_endpoints,43489
 svendborg_wdb,wire_length_um,2.93115e+06
 wdb_subchannel,bench_drain_phy_cycles_per_line,2
 wdb_subchannel,bench_ingest_cycles_per_line,1
-wdb_subchannel,cell_area_um2,8813.3
+wdb_subchannel,cell_area_um2,8817.34
 wdb_subchannel,core_area_um2,18632.3
 wdb_subchannel,die_area_um2,18664.3
 wdb_subchannel,excepted_endpoints,1020
 wdb_subchannel,exceptions,18
-wdb_subchannel,hold_slack_ns,0.006022
+wdb_subchannel,hold_slack_ns,7.8e-05
 wdb_subchannel,max_delays_ns,3
 wdb_subchannel,period_ns,1.111
-wdb_subchannel,power_mw,14.4866
-wdb_subchannel,setup_slack_ns,0.014574
+wdb_subchannel,power_mw,14.7727
+wdb_subchannel,setup_slack_ns,0.006589
 wdb_subchannel,synth_cells,41786
-wdb_subchannel,timed_endpoints,40677
-wdb_subchannel,wire_length_um,412197
+wdb_subchannel,timed_endpoints,49188
+wdb_subchannel,wire_length_um,412473

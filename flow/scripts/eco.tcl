@@ -333,21 +333,28 @@ set before_pins [net_pins]
 # end, and the ECO's new route of every net moves that edge by a few ps
 # from run to run. Where at least leaf_far_sinks sinks lie more than
 # leaf_reach um from the buffer, a copy of the buffer on the same input
-# net is placed among them and drives them.
+# net is placed among them and drives them. A leaf is any tree net that
+# drives no tree buffer: the last level of a small gated tree is named
+# like an inner net (clknet_2_2_0_u_tracker.notice_clk drove seven
+# flops up to 90 um away, with 73.5 ps of slew at TT in
+# partition-rebuild-4's sign-off).
 set leaf_copies 0
 if {$leaf_reach ne ""} {
   set reach [ord::microns_to_dbu $leaf_reach]
   foreach net [$block getNets] {
-    if {![string match clknet_leaf_* [$net getName]]} {
+    if {![string match clknet_* [$net getName]]} {
       continue
     }
     set driver {}
+    set inner 0
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver $iterm
+      } elseif {[string match clkbuf_* [[$iterm getInst] getName]]} {
+        set inner 1
       }
     }
-    if {$driver eq {}} {
+    if {$driver eq {} || $inner} {
       continue
     }
     lassign [$driver getAvgXY] found driver_x driver_y

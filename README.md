@@ -34,20 +34,28 @@ it; runs/runs.csv and the run records in runs/ hold every figure.
   now 315.36 um tall in place of about 283 um, and the die 623.52 um in
   place of 591.12 um, 5.5% over the die-area goal of the RTL freeze's
   outline (signoff/pending).
-- Partition `wdb_subchannel`: partition-rebuild-4, built by `make` from an
-  empty build folder on the RTL of commit 74e0ab1 in 1 h 35 min
-  (runs/2026-12-24-drain-path.rst). Its sign-off reads SIGNOFF FAIL with
-  the clock check alone open: setup +14.6 ps at SS, hold +6.0 ps at FF,
-  DRC, LVS and IR drop (0.69%) pass, and 19 of 11,986 clock pins see
-  73.5 ps of slew at TT against 60 ps, on one leaf of the tracker's notice
-  clock (signoff/pending). Two further failures of that run, a scan lockup
-  latch not yet allowed and a crossing entry naming the old pointer bit,
-  were configuration that followed the RTL, and pass on a rerun of those
-  checks. Its core_clk skew now meets the target (70.2 ps); its insertion
-  (424.0 ps from its own port) and hold buffers (8.49%) stay over their
-  targets. partition-rebuild-3 (old RTL, commit 5c9cb71) had passed every
-  check that the command makes (runs/2026-12-23-rebuild-3.rst).
-- Top `svendborg_wdb` on the current RTL: top-route-30, built by `make`
+- Partition `wdb_subchannel`: **SIGNOFF PASS** on partition-eco-15
+  (runs/2026-12-24-top-route-31.rst): partition-rebuild-4, built by `make`
+  from an empty build folder on the RTL of commit 74e0ab1 in 1 h 35 min
+  (runs/2026-12-24-drain-path.rst), with its ECO stage run again after the
+  ECO's long-leaf split was widened to every clock leaf, which takes the
+  tracker's notice clock leaves (clock pin slew 73.5 ps at TT before, 49.7 ps
+  after, limit 60). `signoff run` passes all 27 checks that apply: setup
+  +6.6 ps at SS, hold +0.08 ps at FF, DRC, LVS and IR drop (0.69%). Its
+  core_clk skew (70.4 ps), SRAM offsets, utilization (55.4%), SLVT share
+  (0%), scan shift and four-state reset simulations meet their targets; its
+  insertion (424.9 ps from its own port) and hold buffers (8.52%) stay over
+  theirs (signoff/pending).
+- Top `svendborg_wdb`: the drain feed's launch selects and the forward
+  answer's select are now decoded a cycle ahead into registers of their
+  own (commits abfc1c1 and 39ed50e; cycle for cycle
+  the same RTL behaviour). On that RTL top-route-31 placed at -18.9 ps
+  setup at SS with ideal clocks (a shift-mode path to `scan_out`; the
+  functional paths at +10.2 ps), where top-route-30 had placed at -24.4 ps
+  and its placement before the forward mend read -71.2 ps
+  (runs/2026-12-24-top-route-31.rst); its tree and routing stages had not
+  ended at this commit.
+- Top `svendborg_wdb` on the RTL before those mends: top-route-30, built by `make`
   from the same build folder on partition-rebuild-4's views, stopped at
   the end of its grt stage, whose floor for a detailed route is -100 ps
   (runs/2026-12-24-drain-path.rst). After the stage's repair on the
@@ -89,7 +97,7 @@ it; runs/runs.csv and the run records in runs/ hold every figure.
 
 Figures are from the commit that last changed this table and the runs named
 in it; a dash means that the stage that measures the target has not run yet.
-Partition figures come from partition-rebuild-4 on the current RTL; top
+Partition figures come from partition-eco-15 on the current RTL; top
 figures come from databases of the RTL before the mends of
 runs/2026-12-24-drain-path.rst, as the Status section says.
 
@@ -106,15 +114,15 @@ runs/2026-12-24-drain-path.rst, as the Status section says.
 | Top setup slack at placement, SS, ideal clocks | no worse than -55 ps | +9.3 ps | runs/2026-12-21-top-route.rst, run 17 |
 | Top global route | no overflow | 44 after the route stage's ten rounds on the placement of top-place-22b (top-route-23: pins at wire width, `fwd_` pins shared over the gaps), 45 after the place stage's five; 406 after ten rounds in top-route-21 | runs/2026-12-21-top-route-21.rst |
 | Partition setup and hold after the tree and global route, SS and FF, estimated | met | tree +9.6 ps, +8.4 ps; global route -19.0 ps, +1.2 ps | runs/2026-12-21-partition-third-pass.rst, run 6 |
-| Routing violations, DRC, LVS | none, pass, pass | partition: none, pass, pass (partition-rebuild-4); top: 1,297 router violations after the route stage's five rounds, 12 DRC rule groups failing with 197 markers and 122 LVS shorts (trial top-route-28-noeco, no ECO); 1,508, 10 groups with 179 markers and 122 shorts on top-route-27-noeco; earlier: 1,296 after five rounds (top-route-26), 20 after 58 rounds in the route stage of top-route-24, 22,317 after two rounds with 17 of 20 DRC rule groups failing (top-route-21) | `signoff run` on each level, runs/2026-12-23-rebuild-3.rst, runs/2026-12-22-make-signoff.rst |
-| Partition utilization | 54% routed | 55.4% (52 to 56% accepted) | scripts/check_utilization.tcl on the partition's 6_final.odb, partition-rebuild-4 |
-| Scan chains | at most 1,000 flops | partition-rebuild-4: 13 chains, 11,985 flops, shift and four-state reset simulations pass; the top's 10 own chains (114 in all) not yet simulated. Before the mends: 12 and 8 own chains | scripts/scan_shift.py: shift and four-state reset simulations pass on the final netlists of partition-rebuild-3 and top-route-27-noeco (104 chains, 84,476 flops) |
+| Routing violations, DRC, LVS | none, pass, pass | partition: none, pass, pass (partition-eco-15); top: 1,297 router violations after the route stage's five rounds, 12 DRC rule groups failing with 197 markers and 122 LVS shorts (trial top-route-28-noeco, no ECO); 1,508, 10 groups with 179 markers and 122 shorts on top-route-27-noeco; earlier: 1,296 after five rounds (top-route-26), 20 after 58 rounds in the route stage of top-route-24, 22,317 after two rounds with 17 of 20 DRC rule groups failing (top-route-21) | `signoff run` on each level, runs/2026-12-23-rebuild-3.rst, runs/2026-12-22-make-signoff.rst |
+| Partition utilization | 54% routed | 55.4% (52 to 56% accepted) | scripts/check_utilization.tcl on the partition's 6_final.odb, partition-eco-15 |
+| Scan chains | at most 1,000 flops | partition-eco-15: 13 chains, 11,985 flops, shift and four-state reset simulations pass; the top's 10 own chains (114 in all) not yet simulated. Before the mends: 12 and 8 own chains | scripts/scan_shift.py: shift and four-state reset simulations pass on the final netlists of partition-rebuild-3 and top-route-27-noeco (104 chains, 84,476 flops) |
 | Channels between partitions | at most 10 um | 8.64 um | scripts/check_channels.tcl on the 6_final.odb of top-route-27-noeco |
-| SLVT share | at most 25% of cells | 0% (partition-rebuild-4, top-route-27-noeco) | scripts/check_slvt.tcl |
-| Setup and hold in both modes, SS and FF, routed | met | partition-rebuild-4: setup +14.6 ps at SS, hold +6.0 ps at FF (sign-off, met); trial top-route-28-noeco without ECO, sign-off: setup -146.2 ps at SS, hold -77.5 ps at SS and -103.4 ps at FF, shift hold -241.4 ps (runs/2026-12-23-route-parasitics.rst); top-route-27-noeco without ECO, flat with partition-rebuild-3: func setup -500.9 ps at SS, hold -124.3 ps at SS and -132.8 ps at FF; across a partition edge -208.8 ps setup at SS (drain feed beat data into partition 5) and -75.7 ps hold at FF (sch_act_row into partition 4); shift hold -206.7 ps at SS and -170.3 ps at FF | scripts/flat_timing.tcl on sign-off's extraction of each level, runs/2026-12-23-rebuild-3.rst; `signoff run` on top-route-28-noeco |
-| Skew, insertion delay, skew schedule | 80/100 ps, 600 ps, 15 ps | partition-rebuild-4: core_clk skew 70.2 ps (pass), 424.0 ps from its own port (miss against the 300 ps planned inside a partition), SRAM offsets -55.5 and -54.6 ps (pass), clock pin slew 73.5 ps at TT on 19 pins (sign-off's limit 60, miss); trial top-route-28-noeco: core_clk skew across the hierarchy 214.4 ps (miss), insertion 1,006.3 ps (miss), 13 of 16 pool SRAM offsets miss (-90.0 to +88.9 ps); top-route-27-noeco: core_clk skew across the hierarchy 231.9 ps (miss), ring_clk 98.7 ps, insertion 1,027.9 ps from the top's port (miss; phy_clk 326.0 to 327.5 ps, pass), 15 of 16 pool SRAM offsets miss (-85.5 to +69.5 ps against -60) | scripts/check_clocks.tcl on sign-off's extraction of each level |
-| Hold buffers | under 8% (partition), 10% (top) | partition 8.49% (partition-rebuild-4, miss; 8.50% on partition-rebuild-3); top 10.39% (run 17, with hold -73.3 ps at SS, miss; no top has met hold, and the tops finalized without their ECO never ran the hold repair) | scripts/check_hold_buffers.tcl on each level's 6_final.odb |
-| Static IR drop | 1% partition, 2% top, 3% summed | partition 0.69% (partition-rebuild-4); top 22.7% on VDD and 22.9% on VSS (top-route-27-noeco) and 22.7% and 23.0% on the trial top-route-28-noeco, at the same point in both (two BUFx16f repair buffers; the grid check finds every supply shape connected); summed 23.3% on VDD and 23.6% on VSS on either (miss) | `signoff run` on each level; scripts/check_ir_sum.py on the two sign-off reports |
+| SLVT share | at most 25% of cells | 0% (partition-eco-15, top-route-27-noeco) | scripts/check_slvt.tcl |
+| Setup and hold in both modes, SS and FF, routed | met | partition-eco-15: setup +6.6 ps at SS, hold +0.08 ps at FF (sign-off, met); trial top-route-28-noeco without ECO, sign-off: setup -146.2 ps at SS, hold -77.5 ps at SS and -103.4 ps at FF, shift hold -241.4 ps (runs/2026-12-23-route-parasitics.rst); top-route-27-noeco without ECO, flat with partition-rebuild-3: func setup -500.9 ps at SS, hold -124.3 ps at SS and -132.8 ps at FF; across a partition edge -208.8 ps setup at SS (drain feed beat data into partition 5) and -75.7 ps hold at FF (sch_act_row into partition 4); shift hold -206.7 ps at SS and -170.3 ps at FF | scripts/flat_timing.tcl on sign-off's extraction of each level, runs/2026-12-23-rebuild-3.rst; `signoff run` on top-route-28-noeco |
+| Skew, insertion delay, skew schedule | 80/100 ps, 600 ps, 15 ps | partition-eco-15: core_clk skew 70.4 ps (pass), 424.9 ps from its own port (miss against the 300 ps planned inside a partition), SRAM offsets -55.7 and -54.8 ps (pass), clock pin slew 49.7 ps at TT (sign-off's limit 60, pass); trial top-route-28-noeco: core_clk skew across the hierarchy 214.4 ps (miss), insertion 1,006.3 ps (miss), 13 of 16 pool SRAM offsets miss (-90.0 to +88.9 ps); top-route-27-noeco: core_clk skew across the hierarchy 231.9 ps (miss), ring_clk 98.7 ps, insertion 1,027.9 ps from the top's port (miss; phy_clk 326.0 to 327.5 ps, pass), 15 of 16 pool SRAM offsets miss (-85.5 to +69.5 ps against -60) | scripts/check_clocks.tcl on sign-off's extraction of each level |
+| Hold buffers | under 8% (partition), 10% (top) | partition 8.52% (partition-eco-15, miss; 8.49% on partition-rebuild-4); top 10.39% (run 17, with hold -73.3 ps at SS, miss; no top has met hold, and the tops finalized without their ECO never ran the hold repair) | scripts/check_hold_buffers.tcl on each level's 6_final.odb |
+| Static IR drop | 1% partition, 2% top, 3% summed | partition 0.69% (partition-eco-15); top 22.7% on VDD and 22.9% on VSS (top-route-27-noeco) and 22.7% and 23.0% on the trial top-route-28-noeco, at the same point in both (two BUFx16f repair buffers; the grid check finds every supply shape connected); summed 23.3% on VDD and 23.6% on VSS on either (miss) | `signoff run` on each level; scripts/check_ir_sum.py on the two sign-off reports |
 
 ## What is closed and what is open
 
@@ -129,14 +137,14 @@ bars and coverage (in CI), the scan shift simulation and the four-state
 reset simulation (scripts/scan_shift.py, tb/*_xcheck_tb.sv), the own target
 scripts, each seen failing on its bad input (`make check-faults`,
 `make scan-faults`, `make xcheck-fault`). The routed partition of the
-current RTL (partition-rebuild-4) passes every check that the command makes
-but the clock pin slew, its skew and SRAM offsets meet their targets, and
-utilization (55.4%), SLVT share (0%) and its scan simulations pass; on the
+current RTL is signed off (partition-eco-15, SIGNOFF PASS), its skew and
+SRAM offsets meet their targets, and utilization (55.4%), SLVT share (0%)
+and its scan simulations pass; on the
 old RTL the top's channels (8.64 um) and SLVT share (0%) met theirs.
 
-Open: a top laid out on the current RTL (top-route-30 stopped at global
-route on the drain feed's launch select, -196.5 ps); the partition's clock pin slew at
-TT (73.5 ps on 19 pins); the die area, 5.5%
+Open: a top laid out on the current RTL (top-route-30, on the RTL before
+the drain feed's and the forward answer's select mends, stopped at global
+route on the drain feed's launch select, -196.5 ps); the die area, 5.5%
 over the goal since the PHY FIFO grew; the drain rate with
 forward hits on the pool pair (2.006 to 2.014 PHY cycles a line, F6); a
 top routed clean through its ECO, whose detailed route of every net takes
@@ -149,13 +157,13 @@ hold met (10.39% on run 17); the top's IR drop, whose worst point was the
 same in three routes; the top's insertion (1,006.3 ps against 600 ps,
 F20), its skew across the hierarchy (214.4 ps) and its pool SRAM offsets,
 and its port budgets without a top register (F21); the partition's clock
-insertion (424.0 ps, F18) and hold buffers (8.49%); the
+insertion (424.9 ps, F18) and hold buffers (8.52%); the
 partition's port budgets, which differ between doc/specification.rst and
 its SDC (F23); the stages other than the ECO stage read the SDC before any
 parasitics, so their port budgets hang on another reference register than
 sign-off's; the summed IR drop; and a `make signoff` from a clean checkout
-that ends. doc/design_review.rst lists the open weaknesses (F6, F12 to
-F26 and F29). Sign-off's RTL bench runs start from all-zero register values, so
+that ends. doc/design_review.rst lists the open weaknesses (F6 and F12 to
+F26). Sign-off's RTL bench runs start from all-zero register values, so
 only its gate-level runs exercise random start values (F19).
 
 ## Use
