@@ -90,8 +90,8 @@ it; runs/runs.csv and the run records in runs/ hold every figure.
 - `make signoff` from a clean checkout has run once (make-signoff-1,
   runs/2026-12-22-make-signoff.rst) and did not end before that machine
   was replaced. A whole run takes longer than a session on this flow.
-- CI: `.ci/run` on a fresh clone with an empty HOME passed on 3d2b8b0
-  (13.5 min).
+- CI: `.ci/run` on a fresh clone with an empty HOME passed on 1802099
+  (14 min).
 
 ## Targets and results
 
@@ -106,8 +106,8 @@ runs/2026-12-24-drain-path.rst, as the Status section says.
 | Drain rate, worst subchannel with a backlog | at most 2.0 PHY cycles per line | 2.000 on the sustained workload; over three seeds, 2.000 with the host writes alone at full rate (about 11% of each pool pair's cycles), 2.006 to 2.014 with forward reads on 7% more (miss), 2.022 to 2.061 at about 19% in all (miss) | bench `+test=workload`, seed 1 (sign-off bench); `make drain-rate` (testbench `+test=drain_rate`) |
 | Host ingest, spread traffic | at most 1.0 core cycles per line | 1.000 | bench `+test=workload`, seed 1 |
 | Bench runs | all pass | 12 of 12 on the top's bench; the partition bench at `WQ_DEPTH` 32, 40 and 48 | `signoff run --only bench`; `make bench-partition-depths` |
-| Mutants caught | 26 of 30, 14 of 20 in control | top's draw over both levels: 29 of 30, 17 of 20; partition's own draw: 29 of 30, 19 of 20 | `signoff run --only mutants` on each level, runs/2026-12-20-mutant-survivors.rst |
-| RTL coverage | 90% of lines and branches | 99.4% lines, 98.6% branches | `signoff run --only coverage` (top) |
+| Mutants caught | 26 of 30, 14 of 20 in control | top's draw over both levels: 29 of 30, 18 of 20 (CI on 1802099); partition's own draw: 29 of 30, 19 of 20 | `signoff run --only mutants` on each level, runs/2026-12-20-mutant-survivors.rst |
+| RTL coverage | 90% of lines and branches | 99.4% lines, 98.7% branches (CI on 1802099) | `signoff run --only coverage` (top) |
 | Partition cells | planned 48,000, synthesis at most 1.5 times | 41,787 (`WQ_DEPTH` 32, 11,985 flops) | synthesis of 2026-12-24 (runs/2026-12-24-drain-path.rst); 37,832 before the mends (runs/2026-12-20-partition-first-synthesis.rst) |
 | Top cells, own and macros | planned 34,000 | 24,704 | runs/2026-12-20-top-placement.rst |
 | Partition setup slack at placement, SS, ideal clocks | no worse than -55 ps | +17.5 ps | runs/2026-12-20-partition-placement.rst, run 4 |
