@@ -443,17 +443,17 @@ has no fix yet.
 |     | STATUS.KEY_REFUSED, which only a refused   |          |                                          |               |                            |
 |     | KEY write may set.                         |          |                                          |               |                            |
 +-----+--------------------------------------------+----------+------------------------------------------+---------------+----------------------------+
-| F29 | The drain feed's one-beat hold register    | Medium   | The launch register's three selects and  | Fixed in RTL  | top-route-31 placement;    |
-|     | (F6) gave each launch register a third     |          | the hold register's select are decoded a |               | bench runs and make drain- |
-|     | source and a select decoded from three     |          | cycle ahead, from the flags' next        |               | rate (same figures)        |
-|     | flops. On top-route-30 that select set the |          | values, into registers whose only loads  |               | (runs/2026-12-24-top-      |
-|     | top's worst setup path after the grt       |          | are the select gates (assertion          |               | route-31.rst)              |
-|     | stage's repair: from high_q of subchannel  |          | selects_decoded). Cycle for cycle the    |               |                            |
-|     | 0 through a buffer tree of fanout 10 and   |          | same behaviour. On top-route-31's        |               |                            |
-|     | an AOI21 near the pool SRAMs, then eleven  |          | placement no drain feed select path is   |               |                            |
-|     | repeaters to the launch register at the    |          | among the misses; its routed figures are |               |                            |
-|     | tower's west edge, -196.5 ps at SS, so the |          | open.                                    |               |                            |
-|     | flow stopped before its detailed route.    |          |                                          |               |                            |
+| F29 | The drain feed's one-beat hold register    | Medium   | The launch register's three selects and  | Fixed in RTL  | top-route-31 placement and |
+|     | (F6) gave each launch register a third     |          | the hold register's select are decoded a |               | grt stage; bench runs and  |
+|     | source and a select decoded from three     |          | cycle ahead, from the flags' next        |               | make drain-rate (same      |
+|     | flops. On top-route-30 that select set the |          | values, into registers whose only loads  |               | figures)                   |
+|     | top's worst setup path after the grt       |          | are the select gates (assertion          |               | (runs/2026-12-24-top-      |
+|     | stage's repair: from high_q of subchannel  |          | selects_decoded). Cycle for cycle the    |               | route-31.rst)              |
+|     | 0 through a buffer tree of fanout 10 and   |          | same behaviour. On top-route-31 no drain |               |                            |
+|     | an AOI21 near the pool SRAMs, then eleven  |          | feed select path is among the misses at  |               |                            |
+|     | repeaters to the launch register at the    |          | placement or after the grt stage (top's  |               |                            |
+|     | tower's west edge, -196.5 ps at SS, so the |          | own logic -52.8 ps there, elsewhere);    |               |                            |
+|     | flow stopped before its detailed route.    |          | routed figures are open.                 |               |                            |
 +-----+--------------------------------------------+----------+------------------------------------------+---------------+----------------------------+
 | F30 | The forward's pool address started at      | Medium   | The asked partition's answer is selected | Fixed in RTL  | top-route-31 placement;    |
 |     | answer_subchannel_q, which selected one of |          | before its capture, by the last lookup   |               | bench runs and make drain- |

@@ -111,3 +111,62 @@ This is top-route-31's placement (picture:
 runs/2026-12-24-top-route-31-place.png). Its tree and grt stage started
 at 16:17 on partition-eco-15's routed views, 8 threads for the tree and
 14 for the grt stage.
+
+The tree (8 threads, 16:17 to 17:34) and the grt stage's first session
+(14 threads, to 18:10):
+
+.. code-block:: text
+
+   stage                              setup SS (ps)   TNS (ps)     hold FF (ps)   other
+   tree, before its repair            -397.8                       (SS -101.1)    held_valid_q -> beat clock gate enable
+   tree                               -157.2          -107,745.0   +7.8           78,572 cells, 11,439.3 um2, hold buffers 5.67%
+   grt, first session                 -164.4          -13,008.9    -140.7         354 overflows, 12,143.4 um2, hold buffers 9.12%
+                                      (core_clk -126.0)
+   top-route-30, same stages          -155.7 / -238.6  -118,731.0 / -   +8.1 / -158.5  89 overflows
+
+After the tree the worst paths are the pool beat buses into the far
+partitions (``beat_data_q`` of subchannel 1 to its partition pin, -157.2
+ps: 93 ps clock-to-output, an inverter and eight BUFx4 bus repeaters and
+two wire buffers, 847 ps in all, against a window of about 780 ps between
+the top's register clock at 799 ps and the partition pin's clock at 383 ps
+with its 122.6 ps setup from the partition's view), then the forward
+answer into pool SRAM addresses (-117.7 ps) and the drain outputs (-43.5
+ps). The global route's 354 overflows lie in the tower's east logic
+channel beside pool pair 4 and between x = 545 and 572 um, on the forward
+gather's ``high_half`` and ``high_word`` nets and the pool SRAMs' read
+data, where earlier routes also overflowed.
+
+The grt stage's second session (``grt_repair.tcl``, 18:10 to 19:07, 14
+threads, single threaded for most of its repair):
+
+.. code-block:: text
+
+   grt repair: routed again, setup -155.2 ps (19.0 min)
+   grt repair: slews repaired, setup -124.2 ps (40.2 min)
+   grt repair: setup repaired, setup -28.8 ps (55.3 min)
+   grt repair: done, setup -132.4 ps (57.5 min)
+   Error: grt_repair.tcl, 96 setup slack -132.4 ps at global route is below -100.0 ps: no detailed route
+
+   group          setup SS (ps)   worst path
+   core_clk_pin   -132.4          beat_data_q -> partition pool_beat_data (19 of the reported paths)
+   core_clk       -52.8           u_forward.release_subchannel -> fwd_rsp_data
+   phy_clk0 to 3  -28.8           partition -> drain_data ports
+   TNS -617.3 ps; hold -72.1 ps at FF; 414 overflows (M6 169, M4 100, M5 71);
+   85,946 cells, 12,211.5 um2, hold buffers 9.07%
+
+   top-route-30, same stage: -196.5 ps (core_clk_pin -63.5), hold -65.0 ps at FF, 93 overflows
+
+The repair met -28.8 ps on its own estimate, and the new global route of
+the changed nets took the pool beat buses back to -132.4 ps, so the stage
+stopped at its floor for a detailed route, and top-route-31 has no route,
+ECO or final database and was not signed off. Against top-route-30 the
+top's own logic gained 144 ps (core_clk -196.5 to -52.8 ps) and the
+global route lost: 414 overflows in place of 93, in the same place, the
+east logic channel at the pin edges of the second SRAM row from the top
+(picture: runs/2026-12-24-top-route-31-congestion.png, the repair
+session's congestion report in 5 um squares). Why the overflow grew was
+not traced. The pool beat buses to the far partitions carry about 850 ps
+of repeated wire in one core cycle, from a register at the tower's foot
+to a partition pin whose clock is about 400 ps earlier than the top's
+registers; no repair of this flow has met them, and a mend needs either a
+register stage on those buses or faster wires, neither of which was tried.

@@ -133,3 +133,6 @@ date,run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-24,top-route-31,svendborg_wdb,place (drain feed selects decoded ahead; before the forward answer mend; 7 threads),-71.2,-265.7,-19.3,,,
 2026-12-24,top-route-31,svendborg_wdb,synth (drain feed and forward answer selects decoded ahead; 7843 flops),,,,,,
 2026-12-24,top-route-31,svendborg_wdb,place (partition-rebuild-4 early views; 7 threads),-18.9,-18.9,-19.3,,,
+2026-12-24,top-route-31,svendborg_wdb,cts (partition-eco-15 routed views; 8 threads; 78572 cells; hold buffers 5.67%),-157.2,-107745.0,7.8,,,11439
+2026-12-24,top-route-31,svendborg_wdb,global route (first session: repair on placement parasitics; 14 threads; hold buffers 9.12%),-164.4,-13008.9,-140.7,354,,12143
+2026-12-24,top-route-31,svendborg_wdb,global route (second session: repair on the global route's parasitics; 14 threads; stopped by the stage's -100 ps floor before detailed route; hold buffers 9.07%),-132.4,-617.3,-72.1,414,,12212
