@@ -170,3 +170,23 @@ of repeated wire in one core cycle, from a register at the tower's foot
 to a partition pin whose clock is about 400 ps earlier than the top's
 registers; no repair of this flow has met them, and a mend needs either a
 register stage on those buses or faster wires, neither of which was tried.
+
+Mutants
+-------
+
+``signoff run signoff/svendborg_wdb.toml --only lock,design,bench,mutants
+-j 4`` on the select mends caught 29 of 30 mutants and 18 of 20 in control
+logic (CI on commit ``1802099`` read the same). The survivors are 17
+(``wdb_epoch.sv:31``), 101 (``wdb_ring_node.sv:119``) and 106
+(``wdb_count_table.sv:82``), the ones that runs/2026-12-20-mutant-survivors.rst
+explains. Mutant 101's netlist form was read from the mutant check's
+mutated netlist: it forces to 1 the value that ``holding_q`` of partition
+4's ring node takes when ``response_seen`` is low, so it removes only the
+drop of a held frame whose request is not yet raised while the core side
+is not running. It therefore differs from the design only when partition
+4's core side enters reset in the one ring cycle between the node's taking
+a frame's last byte and raising its request, as that record says. A
+source-level mutant that instead keeps ``holding_q`` set after the
+response, tried by hand in partition 4 alone, failed ``+test=ring_key``,
+``+test=reset_core`` and ``+test=tracker`` on the existing reply checks;
+it is a different mutant, and no test for mutant 101 was written.

@@ -90,7 +90,7 @@ it; runs/runs.csv and the run records in runs/ hold every figure.
   runs/2026-12-22-make-signoff.rst) and did not end before that machine
   was replaced. A whole run takes longer than a session on this flow.
 - CI: `.ci/run` on a fresh clone with an empty HOME passed on 1802099
-  (14 min).
+  (14 min) and on 1ba0a9b (15 min).
 
 ## Targets and results
 
