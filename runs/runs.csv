@@ -136,3 +136,8 @@ date,run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-24,top-route-31,svendborg_wdb,cts (partition-eco-15 routed views; 8 threads; 78572 cells; hold buffers 5.67%),-157.2,-107745.0,7.8,,,11439
 2026-12-24,top-route-31,svendborg_wdb,global route (first session: repair on placement parasitics; 14 threads; hold buffers 9.12%),-164.4,-13008.9,-140.7,354,,12143
 2026-12-24,top-route-31,svendborg_wdb,global route (second session: repair on the global route's parasitics; 14 threads; stopped by the stage's -100 ps floor before detailed route; hold buffers 9.07%),-132.4,-617.3,-72.1,414,,12212
+2026-12-24,top-route-31,svendborg_wdb,congestion probe of the place stage's database (make congestion-svendborg_wdb; five rounds; 425 of the overflows at x 540 to 580 um and y 440 to 520 um),,,,492,,
+2026-12-24,top-place-32a,svendborg_wdb,place (trial: pairs 4 and 5 in the west channel's upper rows and pair 6 in the east's; 7 threads; not taken),3.3,0.0,-19.3,,,
+2026-12-24,top-place-32a,svendborg_wdb,congestion probe (five rounds; the east channel and its crossing over SRAM row 2's gap),,,,1543,,
+2026-12-24,top-route-32,svendborg_wdb,place (east channel beside SRAM row 2 capped at 35% in global placement; 7 threads),13.4,0.0,-19.4,,,
+2026-12-24,top-route-32,svendborg_wdb,congestion probe of the place stage's database (five rounds; 14 at x 540 to 580 um and y 440 to 520 um),,,,35,,

@@ -135,7 +135,7 @@ proc before_legalization {} {
 }
 
 # ---------------------------------------------------------------------
-# Channel density beside SRAM rows 0 and 1
+# Channel density beside SRAM rows 0 to 2
 # ---------------------------------------------------------------------
 # The detailed router left 40,175 violations in the two channels beside
 # SRAM row 1 (review F24), which held four times the cell area of those
@@ -167,4 +167,16 @@ proc before_global_placement {} {
     create_blockage -region $region -max_density 25
     puts "channel blockage: $region, 25%"
   }
+
+  # The east channel beside SRAM row 2 (pair 4) holds its pair's pins,
+  # the east half of the forward gather and pair 7's read data on their
+  # way down. Capped only below, it took the logic that the lower band
+  # pushed up: the short global route of top-route-31's placement left
+  # 492 overflows after five rounds, 425 of them at x = 540 to 580 um,
+  # y = 440 to 520 um. A cap of 35% up to the middle of the gap over row
+  # 2 left 35.
+  set row2_top [expr {[lindex $tops 2] + ([lindex $bottoms 3] - [lindex $tops 2]) / 2}]
+  set region [lmap value [list [lindex $rights 2] $band_top [lindex $lefts 3] $row2_top] {ord::dbu_to_microns $value}]
+  create_blockage -region $region -max_density 35
+  puts "channel blockage: $region, 35%"
 }
