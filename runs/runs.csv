@@ -141,3 +141,5 @@ date,run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-24,top-place-32a,svendborg_wdb,congestion probe (five rounds; the east channel and its crossing over SRAM row 2's gap),,,,1543,,
 2026-12-24,top-route-32,svendborg_wdb,place (east channel beside SRAM row 2 capped at 35% in global placement; 7 threads),13.4,0.0,-19.4,,,
 2026-12-24,top-route-32,svendborg_wdb,congestion probe of the place stage's database (five rounds; 14 at x 540 to 580 um and y 440 to 520 um),,,,35,,
+2026-12-24,top-route-32,svendborg_wdb,cts (partition-eco-15 routed views; 8 threads; 83545 cells; hold buffers 6.20%),-188.5,-144426.7,7.7,,,11965
+2026-12-24,top-route-32,svendborg_wdb,global route (first session: repair on placement parasitics; 14 threads; hold buffers 8.80%),-230.1,-44267.2,-108.6,50,,12587

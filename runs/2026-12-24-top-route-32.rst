@@ -1,0 +1,82 @@
+=============================================
+Runs of 2026-12-24 (third part): top-route-32
+=============================================
+
+This record covers the top run on commit ``ec894ba`` (the RTL of
+``39ed50e`` and the routed views of partition-eco-15). Times are UTC.
+
+Channel density beside SRAM row 2
+---------------------------------
+
+top-route-31's global route overflowed in the tower's east logic channel
+beside pool pair 4 (SRAM row 2, x = 545 to 572 um), and its repaired pool
+beat wires to partition 4 detoured there, to -132.4 ps at SS. The same
+place shows on the placed database: ``make congestion-svendborg_wdb`` (a
+global route of five rounds, 7 threads, 8 minutes) on top-route-31's place
+stage database left 492 overflows, 425 of them at x = 540 to 580 um, y =
+440 to 520 um. The nets of the overflowing routing cells there, by driver
+and name (``/tmp`` script on the congestion report, not kept):
+
+.. code-block:: text
+
+   622   nets between unnamed gates
+   372   pool pair 4 SRAM read data (u_pool.g_pair[4].u_low, u_high)
+   284   repeaters into pool pair 4's SRAM inputs
+   251   the forward gather's east half (u_forward.high_half, high_word)
+   167   pool pair 7 SRAM read data, on its way down the channel
+    36   pool beat data of subchannel 7
+
+The 25% density cap of the channels beside rows 0 and 1 ends at the
+middle of the gap over row 1, and the cells that it keeps out collect
+above it. The east channel beside row 2 held 1,043 um2 of cells between
+y = 420 and 540 um (36%).
+
+Two trials were placed from the committed floorplan, each in a worktree
+and build folder of its own, 7 threads each, beside each other:
+
+.. code-block:: text
+
+   trial                                        place setup (SS)   probe overflows   in the hot spot
+   top-route-31 (committed)                     -18.9 ps           492               425
+   top-place-32a: pairs 4 and 5 in the west     +3.3 ps            1,543             1,141
+     channel's upper rows, pair 6 in the east's
+   35% cap on the east channel beside row 2     +13.4 ps           35                14
+
+top-place-32a kept the RTL's channel split of the forward gather
+(``POOL_CHANNEL`` in ``rtl/wdb_forward.sv``), so pair 6's read data also
+crossed the tower beside the gap above row 1 (276 overflows at x = 475 to
+540 um); it was not taken. A third
+trial, the placement density lowered from 0.55 to 0.45, read -253.3 ps
+before its first setup repair on the beat data into partition 0 and was
+stopped before its probe. Commit ``ec894ba`` caps the east channel beside
+row 2 at 35%, from the top of the lower band to the middle of the gap over
+row 2 (``flow/settings/svendborg_wdb.place.tcl``). Its placement is
+top-route-32's (picture: runs/2026-12-24-top-route-32-place.png, probe:
+runs/2026-12-24-top-route-32-congestion-place.png). The placement was run
+in the trial's worktree and copied into the build folder with its stamp.
+
+Tree and global route
+---------------------
+
+``make grt-svendborg_wdb`` then ran the tree (8 threads, 22:24 to 23:44)
+and the grt stage's first session (14 threads, to 00:14) on that
+placement:
+
+.. code-block:: text
+
+   stage                    setup SS (ps)               TNS (ps)      hold FF (ps)   overflows   cells, hold buffers
+   tree                     -188.5 (core_clk -132.8)     -144,426.7    +7.7           -           83,545, 6.20%
+   grt, first session       -230.1 (core_clk_pin -173.0) -44,267.2    -108.6         50          89,400, 8.80%
+   top-route-31, same       -157.2 / -164.4              -107,745.0 / -13,008.9   +7.8 / -140.7   354   78,572, 5.67% / 9.12%
+
+The global route's overflow fell from 354 to 50 (M4 18, M5 22, M7 5, M6
+4, M3 1), 11 of them at the notch's corner (x = 420 to 440 um, y = 320 to
+340 um) and none above 4 in any other 20 um square. Timing after the tree
+is worse than on top-route-31. Every far partition's beat bus misses by
+185 to 189 ps after the tree, equally, whatever its length: the beat
+registers' clock reaches them at 825 ps, through four clock delay buffers
+(114 ps) that balance their gated leaf against the tower's other
+registers, and the partition pin's clock at 420 ps, with the view's
+-115 ps setup there. The worst paths after the first session are the
+forward's answer line into pool SRAM addresses (-230.1 ps, pair 1) and
+the forward release select into ``fwd_rsp_data`` (-212.2 ps).

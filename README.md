@@ -49,18 +49,21 @@ it; runs/runs.csv and the run records in runs/ hold every figure.
 - Top `svendborg_wdb`: the drain feed's launch selects and the forward
   answer's select are now decoded a cycle ahead into registers of their
   own (commits abfc1c1 and 39ed50e; cycle for cycle the same RTL
-  behaviour). top-route-31, built by `make` on that RTL and on
-  partition-eco-15's views, placed at -18.9 ps setup at SS with ideal
-  clocks (a shift-mode path to `scan_out`; functional paths +10.2 ps) and
-  stopped, as top-route-30 did, at the end of its grt stage, below the
-  stage's -100 ps floor for a detailed route
-  (runs/2026-12-24-top-route-31.rst): setup -132.4 ps at SS on the pool
-  beat buses into the far partitions, -52.8 ps in the top's own logic
-  (-196.5 ps on top-route-30), -28.8 ps on the drain outputs, TNS
-  -617.3 ps, hold -72.1 ps at FF, 414 overflows in the tower's east logic
-  channel (93 on top-route-30), hold buffers 9.07%. No route, ECO, final
-  database or sign-off of a top on the current RTL exists, so every top
-  row in signoff/pending still cites the old RTL's trial top-route-28.
+  behaviour). top-route-31 on that RTL stopped at its grt stage, below the
+  stage's -100 ps floor for a detailed route (-132.4 ps at SS, 414
+  overflows in the tower's east logic channel beside pool pair 4;
+  runs/2026-12-24-top-route-31.rst). Commit ec894ba caps that channel's
+  density beside SRAM row 2 in global placement, which took the short
+  global route of the placed top from 492 to 35 overflows. On it,
+  top-route-32 (runs/2026-12-24-top-route-32.rst) placed at +13.4 ps
+  setup at SS with ideal clocks, and its grt stage's first session left
+  50 overflows (354 on top-route-31), setup -230.1 ps at SS (forward
+  answer into the pool SRAM addresses; -173.0 ps on the beat buses into
+  the far partitions), TNS -44,267 ps, hold -108.6 ps at FF. Its second
+  session, the repair on the global route's own parasitics, had not
+  ended at this commit. No route, ECO, final database or sign-off of a
+  top on the current RTL exists, so every top row in signoff/pending
+  still cites the old RTL's trial top-route-28.
 - Top `svendborg_wdb` on the RTL before those mends: top-route-30
   (runs/2026-12-24-drain-path.rst) stopped at the same point with setup
   -196.5 ps at SS on the drain feed's launch select (review F29), hold
@@ -90,7 +93,7 @@ it; runs/runs.csv and the run records in runs/ hold every figure.
   runs/2026-12-22-make-signoff.rst) and did not end before that machine
   was replaced. A whole run takes longer than a session on this flow.
 - CI: `.ci/run` on a fresh clone with an empty HOME passed on 1802099
-  (14 min) and on 1ba0a9b (15 min).
+  (14 min), on 1ba0a9b (15 min) and on ec894ba (15 min).
 
 ## Targets and results
 
@@ -110,8 +113,8 @@ runs/2026-12-24-drain-path.rst, as the Status section says.
 | Partition cells | planned 48,000, synthesis at most 1.5 times | 41,787 (`WQ_DEPTH` 32, 11,985 flops) | synthesis of 2026-12-24 (runs/2026-12-24-drain-path.rst); 37,832 before the mends (runs/2026-12-20-partition-first-synthesis.rst) |
 | Top cells, own and macros | planned 34,000 | 24,704 | runs/2026-12-20-top-placement.rst |
 | Partition setup slack at placement, SS, ideal clocks | no worse than -55 ps | +17.5 ps | runs/2026-12-20-partition-placement.rst, run 4 |
-| Top setup slack at placement, SS, ideal clocks | no worse than -55 ps | -18.9 ps on a shift-mode path, +10.2 ps on functional paths (top-route-31); +9.3 ps on run 17 (old RTL) | runs/2026-12-24-top-route-31.rst; runs/2026-12-21-top-route.rst |
-| Top global route | no overflow | 414 after the grt stage's second session on top-route-31 (current RTL; 93 on top-route-30); on the old RTL 44 after the route stage's ten rounds on the placement of top-place-22b (top-route-23: pins at wire width, `fwd_` pins shared over the gaps), 45 after the place stage's five; 406 after ten rounds in top-route-21 | runs/2026-12-24-top-route-31.rst, runs/2026-12-21-top-route-21.rst |
+| Top setup slack at placement, SS, ideal clocks | no worse than -55 ps | +13.4 ps (top-route-32); -18.9 ps on a shift-mode path and +10.2 ps on functional paths (top-route-31); +9.3 ps on run 17 (old RTL) | runs/2026-12-24-top-route-32.rst, runs/2026-12-24-top-route-31.rst; runs/2026-12-21-top-route.rst |
+| Top global route | no overflow | 50 after the grt stage's first session on top-route-32 (current RTL; 354 there on top-route-31, and 414 after its second session); on the old RTL 44 after the route stage's ten rounds on the placement of top-place-22b (top-route-23: pins at wire width, `fwd_` pins shared over the gaps), 45 after the place stage's five; 406 after ten rounds in top-route-21 | runs/2026-12-24-top-route-32.rst, runs/2026-12-24-top-route-31.rst, runs/2026-12-21-top-route-21.rst |
 | Partition setup and hold after the tree and global route, SS and FF, estimated | met | tree +9.6 ps, +8.4 ps; global route -19.0 ps, +1.2 ps | runs/2026-12-21-partition-third-pass.rst, run 6 |
 | Routing violations, DRC, LVS | none, pass, pass | partition: none, pass, pass (partition-eco-15); top: 1,297 router violations after the route stage's five rounds, 12 DRC rule groups failing with 197 markers and 122 LVS shorts (trial top-route-28-noeco, no ECO); 1,508, 10 groups with 179 markers and 122 shorts on top-route-27-noeco; earlier: 1,296 after five rounds (top-route-26), 20 after 58 rounds in the route stage of top-route-24, 22,317 after two rounds with 17 of 20 DRC rule groups failing (top-route-21) | `signoff run` on each level, runs/2026-12-23-rebuild-3.rst, runs/2026-12-22-make-signoff.rst |
 | Partition utilization | 54% routed | 55.4% (52 to 56% accepted) | scripts/check_utilization.tcl on the partition's 6_final.odb, partition-eco-15 |
@@ -141,9 +144,8 @@ SRAM offsets meet their targets, and utilization (55.4%), SLVT share (0%)
 and its scan simulations pass; on the
 old RTL the top's channels (8.64 um) and SLVT share (0%) met theirs.
 
-Open: a top laid out on the current RTL (top-route-31 stopped at global
-route, -132.4 ps at SS on the pool beat buses into the far partitions,
-with 414 overflows); the die area, 5.5%
+Open: a top laid out on the current RTL (top-route-32's global route
+left 50 overflows and setup -230.1 ps at SS before its second repair); the die area, 5.5%
 over the goal since the PHY FIFO grew; the drain rate with
 forward hits on the pool pair (2.006 to 2.014 PHY cycles a line, F6); a
 top routed clean through its ECO, whose detailed route of every net takes
