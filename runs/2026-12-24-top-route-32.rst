@@ -80,3 +80,32 @@ registers, and the partition pin's clock at 420 ps, with the view's
 -115 ps setup there. The worst paths after the first session are the
 forward's answer line into pool SRAM addresses (-230.1 ps, pair 1) and
 the forward release select into ``fwd_rsp_data`` (-212.2 ps).
+
+The grt stage's second session (``grt_repair.tcl``, 14 threads, 00:15 to
+01:40) stopped the run at the stage's floor, as on top-route-31:
+
+.. code-block:: text
+
+   grt repair: routed again, setup -202.6 ps (17.1 min)
+   grt repair: slews repaired, setup -202.6 ps (39.2 min)
+   grt repair: setup repaired, setup -113.2 ps (82.5 min)
+   grt repair: done, setup -251.2 ps (85.0 min)
+   Error: grt_repair.tcl, 96 setup slack -251.2 ps at global route is below -100.0 ps: no detailed route
+
+   group          setup SS (ps)   worst path
+   core_clk_pin   -251.2          beat_data_q of subchannel 5 -> partition 5's pool_beat_data[154]
+   core_clk       -113.2          host_valid -> the ingest capture gate's enable
+   phy_clk0 to 3  -29.1           partition -> drain_data ports
+   TNS -1,685.3 ps; hold -121.5 ps at FF; 32 overflows after the session's
+   new global route; 88,436 cells, 12,567.9 um2, hold buffers 8.82%;
+   218 pins over the 320 ps slew limit
+
+The repair met -113.2 ps on the global route's parasitics, and the
+incremental route of the changed and legalized nets took it to -251.2 ps.
+Its setup repair removed 1,639 buffers and inserted 249, and 5,300 of the
+tree's 6,760 pool bus repeaters were left in the stage's database. The
+worst path now runs from the beat register through an inverter, a BUFx12
+and a BUFx24 that drives 93.6 fF straight to the partition pin, 604 ps of
+wire with 1,824 ps of slew; 178 of the 218 slew misses are pool beat pins.
+``flow/scripts/grt_repair.tcl`` now runs its setup repair with
+``-skip_buffer_removal``.

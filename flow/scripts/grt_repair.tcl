@@ -61,7 +61,13 @@ repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports test_mode]
 puts "grt repair: slews repaired, setup [worst_setup] ([elapsed])"
 
-repair_timing -setup -setup_margin $repair_setup_margin -repair_tns 100 -max_utilization 80
+# Buffer removal is left out. On top-route-32 it took out 1,639 buffers
+# on these parasitics, and the stage's database kept 5,300 of the tree's
+# 6,760 pool bus repeaters. Once the changed nets were routed again 218
+# pins broke the slew limit, up to 1,824 ps on a pool beat wire, and
+# setup fell from -113.2 to -251.2 ps.
+repair_timing -setup -setup_margin $repair_setup_margin -repair_tns 100 -max_utilization 80 \
+  -skip_buffer_removal
 puts "grt repair: setup repaired, setup [worst_setup] ([elapsed])"
 
 # ---------------------------------------------------------------------

@@ -60,8 +60,11 @@ it; runs/runs.csv and the run records in runs/ hold every figure.
   50 overflows (354 on top-route-31), setup -230.1 ps at SS (forward
   answer into the pool SRAM addresses; -173.0 ps on the beat buses into
   the far partitions), TNS -44,267 ps, hold -108.6 ps at FF. Its second
-  session, the repair on the global route's own parasitics, had not
-  ended at this commit. No route, ECO, final database or sign-off of a
+  session, the repair on the global route's own parasitics, stopped the
+  run at the stage's floor: it met -113.2 ps on those parasitics after
+  removing 1,639 buffers, and the new route of the changed nets left
+  -251.2 ps (pool beat wires, 218 slew misses). The stage's setup repair
+  now keeps every buffer (`-skip_buffer_removal`). No route, ECO, final database or sign-off of a
   top on the current RTL exists, so every top row in signoff/pending
   still cites the old RTL's trial top-route-28.
 - Top `svendborg_wdb` on the RTL before those mends: top-route-30
@@ -144,8 +147,8 @@ SRAM offsets meet their targets, and utilization (55.4%), SLVT share (0%)
 and its scan simulations pass; on the
 old RTL the top's channels (8.64 um) and SLVT share (0%) met theirs.
 
-Open: a top laid out on the current RTL (top-route-32's global route
-left 50 overflows and setup -230.1 ps at SS before its second repair); the die area, 5.5%
+Open: a top laid out on the current RTL (top-route-32 stopped at its
+grt stage with 32 overflows and setup -251.2 ps at SS); the die area, 5.5%
 over the goal since the PHY FIFO grew; the drain rate with
 forward hits on the pool pair (2.006 to 2.014 PHY cycles a line, F6); a
 top routed clean through its ECO, whose detailed route of every net takes
