@@ -465,3 +465,17 @@ has no fix yet.
 |     | top-route-31's first placement (-71.2 ps   |          |                                          |               |                            |
 |     | at SS, ideal clocks).                      |          |                                          |               |                            |
 +-----+--------------------------------------------+----------+------------------------------------------+---------------+----------------------------+
+| F31 | The pool beat buses into partitions 0 to 5 | High     | Not mended. The buses need a register    | Open          | runs/2026-12-24-top-       |
+|     | carry about 700 ps of repeated wire in one |          | stage in the top, which moves the beat   |               | route-32.rst               |
+|     | core cycle, from beat registers in the     |          | timing of the interface section Pick and |               |                            |
+|     | tower whose clock arrives at 825 to 950 ps |          | pool read by a cycle, or a shorter path  |               |                            |
+|     | to partition pins whose clock arrives at   |          | from the partition pins to their first   |               |                            |
+|     | about 420 ps, with -115 ps of setup at the |          | flops, which changes the partition.      |               |                            |
+|     | pin in the partition view. After the tree  |          |                                          |               |                            |
+|     | every far bus missed by 185 to 189 ps, and |          |                                          |               |                            |
+|     | after the repair on the global route       |          |                                          |               |                            |
+|     | parasitics and the new route of its nets   |          |                                          |               |                            |
+|     | the worst stayed at -251.2 ps (top-        |          |                                          |               |                            |
+|     | route-32) and -176.4 ps (trial top-grt-    |          |                                          |               |                            |
+|     | repair-3).                                 |          |                                          |               |                            |
++-----+--------------------------------------------+----------+------------------------------------------+---------------+----------------------------+

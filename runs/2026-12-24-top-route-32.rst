@@ -100,7 +100,10 @@ The grt stage's second session (``grt_repair.tcl``, 14 threads, 00:15 to
    new global route; 88,436 cells, 12,567.9 um2, hold buffers 8.82%;
    218 pins over the 320 ps slew limit
 
-The repair met -113.2 ps on the global route's parasitics, and the
+The second session's congestion report (picture:
+runs/2026-12-24-top-route-32-congestion-grt.png) lists six routing cells
+over capacity, none in the east channel beside pair 4. The repair met
+-113.2 ps on the global route's parasitics, and the
 incremental route of the changed and legalized nets took it to -251.2 ps.
 Its setup repair removed 1,639 buffers and inserted 249, and 5,300 of the
 tree's 6,760 pool bus repeaters were left in the stage's database. The
@@ -109,3 +112,47 @@ and a BUFx24 that drives 93.6 fF straight to the partition pin, 604 ps of
 wire with 1,824 ps of slew; 178 of the 218 slew misses are pool beat pins.
 ``flow/scripts/grt_repair.tcl`` now runs its setup repair with
 ``-skip_buffer_removal``.
+
+Trial: a second repair without buffer removal
+---------------------------------------------
+
+The changed ``grt_repair.tcl`` was run once more as a trial
+(top-grt-repair-3, 14 threads, 01:42 to 02:38) on top-route-32's grt
+stage database, in a build folder of its own. It is the stage's second
+session run a second time, not a stage that ``make`` runs:
+
+.. code-block:: text
+
+   grt repair: routed again, setup -353.6 ps (18.5 min)
+   grt repair: slews repaired, setup -208.0 ps (45.3 min)
+   grt repair: setup repaired, setup -89.9 ps (53.5 min)
+   grt repair: done, setup -176.4 ps (55.7 min)
+
+   group          setup SS (ps)   worst path
+   core_clk_pin   -176.4          beat_data_q of subchannel 4 -> partition 4 (-116.0 and
+                                  -115.1 ps into partitions 1 and 0, -71.3 ps into 5)
+   core_clk       -63.3           host_valid -> the ingest capture gate's enable
+   phy_clk0 to 3  -29.1           partition -> drain_data ports
+   TNS -1,804.9 ps; hold -87.8 ps at FF; 47 overflows after the new global
+   route; 21 slew misses (9 on pool beat pins); 30 buffers inserted;
+   88,997 cells, hold buffers 8.70%
+
+Without buffer removal the slew misses fell from 218 to 21, and the
+incremental route of the changed nets still cost 86.5 ps, so this
+database too stays above the floor for a detailed route. Its worst path
+leaves the beat register at 949.4 ps, 124.6 ps later than after the tree
+(825 ps on the tree stage's estimate), and carries 728.5 ps of wire and
+buffers from the register's output to the pin, through five buffers, the
+last two of them BUFx24 cells whose wires (45.3 fF and the pin's net)
+take 108.3 and 188.5 ps. The far beat buses hold about 700 ps of repeated wire
+in one core cycle between a register whose clock comes late and a
+partition pin whose clock comes early; no repair of this flow has met
+them on routed parasitics.
+
+What was not run
+----------------
+
+The route, ECO, final and sign-off stages of top-route-32 did not run,
+and nothing in this record was extracted or signed off. The grt stage of
+top-route-32 has no stamp, since it failed. The trial's database is not
+a stage output and was not routed in detail.

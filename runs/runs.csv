@@ -144,3 +144,4 @@ date,run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-24,top-route-32,svendborg_wdb,cts (partition-eco-15 routed views; 8 threads; 83545 cells; hold buffers 6.20%),-188.5,-144426.7,7.7,,,11965
 2026-12-24,top-route-32,svendborg_wdb,global route (first session: repair on placement parasitics; 14 threads; hold buffers 8.80%),-230.1,-44267.2,-108.6,50,,12587
 2026-12-24,top-route-32,svendborg_wdb,global route (second session: repair on the global route's parasitics; 14 threads; 218 slew misses; stopped by the stage's -100 ps floor before detailed route; hold buffers 8.82%),-251.2,-1685.3,-121.5,32,,12568
+2026-12-24,top-grt-repair-3,svendborg_wdb,trial: grt_repair.tcl without buffer removal run again on top-route-32's grt stage database (14 threads; 21 slew misses; below the -100 ps floor; hold buffers 8.70%),-176.4,-1804.9,-87.8,47,,12732

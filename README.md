@@ -64,7 +64,11 @@ it; runs/runs.csv and the run records in runs/ hold every figure.
   run at the stage's floor: it met -113.2 ps on those parasitics after
   removing 1,639 buffers, and the new route of the changed nets left
   -251.2 ps (pool beat wires, 218 slew misses). The stage's setup repair
-  now keeps every buffer (`-skip_buffer_removal`). No route, ECO, final database or sign-off of a
+  now keeps every buffer (`-skip_buffer_removal`); run again so as a
+  trial on that database, it left 21 slew misses and -176.4 ps, still on
+  the beat buses into the far partitions, about 700 ps of repeated wire
+  in one core cycle, which no repair of this flow has met on routed
+  parasitics. No route, ECO, final database or sign-off of a
   top on the current RTL exists, so every top row in signoff/pending
   still cites the old RTL's trial top-route-28.
 - Top `svendborg_wdb` on the RTL before those mends: top-route-30
@@ -117,7 +121,7 @@ runs/2026-12-24-drain-path.rst, as the Status section says.
 | Top cells, own and macros | planned 34,000 | 24,704 | runs/2026-12-20-top-placement.rst |
 | Partition setup slack at placement, SS, ideal clocks | no worse than -55 ps | +17.5 ps | runs/2026-12-20-partition-placement.rst, run 4 |
 | Top setup slack at placement, SS, ideal clocks | no worse than -55 ps | +13.4 ps (top-route-32); -18.9 ps on a shift-mode path and +10.2 ps on functional paths (top-route-31); +9.3 ps on run 17 (old RTL) | runs/2026-12-24-top-route-32.rst, runs/2026-12-24-top-route-31.rst; runs/2026-12-21-top-route.rst |
-| Top global route | no overflow | 50 after the grt stage's first session on top-route-32 (current RTL; 354 there on top-route-31, and 414 after its second session); on the old RTL 44 after the route stage's ten rounds on the placement of top-place-22b (top-route-23: pins at wire width, `fwd_` pins shared over the gaps), 45 after the place stage's five; 406 after ten rounds in top-route-21 | runs/2026-12-24-top-route-32.rst, runs/2026-12-24-top-route-31.rst, runs/2026-12-21-top-route-21.rst |
+| Top global route | no overflow | 50 after the grt stage's first session on top-route-32 and 32 after its second (current RTL; 354 and 414 on top-route-31); on the old RTL 44 after the route stage's ten rounds on the placement of top-place-22b (top-route-23: pins at wire width, `fwd_` pins shared over the gaps), 45 after the place stage's five; 406 after ten rounds in top-route-21 | runs/2026-12-24-top-route-32.rst, runs/2026-12-24-top-route-31.rst, runs/2026-12-21-top-route-21.rst |
 | Partition setup and hold after the tree and global route, SS and FF, estimated | met | tree +9.6 ps, +8.4 ps; global route -19.0 ps, +1.2 ps | runs/2026-12-21-partition-third-pass.rst, run 6 |
 | Routing violations, DRC, LVS | none, pass, pass | partition: none, pass, pass (partition-eco-15); top: 1,297 router violations after the route stage's five rounds, 12 DRC rule groups failing with 197 markers and 122 LVS shorts (trial top-route-28-noeco, no ECO); 1,508, 10 groups with 179 markers and 122 shorts on top-route-27-noeco; earlier: 1,296 after five rounds (top-route-26), 20 after 58 rounds in the route stage of top-route-24, 22,317 after two rounds with 17 of 20 DRC rule groups failing (top-route-21) | `signoff run` on each level, runs/2026-12-23-rebuild-3.rst, runs/2026-12-22-make-signoff.rst |
 | Partition utilization | 54% routed | 55.4% (52 to 56% accepted) | scripts/check_utilization.tcl on the partition's 6_final.odb, partition-eco-15 |
@@ -148,7 +152,8 @@ and its scan simulations pass; on the
 old RTL the top's channels (8.64 um) and SLVT share (0%) met theirs.
 
 Open: a top laid out on the current RTL (top-route-32 stopped at its
-grt stage with 32 overflows and setup -251.2 ps at SS); the die area, 5.5%
+grt stage with 32 overflows and setup -251.2 ps at SS, on the far pool
+beat buses, F31); the die area, 5.5%
 over the goal since the PHY FIFO grew; the drain rate with
 forward hits on the pool pair (2.006 to 2.014 PHY cycles a line, F6); a
 top routed clean through its ECO, whose detailed route of every net takes
@@ -166,8 +171,8 @@ partition's port budgets, which differ between doc/specification.rst and
 its SDC (F23); the stages other than the ECO stage read the SDC before any
 parasitics, so their port budgets hang on another reference register than
 sign-off's; the summed IR drop; and a `make signoff` from a clean checkout
-that ends. doc/design_review.rst lists the open weaknesses (F6 and F12 to
-F26). Sign-off's RTL bench runs start from all-zero register values, so
+that ends. doc/design_review.rst lists the open weaknesses (F6, F12 to
+F26 and F31). Sign-off's RTL bench runs start from all-zero register values, so
 only its gate-level runs exercise random start values (F19).
 
 ## Use
