@@ -100,7 +100,7 @@ it; runs/runs.csv and the run records in runs/ hold every figure.
   runs/2026-12-22-make-signoff.rst) and did not end before that machine
   was replaced. A whole run takes longer than a session on this flow.
 - CI: `.ci/run` on a fresh clone with an empty HOME passed on 1802099
-  (14 min), on 1ba0a9b (15 min) and on ec894ba (15 min).
+  (14 min), on 1ba0a9b and ec894ba (15 min each) and on cdf0574 (13 min).
 
 ## Targets and results
 
