@@ -465,17 +465,18 @@ has no fix yet.
 |     | top-route-31's first placement (-71.2 ps   |          |                                          |               |                            |
 |     | at SS, ideal clocks).                      |          |                                          |               |                            |
 +-----+--------------------------------------------+----------+------------------------------------------+---------------+----------------------------+
-| F31 | The pool beat buses into partitions 0 to 5 | High     | Not mended. The buses need a register    | Open          | runs/2026-12-24-top-       |
-|     | carry about 700 ps of repeated wire in one |          | stage in the top, which moves the beat   |               | route-32.rst               |
-|     | core cycle, from beat registers in the     |          | timing of the interface section Pick and |               |                            |
-|     | tower whose clock arrives at 825 to 950 ps |          | pool read by a cycle, or a shorter path  |               |                            |
-|     | to partition pins whose clock arrives at   |          | from the partition pins to their first   |               |                            |
-|     | about 420 ps, with -115 ps of setup at the |          | flops, which changes the partition.      |               |                            |
-|     | pin in the partition view. After the tree  |          |                                          |               |                            |
-|     | every far bus missed by 185 to 189 ps, and |          |                                          |               |                            |
-|     | after the repair on the global route       |          |                                          |               |                            |
-|     | parasitics and the new route of its nets   |          |                                          |               |                            |
-|     | the worst stayed at -251.2 ps (top-        |          |                                          |               |                            |
-|     | route-32) and -176.4 ps (trial top-grt-    |          |                                          |               |                            |
-|     | repair-3).                                 |          |                                          |               |                            |
+| F31 | The pool beat buses into partitions 0 to 5 | High     | Each beat register of partitions 0 to 5  | Open          | runs/2026-12-25-top-       |
+|     | carry about 700 ps of repeated wire in one |          | and its output inverter are moved, right |               | route-33.rst;              |
+|     | core cycle. With their beat registers in   |          | after global placement, to the place on  |               | runs/2026-12-24-top-       |
+|     | the tower, whose clock arrives at 825 ps,  |          | its wire's planned course nearest the    |               | route-32.rst               |
+|     | and the partition pins' clock at about 420 |          | middle of the course from the register   |               |                            |
+|     | ps with -117 ps of setup at the pin in the |          | to the pin; the places on the pin's side |               |                            |
+|     | partition view, every far bus missed by    |          | repeat its output, the others its input  |               |                            |
+|     | 185 to 189 ps after the tree, while the    |          | (flow/settings/svendborg_wdb.place.tcl). |               |                            |
+|     | registers' own inputs had 677 ps to spare  |          | The tree's first leaf balance takes its  |               |                            |
+|     | (top-route-32; -251.2 ps after its grt     |          | target from the other leaves             |               |                            |
+|     | stage).                                    |          | (flow/settings/svendborg_wdb.cts.tcl).   |               |                            |
+|     |                                            |          | No RTL or interface change. On top-      |               |                            |
+|     |                                            |          | route-33 the buses read +15.5 ps after   |               |                            |
+|     |                                            |          | the tree; routed figures are open.       |               |                            |
 +-----+--------------------------------------------+----------+------------------------------------------+---------------+----------------------------+

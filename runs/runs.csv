@@ -145,3 +145,8 @@ date,run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-24,top-route-32,svendborg_wdb,global route (first session: repair on placement parasitics; 14 threads; hold buffers 8.80%),-230.1,-44267.2,-108.6,50,,12587
 2026-12-24,top-route-32,svendborg_wdb,global route (second session: repair on the global route's parasitics; 14 threads; 218 slew misses; stopped by the stage's -100 ps floor before detailed route; hold buffers 8.82%),-251.2,-1685.3,-121.5,32,,12568
 2026-12-24,top-grt-repair-3,svendborg_wdb,trial: grt_repair.tcl without buffer removal run again on top-route-32's grt stage database (14 threads; 21 slew misses; below the -100 ps floor; hold buffers 8.70%),-176.4,-1804.9,-87.8,47,,12732
+2026-12-25,top-cts-33a,svendborg_wdb,trial place: beat registers of partitions 0 to 5 moved onto their wires (1323 of 1368; 7 threads),15.7,0.0,-19.4,,,
+2026-12-25,top-cts-33a,svendborg_wdb,trial congestion probe of that placement (five rounds),,,,43,,
+2026-12-25,top-route-33,svendborg_wdb,place (beat registers of partitions 0 to 5 on their wires: 1368 moved; 7 threads),17.4,0.0,-19.4,,,
+2026-12-25,top-route-33,svendborg_wdb,congestion probe of the place stage's database (five rounds),,,,29,,
+2026-12-25,top-route-33,svendborg_wdb,cts (first leaf balance pass without the wire registers' leaves; partition-eco-15 routed views; 8 threads; 82055 cells; hold buffers 7.68%),-25.7,-234.9,3.7,,,11695

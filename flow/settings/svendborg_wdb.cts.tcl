@@ -417,17 +417,45 @@ proc delay_driven {net} {
 # own, which leave the rest of that net alone. A second pass against
 # the median adds or takes out single buffers where the first missed,
 # once legalization has spread the new buffers.
+#
+# The beat registers of partitions 0 to 5 stand on their wires in the
+# row, up to 450 um from the tower (flow/settings/svendborg_wdb.place.tcl),
+# and the latest of their leaves came out at 963.2 ps (trial
+# top-cts-33a). Against it the first pass added 9,827 delay buffers
+# (5,489 on top-route-32) and put every register of the top about 190 ps
+# later. The first pass's target is therefore the latest leaf that holds
+# no such register (764.8 ps on top-route-33, 2,707 buffers); a leaf of
+# wire registers below it is delayed to it as any other, and one above it
+# is left as it is.
+proc holds_wire_register {pins} {
+  foreach pin $pins {
+    if {[regexp {^u_drain_feed\.g_subchannel\[[0-5]\]\.beat_} [get_full_name [$pin instance]]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc balance_leaves {clock passes} {
   global leaf_stage
   set leaves [leaf_nets $clock]
   set before [late_range [concat {*}[dict values $leaves]] $clock]
   foreach pass $passes {
     set means [dict create]
+    set tower_means {}
     dict for {net pins} $leaves {
-      dict set means $net [mean_arrival $pins $clock]
+      set mean [mean_arrival $pins $clock]
+      dict set means $net $mean
+      if {![holds_wire_register $pins]} {
+        lappend tower_means $mean
+      }
     }
     set sorted [lsort -real [dict values $means]]
-    set target [lindex $sorted [expr {$pass eq "first" ? "end" : [llength $sorted] / 2}]]
+    if {$pass eq "first"} {
+      set target [tcl::mathfunc::max {*}$tower_means]
+    } else {
+      set target [lindex $sorted [expr {[llength $sorted] / 2}]]
+    }
     set added 0
     set removed 0
     dict for {net mean} $means {

@@ -18,7 +18,7 @@ set place_routability {-keep_resize_below_overflow 0}
 set legal_displacement {-max_displacement {300 300}}
 
 # ---------------------------------------------------------------------
-# Pool bus repeaters
+# Pool bus repeaters and beat registers
 # ---------------------------------------------------------------------
 # Repair puts the repeaters of a pool bus on the straight line from the
 # tower to the partition, and legalization moves them into the nearest
@@ -37,7 +37,67 @@ set legal_displacement {-max_displacement {300 300}}
 # Each bus takes a sixth of the foot's width, the farthest partition
 # the west end, so that its long paths make no detour east. Repair
 # buffers the runs as it needs.
-proc before_repair {} {
+#
+# Left in the tower, a beat register drives up to 700 um of repeated
+# wire to its partition in one core cycle (review F31: -188.5 ps at SS
+# after the tree on top-route-32), while its own input, from the pool
+# SRAM's read data through one mux, had 677 ps to spare at placement.
+# The register and its output stage are therefore moved to the place on
+# the wire's planned course nearest the middle of the course from the
+# register's placed site to the partition pin, the tower's foot at the
+# farthest: the places on the partition's side of it carry repeaters on
+# the register's output, the others on its input. This runs right after global placement, ahead of scan
+# stitching, so that the chains follow the registers' new sites.
+set beat_register_fraction 0.5
+
+proc beat_register_of {load} {
+  set driver [get_pins -of_objects [get_nets -of_objects $load] -filter "direction == output"]
+  set stage [get_cells -of_objects $driver]
+  if {[llength [get_pins -of_objects [get_nets -of_objects $load] -filter "direction == input"]] != 1} {
+    return {}
+  }
+  if {![regexp {^(INV|BUF)} [get_property $stage ref_name]]} {
+    return {}
+  }
+  set input [get_pins -of_objects $stage -filter "direction == input"]
+  set flop_pin [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"]
+  set flop [get_cells -of_objects $flop_pin]
+  if {![regexp {^SDFH} [get_property $flop ref_name]]} {
+    return {}
+  }
+  return [list [get_full_name $stage] [get_full_name $flop]]
+}
+
+proc db_location {name} {
+  set inst [sta::sta_to_db_inst [get_cells $name]]
+  lassign [$inst getLocation] x y
+  return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
+proc move_to {name place} {
+  set inst [sta::sta_to_db_inst [get_cells $name]]
+  lassign $place x y
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+}
+
+proc distance {from to} {
+  return [expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}]
+}
+
+# A chain of repeaters in front of one input pin, nearest first
+proc repeat_into {load places} {
+  foreach place $places {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $load -location $place \
+      -buffer_name bus_repeater -net_name bus_wire
+    set load [get_pins -of_objects [get_cells -of_objects \
+      [get_pins -of_objects [get_nets -of_objects $load] -filter "direction == output"]] \
+      -filter "direction == input"]
+  }
+}
+
+proc plan_pool_buses {} {
+  global beat_register_fraction
   set channel_pitch 67.824
   set lowest        12.0
   set highest       276.0
@@ -48,7 +108,6 @@ proc before_repair {} {
   set foot_right    [expr {[ord::dbu_to_microns [[$block getDieArea] xMax]] - 2.2}]
   set foot_bottom   [expr {[ord::dbu_to_microns [$notch yMin]] + 0.6}]
   set foot_rows     8
-  set buffer_cell   BUFx4_ASAP7_75t_R
 
   set wires {}
   foreach cell [get_cells -hierarchical *u_subchannel] {
@@ -68,16 +127,16 @@ proc before_repair {} {
   # notch, is legalized into the strip under it. A planned chain would
   # take that wire east to the foot and back (136 ps late on
   # pool_beat_valid of partition 0), so such wires are left to repair.
-  set block [ord::get_db_block]
   set skipped 0
+  set moved 0
   set slot 0
   foreach wire $wires {
     lassign $wire bit subchannel load
     set y [expr {$lowest + ($highest - $lowest) * ($slot + 0.5) / [llength $wires]}]
 
     set driver [get_pins -of_objects [get_nets -of_objects $load] -filter "direction == output"]
-    set driver_x [lindex [[$block findInst [get_full_name [get_cells -of_objects $driver]]] getLocation] 0]
-    if {[ord::dbu_to_microns $driver_x] < $foot_left} {
+    set driver_place [db_location [get_full_name [get_cells -of_objects $driver]]]
+    if {[lindex $driver_place 0] < $foot_left} {
       incr skipped
       incr slot
       continue
@@ -100,16 +159,48 @@ proc before_repair {} {
     }
     lappend places [list $foot_x $foot_y]
 
-    foreach place $places {
-      insert_buffer -buffer_cell $buffer_cell -load_pins $load -location $place \
-        -buffer_name bus_repeater -net_name bus_wire
-      set load [get_pins -of_objects [get_cells -of_objects \
-        [get_pins -of_objects [get_nets -of_objects $load] -filter "direction == output"]] \
-        -filter "direction == input"]
+    # The place nearest the middle of the course, from the pin over the
+    # planned places to the register's placed site, takes the register.
+    set pin_box [[sta::sta_to_db_pin $load] getBBox]
+    set point [list [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]] \
+      [ord::dbu_to_microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]]
+    set stages [beat_register_of $load]
+    set split [llength $places]
+    if {[llength $stages]} {
+      lassign $stages stage flop
+      set lengths {}
+      set length 0.0
+      foreach place [concat $places [list [db_location $flop]]] {
+        set length [expr {$length + [distance $point $place]}]
+        lappend lengths $length
+        set point $place
+      }
+      set middle [expr {$length * $beat_register_fraction}]
+      set best 0
+      for {set index 1} {$index < [llength $places]} {incr index} {
+        if {abs([lindex $lengths $index] - $middle) < abs([lindex $lengths $best] - $middle)} {
+          set best $index
+        }
+      }
+      set split $best
+      set site [lindex $places $split]
+      move_to $stage $site
+      move_to $flop $site
+      repeat_into [get_pins [get_full_name [get_cells $flop]]/D] [lrange $places [expr {$split + 1}] end]
+      incr moved
     }
+    repeat_into $load [lrange $places 0 [expr {$split - 1}]]
   }
-  puts "pool bus repeaters: [expr {[llength $wires] - $skipped}] wires, $skipped left to repair"
+  puts "pool bus repeaters: [expr {[llength $wires] - $skipped}] wires, $skipped left to repair, $moved beat registers moved onto their wires"
 }
+
+rename global_placement global_placement_alone
+proc global_placement {args} {
+  global_placement_alone {*}$args
+  plan_pool_buses
+}
+
+proc before_repair {} {}
 
 # ---------------------------------------------------------------------
 # Tower fence

@@ -67,10 +67,21 @@ it; runs/runs.csv and the run records in runs/ hold every figure.
   now keeps every buffer (`-skip_buffer_removal`); run again so as a
   trial on that database, it left 21 slew misses and -176.4 ps, still on
   the beat buses into the far partitions, about 700 ps of repeated wire
-  in one core cycle, which no repair of this flow has met on routed
-  parasitics. No route, ECO, final database or sign-off of a
-  top on the current RTL exists, so every top row in signoff/pending
-  still cites the old RTL's trial top-route-28.
+  in one core cycle, which no repair of this flow had met on routed
+  parasitics (review F31).
+- Top `svendborg_wdb`, top-route-33 (runs/2026-12-25-top-route-33.rst):
+  for F31, placement now moves each beat register of partitions 0 to 5
+  onto its wire's planned course, halfway from the tower to the pin, and
+  the tree's first leaf balance takes its target from the other leaves.
+  Placement read +17.4 ps at SS with ideal clocks and its short global
+  route 29 overflows; after the tree the beat buses read +15.5 ps
+  (-188.5 ps on top-route-32), the worst path -25.7 ps (partition to
+  `drain_data` ports), TNS -234.9 ps, hold +3.7 ps at FF, hold buffers
+  7.68%, with ten of sixteen pool SRAM clocks late against their
+  scheduled offsets. Its grt stage is the next figure. No route, ECO,
+  final database or sign-off of a top on the current RTL exists, so
+  every top row in signoff/pending still cites the old RTL's trial
+  top-route-28.
 - Top `svendborg_wdb` on the RTL before those mends: top-route-30
   (runs/2026-12-24-drain-path.rst) stopped at the same point with setup
   -196.5 ps at SS on the drain feed's launch select (review F29), hold
@@ -120,7 +131,7 @@ runs/2026-12-24-drain-path.rst, as the Status section says.
 | Partition cells | planned 48,000, synthesis at most 1.5 times | 41,787 (`WQ_DEPTH` 32, 11,985 flops) | synthesis of 2026-12-24 (runs/2026-12-24-drain-path.rst); 37,832 before the mends (runs/2026-12-20-partition-first-synthesis.rst) |
 | Top cells, own and macros | planned 34,000 | 24,704 | runs/2026-12-20-top-placement.rst |
 | Partition setup slack at placement, SS, ideal clocks | no worse than -55 ps | +17.5 ps | runs/2026-12-20-partition-placement.rst, run 4 |
-| Top setup slack at placement, SS, ideal clocks | no worse than -55 ps | +13.4 ps (top-route-32); -18.9 ps on a shift-mode path and +10.2 ps on functional paths (top-route-31); +9.3 ps on run 17 (old RTL) | runs/2026-12-24-top-route-32.rst, runs/2026-12-24-top-route-31.rst; runs/2026-12-21-top-route.rst |
+| Top setup slack at placement, SS, ideal clocks | no worse than -55 ps | +17.4 ps (top-route-33); +13.4 ps (top-route-32); -18.9 ps on a shift-mode path and +10.2 ps on functional paths (top-route-31); +9.3 ps on run 17 (old RTL) | runs/2026-12-25-top-route-33.rst, runs/2026-12-24-top-route-32.rst, runs/2026-12-24-top-route-31.rst; runs/2026-12-21-top-route.rst |
 | Top global route | no overflow | 50 after the grt stage's first session on top-route-32 and 32 after its second (current RTL; 354 and 414 on top-route-31); on the old RTL 44 after the route stage's ten rounds on the placement of top-place-22b (top-route-23: pins at wire width, `fwd_` pins shared over the gaps), 45 after the place stage's five; 406 after ten rounds in top-route-21 | runs/2026-12-24-top-route-32.rst, runs/2026-12-24-top-route-31.rst, runs/2026-12-21-top-route-21.rst |
 | Partition setup and hold after the tree and global route, SS and FF, estimated | met | tree +9.6 ps, +8.4 ps; global route -19.0 ps, +1.2 ps | runs/2026-12-21-partition-third-pass.rst, run 6 |
 | Routing violations, DRC, LVS | none, pass, pass | partition: none, pass, pass (partition-eco-15); top: 1,297 router violations after the route stage's five rounds, 12 DRC rule groups failing with 197 markers and 122 LVS shorts (trial top-route-28-noeco, no ECO); 1,508, 10 groups with 179 markers and 122 shorts on top-route-27-noeco; earlier: 1,296 after five rounds (top-route-26), 20 after 58 rounds in the route stage of top-route-24, 22,317 after two rounds with 17 of 20 DRC rule groups failing (top-route-21) | `signoff run` on each level, runs/2026-12-23-rebuild-3.rst, runs/2026-12-22-make-signoff.rst |
@@ -153,7 +164,8 @@ old RTL the top's channels (8.64 um) and SLVT share (0%) met theirs.
 
 Open: a top laid out on the current RTL (top-route-32 stopped at its
 grt stage with 32 overflows and setup -251.2 ps at SS, on the far pool
-beat buses, F31); the die area, 5.5%
+beat buses, F31, which top-route-33 meets after the tree, with routed
+figures still to come); the die area, 5.5%
 over the goal since the PHY FIFO grew; the drain rate with
 forward hits on the pool pair (2.006 to 2.014 PHY cycles a line, F6); a
 top routed clean through its ECO, whose detailed route of every net takes
