@@ -480,3 +480,26 @@ has no fix yet.
 |     |                                            |          | route-33 the buses read +15.5 ps after   |               |                            |
 |     |                                            |          | the tree; routed figures are open.       |               |                            |
 +-----+--------------------------------------------+----------+------------------------------------------+---------------+----------------------------+
+| F32 | The top's tree was balanced on placement   | High     | The tree stage estimates the top's clock | Open          | runs/2026-12-25-top-       |
+|     | estimates with M6's wire resistance, while |          | wires on M5, and feeds each pool SRAM    |               | route-33.rst               |
+|     | the global router lays most clock wire in  |          | tap from the core clock mux by a trunk   |               |                            |
+|     | the tower on M4 and M5 (1.7 times M6's).   |          | of its own, which the pool clock delays  |               |                            |
+|     | On top-route-33's global route a launch    |          | bring to its offset                      |               |                            |
+|     | and a capture register in the tower came   |          | (flow/settings/svendborg_wdb.cts.tcl).   |               |                            |
+|     | 214 ps apart (-154.7 ps setup, -155.3 ps   |          | On top-route-34 every pool SRAM read     |               |                            |
+|     | hold at FF), and ten of the sixteen pool   |          | -26.5 to -52.9 ps against -60 ps after   |               |                            |
+|     | SRAM taps ended late against their         |          | the tree; global route figures are open. |               |                            |
+|     | offsets, up to 151 ps, so that the hold    |          |                                          |               |                            |
+|     | repair padded the SRAMs' inputs (hold      |          |                                          |               |                            |
+|     | buffers 11.94%).                           |          |                                          |               |                            |
++-----+--------------------------------------------+----------+------------------------------------------+---------------+----------------------------+
+| F33 | Scan chains stitched by location run       | Medium   | Not mended.                              | Open          | runs/2026-12-25-top-       |
+|     | between the beat registers on their wires  |          |                                          |               | route-33.rst               |
+|     | in the row, whose clock comes up to 200 ps |          |                                          |               |                            |
+|     | after the tower's registers, and the       |          |                                          |               |                            |
+|     | tower's registers. On top-route-34 the     |          |                                          |               |                            |
+|     | tree stage's hold repair began at -154.1   |          |                                          |               |                            |
+|     | ps on a wire register's scan input and put |          |                                          |               |                            |
+|     | in 10,351 hold buffers beside 2,864 scan-  |          |                                          |               |                            |
+|     | path delay cells (hold buffers 8.29%).     |          |                                          |               |                            |
++-----+--------------------------------------------+----------+------------------------------------------+---------------+----------------------------+

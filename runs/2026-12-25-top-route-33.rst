@@ -115,3 +115,101 @@ What was not run
 
 Nothing in this record was routed in detail, extracted or signed off;
 the figures are the flow's own estimates from placement parasitics.
+
+The grt stage
+-------------
+
+``make grt-svendborg_wdb`` (14 threads, 05:47 to 06:44; the CI run of
+``f49e3ae`` ran beside it at low priority) on that tree:
+
+.. code-block:: text
+
+   first session (repair on placement parasitics), 05:47 to 06:10
+     global route: 31 overflows after 10 rounds
+     before repair   core_clk -156.9 ps, core_clk_pin -65.7 ps, phy_clk -28.6 ps
+     setup repair    -121.1 -> -42.2 ps (sch_drain_valid[7] port); 405 endpoints
+     hold repair     4,158 endpoints, first -137.5 ps at pool pair 3's wd_in[122]
+                     (TNS -215,360 ps), 166 buffers in, -63.6 ps left
+     after it        setup -274.0 ps (forward answer_hit_q -> pool pair 3's
+                     address), core_clk_pin -108.4 ps (ingest lookup address ->
+                     partition 0), TNS -28,047.6 ps, hold -102.4 ps at FF,
+                     90,015 cells, hold buffers 11.98%
+
+   second session (grt_repair.tcl), 06:12 to 06:44
+     grt repair: routed again, setup -244.8 ps (15.4 min)     router total: 0 overflows
+     grt repair: slews repaired, setup -244.8 ps (23.7 min)
+     grt repair: setup repaired, setup -35.8 ps (30.3 min)
+     grt repair: done, setup -154.7 ps (32.1 min)
+     Error: setup slack -154.7 ps at global route is below -100.0 ps: no detailed route
+
+   group          setup SS (ps)   worst path
+   core_clk_pin   +10.0           ingest lookup_addr[13] -> partition 0; beat buses +10.6 and up
+   core_clk       -154.7          forward release_subchannel[2] -> fwd_rsp_data[291]
+   phy_clk0 to 3  -29.1           partition 1 -> drain_data[481] port
+   TNS -2,894.4 ps; hold -155.3 ps at FF; 90,427 cells, 12,365.9 um2,
+   hold buffers 11.94%; 29 slew misses, the worst at the schedule's SRAM
+   tap buffers' inputs (up to 1,075 ps); the congestion report names two
+   routing cells one over capacity (pool pair 4's read data at x = 547 um,
+   and x = 456 um, y = 442 um)
+
+The beat buses into every partition meet setup on the global route's
+parasitics, which no earlier top did. The worst path is now inside the
+tower and comes from the tree: the forward's release register is clocked
+at 867.0 ps and the response register that it feeds at 652.5 ps, 214 ps
+apart, where the tree stage had balanced the top's registers to 748 to
+926 ps. The release register hangs on the register tree behind seven
+of the tree builder's delay buffers, the response register on the macro
+tree behind its clock gate. On the global route the clock's guides lie
+mostly on M4 and M5 (of their length, M4 14.6%, M5 14.7%, M6 7.3%, M7
+3.9%, the rest pin access on M1 to M3; ``/tmp`` script on
+``5_1_grt.guide``), whose resistance is 1.7 times M6's, on which the tree
+stage estimates the top's clock wires. The wire registers' clock reads
+up to 1,192.9 ps (926.3 ps after the tree). The second session's result
+was not written, since the stage stops before writing below its floor;
+the build folder holds the first session's ``5_1_grt.odb``.
+
+Trees after top-route-33's global route
+---------------------------------------
+
+Three trees were built from top-route-33's placement, each in a build
+folder of its own (8 threads each, two at a time, beside the grt stage
+above), to mend the pool SRAM clocks that came late and the clock wire
+estimate:
+
+.. code-block:: text
+
+   tree                                        setup SS   beat buses   TNS        hold FF   hold buffers   SRAMs > 15 ps off (latest)
+   top-route-33 (committed)                    -25.7      +15.5        -234.9     +3.7      7.68%          10 (+151.3)
+   top-cts-33b: late taps moved up the tree    -25.7      +11.6        -236.1     +4.5      9.01%          10 (+143.1)
+   top-cts-33c: the same, clock wires on M5    -72.7      +8.5         -617.1     +4.1      9.74%          2 (+112.8)
+   top-route-34: clock wires on M5, each       -75.3      -20.9        -344.0     +3.6      8.29%          10 (+33.5)
+     pool SRAM tap on a trunk of its own
+
+The trials' retap procedure (top-cts-33b and 33c) is kept in
+``flow/trials/retap_pool_clocks.tcl``; top-cts-33b was the tree stage
+of commit ``f49e3ae`` with that procedure added. No net of
+the tree near a late SRAM came early enough to tap. top-route-34's tree
+is the committed one: every pool SRAM's tap buffer is fed from the core
+clock mux's output by a trunk of its own (``trunk_pool_clocks``); the
+taps came 290 to 443 ps early and 12 to 18 delay buffers each brought
+them within 12 ps of their offsets on the stage's estimate, and at the
+stage's end every pool SRAM read -26.5 to -52.9 ps against its offset
+of -60 ps (10 more than 15 ps off, every one still ahead of the mean). The clock wire
+estimate on M5 puts the top's registers at 842.0 to 1,058.4 ps (mean
+856.9 ps), 90 ps later than M6's estimate, and the tower balance adds
+nothing. top-route-34's worst paths after the tree:
+
+.. code-block:: text
+
+   core_clk       -75.3   drain feed held_valid_q of subchannel 0 -> its beat
+                          clock gate's enable (the gate stands in the tower, its
+                          registers on their wires in the row)
+   core_clk_pin   -20.9   beat_valid_q of subchannel 0 -> partition 0
+   phy_clk0 to 3  -25.7   partition 0 -> drain_data[225] port
+
+Its hold repair began at -154.1 ps on a wire register's scan input
+(``beat_last_q`` of subchannel 2) and put in 10,351 hold buffers, with
+2,864 scan-path delay cells: scan chains stitched by location run
+between wire registers, whose clock comes up to 200 ps after the tower's
+registers, and tower registers. That is listed as a weakness and not
+mended here.

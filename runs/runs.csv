@@ -150,3 +150,8 @@ date,run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-25,top-route-33,svendborg_wdb,place (beat registers of partitions 0 to 5 on their wires: 1368 moved; 7 threads),17.4,0.0,-19.4,,,
 2026-12-25,top-route-33,svendborg_wdb,congestion probe of the place stage's database (five rounds),,,,29,,
 2026-12-25,top-route-33,svendborg_wdb,cts (first leaf balance pass without the wire registers' leaves; partition-eco-15 routed views; 8 threads; 82055 cells; hold buffers 7.68%),-25.7,-234.9,3.7,,,11695
+2026-12-25,top-route-33,svendborg_wdb,global route (first session: repair on placement parasitics; 14 threads; hold buffers 11.98%),-274.0,-28047.6,-102.4,31,,12291
+2026-12-25,top-route-33,svendborg_wdb,global route (second session: repair on the global route's parasitics; 14 threads; beat buses +10.0 ps; stopped by the stage's -100 ps floor before detailed route; hold buffers 11.94%),-154.7,-2894.4,-155.3,0,,12366
+2026-12-25,top-cts-33b,svendborg_wdb,trial cts on top-route-33's placement: late pool SRAM taps moved up the tree (8 threads; hold buffers 9.01%),-25.7,-236.1,4.5,,,
+2026-12-25,top-cts-33c,svendborg_wdb,trial cts: the same with the clock wires estimated on M5 (8 threads; hold buffers 9.74%),-72.7,-617.1,4.1,,,
+2026-12-25,top-route-34,svendborg_wdb,cts on top-route-33's placement (clock wires estimated on M5; each pool SRAM tap on a trunk of its own; 8 threads; 84514 cells; hold buffers 8.29%),-75.3,-344.0,3.6,,,11888

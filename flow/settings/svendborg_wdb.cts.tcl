@@ -227,9 +227,15 @@ proc before_tree {} {
   global build
   file mkdir $build/reports
 
-  # The top's clock wires cross the partitions on M6 and M7 only, since
-  # the partitions take M1 to M5.
-  set_wire_rc -clock -layer M6
+  # The top's clock wires are estimated on M5, as the partition's are
+  # (flow/scripts/setup.tcl). Over the partitions they can take only M6
+  # and M7, but the global router lays most of the tree in the tower on
+  # M4 and M5 (top-route-33: of the clock guides' length, M4 14.6% and M5
+  # 14.7%, M6 7.3% and M7 3.9%, the rest pin access on M1 to M3), whose
+  # resistance is 1.7 times M6's. Balanced on M6's, top-route-33's tree
+  # came out 214 ps apart between a launch and a capture register in the
+  # tower on the global route's parasitics (-154.7 ps of setup, -155.3 ps
+  # of hold at FF), and the wire registers' leaves up to 1,193 ps late.
 
   move_mux u_core_clock_mux.u_mux core_clk
   move_mux u_ring_clock_mux.u_mux ring_clk
@@ -656,8 +662,42 @@ proc delay_pool_clocks {clock} {
   }
 }
 
+# Pool SRAM trunks
+# The schedule taps each pool SRAM on a net of the tree as it stands,
+# and the leaf balance after the taps moves the registers. With the wire
+# registers left out of the first balance (top-route-33), that balance
+# took 1,027 delay buffers out and moved the registers' mean earlier,
+# which left ten of the sixteen pool SRAM clocks later than their
+# offsets, seven by 108 to 151 ps, and no net of the tree near an SRAM
+# came early enough to tap again (trial top-cts-33b). The hold repair
+# then padded the SRAMs' inputs with 9,382 hold buffers after the tree
+# and 7,650 more after the first global route (hold buffers 11.98%).
+# Each pool SRAM's tap buffer is therefore fed by a trunk of its own from
+# the domain mux's output, which comes early everywhere in the tower, and
+# the pool clock delays then bring it to its offset (top-route-34: the
+# taps came 290 to 443 ps early and 12 to 18 delay buffers each brought
+# them within 12 ps of it).
+proc trunk_pool_clocks {clock mux} {
+  global scheduled
+  set root [[[[ord::get_db_block] findInst $mux] findITerm Y] getNet]
+  set start [net_driver_center $root]
+  set index 0
+  foreach entry $scheduled {
+    lassign $entry iterm root_net entry_clock offset
+    if {$entry_clock ne $clock} {
+      continue
+    }
+    set buffer [[net_driver [$iterm getNet]] getInst]
+    set net [trunk_run pool_trunk_$index $start [iterm_center [$buffer findITerm A]] $root]
+    move_input $buffer $net
+    incr index
+  }
+  puts "pool trunks: $index SRAM taps fed from $mux"
+}
+
 proc after_schedule {} {
   balance_leaves core_clk {second}
+  trunk_pool_clocks core_clk u_core_clock_mux.u_mux
   delay_pool_clocks core_clk
   detailed_placement
   estimate_parasitics -placement

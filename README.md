@@ -78,7 +78,19 @@ it; runs/runs.csv and the run records in runs/ hold every figure.
   (-188.5 ps on top-route-32), the worst path -25.7 ps (partition to
   `drain_data` ports), TNS -234.9 ps, hold +3.7 ps at FF, hold buffers
   7.68%, with ten of sixteen pool SRAM clocks late against their
-  scheduled offsets. Its grt stage is the next figure. No route, ECO,
+  scheduled offsets. Its grt stage left no overflow after the second
+  session's global route, and the beat buses into every partition met
+  setup on the global route's parasitics (+10.0 ps), which no earlier
+  top did; it stopped at the stage's -100 ps floor with -154.7 ps at SS
+  in the tower (a forward select whose launch and capture registers came
+  214 ps apart on the routed clock wires, review F32), hold -155.3 ps at
+  FF and hold buffers 11.94%. The tree stage now estimates the top's
+  clock wires on M5, where the router lays them, and feeds each pool
+  SRAM from the clock mux by a trunk of its own: top-route-34's tree
+  (same placement) reads -75.3 ps at SS, -20.9 ps on the beat buses,
+  hold +3.6 ps at FF, hold buffers 8.29%, every pool SRAM -26.5 to
+  -52.9 ps against its -60 ps offset. Scan chains that run between wire
+  registers and tower registers cost hold buffers (F33). No route, ECO,
   final database or sign-off of a top on the current RTL exists, so
   every top row in signoff/pending still cites the old RTL's trial
   top-route-28.
@@ -105,13 +117,15 @@ it; runs/runs.csv and the run records in runs/ hold every figure.
 - Trials that the flow does not run stay in flow/trials/ and apply to the
   commits that they name: schedule_feed.patch and port_hold.patch to
   5c9cb71 (partition-tap-1 and partition-tap-3), route_parasitics/ to the
-  databases of top-route-27 at 99db44a, and drt_rounds.tcl to a route
-  stage's global route database at 9541a42.
+  databases of top-route-27 at 99db44a, drt_rounds.tcl to a route
+  stage's global route database at 9541a42, and retap_pool_clocks.tcl to
+  the tree settings of f49e3ae (trials top-cts-33b and 33c).
 - `make signoff` from a clean checkout has run once (make-signoff-1,
   runs/2026-12-22-make-signoff.rst) and did not end before that machine
   was replaced. A whole run takes longer than a session on this flow.
 - CI: `.ci/run` on a fresh clone with an empty HOME passed on 1802099
-  (14 min), on 1ba0a9b and ec894ba (15 min each) and on cdf0574 (13 min).
+  (14 min), on 1ba0a9b and ec894ba (15 min each), on cdf0574 (13 min)
+  and on f49e3ae (13 min).
 
 ## Targets and results
 
@@ -132,7 +146,7 @@ runs/2026-12-24-drain-path.rst, as the Status section says.
 | Top cells, own and macros | planned 34,000 | 24,704 | runs/2026-12-20-top-placement.rst |
 | Partition setup slack at placement, SS, ideal clocks | no worse than -55 ps | +17.5 ps | runs/2026-12-20-partition-placement.rst, run 4 |
 | Top setup slack at placement, SS, ideal clocks | no worse than -55 ps | +17.4 ps (top-route-33); +13.4 ps (top-route-32); -18.9 ps on a shift-mode path and +10.2 ps on functional paths (top-route-31); +9.3 ps on run 17 (old RTL) | runs/2026-12-25-top-route-33.rst, runs/2026-12-24-top-route-32.rst, runs/2026-12-24-top-route-31.rst; runs/2026-12-21-top-route.rst |
-| Top global route | no overflow | 50 after the grt stage's first session on top-route-32 and 32 after its second (current RTL; 354 and 414 on top-route-31); on the old RTL 44 after the route stage's ten rounds on the placement of top-place-22b (top-route-23: pins at wire width, `fwd_` pins shared over the gaps), 45 after the place stage's five; 406 after ten rounds in top-route-21 | runs/2026-12-24-top-route-32.rst, runs/2026-12-24-top-route-31.rst, runs/2026-12-21-top-route-21.rst |
+| Top global route | no overflow | 31 after the grt stage's first session on top-route-33 and none after its second's global route (current RTL; 50 and 32 on top-route-32, 354 and 414 on top-route-31); on the old RTL 44 after the route stage's ten rounds on the placement of top-place-22b (top-route-23: pins at wire width, `fwd_` pins shared over the gaps), 45 after the place stage's five; 406 after ten rounds in top-route-21 | runs/2026-12-25-top-route-33.rst, runs/2026-12-24-top-route-32.rst, runs/2026-12-24-top-route-31.rst, runs/2026-12-21-top-route-21.rst |
 | Partition setup and hold after the tree and global route, SS and FF, estimated | met | tree +9.6 ps, +8.4 ps; global route -19.0 ps, +1.2 ps | runs/2026-12-21-partition-third-pass.rst, run 6 |
 | Routing violations, DRC, LVS | none, pass, pass | partition: none, pass, pass (partition-eco-15); top: 1,297 router violations after the route stage's five rounds, 12 DRC rule groups failing with 197 markers and 122 LVS shorts (trial top-route-28-noeco, no ECO); 1,508, 10 groups with 179 markers and 122 shorts on top-route-27-noeco; earlier: 1,296 after five rounds (top-route-26), 20 after 58 rounds in the route stage of top-route-24, 22,317 after two rounds with 17 of 20 DRC rule groups failing (top-route-21) | `signoff run` on each level, runs/2026-12-23-rebuild-3.rst, runs/2026-12-22-make-signoff.rst |
 | Partition utilization | 54% routed | 55.4% (52 to 56% accepted) | scripts/check_utilization.tcl on the partition's 6_final.odb, partition-eco-15 |
@@ -164,8 +178,8 @@ old RTL the top's channels (8.64 um) and SLVT share (0%) met theirs.
 
 Open: a top laid out on the current RTL (top-route-32 stopped at its
 grt stage with 32 overflows and setup -251.2 ps at SS, on the far pool
-beat buses, F31, which top-route-33 meets after the tree, with routed
-figures still to come); the die area, 5.5%
+beat buses, F31, which top-route-33 meets through its grt stage, where
+the tree's clock wires then miss in the tower, F32); the die area, 5.5%
 over the goal since the PHY FIFO grew; the drain rate with
 forward hits on the pool pair (2.006 to 2.014 PHY cycles a line, F6); a
 top routed clean through its ECO, whose detailed route of every net takes
@@ -184,7 +198,7 @@ its SDC (F23); the stages other than the ECO stage read the SDC before any
 parasitics, so their port budgets hang on another reference register than
 sign-off's; the summed IR drop; and a `make signoff` from a clean checkout
 that ends. doc/design_review.rst lists the open weaknesses (F6, F12 to
-F26 and F31). Sign-off's RTL bench runs start from all-zero register values, so
+F26 and F31 to F33). Sign-off's RTL bench runs start from all-zero register values, so
 only its gate-level runs exercise random start values (F19).
 
 ## Use
