@@ -488,10 +488,12 @@ has no fix yet.
 |     | and a capture register in the tower came   |          | (flow/settings/svendborg_wdb.cts.tcl).   |               |                            |
 |     | 214 ps apart (-154.7 ps setup, -155.3 ps   |          | On top-route-34 every pool SRAM read     |               |                            |
 |     | hold at FF), and ten of the sixteen pool   |          | -26.5 to -52.9 ps against -60 ps after   |               |                            |
-|     | SRAM taps ended late against their         |          | the tree; global route figures are open. |               |                            |
-|     | offsets, up to 151 ps, so that the hold    |          |                                          |               |                            |
-|     | repair padded the SRAMs' inputs (hold      |          |                                          |               |                            |
-|     | buffers 11.94%).                           |          |                                          |               |                            |
+|     | SRAM taps ended late against their         |          | the tree, but on its first global route  |               |                            |
+|     | offsets, up to 151 ps, so that the hold    |          | the clock sinks spread from 576 to 1,314 |               |                            |
+|     | repair padded the SRAMs' inputs (hold      |          | ps (842 to 1,058 ps estimated) and setup |               |                            |
+|     | buffers 11.94%).                           |          | read -224.3 ps: the balance on placement |               |                            |
+|     |                                            |          | estimates still does not hold on the     |               |                            |
+|     |                                            |          | routed clock. Not mended.                |               |                            |
 +-----+--------------------------------------------+----------+------------------------------------------+---------------+----------------------------+
 | F33 | Scan chains stitched by location run       | Medium   | Not mended.                              | Open          | runs/2026-12-25-top-       |
 |     | between the beat registers on their wires  |          |                                          |               | route-33.rst               |

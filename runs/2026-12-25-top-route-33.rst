@@ -213,3 +213,32 @@ Its hold repair began at -154.1 ps on a wire register's scan input
 between wire registers, whose clock comes up to 200 ps after the tower's
 registers, and tower registers. That is listed as a weakness and not
 mended here.
+
+top-route-34's grt stage
+------------------------
+
+``make grt-svendborg_wdb`` on top-route-34's tree (14 threads, from
+08:27; the CI run of ``2d3f779`` beside it at low priority). Its first
+session:
+
+.. code-block:: text
+
+   global route: 34 overflows after 10 rounds
+   before repair   core_clk -214.3 ps, core_clk_pin -208.6 ps (ingest enq_addr
+                   -> partition 0), TNS -93,043.6 ps on the global route's
+                   parasitics; the setup repair, on placement parasitics,
+                   began at -65.8 ps with 46 endpoints
+   after it        setup -224.3 ps at SS, core_clk_pin -199.6 ps, TNS -94,639.7 ps,
+                   hold -161.5 ps at FF, 84,934 cells, hold buffers 8.24%
+
+The worst path launches from the drain feed's ``held_valid_q`` of
+subchannel 3 in the tower, clocked at 1,175.0 ps, into a beat register
+on its wire clocked at 699.5 ps: on the global route's parasitics the
+top's clock sinks spread from 576.0 to 1,314.3 ps, against 842.0 to
+1,058.4 ps on the tree stage's M5 estimate. The M5 estimate moved the
+tree's figures nearer the routed ones than M6's did on average, but the
+spread of the routed tree is still several times that of the estimate,
+and this first session is worse than top-route-33's (TNS -28,047.6 ps);
+only the hold-buffer share improved (8.24% against 11.98%). The tree's
+balance on placement estimates does not hold on the routed clock wires
+(review F32).

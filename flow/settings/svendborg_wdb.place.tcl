@@ -46,8 +46,9 @@ set legal_displacement {-max_displacement {300 300}}
 # the wire's planned course nearest the middle of the course from the
 # register's placed site to the partition pin, the tower's foot at the
 # farthest: the places on the partition's side of it carry repeaters on
-# the register's output, the others on its input. This runs right after global placement, ahead of scan
-# stitching, so that the chains follow the registers' new sites.
+# the register's output, the others on its input. This runs right after
+# global placement, ahead of scan stitching, so that the chains follow
+# the registers' new sites.
 set beat_register_fraction 0.5
 
 proc beat_register_of {load} {

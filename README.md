@@ -89,8 +89,13 @@ it; runs/runs.csv and the run records in runs/ hold every figure.
   SRAM from the clock mux by a trunk of its own: top-route-34's tree
   (same placement) reads -75.3 ps at SS, -20.9 ps on the beat buses,
   hold +3.6 ps at FF, hold buffers 8.29%, every pool SRAM -26.5 to
-  -52.9 ps against its -60 ps offset. Scan chains that run between wire
-  registers and tower registers cost hold buffers (F33). No route, ECO,
+  -52.9 ps against its -60 ps offset. Its grt stage's first session then
+  read -224.3 ps at SS, TNS -94,640 ps and hold -161.5 ps at FF (hold
+  buffers 8.24%): on the global route's parasitics the top's clock sinks
+  spread from 576 to 1,314 ps, and the tree's balance on placement
+  estimates still does not hold on the routed clock wires (F32). Scan
+  chains that run between wire registers and tower registers cost hold
+  buffers (F33). No route, ECO,
   final database or sign-off of a top on the current RTL exists, so
   every top row in signoff/pending still cites the old RTL's trial
   top-route-28.
@@ -125,7 +130,7 @@ it; runs/runs.csv and the run records in runs/ hold every figure.
   was replaced. A whole run takes longer than a session on this flow.
 - CI: `.ci/run` on a fresh clone with an empty HOME passed on 1802099
   (14 min), on 1ba0a9b and ec894ba (15 min each), on cdf0574 (13 min)
-  and on f49e3ae (13 min).
+  and on f49e3ae and 2d3f779 (13 and 12 min).
 
 ## Targets and results
 
