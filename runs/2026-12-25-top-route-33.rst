@@ -242,3 +242,25 @@ and this first session is worse than top-route-33's (TNS -28,047.6 ps);
 only the hold-buffer share improved (8.24% against 11.98%). The tree's
 balance on placement estimates does not hold on the routed clock wires
 (review F32).
+
+Its second session (``grt_repair.tcl``, to 10:17) stopped at the
+stage's floor:
+
+.. code-block:: text
+
+   grt repair: routed again, setup -223.4 ps (15.7 min)
+   grt repair: slews repaired, setup -223.4 ps (34.3 min)
+   grt repair: setup repaired, setup -188.6 ps (83.3 min)
+   grt repair: done, setup -188.6 ps (86.1 min)
+   Error: setup slack -188.6 ps at global route is below -100.0 ps: no detailed route
+
+   group          setup SS (ps)   worst path
+   core_clk_pin   -188.6          beat_valid_q of subchannel 0 -> partition 0
+   core_clk       -86.6           low_q of subchannel 0 -> its beat clock gate's enable
+   phy_clk0 to 3  -29.1           partition 1 -> drain_data[481] port
+   TNS -5,715.4 ps; hold -144.2 ps at FF; 85,554 cells, 12,134.0 um2,
+   hold buffers 8.15%; 47 slew misses
+
+top-route-33's database stays the better of the two at the grt stage
+(-154.7 ps, TNS -2,894.4 ps), with more hold buffers (11.94% against
+8.15%). Neither was routed in detail.

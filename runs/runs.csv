@@ -156,3 +156,4 @@ date,run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-25,top-cts-33c,svendborg_wdb,trial cts: the same with the clock wires estimated on M5 (8 threads; hold buffers 9.74%),-72.7,-617.1,4.1,,,
 2026-12-25,top-route-34,svendborg_wdb,cts on top-route-33's placement (clock wires estimated on M5; each pool SRAM tap on a trunk of its own; 8 threads; 84514 cells; hold buffers 8.29%),-75.3,-344.0,3.6,,,11888
 2026-12-25,top-route-34,svendborg_wdb,global route (first session: repair on placement parasitics; 14 threads; hold buffers 8.24%),-224.3,-94639.7,-161.5,34,,12002
+2026-12-25,top-route-34,svendborg_wdb,global route (second session: repair on the global route's parasitics; 14 threads; stopped by the stage's -100 ps floor before detailed route; hold buffers 8.15%),-188.6,-5715.4,-144.2,0,,12134

@@ -93,7 +93,10 @@ it; runs/runs.csv and the run records in runs/ hold every figure.
   read -224.3 ps at SS, TNS -94,640 ps and hold -161.5 ps at FF (hold
   buffers 8.24%): on the global route's parasitics the top's clock sinks
   spread from 576 to 1,314 ps, and the tree's balance on placement
-  estimates still does not hold on the routed clock wires (F32). Scan
+  estimates still does not hold on the routed clock wires (F32). Its
+  second session stopped at the floor with -188.6 ps (beat_valid_q into
+  partition 0), TNS -5,715 ps, hold -144.2 ps at FF, hold buffers 8.15%,
+  so top-route-33's database stays the better one at this stage. Scan
   chains that run between wire registers and tower registers cost hold
   buffers (F33). No route, ECO,
   final database or sign-off of a top on the current RTL exists, so
@@ -130,7 +133,7 @@ it; runs/runs.csv and the run records in runs/ hold every figure.
   was replaced. A whole run takes longer than a session on this flow.
 - CI: `.ci/run` on a fresh clone with an empty HOME passed on 1802099
   (14 min), on 1ba0a9b and ec894ba (15 min each), on cdf0574 (13 min)
-  and on f49e3ae and 2d3f779 (13 and 12 min).
+  on f49e3ae, 2d3f779 and 5b43517 (13, 12 and 13 min).
 
 ## Targets and results
 
