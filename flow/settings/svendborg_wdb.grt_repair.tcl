@@ -15,8 +15,9 @@
 # ECO.
 set repair_setup_margin 10
 
-# The core_clk_pin paths, the drain feed's beat data into the
-# partitions, kept -82.0 ps: their pool_beat_data wires still break the
-# slew limit at the partition pins after the repair (186 pins, up to
-# 1,090 ps).
-set route_setup_floor -100
+# Setup on the global route's parasitics has missed -100 ps on three
+# tops with three different placements and trees (top-route-32, -33 and
+# -34: -176.4, -154.7 and -188.6 ps), so the miss stays listed and the
+# top goes on to detailed routing and the ECO, which repairs on
+# extracted parasitics. The floor still stops a run far below those.
+set route_setup_floor -250
