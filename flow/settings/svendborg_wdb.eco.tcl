@@ -6,12 +6,16 @@
 # ---------------------------------------------------------------------
 # Repair
 # ---------------------------------------------------------------------
-set repair_rounds   3
 set slew_margin     20
 set cap_margin      20
 set setup_margin    10
 set repair_tns      100
 set max_utilization 80
+
+# One round: on top-route-26 the second and third rounds left setup,
+# hold and slews as the first did (-164.4, -167.8 and -164.4 ps at SS,
+# hold +10.0 ps, 49 slews), at 25 minutes a round.
+set repair_rounds 1
 
 # The top's hold buffers stay under 10% of its cell area, against 8%
 # in a partition, so the top repairs to the same margin.
@@ -25,32 +29,60 @@ set delay_cell_ps {slow 60 fast 30}
 # ---------------------------------------------------------------------
 # Routing
 # ---------------------------------------------------------------------
-# The changed nets and those at the route stage's markers are routed
-# globally again, and then every net in detail, as in the partition. With
-# the other nets' wires kept instead, the global route of 41,110 nets ran
-# through tracks that the kept wires held, and the router's first round
-# stood at 161,466 violations at 80% (top-route-23's ECO stage, stopped),
-# against 51,224 after the route stage's first round from no wires. Two
-# rounds of a detailed route of every net took 46 minutes in the route
-# stage. The router runs its own rounds to the end, as in the route
-# stage, where ten rounds of top-route-23's route left 175 violations.
+# Unchanged nets keep the route stage's wires. The global router is
+# opened in incremental mode before the first edit, so that it holds
+# every net's guides from the route stage, and on closing it routes only
+# the nets that the ECO changed, around the others. The detailed router
+# then routes those nets and clears the markers that the route stage
+# left. Its first round over a routed partition with 20 nets changed
+# took 2.3 minutes, where a route of every net took 22 minutes a round
+# at the top.
 set drc_rounds        1
 set drc_halo          1.0
-set reroute_all       1
-# The route stage stops after five rounds (svendborg_wdb.route.tcl), so
-# its markers are unfinished work rather than guides that failed: the
-# marked nets keep their guides, and every net is routed in detail
-# again anyway.
+set reroute_all       0
 set route_markers     0
-# The global router counts no kept guide either: routed alone, the
-# changed nets' new guides took the tracks of the other nets' guides.
-# In make-signoff-1 the ECO's detailed route of every net along such
-# guides began at 112,627 violations after its first round, against
-# 49,527 for the route stage's from a global route of every net. Every
-# net is therefore routed globally again, with the route stage's track
-# adjustments.
-set global_route_all  1
+set global_route_all  0
 set drt_end_iteration {}
+
+global_route -start_incremental
+set eco_route_open 1
+
+# The late shift hold chains reopen the incremental route: the stage
+# estimates placement parasitics just ahead of them.
+rename global_route global_route_stock
+proc global_route {args} {
+  if {!$::eco_route_open} {
+    return [global_route_stock {*}$args]
+  }
+  set ::eco_route_open 0
+  set options {}
+  set report [lsearch -exact $args -congestion_report_file]
+  if {$report >= 0} {
+    lappend options -congestion_report_file [lindex $args [expr {$report + 1}]]
+  }
+  if {"-allow_congestion" in $args} {
+    lappend options -allow_congestion
+  }
+  return [global_route_stock -end_incremental {*}$options]
+}
+
+rename estimate_parasitics estimate_parasitics_stock
+proc estimate_parasitics {args} {
+  if {!$::eco_route_open && $args eq "-placement"} {
+    global_route_stock -start_incremental
+    set ::eco_route_open 1
+  }
+  return [estimate_parasitics_stock {*}$args]
+}
+
+# The incremental route keeps the route stage's track adjustments.
+rename set_global_routing_layer_adjustment set_global_routing_layer_adjustment_stock
+proc set_global_routing_layer_adjustment {args} {
+  if {$::eco_route_open} {
+    return
+  }
+  return [set_global_routing_layer_adjustment_stock {*}$args]
+}
 
 # Repair buffers can land over partitions, SRAMs or the notch, far from
 # a row, as in placement.
