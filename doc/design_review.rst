@@ -380,8 +380,8 @@ has no fix yet.
 | F24 | The tower's channel logic crowds beside    | High     | Partial placement blockages of 25% over  | Open          | top trial top-route-17b;   |
 |     | SRAM row 1: the forward read, the drain    |          | the channels beside SRAM rows 0 and 1,   |               | top-place-20;              |
 |     | feed of the nearest partitions and the     |          | dropped before legalization: the short   |               | top-route-21; top-place-22 |
-|     | ingest's write data put 876 and 798 um2 of |          | global route leaves 533 overflows in     |               | and 22b; top-route-23      |
-|     | cells into the two channels there, four    |          | place of 1,701, and the route stage      |               |                            |
+|     | ingest's write data put 876 and 798 um2 of |          | global route leaves 533 overflows in     |               | and 22b; top-route-23;     |
+|     | cells into the two channels there, four    |          | place of 1,701, and the route stage      |               | top-route-35               |
 |     | times as much as beside row 2, and the     |          | 22,317 violations after two rounds, most |               |                            |
 |     | detailed router leaves about 40,000        |          | at the gap over row 1, where the         |               |                            |
 |     | violations after two rounds.               |          | ``fwd_`` pins had gathered. Those pins   |               |                            |
@@ -395,7 +395,13 @@ has no fix yet.
 |     |                                            |          | channels cross the gaps over rows 0 and  |               |                            |
 |     |                                            |          | 1. Blockages over the full channel       |               |                            |
 |     |                                            |          | height moved the logic into the gap (972 |               |                            |
-|     |                                            |          | overflows).                              |               |                            |
+|     |                                            |          | overflows). The top's ECO keeps the      |               |                            |
+|     |                                            |          | route stage's wires and routes only the  |               |                            |
+|     |                                            |          | nets that it changes, through the global |               |                            |
+|     |                                            |          | router's incremental mode, since its     |               |                            |
+|     |                                            |          | former route of every net took longer    |               |                            |
+|     |                                            |          | than a session                           |               |                            |
+|     |                                            |          | (flow/settings/svendborg_wdb.eco.tcl).   |               |                            |
 +-----+--------------------------------------------+----------+------------------------------------------+---------------+----------------------------+
 | F25 | The ECO stage holds the shift hold delay   | Medium   | At the top the repairs run with the      | Open          | top-route-23's ECO stage   |
 |     | chains dont_touch through its repairs. At  |          | chains released; after each repair every |               | (flow/settings/            |
@@ -481,9 +487,9 @@ has no fix yet.
 |     |                                            |          | the tree; routed figures are open.       |               |                            |
 +-----+--------------------------------------------+----------+------------------------------------------+---------------+----------------------------+
 | F32 | The top's tree was balanced on placement   | High     | The tree stage estimates the top's clock | Open          | runs/2026-12-25-top-       |
-|     | estimates with M6's wire resistance, while |          | wires on M5, and feeds each pool SRAM    |               | route-33.rst               |
-|     | the global router lays most clock wire in  |          | tap from the core clock mux by a trunk   |               |                            |
-|     | the tower on M4 and M5 (1.7 times M6's).   |          | of its own, which the pool clock delays  |               |                            |
+|     | estimates with M6's wire resistance, while |          | wires on M5, and feeds each pool SRAM    |               | route-33.rst,              |
+|     | the global router lays most clock wire in  |          | tap from the core clock mux by a trunk   |               | runs/2026-12-26-top-       |
+|     | the tower on M4 and M5 (1.7 times M6's).   |          | of its own, which the pool clock delays  |               | route-35.rst               |
 |     | On top-route-33's global route a launch    |          | bring to its offset                      |               |                            |
 |     | and a capture register in the tower came   |          | (flow/settings/svendborg_wdb.cts.tcl).   |               |                            |
 |     | 214 ps apart (-154.7 ps setup, -155.3 ps   |          | On top-route-34 every pool SRAM read     |               |                            |
@@ -493,7 +499,12 @@ has no fix yet.
 |     | repair padded the SRAMs' inputs (hold      |          | ps (842 to 1,058 ps estimated) and setup |               |                            |
 |     | buffers 11.94%).                           |          | read -224.3 ps: the balance on placement |               |                            |
 |     |                                            |          | estimates still does not hold on the     |               |                            |
-|     |                                            |          | routed clock. Not mended.                |               |                            |
+|     |                                            |          | routed clock. On top-route-35's global   |               |                            |
+|     |                                            |          | route the core clock mux's output net,   |               |                            |
+|     |                                            |          | which feeds the sixteen trunks, read     |               |                            |
+|     |                                            |          | 592.6 ps of slew and the trunks' first   |               |                            |
+|     |                                            |          | buffers up to 749.3 ps (limit 320). Not  |               |                            |
+|     |                                            |          | mended.                                  |               |                            |
 +-----+--------------------------------------------+----------+------------------------------------------+---------------+----------------------------+
 | F33 | Scan chains stitched by location run       | Medium   | Not mended.                              | Open          | runs/2026-12-25-top-       |
 |     | between the beat registers on their wires  |          |                                          |               | route-33.rst               |

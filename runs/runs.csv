@@ -157,3 +157,10 @@ date,run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-25,top-route-34,svendborg_wdb,cts on top-route-33's placement (clock wires estimated on M5; each pool SRAM tap on a trunk of its own; 8 threads; 84514 cells; hold buffers 8.29%),-75.3,-344.0,3.6,,,11888
 2026-12-25,top-route-34,svendborg_wdb,global route (first session: repair on placement parasitics; 14 threads; hold buffers 8.24%),-224.3,-94639.7,-161.5,34,,12002
 2026-12-25,top-route-34,svendborg_wdb,global route (second session: repair on the global route's parasitics; 14 threads; stopped by the stage's -100 ps floor before detailed route; hold buffers 8.15%),-188.6,-5715.4,-144.2,0,,12134
+2026-12-25,partition-rebuild-5,wdb_subchannel,place (empty build folder; flow of b4c4f13; 8 threads),21.5,0.0,-0.2,,,
+2026-12-25,partition-rebuild-5,wdb_subchannel,cts,17.3,0.0,6.4,,,8692
+2026-12-25,partition-rebuild-5,wdb_subchannel,final (signoff run: SIGNOFF PASS; hold buffers 8.53%),16.9,0.0,0.5,,0,8818
+2026-12-25,top-route-35,svendborg_wdb,place (partition-rebuild-5 early views; 1350 beat registers moved; worst on a scan path to scan_out[8]; 7 threads),-12.5,-12.5,-19.3,,,
+2026-12-26,top-route-35,svendborg_wdb,cts (partition-rebuild-5 routed views; 8 threads; 84472 cells; hold buffers 8.67%),-107.0,-1296.8,6.2,,,11878
+2026-12-26,top-route-35,svendborg_wdb,global route (first session: repair on placement parasitics; 14 threads; hold buffers 8.67%),-178.7,-27658.8,-123.6,32,,12019
+2026-12-26,top-route-35,svendborg_wdb,global route (second session: repair on the global route's parasitics; 14 threads; hold buffers 8.60%),-89.0,-11884.8,-108.2,2,,12113
