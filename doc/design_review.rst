@@ -378,10 +378,10 @@ has no fix yet.
 |     |                                            |          |                                          |               | inputs of partition 2)     |
 +-----+--------------------------------------------+----------+------------------------------------------+---------------+----------------------------+
 | F24 | The tower's channel logic crowds beside    | High     | Partial placement blockages of 25% over  | Open          | top trial top-route-17b;   |
-|     | SRAM row 1: the forward read, the drain    |          | the channels beside SRAM rows 0 and 1,   |               | top-place-20;              |
-|     | feed of the nearest partitions and the     |          | dropped before legalization: the short   |               | top-route-21; top-place-22 |
-|     | ingest's write data put 876 and 798 um2 of |          | global route leaves 533 overflows in     |               | and 22b; top-route-23;     |
-|     | cells into the two channels there, four    |          | place of 1,701, and the route stage      |               | top-route-35               |
+|     | SRAM row 1: the forward read, the drain    |          | the channels beside SRAM rows 0 and 1,   |               | top-place-20; top-         |
+|     | feed of the nearest partitions and the     |          | dropped before legalization: the short   |               | route-21; top-place-22 and |
+|     | ingest's write data put 876 and 798 um2 of |          | global route leaves 533 overflows in     |               | 22b; top-route-23; top-    |
+|     | cells into the two channels there, four    |          | place of 1,701, and the route stage      |               | route-35                   |
 |     | times as much as beside row 2, and the     |          | 22,317 violations after two rounds, most |               |                            |
 |     | detailed router leaves about 40,000        |          | at the gap over row 1, where the         |               |                            |
 |     | violations after two rounds.               |          | ``fwd_`` pins had gathered. Those pins   |               |                            |
@@ -402,6 +402,15 @@ has no fix yet.
 |     |                                            |          | former route of every net took longer    |               |                            |
 |     |                                            |          | than a session                           |               |                            |
 |     |                                            |          | (flow/settings/svendborg_wdb.eco.tcl).   |               |                            |
+|     |                                            |          | On top-route-35 its 14,982 changed nets, |               |                            |
+|     |                                            |          | most in the tower, left 94,036 and       |               |                            |
+|     |                                            |          | 33,376 violations after the first two    |               |                            |
+|     |                                            |          | rounds (55,744 and 14,828 for a route of |               |                            |
+|     |                                            |          | every net on top-route-26) at half the   |               |                            |
+|     |                                            |          | time a round, and the router stopped     |               |                            |
+|     |                                            |          | twice on a pin without an access point   |               |                            |
+|     |                                            |          | (DRT-1231), which starts the route       |               |                            |
+|     |                                            |          | again.                                   |               |                            |
 +-----+--------------------------------------------+----------+------------------------------------------+---------------+----------------------------+
 | F25 | The ECO stage holds the shift hold delay   | Medium   | At the top the repairs run with the      | Open          | top-route-23's ECO stage   |
 |     | chains dont_touch through its repairs. At  |          | chains released; after each repair every |               | (flow/settings/            |

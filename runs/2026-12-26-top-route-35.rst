@@ -153,3 +153,51 @@ incremental route of commit ``ea847d9``. Extracted before any repair
    func   SS  setup -186.4 ps (1,184 endpoints, TNS -63,033 ps)   hold -52.5 ps   241 slews
    func   FF  setup +143.6 ps                                     hold -70.0 ps (1,352 endpoints)
    shift  SS  hold -252.7 ps (1,679 endpoints)                    shift FF hold -109.0 ps
+
+Repairs (``5_eco.log``, ``eco:`` lines; one round, as the settings now
+give):
+
+.. code-block:: text
+
+   14 port buffers
+   2,661 shift hold pins with chains (3,395 delay cells), 231 of them
+   between scan clocks within the margin (1,661 pins on top-route-26)
+   repair_design: 692 slews, 540 buffers, 251 resized
+   setup repair: 2,777 endpoints, 3,666 resized, 44 buffers, not all
+   repaired; hold repair: 1,470 endpoints, 300 hold buffers
+   round 1   setup -177.2 ps, hold +10.0 ps, 36 slew and 1 capacitance misses
+   6,039 cells added, 1,776 resized, none removed; 14,982 nets changed
+
+The changed cells were legalized (7,815 cells, at most 43.8 um moved),
+and the global router, opened in incremental mode before the first
+edit, routed the 14,982 changed nets around the other nets' guides and
+ended with congestion (GRT-0115); that took about 34 minutes. The
+detailed router then kept the route stage's wires of every other net:
+
+.. code-block:: text
+
+   attempt 1   stopped in round 0 on DRT-1231 (no access point on
+               u_drain_feed.g_subchannel[5].held_q[130]/SE)
+   attempt 2   round 0: 94,036 violations (13.3 min); round 1: 33,376
+               (9.4 min); stopped in round 2 on DRT-1231
+               (u_pool_alloc.g_subchannel[6].map_q[53]/SI)
+   attempt 3   started about 03:50
+
+The stage's handler destroys the named cell's wires and starts the
+detailed route again, and the rounds that the stopped attempt had run are
+lost with it. Against top-route-26's ECO, which routed every net again
+(55,744 and 14,828 violations after its first two rounds, 28.8 and 25.1
+minutes), the kept wires halved the time of a round but the first two
+rounds ended with twice the violations: the 14,982 changed nets, a
+sixth of the top's nets and most of them in the tower, where the route
+stage had left most of its 3,364 violations, were routed around wires
+that the global router had not counted as free.
+
+What was not run
+----------------
+
+The ECO's detailed route had not ended when this record was written.
+top-route-35 has no ECO database, final database, sign-off, target checks, scan
+simulations or hand-off views; whether the incremental route converges
+sooner than a route of every net was not seen. The build folder keeps
+the stages up to the route stage's database.

@@ -45,9 +45,13 @@ figures come from the flow of commit b4c4f13.
   capacity, and its route stage left 3,364 violations after five rounds.
   Extracted, it reads -186.4 ps setup at SS and -70.0 ps hold at FF
   before the ECO's repairs. Its ECO stage, whose route now keeps the
-  route stage's wires and routes only the nets that it changes, was
-  running when this was written; it has no ECO or final database,
-  sign-off, target check or hand-off views yet.
+  route stage's wires and routes only the nets that it changes, repaired
+  to -177.2 ps setup at SS and hold +10.0 ps on estimates (6,039 cells
+  added, 3,395 of them shift hold delay cells), and its detailed route
+  had twice stopped on a pin without an access point (DRT-1231) and
+  started again when this was written (94,036 and 33,376 violations
+  after the rounds of its second start). So there is no ECO or final
+  database of it, and no sign-off, target check or hand-off views.
   The last top taken to a final database is the trial top-route-28-noeco
   (flow of commit 99db44a, the RTL before the mends, finalized without
   its ECO, SIGNOFF FAIL with setup -146.2 ps at SS, hold -103.4 ps at FF,
