@@ -395,22 +395,20 @@ has no fix yet.
 |     |                                            |          | channels cross the gaps over rows 0 and  |               |                            |
 |     |                                            |          | 1. Blockages over the full channel       |               |                            |
 |     |                                            |          | height moved the logic into the gap (972 |               |                            |
-|     |                                            |          | overflows). The top's ECO keeps the      |               |                            |
-|     |                                            |          | route stage's wires and routes only the  |               |                            |
-|     |                                            |          | nets that it changes, through the global |               |                            |
-|     |                                            |          | router's incremental mode, since its     |               |                            |
-|     |                                            |          | former route of every net took longer    |               |                            |
-|     |                                            |          | than a session                           |               |                            |
-|     |                                            |          | (flow/settings/svendborg_wdb.eco.tcl).   |               |                            |
-|     |                                            |          | On top-route-35 its 14,982 changed nets, |               |                            |
-|     |                                            |          | most in the tower, left 94,036 and       |               |                            |
-|     |                                            |          | 33,376 violations after the first two    |               |                            |
-|     |                                            |          | rounds (55,744 and 14,828 for a route of |               |                            |
-|     |                                            |          | every net on top-route-26) at half the   |               |                            |
-|     |                                            |          | time a round, and the router stopped     |               |                            |
+|     |                                            |          | overflows). The top's ECO routes every   |               |                            |
+|     |                                            |          | net again, to the router's end, which    |               |                            |
+|     |                                            |          | takes about three hours. A trial that    |               |                            |
+|     |                                            |          | kept the route stage's wires and routed  |               |                            |
+|     |                                            |          | only the ECO's changed nets, through the |               |                            |
+|     |                                            |          | global router's incremental mode, did    |               |                            |
+|     |                                            |          | not converge on top-route-35: its 14,982 |               |                            |
+|     |                                            |          | changed nets, most in the tower, left    |               |                            |
+|     |                                            |          | 34,170 violations after six rounds       |               |                            |
+|     |                                            |          | (3,865 for a route of every net on       |               |                            |
+|     |                                            |          | top-route-26), and the router stopped    |               |                            |
 |     |                                            |          | twice on a pin without an access point   |               |                            |
-|     |                                            |          | (DRT-1231), which starts the route       |               |                            |
-|     |                                            |          | again.                                   |               |                            |
+|     |                                            |          | (DRT-1231), which starts the route again |               |                            |
+|     |                                            |          | (flow/trials/eco_incremental_route.tcl). |               |                            |
 +-----+--------------------------------------------+----------+------------------------------------------+---------------+----------------------------+
 | F25 | The ECO stage holds the shift hold delay   | Medium   | At the top the repairs run with the      | Open          | top-route-23's ECO stage   |
 |     | chains dont_touch through its repairs. At  |          | chains released; after each repair every |               | (flow/settings/            |

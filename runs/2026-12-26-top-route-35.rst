@@ -181,7 +181,8 @@ detailed router then kept the route stage's wires of every other net:
    attempt 2   round 0: 94,036 violations (13.3 min); round 1: 33,376
                (9.4 min); stopped in round 2 on DRT-1231
                (u_pool_alloc.g_subchannel[6].map_q[53]/SI)
-   attempt 3   started about 03:50
+   attempt 3   rounds 0 to 5: 103,042, 42,359, 40,462, 35,711, 34,750
+               and 34,170 violations (9.7, 9.3, 2.0, 4.3, 3.2 and 3.6 min)
 
 The stage's handler destroys the named cell's wires and starts the
 detailed route again, and the rounds that the stopped attempt had run are
@@ -193,10 +194,30 @@ sixth of the top's nets and most of them in the tower, where the route
 stage had left most of its 3,364 violations, were routed around wires
 that the global router had not counted as free.
 
+The route over the kept wires did not converge: after six rounds it
+stood at 34,170 violations, where top-route-26's route of every net
+stood at 3,865. The stage was stopped at 04:16, and the top's ECO
+settings route every net again, globally and in detail, as before
+``ea847d9``, with the one repair round kept. The incremental route is
+kept as ``flow/trials/eco_incremental_route.tcl``, the routing section
+of the top's ECO settings at ``ea847d9`` to ``53721a3``.
+
+Scan simulations
+----------------
+
+``make scan-shift-wdb_subchannel xcheck-wdb_subchannel
+SCAN_STAGE=6_final`` on partition-rebuild-5: 13 chains, 11,985 flops,
+1,994 shift cycles and 13,950 output bits compared, SCAN SHIFT PASS;
+XCHECK PASS (3,431 samples). ``make scan-shift-svendborg_wdb
+xcheck-svendborg_wdb SCAN_STAGE=5_route`` on top-route-35's route stage
+netlist with the partition's: 114 chains, 103,723 flops, 8 lockup
+latches, 123,707 output bits compared in 726 s, SCAN SHIFT PASS; XCHECK
+PASS (6,499 samples). The ECO adds delay cells inside the chains and
+changes no chain order, but the ECO's netlist itself was not simulated.
+
 What was not run
 ----------------
 
-The ECO's detailed route had not ended when this record was written.
 top-route-35 has no ECO database, final database, sign-off, target checks, scan
 simulations or hand-off views; whether the incremental route converges
 sooner than a route of every net was not seen. The build folder keeps

@@ -164,4 +164,4 @@ date,run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-26,top-route-35,svendborg_wdb,cts (partition-rebuild-5 routed views; 8 threads; 84472 cells; hold buffers 8.67%),-107.0,-1296.8,6.2,,,11878
 2026-12-26,top-route-35,svendborg_wdb,global route (first session: repair on placement parasitics; 14 threads; hold buffers 8.67%),-178.7,-27658.8,-123.6,32,,12019
 2026-12-26,top-route-35,svendborg_wdb,global route (second session: repair on the global route's parasitics; 14 threads; hold buffers 8.60%),-89.0,-11884.8,-108.2,2,,12113
-2026-12-26,top-route-35,svendborg_wdb,eco (unfinished: one repair round on extracted parasitics and estimates for the changed nets; 6039 cells added; incremental route of 14982 nets; the detailed route stopped twice on DRT-1231 and its second start read 94036 violations after round 0; 14 threads),-177.2,,10.0,,94036,
+2026-12-26,top-route-35,svendborg_wdb,eco (unfinished: one repair round on extracted parasitics and estimates for the changed nets; 6039 cells added; incremental route of 14982 nets; the detailed route over the kept wires stopped twice on DRT-1231 and its third start was stopped at 34170 violations after six rounds; 14 threads),-177.2,,10.0,,34170,

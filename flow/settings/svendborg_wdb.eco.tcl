@@ -29,60 +29,18 @@ set delay_cell_ps {slow 60 fast 30}
 # ---------------------------------------------------------------------
 # Routing
 # ---------------------------------------------------------------------
-# Unchanged nets keep the route stage's wires. The global router is
-# opened in incremental mode before the first edit, so that it holds
-# every net's guides from the route stage, and on closing it routes only
-# the nets that the ECO changed, around the others. The detailed router
-# then routes those nets and clears the markers that the route stage
-# left. Its first round over a routed partition with 20 nets changed
-# took 2.3 minutes, where a route of every net took 22 minutes a round
-# at the top.
+# Every net is routed globally again, with the route stage's track
+# adjustments, and then in detail to the router's own end. Routed over
+# the route stage's kept wires instead, the ECO's changed nets, a sixth
+# of the top's nets and most of them in the tower, left 34,170
+# violations after six rounds on top-route-35, where a route of every
+# net left 3,865 after six on top-route-26.
 set drc_rounds        1
 set drc_halo          1.0
-set reroute_all       0
+set reroute_all       1
 set route_markers     0
-set global_route_all  0
+set global_route_all  1
 set drt_end_iteration {}
-
-global_route -start_incremental
-set eco_route_open 1
-
-# The late shift hold chains reopen the incremental route: the stage
-# estimates placement parasitics just ahead of them.
-rename global_route global_route_stock
-proc global_route {args} {
-  if {!$::eco_route_open} {
-    return [global_route_stock {*}$args]
-  }
-  set ::eco_route_open 0
-  set options {}
-  set report [lsearch -exact $args -congestion_report_file]
-  if {$report >= 0} {
-    lappend options -congestion_report_file [lindex $args [expr {$report + 1}]]
-  }
-  if {"-allow_congestion" in $args} {
-    lappend options -allow_congestion
-  }
-  return [global_route_stock -end_incremental {*}$options]
-}
-
-rename estimate_parasitics estimate_parasitics_stock
-proc estimate_parasitics {args} {
-  if {!$::eco_route_open && $args eq "-placement"} {
-    global_route_stock -start_incremental
-    set ::eco_route_open 1
-  }
-  return [estimate_parasitics_stock {*}$args]
-}
-
-# The incremental route keeps the route stage's track adjustments.
-rename set_global_routing_layer_adjustment set_global_routing_layer_adjustment_stock
-proc set_global_routing_layer_adjustment {args} {
-  if {$::eco_route_open} {
-    return
-  }
-  return [set_global_routing_layer_adjustment_stock {*}$args]
-}
 
 # Repair buffers can land over partitions, SRAMs or the notch, far from
 # a row, as in placement.

@@ -44,14 +44,16 @@ figures come from the flow of commit b4c4f13.
   parasitics after its grt stage, with 2 routing cells one over
   capacity, and its route stage left 3,364 violations after five rounds.
   Extracted, it reads -186.4 ps setup at SS and -70.0 ps hold at FF
-  before the ECO's repairs. Its ECO stage, whose route now keeps the
-  route stage's wires and routes only the nets that it changes, repaired
-  to -177.2 ps setup at SS and hold +10.0 ps on estimates (6,039 cells
-  added, 3,395 of them shift hold delay cells), and its detailed route
-  had twice stopped on a pin without an access point (DRT-1231) and
-  started again when this was written (94,036 and 33,376 violations
-  after the rounds of its second start). So there is no ECO or final
-  database of it, and no sign-off, target check or hand-off views.
+  before the ECO's repairs. Its ECO stage repaired to -177.2 ps setup
+  at SS and hold +10.0 ps on estimates (6,039 cells added, 3,395 of them
+  shift hold delay cells) and was stopped in its detailed route, which
+  as a trial kept the route stage's wires and routed only the changed
+  nets: it did not converge (34,170 violations after six rounds, and
+  two restarts on pins without an access point, DRT-1231), so the ECO
+  routes every net again, as before. The scan shift and four-state
+  reset simulations pass on its route stage netlist (114 chains,
+  103,723 flops). There is no ECO or final database of it, and no
+  sign-off, target check or hand-off views.
   The last top taken to a final database is the trial top-route-28-noeco
   (flow of commit 99db44a, the RTL before the mends, finalized without
   its ECO, SIGNOFF FAIL with setup -146.2 ps at SS, hold -103.4 ps at FF,
@@ -65,8 +67,10 @@ figures come from the flow of commit b4c4f13.
   commits that they name: schedule_feed.patch and port_hold.patch to
   5c9cb71 (partition-tap-1 and partition-tap-3), route_parasitics/ to the
   databases of top-route-27 at 99db44a, drt_rounds.tcl to a route
-  stage's global route database at 9541a42, and retap_pool_clocks.tcl to
-  the tree settings of f49e3ae (trials top-cts-33b and 33c).
+  stage's global route database at 9541a42, retap_pool_clocks.tcl to
+  the tree settings of f49e3ae (trials top-cts-33b and 33c), and
+  eco_incremental_route.tcl to the top's ECO settings of ea847d9 (the
+  trial route of top-route-35's ECO).
 - `make signoff` from a clean checkout has never ended. From an empty
   build folder the partition takes about 1 h 40 min to its views and the
   top about 3 h 30 min more to the end of its route stage, so the whole
@@ -98,7 +102,7 @@ before the mends, as the Status section says.
 | Partition setup and hold after the tree and global route, SS and FF, estimated | met | tree +9.6 ps, +8.4 ps; global route -19.0 ps, +1.2 ps | runs/2026-12-21-partition-third-pass.rst, run 6 |
 | Routing violations, DRC, LVS | none, pass, pass | partition: none, pass, pass (partition-rebuild-5); top: 1,297 router violations after the route stage's five rounds, 12 DRC rule groups failing with 197 markers and 122 LVS shorts (trial top-route-28-noeco, no ECO); 1,508, 10 groups with 179 markers and 122 shorts on top-route-27-noeco; earlier: 1,296 after five rounds (top-route-26), 20 after 58 rounds in the route stage of top-route-24, 22,317 after two rounds with 17 of 20 DRC rule groups failing (top-route-21) | `signoff run` on each level, runs/2026-12-23-rebuild-3.rst, runs/2026-12-22-make-signoff.rst |
 | Partition utilization | 54% routed | 55.4% (52 to 56% accepted) | scripts/check_utilization.tcl on the partition's 6_final.odb, partition-rebuild-5 |
-| Scan chains | at most 1,000 flops | partition-eco-15: 13 chains, 11,985 flops, shift and four-state reset simulations pass; the top's 10 own chains (114 in all) not yet simulated. Before the mends: 12 and 8 own chains | scripts/scan_shift.py: shift and four-state reset simulations pass on the final netlists of partition-rebuild-3 and top-route-27-noeco (104 chains, 84,476 flops) |
+| Scan chains | at most 1,000 flops | partition-rebuild-5: 13 chains, 11,985 flops, shift and four-state reset simulations pass on its final netlist; top-route-35: 114 chains in all, 103,723 flops, both simulations pass on its route stage netlist | scripts/scan_shift.py and tb/*_xcheck_tb.sv (`make scan-shift`, `make xcheck`), runs/2026-12-26-top-route-35.rst |
 | Channels between partitions | at most 10 um | 8.64 um | scripts/check_channels.tcl on the 6_final.odb of top-route-27-noeco |
 | SLVT share | at most 25% of cells | 0% (partition-rebuild-5, top-route-27-noeco) | scripts/check_slvt.tcl |
 | Setup and hold in both modes, SS and FF, routed | met | partition-rebuild-5: setup +16.9 ps at SS, hold +0.5 ps at FF (sign-off, met); top-route-35 at global route, estimated: setup -89.0 ps at SS, hold -108.2 ps at FF; trial top-route-28-noeco without ECO, sign-off: setup -146.2 ps at SS, hold -77.5 ps at SS and -103.4 ps at FF, shift hold -241.4 ps (runs/2026-12-23-route-parasitics.rst); top-route-27-noeco without ECO, flat with partition-rebuild-3: func setup -500.9 ps at SS, hold -124.3 ps at SS and -132.8 ps at FF; across a partition edge -208.8 ps setup at SS (drain feed beat data into partition 5) and -75.7 ps hold at FF (sch_act_row into partition 4); shift hold -206.7 ps at SS and -170.3 ps at FF | scripts/flat_timing.tcl on sign-off's extraction of each level, runs/2026-12-23-rebuild-3.rst; `signoff run` on top-route-28-noeco |
@@ -125,7 +129,7 @@ targets. On the old RTL the top's channels (8.64 um) and SLVT share (0%)
 met theirs.
 
 Open: a finished top of the current RTL, with its sign-off, its own
-target checks and its hand-off views (top-route-35 stands in its ECO stage); the top's setup and
+target checks and its hand-off views (top-route-35 has its route stage's database, and its ECO has not been run to the end); the top's setup and
 hold in both modes, its hold buffers, IR drop, insertion (1,006.3 ps
 against 600 ps on top-route-28-noeco, F20), skew across the hierarchy
 (214.4 ps) and pool SRAM offsets, all last measured on the old RTL's
