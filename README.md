@@ -73,10 +73,11 @@ figures come from the flow of commit b4c4f13.
   trial route of top-route-35's ECO).
 - `make signoff` from a clean checkout has never ended. From an empty
   build folder the partition takes about 1 h 40 min to its views and the
-  top about 3 h 30 min more to the end of its route stage, so the whole
+  top about 3 h 15 min more to the end of its route stage, so the whole
   run takes longer than a session.
-- CI: `.ci/run` on a fresh clone with an empty HOME passed on b4c4f13
-  (12 min), and before on 5b43517, 2d3f779 and f49e3ae (12 to 13 min).
+- CI: `.ci/run` on a fresh clone with an empty HOME passed on 18dd27f
+  and b4c4f13 (12 min each), and before on 5b43517, 2d3f779 and f49e3ae
+  (12 to 13 min).
 
 ## Targets and results
 
